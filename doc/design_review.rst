@@ -1,0 +1,197 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan, and a second review followed the first
+specification. Each finding below is a failing case worked through the plan,
+with the fix that the specification adopted and the test or run that covers
+it. The outcome column gives the result of the last run that was made, or
+says that the covering test has not run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - DR1
+     - A plain 2-bit counter makes clk_quarter rise where clk_half falls, and
+       a divide-by SDC times half-to-quarter paths at 1.778 ns where the
+       hardware gives 0.889 ns.
+     - serious
+     - Two divider clock gates on the clk_core root, the quarter enable high
+       only where the half enable is high; generated clocks with ``-edges
+       {1 2 5}`` and ``{1 2 9}`` on the gate outputs.
+     - Divider phase simulation after reset and after shift; sign-off timing
+       of the crossings.
+     - not run yet
+   * - DR2
+     - The divided domains see no edge while ``rst_n`` is low, so
+       ``ls_strobe`` stays high through a mid-traffic reset, the codes are
+       unknown after power-up, and the core captures an unreset curve-write
+       strobe.
+     - serious
+     - Reset sequencer that starts the divider and releases all three
+       domains on one quarter edge after two divided edges each; ``ls_clk``
+       low until the quarter domain leaves reset.
+     - Bench run ``reset_core``: ``rst_n`` while ``ls_strobe`` is high and
+       in mid-solve, no ``ls_clk`` edge in reset, first edge with strobe low
+       and reset codes, no curve write in reset.
+     - not run yet
+   * - DR3
+     - Domains released on different core edges drop the pair of a pixel
+       that arrives in the first cycle after reset.
+     - serious
+     - Common release edge; the pixel input opens at the first
+       ``pix_in_sof`` after release and configuration.
+     - Bench run ``reset_core``: ``pix_in_sof`` in the first cycle after
+       ``rst_n`` rises is ignored, the next frame's statistics match the
+       model.
+     - not run yet
+   * - DR4
+     - A toggle handshake across ``pclk`` is left with equal toggles after a
+       reset of one side following an even number of writes, so the core
+       runs on defaults while the registers read other values.
+     - serious
+     - Reset-aware transfer: each reset synchronized into the other domain,
+       both sides idle while either is in reset, the whole configuration sent
+       again after either reset.
+     - Bench runs ``reset_apb`` and ``reset_both``: resets after even and odd
+       numbers of writes and in each cycle of a transfer.
+     - not run yet
+   * - DR5
+     - A frame end sent straight to the solver arrives before the last pairs
+       reach the histogram, so the read-and-clear loses a count or carries a
+       bin into the next frame.
+     - serious
+     - The frame end travels with the pixel pairs; the half domain signals
+       the solver after the last histogram write and zone-row store.
+     - Bench run ``frames``: frames whose last pixels fall in bin 0, results
+       compared with the model every frame.
+     - not run yet
+   * - DR6
+     - A frame end from the line count alone starts the solver early on an
+       extra ``pix_in_eol`` and never on a missing one.
+     - serious
+     - A frame ends at the programmed last line or at ``pix_in_sof``;
+       pixels after the end are not counted; frames with a wrong line length
+       are marked broken and not solved.
+     - Bench run ``frames``: extra and missing line ends, frame start in
+       mid-line.
+     - not run yet
+   * - DR7
+     - A flop divider behind a second scan mux adds about 150 ps to the
+       divided clocks and exceeds the 420 ps insertion limit.
+     - serious
+     - Divided clocks are gated copies of clk_core on one tree; the clock
+       script measures the crossing registers' arrivals and corrects them.
+     - Clock-tree run and clock table.
+     - not run yet (clock tree not built in the trial netlist)
+   * - DR8
+     - In scan shift ``ls_clk`` runs at the scan rate while the codes carry
+       chain data, so the laser driver loads random currents.
+     - serious
+     - ``ls_clk`` held low while ``scan_mode`` is high.
+     - Bench run ``shift``; scan shift simulation through every chain.
+     - not run yet
+   * - DR9
+     - Histogram forwarding keyed on the bin misses two pixels in bins 2k
+       and 2k+1, which share a word, and loses a count.
+     - minor
+     - Forwarding on the word address.
+     - Bench run ``frames``: consecutive pixels in bins 2k and 2k+1.
+     - not run yet
+   * - DR10
+     - The first frame after ``rst_n`` reads uninitialised curves.
+     - minor
+     - Unity gain until the first complete solve has written every curve.
+     - Four-state simulation after reset; bench run ``reset_core``
+       compares the first frame with the model at unity gain.
+     - not run yet
+   * - DR11
+     - The timing budget counted 5% OCV and the skew aim once.
+     - minor
+     - Separate rows: 657 ps left on the core path and 492 ps on the curve
+       read path.
+     - Placed timing at SS in the trial netlist.
+     - not run yet
+   * - DR12
+     - Eight macros and four channels take 338 um of 410 um, which 10 um
+       halos cannot fit; the root was drawn off centre; the corner sinks are
+       256 um from the root.
+     - minor
+     - Halos at most 2 um, capture column at least 20 um, root at the
+       centre, clock budget on 256 um.
+     - Floorplan check in CI: halos, orientation, pin sides.
+     - not run yet
+   * - DR13
+     - The curve macro's read pins sit at the bottom of its pin edge, far
+       from the bank mux.
+     - minor
+     - West macro of a pair R180, east macro MX.
+     - Floorplan check in CI: macro orientation.
+     - not run yet
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - DR14
+     - The histogram macros keep their contents through ``rst_n``, so the
+       first frame after a reset counts on top of old bins.
+     - serious
+     - After every ``rst_n`` the histogram unit writes zero to all 128 words
+       of both macros; the pixel input stays closed until that is done.
+     - Bench run ``reset_core``: reset in mid-frame, then the next frame's
+       results compared with the model.
+     - not run yet
+   * - DR15
+     - A frame ended by ``pix_in_sof`` lets the next frame count into
+       statistics that the solver is still reading.
+     - serious
+     - The statistics are reserved from the frame end until the solve ends;
+       a frame that starts in that interval is not counted and sets
+       ``STATUS.FRAME_SKIPPED``.
+     - Bench run ``frames``: frame start within 64 cycles of a frame end.
+     - not run yet
+   * - DR16
+     - Leaving scan shift without a reset leaves the reset sequencer and the
+       divider in a shifted state.
+     - serious
+     - The sequencer is unscanned and held in its start state while
+       ``scan_mode`` is high, as is the divider.
+     - Bench run ``shift``; divider phase simulation after shift.
+     - not run yet
+   * - DR17
+     - After ``rst_n`` the light-source driver keeps the codes it held before
+       the reset.
+     - serious
+     - One ``ls_strobe`` with the reset codes after the quarter domain
+       leaves reset, before the pixel input opens.
+     - Bench run ``reset_core``.
+     - not run yet
+   * - DR18
+     - The first frame after ``rst_n`` runs on default geometry because the
+       configuration has not yet arrived from the register file.
+     - serious
+     - The pixel input opens only at the first ``pix_in_sof`` after the
+       whole configuration has arrived; the interface specification gives
+       the longest delay.
+     - Bench run ``reset_core`` with non-default geometry.
+     - not run yet

@@ -1,0 +1,563 @@
+Crinoline-LTM specification
+===========================
+
+``ltm`` is the illumination and local tone-mapping unit of a 4K laser-projector
+controller. It measures each frame, sets the laser source currents for the
+next frame, and applies a local gain to every pixel so that the picture keeps
+its look at the lower light. It is one flat level on ASAP7 with 12 SRAM
+macros. What is seen at the ports and registers is specified in the interface
+specification; this document is the plan that implements it.
+
+Data flow
+---------
+
+Pixels enter on the north edge at up to one per core cycle and leave on the
+south edge 16 core cycles later. While frame N is shown, its statistics are
+gathered at half rate. In the vertical blanking after frame N the solver, at
+quarter rate, turns them into new source currents and new zone curves, which
+frame N+1 uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit (instance)
+     - Clock
+     - Function
+   * - ``ltm_input`` (``u_input``)
+     - clk_core
+     - Port registers, max(R,G,B), position, frame rules, active
+       configuration, frame peaks, pixel pairs for the statistics.
+   * - ``ltm_hist`` (``u_hist``)
+     - clk_half
+     - 256-bin histogram in two two-port macros (even and odd slot of each
+       pair), read-modify-write with forwarding on the word address, read
+       and clear for the solver, clear after reset.
+   * - ``ltm_zone_stats`` (``u_zone``)
+     - clk_half
+     - Sum, peak and bright count per zone, accumulated in two banks of
+       register sets (one set per zone column) and stored into two grid
+       macros at each zone-row end.
+   * - ``ltm_solver`` (``u_solver``)
+     - clk_quarter
+     - White level, currents, slew filter, global gain, knots, curve writes,
+       light-source output registers.
+   * - ``ltm_curve_mem`` (``u_curve``)
+     - clk_core
+     - Eight curve macros in four parity banks, read port for the apply
+       pipeline, write buffer for the solver.
+   * - ``ltm_apply`` (``u_apply``)
+     - clk_core
+     - Weights, curve addresses, knot select, interpolation, bilinear blend,
+       RGB scale and output registers.
+   * - ``ltm_regs`` (``u_regs``)
+     - pclk, clk_core
+     - APB4 register file and the configuration and status transfers to and
+       from the core domain.
+   * - ``ltm_clk_rst`` (``u_clk_rst``)
+     - all
+     - Root scan clock muxes, divider, reset synchronizers, reset sequencer,
+       ``ls_clk``.
+
+The sizing parameter ``ZONE_COLS`` (24, 30 or 32) sets the number of zone
+columns. It scales the zone-statistics register sets and the widths of the
+zone column fields. The zone grid always has 16 rows.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Net
+     - Source
+     - Period
+   * - clk_core
+     - ``u_clk_rst/clk_core_root``
+     - port ``clk_core`` through the root scan mux
+     - 0.889 ns
+   * - clk_half
+     - ``u_clk_rst/clk_half``
+     - divider clock gate ``u_clk_rst/u_gate_half``
+     - 1.778 ns
+   * - clk_quarter
+     - ``u_clk_rst/clk_quarter``
+     - divider clock gate ``u_clk_rst/u_gate_quarter``
+     - 3.556 ns
+   * - ls_clk
+     - port ``ls_clk``
+     - register ``u_clk_rst/ls_clk_q`` on clk_core
+     - 3.556 ns
+   * - pclk
+     - ``u_clk_rst/pclk_root``
+     - port ``pclk`` through the root scan mux
+     - 10.0 ns
+   * - scan_clk
+     - port ``scan_clk``
+     - reaches every register through the two root muxes in shift
+     - 5.0 ns
+
+The divider is a 2-bit counter ``core_phase`` clocked by clk_core. The two
+divider gates are ICG cells on the clk_core root, after the root mux. The half
+gate is enabled while ``core_phase[0]`` is 1 and the quarter gate while
+``core_phase`` is 3, both only while the sequencer runs the divider. Each
+divided clock is therefore a pulse of half a core period, both rise on the
+core edge where ``core_phase`` goes from 3 to 0, and clk_half rises also where
+it goes from 1 to 2. The counter stays at 0, with both enables low, while the
+divider is stopped (``rst_n`` low, sequencer start state, ``scan_mode`` high).
+In shift the gates' test enable is ``scan_mode``, so scan_clk passes through
+them.
+
+``ls_clk`` is a clk_core register that is high while ``core_phase`` is 0 or
+1. Its rising edge is the core edge on which clk_quarter rises. It is held low
+while ``scan_mode`` is high and until the quarter domain leaves reset.
+
+Crossing rules
+~~~~~~~~~~~~~~
+
+Every path among clk_core, clk_half and clk_quarter is timed at the edge
+relation that the timer derives from the generated clocks, which is one core
+period wherever a faster domain launches into a slower one. The units follow
+these rules so that each crossing is correct at that relation:
+
+- ``core_phase`` is a clk_core register that every unit may read. A half
+  edge at which the sampled ``core_phase`` is 3 is also a quarter edge. A
+  half edge at which it is 1 is the half edge in the middle of a quarter
+  period.
+- Events between the synchronous domains are toggles. The source flips a
+  register once per event and holds any data that goes with it until the next
+  event. The receiver keeps the last value it saw and acts once on a
+  difference. Events must be spaced by at least one period of the receiving
+  clock. A toggle is seen once whatever the ratio of the two clocks, so no
+  unit depends on how many times a slower signal is sampled.
+- Data launched by a slower domain is stable for its whole period. A faster
+  receiver may sample it more than once and must act only through a toggle or
+  a ``core_phase`` qualification.
+- A core register that the half domain samples changes only at core edges
+  where ``core_phase`` goes from 0 to 1 or from 2 to 3, so it is captured
+  exactly one core period later, at the next half edge. A quarter-domain
+  register captured by the core domain is taken at the core edge where
+  ``core_phase`` goes from 0 to 1, one core period after the quarter edge.
+
+No multicycle path is used among the synchronous domains.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` each enter one reset synchronizer per clock that
+needs them. The synchronizers assert asynchronously (ASAP7
+``DFFASRHQNx1_ASAP7_75t_L`` cells, unscanned) and release after two edges.
+All other registers reset synchronously from the synchronized, active-high
+resets below, because no ASAP7 scan flip-flop has an asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Domain
+     - Meaning
+   * - ``rst_core``
+     - clk_core
+     - core domain in reset
+   * - ``rst_half``
+     - clk_half
+     - half domain in reset (a core register, sampled by clk_half)
+   * - ``rst_quarter``
+     - clk_quarter
+     - quarter domain in reset (a core register, sampled by clk_quarter)
+   * - ``rst_pclk``
+     - pclk
+     - register file in reset
+   * - ``core_reset_pclk``
+     - pclk
+     - ``rst_n`` or the core release, synchronized into pclk; high while the
+       core domains are in reset
+   * - ``pclk_reset_core``
+     - clk_core
+     - ``presetn`` synchronized into clk_core; high while the register file is
+       in reset
+
+The reset sequencer is a small clk_core state machine behind the ``rst_n``
+synchronizer. It is not scanned and is held in its start state while
+``scan_mode`` is high. While the synchronized ``rst_n`` is asserted it holds
+``rst_core``, ``rst_half`` and ``rst_quarter`` high and the divider stopped.
+After release it starts the divider, waits until the half and quarter clocks
+have each risen at least twice, and then clears all three reset signals at
+one core edge on which ``core_phase`` goes from 3 to 0. The core domain leaves
+reset at that edge, the half and quarter domains at their next edges. The
+half and quarter domains have therefore seen the reset on at least two of
+their own edges, and no domain captures from a domain still in reset.
+
+Unit boundaries
+---------------
+
+Signals between units are registered at the source unless noted. Widths use
+``COL_BITS`` = 5 for the zone column.
+
+Clocks and resets (``ltm_clk_rst``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outputs: ``clk_core_root``, ``clk_half``, ``clk_quarter``, ``pclk_root``,
+``core_phase[1:0]``, ``rst_core``, ``rst_half``, ``rst_quarter``,
+``rst_pclk``, ``core_reset_pclk``, ``pclk_reset_core``, port ``ls_clk``.
+Inputs: ports ``clk_core``, ``pclk``, ``scan_clk``, ``scan_mode``,
+``rst_n``, ``presetn``.
+
+Input stage to apply pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pixel sampled at port edge *n* is presented to ``ltm_apply`` in registers
+updated at edge *n* + 1. ``ltm_apply`` drives the output ports from edge *n* +
+16. Pixels that are discarded (input closed) are not presented.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``ap_valid``, ``ap_sof``, ``ap_eol``
+     - 1
+     - pixel and its flags
+   * - ``ap_r``, ``ap_g``, ``ap_b``, ``ap_max``
+     - 12
+     - components and max(R,G,B)
+   * - ``ap_col``, ``ap_row``
+     - 5, 4
+     - zone column and row
+   * - ``ap_xz``, ``ap_yz``
+     - 9, 8
+     - offsets inside the zone
+   * - ``ap_cfg_load``
+     - 1
+     - pixel starts a counted frame; apply takes ``APPLY_EN``, ``RECIP_X``
+       and ``RECIP_Y`` from the active configuration with it
+
+Input stage to statistics (pixel pairs)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted pixels are packed into pairs by core cycle: slot 0 holds the pixel
+of the core cycle in which ``core_phase`` is 0 or 2, slot 1 the pixel of the
+following cycle. The pair registers follow the rule for core-to-half
+crossings above, so each pair is taken by exactly one half edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``pr_valid0``, ``pr_valid1``
+     - 1
+     - the slot holds a counted pixel
+   * - ``pr_max0``, ``pr_max1``
+     - 12
+     - max(R,G,B) of the slot
+   * - ``pr_col0``, ``pr_col1``
+     - 5
+     - zone column of the slot
+   * - ``pr_row0``, ``pr_row1``
+     - 4
+     - zone row of the slot
+   * - ``pr_row_end0``, ``pr_row_end1``
+     - 1
+     - a zone row ends after this slot's pixel (the ``pix_in_eol`` of the
+       last line of a zone row in a counted frame); slot 1, if valid after
+       ``pr_row_end0``, belongs to the next zone row
+   * - ``pr_frame_start``
+     - 1
+     - the first counted pixel of a frame is in this pair; the statistics
+       start from zero before its pixels are added
+   * - ``pr_frame_end``
+     - 1
+     - a counted frame ended in or before this pair, after its counted
+       pixels
+
+Frame-level signals from the input stage (core registers, stable while the
+statistics are reserved): ``fe_ok`` (the last counted frame was complete),
+``fe_peak_r``, ``fe_peak_g``, ``fe_peak_b`` (12 bits each), and the active
+configuration ``act_*`` (every field of the configuration registers, by its
+register field name in lower case, for example ``act_clip_count``). Status
+pulses (one core cycle): ``ev_skip``, ``ev_broken``. Level: ``input_open``.
+
+A frame that ends at a ``pix_in_sof`` ends before that pixel; the pair that
+carries ``pr_frame_end`` then holds no counted pixel after the end.
+
+Statistics to solver
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``stats_done_t``
+     - ``ltm_hist`` (half)
+     - toggles when the last histogram write and the last zone-row store of
+       a counted frame are done (``ltm_zone_stats`` gives ``zone_idle`` to
+       ``ltm_hist`` for this)
+   * - ``hist_rd_t``, ``hist_rd_addr[6:0]``
+     - solver (quarter)
+     - read and clear one histogram word in both macros
+   * - ``hist_rd_even[63:0]``, ``hist_rd_odd[63:0]``
+     - ``ltm_hist`` (half)
+     - the word before clearing, ready for the quarter edge two quarter
+       periods after the request edge; bin 2w in bits 31:0, bin 2w+1 in bits
+       63:32
+   * - ``zone_rd_t``, ``zone_rd_row[3:0]``, ``zone_rd_col[4:0]``
+     - solver (quarter)
+     - read one zone's statistics
+   * - ``zone_rd_data[53:0]``
+     - ``ltm_zone_stats`` (half)
+     - ``sum`` in bits 26:0, ``peak`` in 38:27, ``bright`` in 53:39, ready
+       for the quarter edge two quarter periods after the request edge
+   * - ``hist_clear_busy``
+     - ``ltm_hist`` (half)
+     - high from reset until both histogram macros are cleared
+
+The solver issues at most one histogram or zone request per quarter period.
+
+Solver to curve store and core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``cw_t``, ``cw_bank[1:0]``, ``cw_addr[6:0]``, ``cw_data[203:0]``
+     - solver (quarter)
+     - write one curve; bank = {row[0], col[0]}, address = {row[3:1],
+       col[4:1]}; knot *k* in bits 12k+11:12k
+   * - ``cw_busy``
+     - ``ltm_curve_mem`` (core)
+     - a curve write is waiting; the solver sends the next write only at a
+       quarter edge that samples it low
+   * - ``solve_done_t``
+     - solver (quarter)
+     - a solve finished: statistics released
+   * - ``curves_new_t``
+     - solver (quarter)
+     - a complete solve has written every curve
+   * - ``ls_code_r/g/b``, ``ls_strobe``
+     - solver (quarter)
+     - light-source output registers (ports)
+   * - ``st_gain[13:0]``, ``st_white[11:0]``, ``st_frame_count[15:0]``,
+       ``st_busy``
+     - solver (quarter)
+     - status values for the register file
+
+The solver sends the last curve write, waits until ``cw_busy`` is sampled low
+again, and only then flips ``curves_new_t`` and ``solve_done_t``, so a curve
+store that is marked valid holds every curve.
+
+Apply pipeline to curve store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ltm_apply`` registers ``rd_valid`` and ``rd_addr0`` to ``rd_addr3`` (7 bits
+each, one per bank, in the bank's address format) at edge *a*. The curve store
+drives the macros from these registers and returns ``rd_data0`` to
+``rd_data3`` (204 bits each, after the bank's 2:1 macro mux) in capture
+registers updated at edge *a* + 2. A pending write goes to its macro in a cycle
+in which ``rd_valid`` is 0. Other signals: ``curves_valid`` (core register,
+set by ``curves_new_t``, cleared only by reset) and the status pulse
+``ev_late`` (a write waited for a read).
+
+Configuration and status transfers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file holds the configuration in pclk registers. After any write
+to a configuration register, and after either reset ends, it copies the whole
+configuration into a hold register and flips a request toggle. The core side
+synchronizes the toggle in two stages, captures the hold register into the
+received configuration ``cfg_*`` and flips an acknowledge toggle, which the
+pclk side synchronizes in turn. A write that arrives during a transfer is sent
+by the next one. While either side is in reset, as seen through
+``core_reset_pclk`` and ``pclk_reset_core``, both toggles and the
+synchronizer stages are held at 0, so the two sides restart in step. The core
+side raises ``cfg_ready`` at its first capture after ``rst_core`` ends.
+
+Status flows the other way by the same scheme. The core side captures a
+snapshot (levels and pending event flags, which it then clears) and flips its
+toggle, and the pclk side takes the snapshot and merges the events into the
+sticky bits of ``STATUS``. The loop repeats continuously.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Instances
+     - Clock
+     - Wrapper
+   * - histogram
+     - fakeregfile_128x64
+     - ``u_hist/u_mem_even``, ``u_hist/u_mem_odd``
+     - clk_half
+     - ``ltm_mem_hist``
+   * - zone grid
+     - fakeram_256x64
+     - ``u_zone/u_mem_even``, ``u_zone/u_mem_odd``
+     - clk_half
+     - ``ltm_mem_grid``
+   * - curves
+     - fakeram7_64x256
+     - ``u_curve/u_bank<b>_<m>`` for bank *b* = 0 to 3, macro *m* = 0, 1
+     - clk_core
+     - ``ltm_mem_curve``
+
+Each wrapper contains the macro instance ``u_macro`` with the kit's pin names
+and ties unused data inputs low. The project's own simulation model of each
+macro is in sim/. Its behaviour: on the rising clock edge with ``ce_in`` high,
+a write (``we_in`` high) stores ``wd_in`` and a read returns the stored word on
+``rd_out`` after the edge, holding it until the next read. The two-port
+register file reads on ``rclk`` with ``ren_in`` and writes on ``wclk`` with
+``wen_in`` under ``wmask_in``. Reading and writing one word on the same edge is
+not used by the design.
+
+The zone grid stores zone (r, c) in macro ``c[0]`` at address 16 r + (c >> 1).
+A curve bank holds zone (r, c) with r[0], c[0] equal to the bank's parity at
+address {r[3:1], c[4:1]}; address bit 6 selects the bank's macro.
+
+Clock gates and other cells
+---------------------------
+
+Clock gates, synchronizers and clock muxes stand behind wrappers:
+``ltm_icg`` (ICG cell with test enable), ``ltm_sync2`` (two-stage
+synchronizer), ``ltm_reset_sync`` (asynchronous-assert reset synchronizer) and
+``ltm_clock_mux`` (root scan clock mux). Register groups that load together on
+an enable are gated by ``ltm_icg`` with the test enable on ``scan_en``,
+except the divider gates, whose test enable is ``scan_mode``.
+
+Solver schedule
+---------------
+
+A complete solve reads and clears the 128 histogram words, runs the global
+steps and the gain division, and then reads, computes and writes each of the
+16 x ``ZONE_COLS`` zones. The statistics are released when the last curve
+write has been taken by the curve store. The solve must end within
+``VBLANK_MIN`` (6,144 quarter cycles) so that the next frame after the
+shortest supported blanking is counted. The plan allows about 8 quarter
+cycles per zone at 32 columns, 4,096 in all, plus 256 for the histogram. The
+measured figure comes from the workload run (``solve_quarter_cycles``); the
+requirement limit is 60,000, and the 4K120 blanking of 90 lines gives about
+93,700.
+
+Floorplan
+---------
+
+The outline is 4:1 with the long edges north and south, where the color
+pipeline and the bit-plane formatter abut. It is sized from the measured
+cell area at 54% utilization. The first estimate is about 8,000 um2 of cells
+after scan and the clock tree plus 14,416 um2 of macros, which gives about
+41,900 um2, or about 410 x 103 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram7_64x256
+     - 33.25 x 46.8
+     - 8
+     - 12,449
+   * - fakeram_256x64
+     - 16.72 x 42.0
+     - 2
+     - 1,404
+   * - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 2
+     - 562
+
+The eight curve macros stand in one row flush with the south core edge, four
+west and four east of the apply pipeline. The two macros of a bank face each
+other across a channel of about 18 um, with the bank's macro mux at the
+channel's north end. The curve macro has its pins on one edge with the read
+data at the bottom, so the west macro of a pair is placed R180 and the east
+one MX. Eight macros and four channels take 4 x (2 x 33.25 + 18) = 338 um, so
+halos are at most 2 um and the capture column at the centre is at least 20 um
+wide. The histogram and grid macros stand in the north band between the
+solver and the input stage, pins facing their logic. The clock root, the
+divider and the root scan mux sit at the die centre. The farthest sinks are
+at the corners, about 256 um of rectilinear route from the root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north, centre
+     - ``pix_in_*``, ``clk_core``, ``rst_n``
+   * - south, centre
+     - ``pix_out_*``
+   * - west
+     - ``apb_*``, ``pclk``, ``presetn``, ``ls_*``
+   * - east
+     - ``scan_*``
+
+The power grid uses the standard-cell rails, M5 and M6 straps, and an M8 and
+M9 mesh, with the supply pins on M9. The curve macros, at 4.0 mW each, get
+their own straps. Signals use M1 to M7. Static drop must stay within 3% of
+the supply on each rail.
+
+Timing budget
+-------------
+
+At SS, 0.63 V, 100 C, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Core path
+     - Curve read path
+   * - period
+     - 889
+     - 889
+   * - uncertainty
+     - 27
+     - 27
+   * - launch (clock to Q, or macro access 218 derated 10%)
+     - 65
+     - 240
+   * - setup
+     - 25
+     - 25
+   * - clock skew
+     - 60
+     - 60
+   * - 5% OCV on data and on the unshared clock paths
+     - 55
+     - 45
+   * - left for logic and wire
+     - 657
+     - 492
+
+The curve read path keeps its 492 ps for about 200 um of buffered wire and the
+bank mux. Pixel input registers have 520 ps after the 320 ps input delay and
+pixel output registers 440 ps before the 355 ps output delay. Long arithmetic
+in the apply pipeline is split so that no stage needs more than about 600 ps
+at placement.
+
+Clock tree and scan
+-------------------
+
+The three synchronous clocks form one tree from the centre, with the divider
+gates as branches near the root. The aims are 300 ps of insertion on clk_core
+(limit 350), 340 ps on the divided clocks (limit 420) and 60 ps of skew within
+each domain and between clk_core and each divided clock at the crossing
+registers (limit 80). The macros' clock pins hang on the register tree.
+``pclk`` has its own tree. Full scan uses 16 chains ordered by clock tree,
+with a lockup latch where a chain crosses trees. The divider counter, the
+reset synchronizers and the reset sequencer are the only unscanned registers,
+because each must keep its state while ``scan_mode`` is high or is the first
+stage of a synchronizer.
