@@ -1,0 +1,443 @@
+Crinoline-LTM verification
+==========================
+
+The block is verified against a bit-accurate reference model written in
+Python. The model computes, from a stimulus, every output pixel, the solver
+results and the status that the interface specification defines. A generator
+runs the model on a fixed set of scenarios and writes each one as a test case
+of plain hex files, which the testbench loads with ``$readmemh`` and replays
+cycle by cycle against the RTL.
+
+Test cases
+----------
+
+Every case is a folder ``tests/cases/<case>/`` with four files. Each line of a
+data file holds exactly one word in upper-case hex with a fixed number of
+digits, and the files contain no comments, blank lines or address marks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - File
+     - Digits
+     - Contents
+   * - ``info.hex``
+     - 8
+     - Case header, eight words.
+   * - ``stim.hex``
+     - 14
+     - One line per input pixel, in order.
+   * - ``expect.hex``
+     - 10
+     - One line per input pixel, the same count and order as ``stim.hex``.
+   * - ``frames.hex``
+     - 8
+     - Sixteen words per record. A record is a run of consecutive stimulus
+       lines, normally one frame, with its register settings and the results
+       expected after it.
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Word
+     - Name
+     - Meaning
+   * - 0
+     - ``FORMAT``
+     - Format version, 1.
+   * - 1
+     - ``ZONE_COLS``
+     - Parameter value the case was generated for.
+   * - 2
+     - ``PIXELS``
+     - Lines in ``stim.hex`` and in ``expect.hex``.
+   * - 3
+     - ``RECORDS``
+     - Records in ``frames.hex``.
+   * - 4
+     - ``OUTPUTS``
+     - Expected output pixels (lines of ``expect.hex`` with ``OUT`` = 1).
+   * - 5
+     - ``CHECK_DELAY``
+     - Core cycles from the last pixel of a checked record to the start of
+       its register check, 25,000.
+   * - 6
+     - ``STROBES``
+     - Expected ``ls_strobe`` pulses, not counting the strobe after reset.
+   * - 7
+     - ``CYCLES``
+     - Core cycles from the case start to the last pixel, inclusive (sum of
+       all gaps plus ``PIXELS``).
+
+Stimulus
+~~~~~~~~
+
+A line of ``stim.hex`` is a 54-bit word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [53:38]
+     - ``GAP``
+     - Idle core cycles (``pix_in_valid`` = 0) before this pixel.
+   * - [37]
+     - ``SOF``
+     - ``pix_in_sof``
+   * - [36]
+     - ``EOL``
+     - ``pix_in_eol``
+   * - [35:24]
+     - ``R``
+     - ``pix_in_r``
+   * - [23:12]
+     - ``G``
+     - ``pix_in_g``
+   * - [11:0]
+     - ``B``
+     - ``pix_in_b``
+
+The pixel is presented with ``pix_in_valid`` = 1 for one core cycle after its
+gap, so back-to-back pixels have ``GAP`` = 0. The gap of the first line counts
+from the case start. The values on the other pixel inputs during idle cycles
+are free.
+
+Expected output
+~~~~~~~~~~~~~~~
+
+Line *i* of ``expect.hex`` is a 40-bit word that describes what follows
+stimulus line *i*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [39]
+     - ``OUT``
+     - The pixel is accepted. It must appear on ``pix_out_*`` exactly
+       16 core cycles after it was presented. When 0, the pixel is discarded
+       and produces no output, and all other bits are 0.
+   * - [38]
+     - ``EXACT``
+     - The colors must match. When 0, the pixel was shown while curves
+       changed, and only ``pix_out_valid``, ``pix_out_sof`` and
+       ``pix_out_eol`` are compared.
+   * - [37]
+     - ``SOF``
+     - Expected ``pix_out_sof``.
+   * - [36]
+     - ``EOL``
+     - Expected ``pix_out_eol``.
+   * - [35:0]
+     - ``R``, ``G``, ``B``
+     - Expected ``pix_out_r``, ``pix_out_g`` and ``pix_out_b``, 12 bits
+       each as in ``stim.hex``. When ``EXACT`` = 0 they hold the value with
+       the older curves and are not compared.
+
+Every cycle that no line places an output in must have ``pix_out_valid`` = 0
+and all other pixel outputs 0.
+
+Records
+~~~~~~~
+
+Record *n* occupies words 16 *n* to 16 *n* + 15 of ``frames.hex``. Its
+``PIXELS`` lines follow those of record *n* - 1 in ``stim.hex``, and the
+``PIXELS`` of all records add up to the header's ``PIXELS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Word
+     - Name
+     - Meaning
+   * - 0-8
+     - ``CTRL`` to ``GAIN``
+     - Values of the nine RW registers from offset 0x004 to 0x024, in
+       address order, in force for the record.
+   * - 9
+     - ``PIXELS``
+     - Stimulus lines of the record.
+   * - 10
+     - ``FLAGS``
+     - See below.
+   * - 11
+     - ``STATUS``
+     - [15:0] expected ``STATUS`` at the check, [31:16] mask of the bits
+       that are compared.
+   * - 12
+     - ``FRAME_COUNT``
+     - Expected ``FRAME_COUNT`` at the check.
+   * - 13
+     - ``LS_CODE_RG``
+     - Expected ``LS_CODE_RG`` at the check, also the red and green codes of
+       the strobe this record sends.
+   * - 14
+     - ``LS_CODE_B``
+     - Expected ``LS_CODE_B`` (blue code and ``GLOBAL_GAIN``) at the check.
+   * - 15
+     - ``WHITE_LEVEL``
+     - Expected ``WHITE_LEVEL`` at the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Flag
+     - Meaning
+   * - [0]
+     - ``PRESET``
+     - Pulse ``presetn`` in the gap before the record instead of writing
+       registers. Words 0-8 then hold the reset values.
+   * - [1]
+     - ``CHECK``
+     - Check the status registers after the record.
+   * - [3:2]
+     - ``OUTCOME``
+     - 0 complete and solved, 1 counted but broken (also a complete frame
+       with ``SOLVE_EN`` = 0), 2 skipped, 3 discarded before the input
+       opened.
+   * - [4]
+     - ``STROBE``
+     - The end of the record sends one ``ls_strobe`` with its codes.
+   * - [5]
+     - ``EXACT``
+     - Every accepted pixel of the record has ``EXACT`` = 1.
+
+Replay rules
+~~~~~~~~~~~~
+
+A case starts after ``rst_n`` has been released, alone or together with
+``presetn``, once the pixel input can open (at least 8 ``pclk`` cycles plus
+320 core cycles after ``rst_n`` rises). No case starts after ``presetn``
+alone, because the outputs then depend on the curves of the previous case.
+The ``preset`` case covers that reset inside the case.
+
+Before the first pixel of each record the testbench writes, from the first
+cycle of the gap, every register whose value in the record differs from the
+register's current value, and all nine for record 0. When ``PRESET`` is set it
+pulses ``presetn`` for 8 ``pclk`` cycles from the first cycle of the gap and
+writes nothing. The generator places a gap of at least 2,048 core cycles
+before every record whose registers change or that has ``PRESET`` set, which
+covers the writes and the configuration transfer. A record followed by a
+``PRESET`` record is never checked, because the pulse falls before its check.
+
+When ``CHECK`` is set, the testbench starts reading ``STATUS``,
+``FRAME_COUNT``, ``LS_CODE_RG``, ``LS_CODE_B`` and ``WHITE_LEVEL``
+``CHECK_DELAY`` core cycles after the last pixel of the record was presented,
+while the stimulus goes on. It compares ``STATUS`` under the mask and the
+other registers in full, and then writes 0x00000700 to ``STATUS`` to clear the
+sticky bits. Sticky bits therefore collect every event since the previous
+check. The generator places no status event, solve or strobe between
+200 core cycles before and 2,000 core cycles after the start of a check.
+The last record of every case is checked, so a case ends at least
+``CHECK_DELAY`` plus 2,000 core cycles after its last pixel.
+
+Every ``ls_strobe`` after the strobe that follows ``rst_n`` must carry the
+codes of the next record in order that has ``STROBE`` set. At each check the
+number of these strobes seen equals the number of such records up to the
+checked one.
+
+Reference model
+---------------
+
+The model is ``model/ltm_model.py``, plain Python 3 with the standard library
+only. Each rule of the interface specification is one function or method:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Function
+     - Rule
+   * - ``reset_registers``
+     - Register reset values as functions of ``ZONE_COLS``.
+   * - ``Config.from_registers``
+     - Register fields of the active copy.
+   * - ``Position.advance``
+     - x, y, zone offsets and zone column and row, with saturation.
+   * - ``Ltm.start_frame``, ``Ltm.count_pixel``, ``Ltm.end_frame``
+     - Input opening, counted, skipped, complete and broken frames, frame end
+       at ``pix_in_eol`` or ``pix_in_sof``, shadow configuration.
+   * - ``Statistics.count``
+     - Histogram, frame peaks and zone statistics.
+   * - ``white_level``, ``current_target``, ``slew``, ``global_gain``,
+       ``zone_gain``, ``knots_of``, ``solve``
+     - Solver steps 1 to 6 and the ``LIMIT`` table.
+   * - ``neighbours``, ``curve_value``, ``mix``, ``pixel_gain``, ``scale``
+     - Apply pipeline.
+   * - ``Ltm.status``, ``Ltm.read``
+     - ``STATUS``, ``FRAME_COUNT``, light-source codes, ``GLOBAL_GAIN`` and
+       ``WHITE_LEVEL``.
+
+``Ltm.pixel`` takes one stimulus line and returns the output pixel, or nothing
+for a discarded pixel. Time advances by the gap plus one core cycle per pixel.
+``Ltm.write`` and ``Ltm.preset`` stand for a register write and for
+``presetn`` alone. A new model object stands for ``rst_n``.
+
+The interface specification leaves three things to timing, and the model
+resolves them as follows:
+
+- A frame that starts at most 64 core cycles after the end of a counted frame
+  is skipped, and one that starts 24,576 or more core cycles after it is
+  counted. Any start in between raises an error, so no case depends on it.
+  The same bound is used for every ``ZONE_COLS`` and for broken frames.
+- The curves of a complete solve are in force from 24,576 core cycles after
+  the frame end. Every accepted pixel before that point is marked not exact,
+  and its colors are computed with the older curves.
+- ``CURVE_LATE`` is expected to be 0 unless a pixel was accepted inside that
+  window since the last check, in which case it is not compared.
+
+The end of a frame at a ``pix_in_sof`` is taken at the cycle of that pixel.
+The model applies a solve at the frame end, which gives the right register
+values at every check because a check comes after the solver has finished.
+
+The command line of the model prints the reset values (``registers``), the
+``LIMIT`` table (``limit``) and replays a case from its files, comparing each
+line with ``expect.hex`` and each check with ``frames.hex`` (``replay``). The
+option ``--zone-cols`` selects the parameter, whose default is read from the
+``parameter ZONE_COLS`` line of ``rtl/ltm.v``, or 32 without that file.
+
+``model/test_model.py`` checks the model against values computed by hand
+(``LIMIT``, reset values, white level, slew, global gain, one zone's knots, one
+pixel's blended gain and output, frame rules) and exits non-zero on a
+mismatch.
+
+Cases
+-----
+
+The generator is ``model/make_cases.py``. It is deterministic (fixed seeds)
+and writes all cases for one ``ZONE_COLS`` value:
+
+.. code-block:: sh
+
+   python3 model/make_cases.py                  # ZONE_COLS from rtl/ltm.v
+   python3 model/make_cases.py --zone-cols 24
+   python3 model/make_cases.py --check          # compare with tests/cases
+   python3 model/ltm_model.py replay tests/cases/*
+   python3 model/test_model.py
+
+It stops with an error when a case breaks a replay rule (a short gap before a
+register change, a status event near a check, a frame start in the undefined
+blanking range). Blanking gaps are 25,000 core cycles, the smallest round
+value above the supported minimum. Sizes at ``ZONE_COLS`` = 32:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 12 12 42
+
+   * - Case
+     - Pixels
+     - Records
+     - Core cycles
+     - Bytes
+     - Purpose
+   * - ``workload``
+     - 27,648
+     - 3
+     - 79,696
+     - 719,352
+     - Throughput and solver coverage
+   * - ``frames``
+     - 31,646
+     - 10
+     - 238,915
+     - 824,308
+     - Frame rules and configuration changes
+   * - ``reset``
+     - 8,202
+     - 3
+     - 62,350
+     - 213,756
+     - State after ``rst_n``
+   * - ``preset``
+     - 6,767
+     - 3
+     - 33,855
+     - 176,446
+     - ``presetn`` alone
+
+The case ``workload`` runs three frames of the full zone grid with 6 x 3 pixel
+zones (``WIDTH`` = 6 ``ZONE_COLS``, ``HEIGHT`` = 48), pixels back to back
+without gaps inside or between lines, and 25,000 idle core cycles between
+frames. Zones are dark, bright, flat, noisy, graded, or mid-gray with one peak
+whose level varies from zone to zone, so that the peak limit selects every
+``LIMIT`` entry from 7 to 16. The scene darkens from frame to frame, so the
+slew filter moves the currents, the global gain rises to
+``GAIN_MAX`` in the third solve, dark zones are lifted, bright zones dimmed,
+and knots are limited by the table and by the zone peak. The first frame is
+shown at unity gain.
+
+The other cases use 4 x 2 pixel zones (``WIDTH`` = 4 ``ZONE_COLS`` and
+``HEIGHT`` = 32). ``AVG_RECIP`` is then 0xFFFFF, the largest field value,
+which is half the exact reciprocal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Record
+     - ``frames`` case content
+     - Outcome
+   * - 0
+     - Random gaps inside lines, three idle cycles between lines, runs of
+       pixels in bins 2k and 2k + 1 in every order, last nine pixels in
+       bin 0.
+     - complete, unity gain
+   * - 1
+     - Two lines starting 41 core cycles after the frame end.
+     - skipped, not exact
+   * - 2
+     - Extra ``pix_in_eol`` on line 7, so the last source line falls after
+       the frame end.
+     - broken
+   * - 3
+     - Missing ``pix_in_eol`` on line 5, so the line runs past ``WIDTH``.
+     - broken
+   * - 4
+     - Eight lines, then a ``pix_in_sof``.
+     - broken
+   * - 5
+     - Four lines from that ``pix_in_sof``.
+     - skipped
+   * - 6
+     - ``SOLVE_EN`` = 0, gaps inside lines.
+     - broken
+   * - 7
+     - ``APPLY_EN`` = 0, bin 2k and 2k + 1 runs, last two lines in bin 0.
+     - complete, unity gain
+   * - 8
+     - All tone registers changed, ``RECIP_X`` = 0xFFFF (``wx`` limited),
+       ``CLIP_COUNT`` = 0, ``SLEW_SHIFT`` = 0, ``GAIN_MAX`` = 16383, dark
+       scene, 20 pixels right after the frame end.
+     - complete, saturated zone gains
+   * - 9
+     - 5 x 2 pixel zones, ``CLIP_COUNT`` above the pixel count
+       (``WHITE_LEVEL`` 16), 10 pixels after the frame end once the new
+       curves are in force.
+     - complete
+
+The case ``reset`` presents ten pixels without ``pix_in_sof``, which are
+discarded and checked against the reset state, then two complete frames, the
+first at unity gain and the second with the curves of the first. The testbench
+replays it after ``rst_n`` alone and after both resets.
+
+The case ``preset`` runs a complete frame with non-default registers and a
+skipped frame, then pulses ``presetn``. The next frame therefore uses the reset
+values, which makes it broken at this frame size. Its first line spans three
+zone columns and the other 2,159 lines hold one pixel each, so it ends at the
+``pix_in_eol`` of line 2159 and shows the curves of the first frame through
+the default ``RECIP_X`` and ``RECIP_Y``. The check after it expects
+``FRAME_BROKEN`` alone, ``FRAME_COUNT`` = 1 and the codes of the first solve.
