@@ -1,0 +1,36 @@
+module ICGx1_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  always @* begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module DFFASRHQNx1_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire D,
+  input  wire RESETN,
+  input  wire SETN,
+  output reg  QN
+);
+
+  always @(posedge CLK or negedge RESETN or negedge SETN) begin
+    if (!SETN)
+      QN <= 1'b0;
+    else if (!RESETN)
+      QN <= 1'b1;
+    else
+      QN <= ~D;
+  end
+
+endmodule
