@@ -457,9 +457,10 @@ Resets
 released synchronously inside the block.
 
 ``rst_n``
-   While ``rst_n`` is low the core domain is reset on every core edge, the
-   divider is stopped, so ``clk_half`` and ``clk_quarter`` have no edges, and
-   ``ls_clk`` is low. ``pix_out_valid`` is 0 and the pixel input is closed.
+   While ``rst_n`` is low the core domain is reset on every core edge and the
+   divider is stopped, so ``clk_half`` and ``clk_quarter`` have no edges after
+   the first core edge that samples the reset, and ``ls_clk`` is low. A
+   divided edge on that first core edge already sees its domain in reset. ``pix_out_valid`` is 0 and the pixel input is closed.
    After ``rst_n`` rises, the reset sequencer starts the divider and releases
    all three domains together once the half and quarter domains have had at
    least two edges each; release happens within 16 core cycles of ``rst_n``

@@ -250,7 +250,7 @@ module ltm_input #(
       ap_eol <= accept & in_eol;
       ap_cfg_load <= counted_start;
       ev_skip <= skip_start;
-      ev_broken <= frame_end & ~end_ok;
+      ev_broken <= frame_end & (~end_ok | ~act_solve_en);
     end
   end
 
