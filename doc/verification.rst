@@ -441,3 +441,36 @@ zone columns and the other 2,159 lines hold one pixel each, so it ends at the
 ``pix_in_eol`` of line 2159 and shows the curves of the first frame through
 the default ``RECIP_X`` and ``RECIP_Y``. The check after it expects
 ``FRAME_BROKEN`` alone, ``FRAME_COUNT`` = 1 and the codes of the first solve.
+
+Own simulations
+---------------
+
+Two short simulations stand beside the testbench. Both run in the project's
+four-state simulator, may look inside the design, and end with ``BENCH PASS``
+or with errors and a non-zero exit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Bench
+     - Make target
+     - Checks
+   * - ``divider_phase_tb``
+     - ``divider-phase``
+     - After ``rst_n`` and after a scan shift, ``clk_half`` rises every 2 and
+       ``clk_quarter`` every 4 core cycles, every ``clk_quarter`` edge falls
+       on a ``clk_half`` edge, and both start in phase (requirement 11).
+   * - ``known_outputs_tb``
+     - ``known-outputs``
+     - From a start in which every register and memory is unknown, no
+       control output (``pix_out_valid``, ``ls_clk``, ``ls_strobe``,
+       ``scan_out``), light-source code or APB output is unknown after
+       reset, and the pixels of the first frame are known although no curve
+       has been written.
+
+Each check was seen to fail on a bad input. ``divider_phase_tb`` fails with
+``+quarter_period=3`` (an expected period of 3 core cycles). ``known_outputs_tb``
+failed with 300 errors on a copy of the apply pipeline in which unity gain no
+longer depended on ``curves_valid``, because the pixels then carried the
+unknown macro contents.
