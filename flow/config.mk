@@ -1,0 +1,53 @@
+LTM_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+LTM_FLOW := $(LTM_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = ltm
+export DESIGN_NICKNAME = ltm
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(LTM_ROOT)/build/ltm/synth/ltm.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(LTM_ROOT)/constraints/func.sdc
+
+# libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+MACROS = fakeram7_64x256 fakeram_256x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+export LAYER_PARASITICS_FILE = $(LTM_FLOW)/setrc.tcl
+
+# floorplan
+export DIE_AREA ?= 0 0 390.96 97.74
+export CORE_AREA ?= 1.08 1.08 389.88 96.66
+export POST_FLOORPLAN_TCL = $(LTM_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(LTM_FLOW)/pins.tcl
+# divider counter, reset sequencer and reset synchronizers stay off the chains
+export UNSCANNED_REGISTERS = u_clk_rst/core_phase* u_clk_rst/quarter_seen* u_clk_rst/domain_reset* u_clk_rst/u_sync_*
+
+# macros
+export MACRO_PLACEMENT_TCL = $(LTM_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export CURVE_CHANNEL_UM = 18
+
+# power grid
+export PDN_TCL = $(LTM_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.50
+export PRE_IO_PLACEMENT_TCL = $(LTM_FLOW)/pins.tcl
+export TNS_END_PERCENT = 100
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LTM_FLOW)/post_cts.tcl
+export LTM_SDC = $(SDC_FILE)
+export SKIP_REPORT_METRICS = 1

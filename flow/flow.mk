@@ -1,0 +1,83 @@
+include tools/tools.mk
+
+BUILD_DIR ?= build/ltm
+ZONE_COLS ?= 32
+NUM_CORES ?= 8
+
+SYNTH_DIR = $(BUILD_DIR)/synth
+EQUIV_DIR = $(BUILD_DIR)/equiv
+RESULTS = $(abspath $(BUILD_DIR))/results
+REPORTS = $(abspath $(BUILD_DIR))/reports
+LOGS = $(abspath $(BUILD_DIR))/logs
+OBJECTS = $(abspath $(BUILD_DIR))/objects
+
+# The platform sets its own list of barred cells, so this one goes on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# The synthesized netlist is copied in as the flow's own, and -o keeps the
+# flow from making it again on every call.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(BUILD_DIR)) \
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) LOG_DIR=$(LOGS) OBJECTS_DIR=$(OBJECTS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR))/ltm.v \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+RTL_FILES = $(shell cat rtl/files.f 2>/dev/null)
+
+.PHONY: synth floorplan place flow-ci floorplan-check picture equiv clean-layout
+
+# synthesis
+$(SYNTH_DIR)/ltm.v: $(RTL_FILES) rtl/files.f constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) $(SYNTH_DIR) $(ZONE_COLS) rtl/files.f constraints/func.sdc > $(SYNTH_DIR).log 2>&1 || (tail -20 $(SYNTH_DIR).log; exit 1)
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR).log
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/ltm.v
+	mkdir -p $(RESULTS)
+	cp $< $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb
+
+synth: $(RESULTS)/1_2_yosys.v
+	$(ORFS) synth
+
+# The flow does not follow its hooks, so a change of a hook or setting
+# starts the layout again from the floorplan.
+$(RESULTS)/settings.stamp: $(wildcard flow/*.tcl) flow/config.mk constraints/func.sdc
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/2_1_floorplan.odb
+	touch $@
+
+# floorplan, macros, taps and power grid
+floorplan: synth $(RESULTS)/settings.stamp
+	$(ORFS) floorplan
+
+# placement to detailed placement, with the DEF for the early sign-off
+place: floorplan
+	$(ORFS) place
+	LAYOUT_DESIGN=$(RESULTS)/3_place.odb LAYOUT_SDC=constraints/func.sdc LAYOUT_DEF=$(BUILD_DIR)/placed.def \
+		LAYOUT_REPORT=$(REPORTS)/place_timing.rpt $(LAYOUT_CMD) flow/report_place.tcl
+
+# continuous integration: synthesis, floorplan and global placement
+flow-ci: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	LAYOUT_DESIGN=$(RESULTS)/3_3_place_gp.odb LAYOUT_SDC=constraints/func.sdc LAYOUT_LOGS=$(LOGS) \
+		$(LAYOUT_CMD) flow/ci_check.tcl
+
+# floorplan and scan targets on the placed design
+floorplan-check:
+	LAYOUT_DESIGN=$(RESULTS)/3_place.odb LAYOUT_CONFIG=flow/config.mk $(LAYOUT_CMD) flow/check_floorplan.tcl
+
+picture:
+	LAYOUT_DESIGN=$(BUILD_DIR)/placed.def LAYOUT_IMAGE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
+		$(OPEN_LAYOUT_CMD) flow/picture.tcl
+
+clean-layout:
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(OBJECTS)
+
+# the including makefile chooses the default goal
+.DEFAULT_GOAL :=
