@@ -1,0 +1,52 @@
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+
+include tools/sim.mk
+include flow/flow.mk
+
+SIM_MODELS = sim/kit_cells.v sim/fakeram7_64x256.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v
+
+.PHONY: all model model-check bench divider-phase known-outputs ci signoff-early clean
+
+all: place
+
+# reference model and generated cases
+model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/make_cases.py
+
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/make_cases.py --check
+
+# testbench and mutants under the sign-off command
+bench:
+	$(SIGNOFF) run signoff/ltm.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# constraints and taps of the placed design
+signoff-early:
+	$(SIGNOFF) run signoff/ltm.toml --early build/ltm/placed.def -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# every landing: bench with mutants and coverage, the flow to placement with
+# its checks, equivalence of the placed netlist, and the early sign-off
+ci:
+	$(SIGNOFF) run signoff/ltm.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci
+	$(MAKE) flow-ci
+	$(MAKE) place
+	$(MAKE) floorplan-check
+	$(MAKE) equiv
+	$(MAKE) signoff-early
+	$(MAKE) divider-phase
+	$(MAKE) known-outputs
+
+# requirement 11: divided clocks in phase after reset and after shift
+divider-phase:
+	$(SIM_RUN) $(SIM_MODELS) -f rtl/files.f tests/divider_phase_tb.sv --top divider_phase_tb
+
+# four-state: control outputs known after reset, pixels known before any solve
+known-outputs:
+	$(SIM_RUN) $(SIM_MODELS) -f rtl/files.f tests/known_outputs_tb.sv --top known_outputs_tb
+
+clean:
+	rm -rf build/*
