@@ -63,7 +63,9 @@ register writes from the first cycle of each record's gap, ``presetn`` for
 8 ``pclk`` cycles where a record asks for it, and the register check
 ``CHECK_DELAY`` core cycles after a checked record, in a second thread beside
 the stimulus. A strobe is expected for every record with ``STROBE`` set, from
-the last ``pix_in_eol`` of its frame. Cases are read from ``tests/cases`` or
+the last ``pix_in_eol`` of its frame, and its codes are compared with the
+record's ``LS_CODE_RG`` and ``LS_CODE_B`` words whether the record is checked
+or not. Cases are read from ``tests/cases`` or
 from the folder given with ``+cases=<folder>``, and a case made for another
 ``ZONE_COLS`` than the one found in the reset value of ``ZONE_SIZE`` fails the
 run.
@@ -145,24 +147,37 @@ Runs
        frame 40 cycles after a complete one, an extra and a missing
        ``pix_in_eol``, ``pix_in_sof`` in mid-frame, ``SOLVE_EN`` = 0,
        ``APPLY_EN`` = 0, a new configuration and a new zone geometry with
-       pixels after the frame end. Then a skipped frame streaming back to
-       back through a whole solve, and frames of one-pixel lines
-       (``WIDTH`` = 1, ``HEIGHT`` = 2), one complete and one broken.
+       pixels after the frame end. Then twice the lines of record 0 followed
+       by a skipped frame streaming back to back through the whole solve,
+       the second stream 4 pixels longer than the first. Last, frames of
+       one-pixel lines (``WIDTH`` = 1, ``HEIGHT`` = 2), one complete and one
+       broken.
      - Pixels, strobes, and ``FRAME_SKIPPED``, ``FRAME_BROKEN``,
        ``CURVE_LATE``, ``FRAME_COUNT``, codes, gain and white level read over
-       APB. ``CURVE_LATE`` must be set after the streaming frame, whose
-       pixels leave no cycle for a curve write.
+       APB. ``CURVE_LATE`` must be set after each streaming frame, whose
+       pixels leave no cycle for a curve write. The strobe codes,
+       ``GLOBAL_GAIN`` and ``WHITE_LEVEL`` after it follow from the codes
+       read before the frame (see Held-back solves). The broken frame of
+       one-pixel lines keeps the count, codes, gain and white level of the
+       complete one.
      - DR5, DR6, DR9
    * - ``apb``
      - Every register address, every byte lane, 120 random writes and reads
        with random ``apb_paddr[1:0]`` and ``apb_pprot``, writes to read-only
        registers, unmapped addresses (every unmapped word up to 0x0FC, each
        listed offset with one of bits 6 to 11 set, and 40 random ones), a
-       broken and a skipped frame.
+       broken and a skipped frame. Then two passes of 19 trials, each with
+       ``rst_n``, a frame ended by a ``pix_in_sof`` and a write of 1 to
+       ``FRAME_SKIPPED`` that completes between 3 ``pclk`` cycles before and
+       15 after that ``pix_in_sof``. The second pass applies ``rst_n`` 6 core
+       cycles later against ``pclk``.
      - Reset values of all 15 registers, writable bits and lanes, read-only
        fields, ``apb_pslverr`` and read data 0 at unmapped addresses, no
        change from unmapped writes, write-1-to-clear of each sticky bit
-       through its own byte lane only.
+       through its own byte lane only, codes, gain and white level at their
+       reset values after the broken and skipped frames. In the sweep the
+       bit must read 1 after a write before the ``pix_in_sof`` and 0 after
+       a write more than 12 ``pclk`` cycles after it.
      - 
    * - ``reset_core``
      - ``rst_n`` alone: in mid-solve with a read during the reset, while
@@ -185,6 +200,8 @@ Runs
      - Pixels unharmed during ``presetn``, the extended read completes,
        registers read back defaults (or the value of a write cut by the
        reset), and the core uses what the registers hold (see Probe frame).
+       ``FRAME_COUNT``, codes, gain and white level at their reset values
+       after each probe frame.
        The presetn case in full.
      - DR4
    * - ``reset_both``
@@ -218,6 +235,18 @@ shown by the frame size. With ``FRAME_SIZE`` = 0x00020010 (``WIDTH`` = 16,
 ``pix_in_eol`` and sets ``FRAME_BROKEN``. With the reset value the frame does
 not end. The probe is the first frame after ``rst_n``, so it is always
 counted, and ``STATUS`` is read 25 ``pclk`` cycles after its last pixel.
+
+Held-back solves
+~~~~~~~~~~~~~~~~
+
+The solves behind the streaming frames of the ``frames`` run start from
+codes that no case holds, so the testbench works out their results itself.
+It reads ``LS_CODE_RG`` and ``LS_CODE_B`` before the frame, takes the frame
+peaks from the lines of record 0 and the white level *L* from the record,
+and applies steps 2 to 4 of the solver in the interface specification. *L*
+depends on the histogram and ``CLIP_COUNT`` alone, so the record's value
+holds. The two streams differ by one quarter cycle, which puts the end of the
+two solves on quarter edges of opposite parity.
 
 Figures
 -------
@@ -300,14 +329,14 @@ build takes about 60 s with 4 jobs and is not included.
      - 0.7 s
      - pass
    * - ``frames``
-     - 312 us
-     - 2.0 s
+     - 344 us
+     - 3.2 s
      - 1.0 s
-     - fails, see below
+     - pass
    * - ``apb``
-     - 33 us
-     - 0.3 s
-     - 0.3 s
+     - 64 us
+     - 0.6 s
+     - 0.5 s
      - pass
    * - ``reset_core``
      - 96 us
@@ -315,8 +344,8 @@ build takes about 60 s with 4 jobs and is not included.
      - 0.6 s
      - pass
    * - ``reset_apb``
-     - 74 us
-     - 0.5 s
+     - 75 us
+     - 0.7 s
      - 0.7 s
      - pass
    * - ``reset_both``
@@ -335,23 +364,87 @@ build takes about 60 s with 4 jobs and is not included.
      - 0.3 s
      - pass
 
-The ``frames`` run stops at the check after record 6, where ``SOLVE_EN`` is 0:
-``STATUS`` reads 0x00000005 where 0x00000405 is expected. The interface
-specification, section Solver, treats every frame as broken while
-``SOLVE_EN`` is 0, and the section Frames sets ``FRAME_BROKEN`` at the end of a
-broken frame.
-
 Limits
 ------
 
-- A record without a register check carries no codes in the case files, so
-  the strobe it sends is counted but its codes are not compared.
 - A write of 1 to a sticky bit in the ``pclk`` cycle in which an event sets it
-  is not tested.
+  is made by the sweep of the ``apb`` run (in its second pass on the current
+  RTL), but its outcome is not checked. The set cycle is not visible at the
+  ports, and a read samples the register at least 4 ``pclk`` cycles before
+  the next write can complete, so a bit left set by such a write reads the
+  same as a bit set one cycle later.
 - ``CURVE_LATE`` is compared where the case or the streaming frame makes it
   certain, and masked where the case leaves it open.
 - Pixels of the bench's own traffic after a solve are checked by their flags
   and timing only.
-- ``apb_pslverr`` is checked only in the completing cycle of a transfer.
+- ``apb_pslverr`` is checked only in the completing cycle of a transfer. The
+  interface specification defines it there alone, as APB4 does.
 - After ``presetn`` in the last cycle of a write, either the written value or
   the reset value is accepted, and the probe frame must then agree with it.
+- The codes, gain and white level after the complete frame of one-pixel lines
+  are not compared, because its statistics are undefined.
+
+Mutation survivors
+------------------
+
+The mutation run of the sign-off command left five mutants alive before the
+held-back solves and the checks of codes, gain and white level after the
+bench's own frames were added. Since then mutant 29 is caught, and the run
+reports 27 of 30 mutants caught (90 %) and 19 of 20 control mutants (95 %),
+where it reported 26 of 30 and 19 of 20 before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 2
+     - ``status_take`` in ``ltm_regs.v`` stuck at 1.
+     - Not visible at the ports. The ``pclk`` side then takes the status
+       snapshot at every ``pclk`` edge and acknowledges it at once, and the
+       core side loads the next snapshot a few core cycles after each
+       ``pclk`` edge. At the specified clocks (0.889 ns and 10 ns) every
+       snapshot is therefore taken at exactly one ``pclk`` edge, as before,
+       so every event sets its bit once and is never lost. The status
+       registers only show more recent core state than the 12 ``pclk``
+       cycles allowed.
+   * - 6
+     - Reset value of ``quarter_seen`` in ``ltm_clk_rst.v`` inverted.
+     - Not visible at the ports. The sequencer releases the domains after
+       one quarter edge instead of two, 4 core cycles earlier. The first
+       ``ls_clk`` edge, the reset strobe and the input opening move by the
+       same 4 cycles and stay inside the bounds of the interface
+       specification (release within 16 core cycles, the reset strobe within
+       8 quarter cycles, the opening window). The specification sets no
+       lower bound on the release that the ports could show, and every
+       quarter-domain register takes its synchronous reset on the one edge,
+       so the state after the release is the same.
+   * - 15
+     - Read enable of the odd histogram macro stuck at 1.
+     - Not visible at the ports. The macro is read in idle cycles as well,
+       but its read data is used only in the cycle after a pixel update
+       that is not forwarded or after a solver read, and the unmutated
+       design reads the macro in both of those cycles too.
+   * - 29
+     - Bit 10 of the solver's white level inverted on its hold path, so it
+       toggles on every quarter edge after the white-level step.
+     - Caught by the ``frames`` run. ``WHITE_LEVEL`` is wrong when a solve
+       takes an odd number of quarter edges from the white-level step to the
+       commit. Solves in blanking all take the same even number, and the two
+       held-back solves differ by one quarter edge. With the mutant applied
+       to a copy of the RTL the first one fails: ``read 0x050 (curves
+       written behind a streaming frame, pass 0): 0x00000bff, expected
+       0x00000fff``.
+   * - 104
+     - ``status_white`` in ``ltm_regs.v`` loaded from the snapshot in every
+       cycle without a take, instead of at the take.
+     - Not visible at the ports. ``WHITE_LEVEL`` then shows a new snapshot
+       up to 3 ``pclk`` cycles before the other status registers do. The
+       interface specification bounds only the age of each register, and
+       registers are read in separate transfers. After ``rst_n`` and after
+       ``presetn`` the core side loads a snapshot before the ``pclk`` side
+       leaves its reset, so no older or unknown value is shown.
+
+Mutants 2, 6, 15 and 104 are kept as known weaknesses of the testbench.

@@ -207,6 +207,9 @@ def run_case(name, zone_cols, records):
                         model.read("LS_CODE_B"), model.level]
             model.clear_sticky()
             checks.append((n, model.time + CHECK_DELAY))
+        elif frame is not None and frame.counted and frame.outcome == "complete":
+            # codes of the strobe only, because nothing is read
+            snapshot = [0, 0, model.read("LS_CODE_RG"), model.read("LS_CODE_B"), model.level]
         result.frames.append((record, regs, frame, exact, snapshot))
 
     if not records[-1].check:

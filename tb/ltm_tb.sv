@@ -532,10 +532,23 @@ module ltm_tb;
   task automatic check_status_reset(input string what, input logic [31:0] status = 0,
                                     input logic [31:0] mask = 32'hffff_ffff);
     apb.read_check(ADDR_STATUS, status, mask, what);
-    apb.read_check(ADDR_FRAME_COUNT, 32'h0, 32'hffff_ffff, what);
-    apb.read_check(ADDR_LS_CODE_RG, 32'h0fff_0fff, 32'hffff_ffff, what);
-    apb.read_check(ADDR_LS_CODE_B, 32'h1000_0fff, 32'hffff_ffff, what);
-    apb.read_check(ADDR_WHITE_LEVEL, 32'h0000_0fff, 32'hffff_ffff, what);
+    check_results(what, 16'd0, 32'h0fff_0fff, 32'h1000_0fff, 32'h0000_0fff);
+  endtask
+
+  task automatic check_results(input string what, input logic [15:0] count, input logic [31:0] code_rg,
+                               input logic [31:0] code_b, input logic [31:0] white);
+    apb.read_check(ADDR_FRAME_COUNT, 32'(count), 32'hffff_ffff, what);
+    apb.read_check(ADDR_LS_CODE_RG, code_rg, 32'hffff_ffff, what);
+    apb.read_check(ADDR_LS_CODE_B, code_b, 32'hffff_ffff, what);
+    apb.read_check(ADDR_WHITE_LEVEL, white, 32'hffff_ffff, what);
+  endtask
+
+  task automatic read_results(output logic [31:0] count, output logic [31:0] code_rg,
+                              output logic [31:0] code_b, output logic [31:0] white);
+    apb.read(ADDR_FRAME_COUNT, count);
+    apb.read(ADDR_LS_CODE_RG, code_rg);
+    apb.read(ADDR_LS_CODE_B, code_b);
+    apb.read(ADDR_WHITE_LEVEL, white);
   endtask
 
   // test cases from the reference model
@@ -730,8 +743,11 @@ module ltm_tb;
     wait_cycles(LATENCY + 8);
   endtask
 
-  // lines of a case record sent back to back as the bench's own traffic
-  task automatic own_lines(input int record, input int first_row, input int rows);
+  // lines of a case record sent back to back as the bench's own traffic.
+  // The case codes hold for its strobe only when no solve came between
+  // rst_n and this frame, so with from_reset = 0 the caller expects the strobe.
+  task automatic own_lines(input int record, input int first_row, input int rows,
+                           input bit from_reset = 1);
     int row;
     int line;
     int last;
@@ -750,15 +766,72 @@ module ltm_tb;
     drive_idle();
     if (first_row == 0 && line == last && case_frames[RECORD_WORDS*record + 10][4]) begin
       unity = 0;
-      expect_record_strobe(record, cycle);
+      if (from_reset)
+        expect_record_strobe(record, cycle);
     end
   endtask
 
-  // the codes stand in the record only when it is checked
   task automatic expect_record_strobe(input int n, input longint frame_end);
     ls.expect_strobe(case_frames[RECORD_WORDS*n + 13][11:0], case_frames[RECORD_WORDS*n + 13][27:16],
-                     case_frames[RECORD_WORDS*n + 14][11:0], case_frames[RECORD_WORDS*n + 10][1],
-                     frame_end, n);
+                     case_frames[RECORD_WORDS*n + 14][11:0], 1, frame_end, n);
+  endtask
+
+  // solver steps 2 to 4 for the frame in a case record, starting from the
+  // codes that the registers show before it. The white level is the case's,
+  // because it depends on the histogram alone.
+  task automatic solve_record(input int n, input logic [31:0] code_rg, input logic [31:0] code_b,
+                              output logic [31:0] next_rg, output logic [31:0] next_b);
+    logic [11:0] peak [3];
+    logic [11:0] code [3];
+    logic [11:0] white;
+    logic [11:0] target;
+    logic signed [12:0] step;
+    logic [53:0] word;
+    int width;
+    int height;
+    int x;
+    int y;
+    int largest;
+    int gain;
+
+    width = int'(record_word(n, 1)[11:0]);
+    height = int'(record_word(n, 1)[27:16]);
+    white = record_word(n, 15)[11:0];
+    code = '{code_rg[11:0], code_rg[27:16], code_b[11:0]};
+    peak = '{12'd0, 12'd0, 12'd0};
+    x = 0;
+    y = 0;
+    for (int line = record_first_line[n]; line < record_first_line[n] + int'(record_word(n, 9)) && y < height;
+         line++) begin
+      word = case_stim[line];
+      if (x < width)
+        for (int c = 0; c < 3; c++)
+          if (word[24 - 12*c +: 12] > peak[c])
+            peak[c] = word[24 - 12*c +: 12];
+      if (word[36]) begin
+        x = 0;
+        y++;
+      end else begin
+        x++;
+      end
+    end
+
+    largest = 1;
+    for (int c = 0; c < 3; c++) begin
+      target = peak[c] < white ? peak[c] : white;
+      if (target < record_word(n, 5)[27:16])
+        target = record_word(n, 5)[27:16];
+      step = $signed({1'b0, target}) - $signed({1'b0, code[c]});
+      step = step >>> record_word(n, 8)[18:16];
+      code[c] = code[c] + 12'(step);
+      if (int'(code[c]) > largest)
+        largest = int'(code[c]);
+    end
+    gain = 16773120 / largest;
+    if (gain > int'(record_word(n, 8)[13:0]))
+      gain = int'(record_word(n, 8)[13:0]);
+    next_rg = {4'd0, code[1], 4'd0, code[0]};
+    next_b = {2'd0, 14'(gain), 4'd0, code[2]};
   endtask
 
   // waits for the core to show every pixel sent so far
@@ -785,6 +858,7 @@ module ltm_tb;
                      expect_probe ? "lags" : "differs from", status));
     if ((status & INPUT_OPEN) == 0)
       fail($sformatf("%s: INPUT_OPEN clear after an accepted pix_in_sof", what));
+    check_results(what, 16'd0, 32'h0fff_0fff, 32'h1000_0fff, 32'h0000_0fff);
   endtask
 
   // tests
@@ -821,34 +895,54 @@ module ltm_tb;
   endtask
 
   // a skipped frame that streams back to back through the whole solve
-  // leaves no cycle for a curve write, so CURVE_LATE is certain
+  // leaves no cycle for a curve write, so CURVE_LATE is certain. The second
+  // stream is one quarter cycle longer, so the two solves end on quarter
+  // edges of opposite parity.
   task automatic late_curves();
     int width;
+    string what;
+    logic [31:0] count;
+    logic [31:0] code_rg;
+    logic [31:0] code_b;
+    logic [31:0] white;
+    logic [31:0] next_rg;
+    logic [31:0] next_b;
+
     note("curve writes against a streaming skipped frame");
     for (int k = 0; k < RW_COUNT; k++)
       write_register(k, record_word(0, k));
     apb.write(ADDR_STATUS, STICKY);
     wait_pclk(30);
     width = int'(shadow[1][11:0]);
-    own_lines(0, 0, 1000);
-    own_idle(20);
-    for (int i = 0; i < 26000; i++)
-      own_pixel(i == 0, i % width == width - 1, 12'($urandom), 12'($urandom), 12'($urandom));
-    drive_idle();
-    for (int i = 0; i < 30000 && ls.pending() > 0; i++)
+    for (int pass = 0; pass < 2; pass++) begin
+      what = $sformatf(" (curves written behind a streaming frame, pass %0d)", pass);
+      read_results(count, code_rg, code_b, white);
+      solve_record(0, code_rg, code_b, next_rg, next_b);
+      own_lines(0, 0, 1000, 0);
+      ls.expect_strobe(next_rg[11:0], next_rg[27:16], next_b[11:0], 1, cycle, 0);
+      own_idle(20);
+      for (int i = 0; i < 26000 + 4 * pass; i++)
+        own_pixel(i == 0, i % width == width - 1, 12'($urandom), 12'($urandom), 12'($urandom));
       drive_idle();
-    if (ls.pending() > 0)
-      fail("no strobe after the frame whose curves were held back");
-    wait_pclk(20);
-    apb.read_check(ADDR_STATUS, FRAME_SKIPPED | CURVE_LATE | INPUT_OPEN | 32'h1, STICKY | 32'h5,
-                   " (curves written behind a streaming frame)");
-    apb.write(ADDR_STATUS, STICKY);
+      for (int i = 0; i < 30000 && ls.pending() > 0; i++)
+        drive_idle();
+      if (ls.pending() > 0)
+        fail("no strobe after the frame whose curves were held back");
+      wait_pclk(20);
+      apb.read_check(ADDR_STATUS, FRAME_SKIPPED | CURVE_LATE | INPUT_OPEN | 32'h1, STICKY | 32'h5, what);
+      check_results(what, 16'(count + 1), next_rg, next_b, record_word(0, 15));
+      apb.write(ADDR_STATUS, STICKY);
+    end
   endtask
 
   // with WIDTH = 1 two one-pixel lines make a complete frame, whose solve
   // gives undefined codes, and a two-pixel line breaks the next frame
   task automatic one_pixel_lines();
     logic [31:0] count;
+    logic [31:0] count_after;
+    logic [31:0] code_rg;
+    logic [31:0] code_b;
+    logic [31:0] white;
     note("frames of one-pixel lines");
     apb.read(ADDR_FRAME_COUNT, count);
     write_register(1, (32'd2 << 16) | 32'd1);
@@ -861,14 +955,17 @@ module ltm_tb;
     if (ls.pending() > 0)
       fail("no strobe after a complete frame of one-pixel lines");
     apb.read_check(ADDR_STATUS, INPUT_OPEN | 32'h1, STICKY | 32'h7, " (one-pixel lines, complete)");
-    apb.read_check(ADDR_FRAME_COUNT, count + 1, 32'hffff, " (one-pixel lines, complete)");
+    read_results(count_after, code_rg, code_b, white);
+    if (count_after[15:0] != 16'(count + 1))
+      fail($sformatf("FRAME_COUNT %0d after a complete frame of one-pixel lines, expected %0d",
+                     count_after[15:0], 16'(count + 1)));
     own_pixel(1, 0, 12'd1, 12'd2, 12'd3);
     own_pixel(0, 1, 12'd4, 12'd5, 12'd6);
     own_pixel(0, 1, 12'd7, 12'd8, 12'd9);
     own_idle(2000);
     apb.read_check(ADDR_STATUS, FRAME_BROKEN | INPUT_OPEN | 32'h1, STICKY | 32'h7,
                    " (one-pixel lines, broken)");
-    apb.read_check(ADDR_FRAME_COUNT, count + 1, 32'hffff, " (one-pixel lines, broken)");
+    check_results(" (one-pixel lines, broken)", count_after[15:0], code_rg, code_b, white);
   endtask
 
   task automatic test_apb();
@@ -957,6 +1054,7 @@ module ltm_tb;
     wait_pclk(20);
     apb.read_check(ADDR_STATUS, FRAME_SKIPPED | FRAME_BROKEN | INPUT_OPEN,
                    STICKY | INPUT_OPEN | 32'h1, " (broken and skipped)");
+    check_results(" (broken and skipped)", 16'd0, 32'h0fff_0fff, 32'h1000_0fff, 32'h0000_0fff);
 
     // clear one sticky bit at a time, through the right byte lane only
     apb.write(ADDR_STATUS, 32'h0);
@@ -972,6 +1070,61 @@ module ltm_tb;
     wait_pclk(20);
     apb.read_check(ADDR_STATUS, INPUT_OPEN, 32'hffff_fffd, " (stays clear)");
     check_registers(" (end)");
+
+    // the second pass moves rst_n by half a pclk cycle
+    for (int lead = 0; lead <= 6; lead += 6)
+      for (int offset = -3; offset <= 15; offset++)
+        clear_around_skip(offset, lead);
+    check_registers(" (after the clear sweep)");
+  endtask
+
+  // FRAME_SKIPPED is cleared by a write that completes offset pclk cycles
+  // after the pclk edge nearest the skipped pix_in_sof. The bit is set at
+  // some pclk edge within 12 cycles after the event, which the ports do not
+  // show, so it must read 1 after a clear that came before the event and 0
+  // after one that came later than those 12 cycles. In between either value
+  // is legal, and the sweep puts a clear on the edge of the set.
+  task automatic clear_around_skip(input int offset, input int lead);
+    realtime start;
+    realtime skip_time;
+    realtime clear_time;
+    logic [31:0] status;
+    string what;
+
+    what = $sformatf(" (FRAME_SKIPPED cleared %0d pclk cycles after its event, lead %0d)", offset, lead);
+    wait_cycles(lead);
+    reset_pulse(1, 0);
+    wait_cycles(OPEN_CYCLES);
+    @(posedge pclk);
+    start = $realtime;
+    fork
+      begin
+        own_pixel(1, 0, 12'($urandom), 12'($urandom), 12'($urandom));
+        own_pixel(0, 0, 12'($urandom), 12'($urandom), 12'($urandom));
+        own_pixel(0, 1, 12'($urandom), 12'($urandom), 12'($urandom));
+        while ($realtime < start + 78.0)
+          drive_idle();
+        own_pixel(1, 0, 12'($urandom), 12'($urandom), 12'($urandom));
+        @(posedge clk_core);
+        skip_time = $realtime;
+        drive_idle();
+      end
+      begin
+        repeat (4 + offset) @(posedge pclk);
+        apb.write(ADDR_STATUS, FRAME_SKIPPED, 4'b0010);
+        clear_time = $realtime - 1.0;
+      end
+    join
+    // every trial lasts equally long, so only lead moves the event against
+    // the status transfer, which restarts at rst_n
+    while ($realtime < start + 260.0)
+      @(posedge pclk);
+    apb.read(ADDR_STATUS, status);
+    if (clear_time < skip_time && status[8] !== 1'b1)
+      fail($sformatf("STATUS 0x%08x%s: a clear before the event removed it", status, what));
+    if (clear_time > skip_time + 120.0 && status[8] !== 1'b0)
+      fail($sformatf("STATUS 0x%08x%s: the clear did not take", status, what));
+    drain();
   endtask
 
   function automatic bit mapped(input logic [11:0] addr);
