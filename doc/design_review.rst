@@ -5,8 +5,8 @@ The architecture plan was reviewed before design work by reviewers who had
 only the requirements and the plan, and a second review followed the first
 specification. Each finding below is a failing case worked through the plan,
 with the fix that the specification adopted and the test or run that covers
-it. The outcome column gives the result of the last run that was made, or
-says that the covering test has not run yet.
+it. The outcome column gives the result of the last run that was made, with its
+commit or run, or says that the covering test has not run yet.
 
 First review
 ------------
@@ -31,7 +31,8 @@ First review
        {1 2 5}`` and ``{1 2 9}`` on the gate outputs.
      - Divider phase simulation after reset and after shift; sign-off timing
        of the crossings.
-     - not run yet
+     - divider phase simulation passes (commit 2374f30); timing of the
+       crossings at placement met (run place_3)
    * - DR2
      - The divided domains see no edge while ``rst_n`` is low, so
        ``ls_strobe`` stays high through a mid-traffic reset, the codes are
@@ -44,7 +45,7 @@ First review
      - Bench run ``reset_core``: ``rst_n`` while ``ls_strobe`` is high and
        in mid-solve, no ``ls_clk`` edge in reset, first edge with strobe low
        and reset codes, no curve write in reset.
-     - not run yet
+     - pass, bench run reset_core (commit 36e141f)
    * - DR3
      - Domains released on different core edges drop the pair of a pixel
        that arrives in the first cycle after reset.
@@ -54,7 +55,7 @@ First review
      - Bench run ``reset_core``: ``pix_in_sof`` in the first cycle after
        ``rst_n`` rises is ignored, the next frame's statistics match the
        model.
-     - not run yet
+     - pass, bench run reset_core (commit 36e141f)
    * - DR4
      - A toggle handshake across ``pclk`` is left with equal toggles after a
        reset of one side following an even number of writes, so the core
@@ -65,7 +66,7 @@ First review
        again after either reset.
      - Bench runs ``reset_apb`` and ``reset_both``: resets after even and odd
        numbers of writes and in each cycle of a transfer.
-     - not run yet
+     - pass, bench runs reset_apb and reset_both (commit 36e141f)
    * - DR5
      - A frame end sent straight to the solver arrives before the last pairs
        reach the histogram, so the read-and-clear loses a count or carries a
@@ -75,7 +76,7 @@ First review
        the solver after the last histogram write and zone-row store.
      - Bench run ``frames``: frames whose last pixels fall in bin 0, results
        compared with the model every frame.
-     - not run yet
+     - pass, bench run frames (commit 36e141f)
    * - DR6
      - A frame end from the line count alone starts the solver early on an
        extra ``pix_in_eol`` and never on a missing one.
@@ -85,7 +86,7 @@ First review
        are marked broken and not solved.
      - Bench run ``frames``: extra and missing line ends, frame start in
        mid-line.
-     - not run yet
+     - pass, bench run frames (commit 36e141f)
    * - DR7
      - A flop divider behind a second scan mux adds about 150 ps to the
        divided clocks and exceeds the 420 ps insertion limit.
@@ -100,28 +101,29 @@ First review
      - serious
      - ``ls_clk`` held low while ``scan_mode`` is high.
      - Bench run ``shift``; scan shift simulation through every chain.
-     - not run yet
+     - pass, bench run shift (commit 36e141f); chain simulation not run
+       yet
    * - DR9
      - Histogram forwarding keyed on the bin misses two pixels in bins 2k
        and 2k+1, which share a word, and loses a count.
      - minor
      - Forwarding on the word address.
      - Bench run ``frames``: consecutive pixels in bins 2k and 2k+1.
-     - not run yet
+     - pass, bench run frames (commit 36e141f)
    * - DR10
      - The first frame after ``rst_n`` reads uninitialised curves.
      - minor
      - Unity gain until the first complete solve has written every curve.
      - Four-state simulation after reset; bench run ``reset_core``
        compares the first frame with the model at unity gain.
-     - not run yet
+     - pass, known_outputs_tb and bench run reset_core (commit 36e141f)
    * - DR11
      - The timing budget counted 5% OCV and the skew aim once.
      - minor
      - Separate rows: 657 ps left on the core path and 492 ps on the curve
        read path.
      - Placed timing at SS in the trial netlist.
-     - not run yet
+     - met at placement: +75.9 ps on clk_core (run place_3)
    * - DR12
      - Eight macros and four channels take 338 um of 410 um, which 10 um
        halos cannot fit; the root was drawn off centre; the corner sinks are
@@ -130,14 +132,14 @@ First review
      - Halos at most 2 um, capture column at least 20 um, root at the
        centre, clock budget on 256 um.
      - Floorplan check in CI: halos, orientation, pin sides.
-     - not run yet
+     - pass, floorplan check on run place_3
    * - DR13
      - The curve macro's read pins sit at the bottom of its pin edge, far
        from the bank mux.
      - minor
      - West macro of a pair R180, east macro MX.
      - Floorplan check in CI: macro orientation.
-     - not run yet
+     - pass, floorplan check on run place_3
 
 Second review
 -------------
@@ -160,7 +162,7 @@ Second review
        of both macros; the pixel input stays closed until that is done.
      - Bench run ``reset_core``: reset in mid-frame, then the next frame's
        results compared with the model.
-     - not run yet
+     - pass, bench run reset_core (commit 36e141f)
    * - DR15
      - A frame ended by ``pix_in_sof`` lets the next frame count into
        statistics that the solver is still reading.
@@ -169,7 +171,7 @@ Second review
        a frame that starts in that interval is not counted and sets
        ``STATUS.FRAME_SKIPPED``.
      - Bench run ``frames``: frame start within 64 cycles of a frame end.
-     - not run yet
+     - pass, bench run frames (commit 36e141f)
    * - DR16
      - Leaving scan shift without a reset leaves the reset sequencer and the
        divider in a shifted state.
@@ -177,7 +179,8 @@ Second review
      - The sequencer is unscanned and held in its start state while
        ``scan_mode`` is high, as is the divider.
      - Bench run ``shift``; divider phase simulation after shift.
-     - not run yet
+     - pass, bench run shift and divider phase simulation (commit
+       36e141f)
    * - DR17
      - After ``rst_n`` the light-source driver keeps the codes it held before
        the reset.
@@ -185,7 +188,7 @@ Second review
      - One ``ls_strobe`` with the reset codes after the quarter domain
        leaves reset, before the pixel input opens.
      - Bench run ``reset_core``.
-     - not run yet
+     - pass, bench run reset_core (commit 36e141f)
    * - DR18
      - The first frame after ``rst_n`` runs on default geometry because the
        configuration has not yet arrived from the register file.
@@ -194,4 +197,4 @@ Second review
        whole configuration has arrived; the interface specification gives
        the longest delay.
      - Bench run ``reset_core`` with non-default geometry.
-     - not run yet
+     - pass, bench run reset_core (commit 36e141f)
