@@ -7,6 +7,8 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # the scan clock is held low outside shift
 set_case_analysis 0 [get_ports scan_clk]
+# the scan inputs reach only SI pins and are held low outside shift
+set_case_analysis 0 [get_ports scan_in*]
 
 # clk_core
 create_clock -name clk_core -period 889 [get_ports clk_core]
@@ -76,6 +78,13 @@ set_output_delay {*}$apb_reference -min 0 $apb_outputs
 set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # their release is resolved by the synchronizers
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# scan outputs
+# scan_out carries the last flop of each chain, which nothing outside reads in
+# functional mode, so one core period bounds it
+set_max_delay 889 -ignore_clock_latency -to [get_ports scan_out*]
+# likewise no hold requirement
+set_false_path -hold -to [get_ports scan_out*]
 
 # pclk crossings
 # configuration and status cross by toggle handshakes through two-stage

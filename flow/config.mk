@@ -41,6 +41,7 @@ export PDN_TCL = $(LTM_FLOW)/pdn.tcl
 export PLACE_DENSITY ?= 0.50
 export PRE_IO_PLACEMENT_TCL = $(LTM_FLOW)/pins.tcl
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(LTM_FLOW)/scan_stitch.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

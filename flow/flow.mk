@@ -71,6 +71,7 @@ flow-ci: floorplan
 # floorplan and scan targets on the placed design
 floorplan-check:
 	LAYOUT_DESIGN=$(RESULTS)/3_place.odb LAYOUT_CONFIG=flow/config.mk $(LAYOUT_CMD) flow/check_floorplan.tcl
+	LAYOUT_DESIGN=$(RESULTS)/3_place.odb $(LAYOUT_CMD) flow/check_scan.tcl
 
 picture:
 	LAYOUT_DESIGN=$(BUILD_DIR)/placed.def LAYOUT_IMAGE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
@@ -78,6 +79,8 @@ picture:
 
 clean-layout:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(OBJECTS)
+
+include flow/scan.mk
 
 # the including makefile chooses the default goal
 .DEFAULT_GOAL :=

@@ -9,3 +9,7 @@ place_3,2026-12-25,9c3de44 + working tree,detailed placement,75.9,0.0,9.1,0.100,
 early_2,2026-12-25,9c3de44 + working tree,early sign-off,,,,,,,PARTIAL with 5 checks passed
 equiv_1,2026-12-25,9c3de44 + working tree,equivalence of place_3,,,,,,,equivalent with scan_en held at 0
 cts_trial,2026-12-25,9c3de44 + working tree,clock tree,38.8,0.0,10.0,,,,trial of the clock tree step without hold repair
+scan_1,2026-12-25,872071a + working tree,detailed placement,79.4,0.0,11.5,0.100,,19963,16 chains and 3 lockups; floorplan and scan checks clean
+scan_shift_1,2026-12-25,872071a + working tree,scan shift simulation of scan_1,,,,,,,every chain returned its pattern; BENCH PASS
+equiv_2,2026-12-25,872071a + working tree,equivalence of scan_1,,,,,,,equivalent with scan_en and scan_mode held at 0
+early_3,2026-12-25,872071a + working tree,early sign-off,,,,,,,PARTIAL with 5 checks passed
