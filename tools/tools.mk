@@ -22,13 +22,17 @@ EQUIV_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_
 	$(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 # The checker refuses paths through links and inputs beside its job, so the
-# job runs in the real folder with its inputs one folder below.
+# job runs in the real folder with its inputs one folder below. The chains
+# drive scan_out, which the RTL ties low, so the port comes off the reference
+# and off a copy of the netlist.
 equiv:
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/out/lib
 	$(SYNTH_EXE) ref --top ltm -G ZONE_COLS=$(ZONE_COLS) $(foreach library,$(EQUIV_LIBS),--lib $(library)) \
-		-o $(EQUIV_DIR)/out/ref.v --findings $(EQUIV_DIR)/out/ref.findings -f rtl/files.f
-	LAYOUT_DESIGN=$(RESULTS)/3_place.odb LAYOUT_NETLIST=$(EQUIV_DIR)/out/net.v $(LAYOUT_CMD) flow/write_netlist.tcl
+		--remove-port scan_out -o $(EQUIV_DIR)/out/ref.v --findings $(EQUIV_DIR)/out/ref.findings -f rtl/files.f
+	LAYOUT_DESIGN=$(RESULTS)/3_place.odb LAYOUT_NETLIST=$(EQUIV_DIR)/placed.v $(LAYOUT_CMD) flow/write_netlist.tcl
+	perl -0777 -pe 's/,\s*scan_out(?=\s*[,)])//; s/^\s*output \[15:0\] scan_out;/ wire [15:0] scan_out;/m' \
+		$(EQUIV_DIR)/placed.v > $(EQUIV_DIR)/out/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/out/stages
 	for library in $(EQUIV_LIBS); do zcat -f $$library > $(EQUIV_DIR)/out/lib/$$(basename $$library .gz); done
-	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
+	sed 's/^threads: .*/threads: $(NUM_CORES)/' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_CMD) job.yaml
