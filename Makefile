@@ -29,13 +29,15 @@ signoff-early:
 	$(SIGNOFF) run signoff/ltm.toml --early build/ltm/placed.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # every landing: bench with mutants and coverage, the flow to placement with
-# its checks, equivalence of the placed netlist, and the early sign-off
+# its checks, equivalence and scan shift of the placed netlist, and the early
+# sign-off
 ci:
 	$(SIGNOFF) run signoff/ltm.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci
 	$(MAKE) flow-ci
 	$(MAKE) place
 	$(MAKE) floorplan-check
 	$(MAKE) equiv
+	$(MAKE) scan-shift
 	$(MAKE) signoff-early
 	$(MAKE) divider-phase
 	$(MAKE) known-outputs
