@@ -474,3 +474,121 @@ Each check was seen to fail on a bad input. ``divider_phase_tb`` fails with
 failed with 300 errors on a copy of the apply pipeline in which unity gain no
 longer depended on ``curves_valid``, because the pixels then carried the
 unknown macro contents.
+
+Own checks
+----------
+
+Three checks hold the final layout to the targets that the sign-off does not
+measure in this form. Each reads the layout as DEF, with the LEF and Liberty
+of the kit, prints a line starting with ``FAIL`` for every miss and exits
+non-zero on any miss. ``make own-checks`` runs all three on
+``$(BUILD_DIR)/results/6_final.def``. Before routing,
+``make own-checks-placed`` runs them on the placed DEF with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 28 34
+
+   * - Check (target)
+     - Script
+     - Limit
+     - Seen to fail
+   * - Clock table (``clock-table``)
+     - ``flow/clock_table.tcl``, ``flow/clock_table.py``
+     - Insertion delay 350 ps on ``clk_core``, 420 ps on ``clk_half`` and
+       ``clk_quarter``. Skew 80 ps within each domain and between the
+       registers of each crossing. Clock-path slew as the constraints set it.
+     - A trial clock tree of the placed design, with parasitics estimated
+       from placement, failed with 362.6 ps of ``clk_core`` insertion at SS.
+       A trial routed layout passed, and failed with
+       ``CLOCK_SKEW_LIMIT_PS=20`` and with copies of both constraints that
+       add ``set_max_transition 25 -clock_path [all_clocks]`` (9,213 pins
+       over at SS in ``func``). Without the sign-off's parasitics it stops
+       with a message.
+   * - SLVT share (``slvt-share``)
+     - ``flow/slvt_share.tcl``
+     - SLVT cells at most 25% of the standard cells.
+     - A copy of the placed DEF with 8,000 LVT cells swapped to their SLVT
+       twins failed at 30.6%, and the placed DEF (3.5%) failed with
+       ``SLVT_LIMIT_PCT=3``.
+   * - Outline (``outline-check``)
+     - ``flow/check_floorplan.tcl``
+     - Outline 4:1 within 0.05. Utilization 54% within 3 points (51% to
+       57%).
+     - A copy of the placed DEF with the die cut to 90 um high failed at
+       4.344:1, and one with the die and every row twice as long failed at
+       8:1 and 26.9%.
+
+Clock table
+~~~~~~~~~~~
+
+The table is measured in each mode (``func`` and ``shift``, with their own
+constraints) at the slow (SS) and fast (FF) corners, the macros at their
+typical view. Every mode and corner has a timer session of its own, because a
+generated clock's latency mixes the corners when several are loaded. The
+parasitics are those that the sign-off extracted for each corner
+(``parasitics/SS.spef`` and ``FF.spef`` in its output folder,
+``SIGNOFF_OUT``), so the table is made after the sign-off and rests on the
+same extraction. The report is written to ``$(REPORTS)/clock_table.rst``.
+
+The latency of a sink is the rising arrival at a register or macro clock
+pin, midway between the early and the late arrival. A sink belongs to the
+domain of the clock that reaches it in ``func``. The insertion delay of a
+domain is the largest latency of its sinks, and its skew is the spread of
+their latencies. A crossing is a pair of registers, one on ``clk_core`` and
+one on a divided clock, joined by a timed path. The pairs are found from the
+fan-in of every register input, with case analysis applied. The skew of a
+pair is the latency of the capturing register less that of the launching one.
+
+In ``shift``, ``scan_clk`` reaches every sink through the root muxes and the
+divider gates. Its latencies are reported for the same domains and crossings,
+but are not held to the limits, which apply to the functional clocks. Note
+that the kit's clock gates pass no rising edge in the timer while ``SE`` is
+held at 1, so the table reads a copy of the sequential Liberty without that
+arc condition. Without it ``scan_clk`` reached 2,051 of 9,005 sinks in a trial
+layout.
+
+Where the constraints set ``set_max_transition -clock_path``, the slew at
+every pin of the clock network (buffers, gates, muxes and clock pins) is read
+in each mode and at each corner and held to the limit of its clock.
+
+SLVT share and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SLVT share counts the standard cells of the DEF. Taps, fill and decap
+cells are left out, because they carry no logic and their number follows the
+rows, and counting them would lower the share. The outline check is the
+floorplan check of continuous integration, run on the final DEF. Its
+utilization counts cells, taps and macros over the core area, with fill and
+decap left out, and it also holds the macros, pins, blockages and scan flops
+to the floorplan.
+
+Settings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Variable
+     - Default
+     - Use
+   * - ``CHECK_DEF``
+     - ``$(RESULTS)/6_final.def``
+     - Layout for all three checks.
+   * - ``SIGNOFF_OUT``
+     - ``build/signoff/final``
+     - Output folder of the sign-off run whose parasitics are read.
+   * - ``CLOCK_SPEF_DIR``
+     - ``$(SIGNOFF_OUT)/parasitics``
+     - Empty to estimate the parasitics from placement.
+   * - ``CLOCK_SDC_DIR``
+     - ``constraints``
+     - Folder of ``func.sdc`` and ``shift.sdc``.
+   * - ``CLOCK_IDEAL``
+     - 0
+     - 1 for ideal clocks (latency 0).
+   * - ``CLOCK_CORE_LIMIT_PS``, ``CLOCK_DIVIDED_LIMIT_PS``,
+       ``CLOCK_SKEW_LIMIT_PS``, ``SLVT_LIMIT_PCT``
+     - 350, 420, 80, 25
+     - Limits, lowered only to see a check fail.

@@ -1,0 +1,65 @@
+PYTHON ?= python3
+
+CHECKS_DIR = $(abspath $(BUILD_DIR))/checks
+CHECK_DEF ?= $(RESULTS)/6_final.def
+
+# limits of the specification
+SLVT_LIMIT_PCT ?= 25
+CLOCK_CORE_LIMIT_PS ?= 350
+CLOCK_DIVIDED_LIMIT_PS ?= 420
+CLOCK_SKEW_LIMIT_PS ?= 80
+
+# The clock table reads the parasitics that the sign-off extracted, one file
+# a corner, so it runs after the sign-off. Left empty, they are estimated
+# from placement.
+SIGNOFF_OUT ?= $(dir $(abspath $(BUILD_DIR)))signoff/final
+CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+CLOCK_SDC_DIR ?= constraints
+CLOCK_IDEAL ?= 0
+CLOCK_CORNERS = SS FF
+CLOCK_MODES = func shift
+CLOCK_WORK = $(CHECKS_DIR)/clock_table
+CLOCK_REPORT ?= $(REPORTS)/clock_table.rst
+
+.PHONY: own-checks own-checks-placed clock-table slvt-share outline-check
+
+own-checks: outline-check slvt-share clock-table
+
+# before routing: the placed design with ideal clocks
+own-checks-placed: CHECK_DEF = $(BUILD_DIR)/placed.def
+own-checks-placed: CLOCK_SPEF_DIR =
+own-checks-placed: CLOCK_IDEAL = 1
+own-checks-placed: CLOCK_REPORT = $(REPORTS)/clock_table_placed.rst
+own-checks-placed: outline-check slvt-share clock-table
+
+# insertion delay, skew and clock slew, each mode at each corner
+clock-table:
+	rm -rf $(CLOCK_WORK) && mkdir -p $(CLOCK_WORK) $(dir $(CLOCK_REPORT))
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+		spef=$(if $(CLOCK_SPEF_DIR),$(abspath $(CLOCK_SPEF_DIR))/$$corner.spef); \
+		if [ -n "$$spef" ] && [ ! -f "$$spef" ]; then echo "FAIL clock table: no $$spef, the sign-off must run first"; exit 1; fi; \
+		LAYOUT_DESIGN=$(CHECK_DEF) LAYOUT_SDC=$(CLOCK_SDC_DIR)/$$mode.sdc CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+		CLOCK_SPEF=$$spef CLOCK_IDEAL=$(CLOCK_IDEAL) CLOCK_WORK=$(CLOCK_WORK) CLOCK_RESULT=$(CLOCK_WORK)/$${mode}_$$corner.tsv \
+			$(OPEN_LAYOUT_CMD) flow/clock_table.tcl > $(CLOCK_WORK)/$${mode}_$$corner.log 2>&1 \
+			|| { tail -5 $(CLOCK_WORK)/$${mode}_$$corner.log; echo "FAIL clock table: $$mode $$corner did not finish"; exit 1; }; \
+	done; done
+	$(PYTHON) flow/clock_table.py --output $(CLOCK_REPORT) --layout $(CHECK_DEF) \
+		--parasitics "$(if $(CLOCK_SPEF_DIR),from $(CLOCK_SPEF_DIR),estimated from placement)" \
+		--core-limit $(CLOCK_CORE_LIMIT_PS) --divided-limit $(CLOCK_DIVIDED_LIMIT_PS) --skew-limit $(CLOCK_SKEW_LIMIT_PS) \
+		$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_WORK)/$(mode)_$(corner).tsv))
+
+# share of SLVT cells
+slvt-share:
+	mkdir -p $(CHECKS_DIR)
+	LAYOUT_DESIGN=$(CHECK_DEF) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(OPEN_LAYOUT_CMD) flow/slvt_share.tcl \
+		> $(CHECKS_DIR)/slvt_share.log 2>&1; status=$$?; \
+		grep -E "^(slvt share|FAIL)|Error" $(CHECKS_DIR)/slvt_share.log; exit $$status
+
+# utilization, outline and the other floorplan targets
+# The floorplan check reads pin shapes by a call that openroad lacks, so it
+# runs in the router's session, as floorplan-check does.
+outline-check:
+	mkdir -p $(CHECKS_DIR)
+	LAYOUT_DESIGN=$(CHECK_DEF) LAYOUT_CONFIG=flow/config.mk $(LAYOUT_CMD) flow/check_floorplan.tcl \
+		> $(CHECKS_DIR)/outline.log 2>&1; status=$$?; \
+		grep -E "^(outline|FAIL|floorplan check)|Error" $(CHECKS_DIR)/outline.log; exit $$status
