@@ -9,6 +9,9 @@ SYNTH_SUMMARY = grep -h "^Note: \[FLOW-040\]"
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 LAYOUT_CMD = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 export OPENROAD_EXE = $(LAYOUT_EXE)
+# laypnr's tree builder: buffers only, a slew aim of 70 ps at the slow corner
+# and 60 ps of skew, which it would otherwise spend on timing
+export CTS_TOOL_ARGS = -no_inverters -max_slew 70 -max_skew 60
 
 # pictures and other open steps
 OPEN_LAYOUT_EXE ?= openroad
