@@ -16,6 +16,10 @@ export CORNER = WC
 MACROS = fakeram7_64x256 fakeram_256x64 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# setup at the slow corner, hold also at the fast one; the macros have one view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(LTM_FLOW)/setrc.tcl
 
@@ -48,7 +52,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # clock tree
+export PRE_CTS_TCL = $(LTM_FLOW)/cts.tcl
+# Clusters of up to 40 registers and no buffer below BUFx6f keep the tree
+# to about 330 ps. The slow library sizes the buffers. CTS_TOOL_ARGS adds the
+# tree builder's own limits on slew and skew.
+export CTS_ARGS = -buf_list "BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
+	-library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120 -apply_ndr none -sink_clustering_size 40 $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
 export POST_CTS_TCL = $(LTM_FLOW)/post_cts.tcl
 export LTM_SDC = $(SDC_FILE)
 export SKIP_REPORT_METRICS = 1

@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES = $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: synth floorplan place flow-ci floorplan-check picture equiv clean-layout
+.PHONY: synth floorplan place cts route final flow-ci floorplan-check picture picture-routed equiv clean-layout
 
 # synthesis
 $(SYNTH_DIR)/ltm.v: $(RTL_FILES) rtl/files.f constraints/func.sdc tools/synth.tcl
@@ -62,6 +62,18 @@ place: floorplan
 	LAYOUT_DESIGN=$(RESULTS)/3_place.odb LAYOUT_SDC=constraints/func.sdc LAYOUT_DEF=$(BUILD_DIR)/placed.def \
 		LAYOUT_REPORT=$(REPORTS)/place_timing.rpt $(LAYOUT_CMD) flow/report_place.tcl
 
+# clock trees with timing repair
+cts: place
+	$(ORFS) cts
+
+# global route with repair, detailed route and fill cells
+route: cts
+	$(ORFS) route
+
+# final database and DEF, extraction and the merged GDS
+final: route
+	$(ORFS) finish
+
 # continuous integration: synthesis, floorplan and global placement
 flow-ci: floorplan
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
@@ -76,6 +88,10 @@ floorplan-check:
 picture:
 	LAYOUT_DESIGN=$(BUILD_DIR)/placed.def LAYOUT_IMAGE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
 		$(OPEN_LAYOUT_CMD) flow/picture.tcl
+
+picture-routed:
+	LAYOUT_DESIGN=$(RESULTS)/6_final.def LAYOUT_IMAGE=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
+		$(OPEN_LAYOUT_CMD) flow/picture_routed.tcl
 
 clean-layout:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(OBJECTS)
