@@ -13,3 +13,16 @@ scan_1,2026-12-25,872071a + working tree,detailed placement,79.4,0.0,11.5,0.100,
 scan_shift_1,2026-12-25,872071a + working tree,scan shift simulation of scan_1,,,,,,,every chain returned its pattern; BENCH PASS
 equiv_2,2026-12-25,872071a + working tree,equivalence of scan_1,,,,,,,equivalent with scan_en and scan_mode held at 0
 early_3,2026-12-25,872071a + working tree,early sign-off,,,,,,,PARTIAL with 5 checks passed
+cts_1,2026-12-25,36e141f + working tree,clock tree,52.3,0.0,15.0,,,,registers 412 to 437 ps and memories up to 496 ps against the 350 ps limit
+cts_2,2026-12-25,36e141f + working tree,clock tree,55.8,0.0,15.0,,,,port feed buffer and clusters of 40: registers 324 to 358 ps but curve memories up to 406 ps
+cts_3,2026-12-25,36e141f + working tree,clock tree,57.0,0.0,15.0,,,,two buffers per memory: every memory within 15 ps of its clock's mean
+route_1,2026-12-25,36e141f + working tree,GDS,57.1,0.0,12.2,0,0,,routed with no violation; double-width trunk rule written as taper
+route_2,2026-12-25,36e141f + working tree,GDS,80.8,0.0,12.9,0,0,,stronger drivers for late registers made clk_core later (347.8 against 340.7 ps); taken out
+final_1,2026-12-25,429f126 + working tree,GDS,64.7,0.0,10.5,0,0,20700,first layout given to the sign-off
+signoff_1,2026-12-25,429f126 + working tree,sign-off,71.1,0.0,-69.6,0,0,20571,FAIL slack (shift hold) and electrical (scan_mode select slew; pclk port without buffer)
+route_3,2026-12-25,429f126 + working tree,GDS,81.9,0.0,10.6,0,0,,pclk root delayed to the core mean: shift hold -112.3 ps from core to pclk
+route_4,2026-12-25,429f126 + working tree,GDS,56.1,0.0,11.0,0,0,,pclk root beside the core root: shift hold -40.5 ps from pclk to core
+final_2,2026-12-25,429f126 + working tree,GDS,75.4,0.0,4.8,0,0,20733,hold between pclk and the core clocks repaired as in shift; no shift hold miss
+signoff_2,2026-12-25,429f126 + working tree,sign-off,79.6,0.0,10.7,0,0,20604,SIGNOFF PASS with 28 checks passed
+scan_shift_2,2026-12-25,85ff383 + working tree,scan shift simulation of final_2,,,,,,,every chain returned its pattern; BENCH PASS
+checks_1,2026-12-25,85ff383 + working tree,own checks of final_2,,,,,,,outline 4.000:1 at 55.8%; SLVT share and clock table clean
