@@ -94,15 +94,17 @@ First review
      - Divided clocks are gated copies of clk_core on one tree; the clock
        script measures the crossing registers' arrivals and corrects them.
      - Clock-tree run and clock table.
-     - not run yet (clock tree not built in the trial netlist)
+     - pass: insertion 281.8 to 316.5 ps on clk_core and at most 310.2 ps
+       on the divided clocks, crossing skew -22.0 to +11.2 ps (clock table,
+       run signoff_2)
    * - DR8
      - In scan shift ``ls_clk`` runs at the scan rate while the codes carry
        chain data, so the laser driver loads random currents.
      - serious
      - ``ls_clk`` held low while ``scan_mode`` is high.
      - Bench run ``shift``; scan shift simulation through every chain.
-     - pass, bench run shift (commit 36e141f); chain simulation not run
-       yet
+     - pass, bench run shift (commit 36e141f) and scan shift simulation of
+       the routed netlist (run signoff_2)
    * - DR9
      - Histogram forwarding keyed on the bin misses two pixels in bins 2k
        and 2k+1, which share a word, and loses a count.

@@ -561,3 +561,10 @@ with a lockup latch where a chain crosses trees. The divider counter, the
 reset synchronizers and the reset sequencer are the only unscanned registers,
 because each must keep its state while ``scan_mode`` is high or is the first
 stage of a synchronizer.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6ef1558, after the first routed layout passed the
+sign-off command in both modes. From then on an RTL change needs a reason from
+a report, a review or a failing test, and the run records name it.
