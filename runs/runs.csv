@@ -26,3 +26,4 @@ final_2,2026-12-25,429f126 + working tree,GDS,75.4,0.0,4.8,0,0,20733,hold betwee
 signoff_2,2026-12-25,429f126 + working tree,sign-off,79.6,0.0,10.7,0,0,20604,SIGNOFF PASS with 28 checks passed
 scan_shift_2,2026-12-25,85ff383 + working tree,scan shift simulation of final_2,,,,,,,every chain returned its pattern; BENCH PASS
 checks_1,2026-12-25,85ff383 + working tree,own checks of final_2,,,,,,,outline 4.000:1 at 55.8%; SLVT share and clock table clean
+release_1,2026-12-25,aa9c518,make signoff from a clean checkout,79.6,0.0,10.7,0,0,20603,SIGNOFF PASS with 29 checks; own scripts clean
