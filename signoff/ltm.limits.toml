@@ -1,7 +1,7 @@
 # the specification's limits for the level ltm
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -126,3 +126,8 @@ max = 17
 [[goal]]
 figure = "bench_solve_quarter_cycles"
 max = 60000
+
+# outline at 54% utilization of the frozen design's placed area
+[[goal]]
+figure = "die_area_um2"
+max = 38500
