@@ -5,6 +5,23 @@ module ltm_clock_mux (
   output wire clk_out
 );
 
-  assign clk_out = scan_mode ? scan_clk : clk;
+  // One kit cell carries the clock, so that the root keeps its name through
+  // synthesis and the clock tree, the constraints and the integration notes
+  // can name it. The kit has no two-input multiplexer, so an AND-OR with an
+  // inverted select serves.
+  wire functional;
+
+  INVx2_ASAP7_75t_L u_select (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x2_ASAP7_75t_L u_cell (
+    .A1 (clk),
+    .A2 (functional),
+    .B1 (scan_clk),
+    .B2 (scan_mode),
+    .Y  (clk_out)
+  );
 
 endmodule

@@ -34,3 +34,24 @@ module DFFASRHQNx1_ASAP7_75t_L (
   end
 
 endmodule
+
+module INVx2_ASAP7_75t_L (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x2_ASAP7_75t_L (
+  input  wire A1,
+  input  wire A2,
+  input  wire B1,
+  input  wire B2,
+  output wire Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
