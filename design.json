@@ -68,7 +68,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=shift"
+      "+test=shift",
+      "+test=status"
     ]
   },
   "spec": "doc/spec.rst",

@@ -463,13 +463,12 @@ released synchronously inside the block.
    divided edge on that first core edge already sees its domain in reset. ``pix_out_valid`` is 0 and the pixel input is closed.
    After ``rst_n`` rises, the reset sequencer starts the divider and releases
    all three domains together once the half and quarter domains have had at
-   least two edges each; release happens within 16 core cycles of ``rst_n``
-   rising. The register file notices the reset, stops any configuration
-   transfer, and sends the whole configuration again after the core domains
-   are out of reset. The register file keeps its values and stays usable
-   throughout. Its status registers return to their reset values. Histogram
-   memories are cleared before the pixel input opens, so no count from before
-   the reset survives.
+   least two edges each, on the core edges given below. The register file
+   notices the reset, stops any configuration transfer, and sends the whole
+   configuration again after the core domains are out of reset. The register
+   file keeps its values and stays usable throughout. Its status registers
+   return to their reset values. Histogram memories are cleared before the
+   pixel input opens, so no count from before the reset survives.
 
 ``presetn``
    The register file returns to its reset values and its status bits clear.
@@ -484,11 +483,45 @@ cycles. These cover the reset synchronizers, the crossing of each reset into
 the other clock for the configuration and status transfers, and the reset
 sequencer. Both clocks must run during a reset.
 
-The pixel input opens no earlier than the release of the core domains plus the
-configuration transfer and the histogram clear (128 half cycles), and no later
-than 8 ``pclk`` cycles plus 320 core cycles after ``rst_n`` rises, when
-``presetn`` is high. A ``pix_in_sof`` earlier than 16 core cycles after
-``rst_n`` rises is always ignored.
+The release after ``rst_n`` takes a fixed number of core edges, counted from
+edge 1, the first rising edge of ``clk_core`` after ``rst_n`` rises. When
+``rst_n`` rises inside the setup and hold window of a core edge, the reset
+synchronizer can take one edge more, and every figure is then one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Core edge
+     - Event
+   * - 3
+     - The divider starts. ``clk_half`` rises at edges 4, 6, 8 and 10,
+       ``clk_quarter`` at edges 6 and 10.
+   * - 10
+     - The sequencer releases the three domains. The core domain runs from
+       edge 11, the half domain from edge 12 and the quarter domain from
+       edge 14.
+   * - 14
+     - First ``ls_clk`` rising edge, with ``ls_strobe`` low and the codes at
+       4095.
+   * - 22
+     - ``ls_strobe`` rises with the codes at 4095.
+   * - 26
+     - The driver captures the reset strobe at the fourth ``ls_clk`` rising
+       edge, and ``ls_strobe`` falls.
+   * - 266
+     - The histogram clear (128 half cycles from edge 12) ends. A
+       ``pix_in_sof`` sampled at this edge or earlier is ignored.
+   * - 267
+     - First edge at which a sampled ``pix_in_sof`` opens the pixel input.
+       Its pixel leaves at edge 283.
+
+The pixel input opens at the first ``pix_in_sof`` sampled at edge 267 or later
+once the configuration has arrived from the register file. With ``presetn``
+high, or released together with ``rst_n``, the configuration arrives by edge
+48 at the specified clocks, so a ``pix_in_sof`` sampled at edge 267 opens the
+input. The upper bound on the opening, with ``presetn`` high, stays 8
+``pclk`` cycles plus 320 core cycles after ``rst_n`` rises.
 
 Test
 ----

@@ -99,9 +99,11 @@ Checks in every run
    * - Pixel input
      - A pixel is expected to be accepted when the case says so, or, for the
        bench's own traffic, by the opening rule of the interface
-       specification. A ``pix_in_sof`` 520 core cycles or more after
-       ``rst_n`` rises opens the input, and one within 16 cycles is ignored.
-       The bench sends none in between.
+       specification. Counting the first core edge after ``rst_n`` rises as
+       edge 1, a ``pix_in_sof`` sampled at edge 267 or later opens the input
+       and one sampled earlier is ignored. The bench never releases
+       ``presetn`` after ``rst_n``, so the configuration has always arrived
+       by edge 267.
    * - APB
      - Exactly one wait state per transfer, except for transfers that meet
        ``presetn``. ``apb_prdata`` is 0 outside the completing cycle of a
@@ -109,13 +111,15 @@ Checks in every run
        cycles after it rises. ``apb_pslverr`` at completion is as expected.
    * - ``ls_clk``
      - Low and without a rising edge while ``rst_n`` is low and while
-       ``scan_mode`` is high. Once running after a reset, rising edges exactly
-       4 core cycles apart, high for 2 core cycles and low for 2.
+       ``scan_mode`` is high. The first rising edge after ``rst_n`` at core
+       edge 14. Once running, rising edges exactly 4 core cycles apart, high
+       for 2 core cycles and low for 2.
    * - Codes and strobe
      - They change only at the core edge on which ``ls_clk`` rises. The first
        rising edge after ``rst_n`` carries ``ls_strobe`` low and the codes
-       4095. A strobe with the codes 4095 is captured by the 10th rising edge
-       after reset and launched before the first accepted pixel.
+       4095. The strobe with the codes 4095 is launched at core edge 22,
+       before the first accepted pixel, and captured by the fourth rising
+       edge.
        ``ls_strobe`` is never captured at two rising edges in a row. Every
        later strobe carries the codes of the next expected record.
    * - Run time
@@ -184,11 +188,14 @@ Runs
        ``ls_strobe`` is high after one configuration write, and while a frame
        streams after two writes with a write during the reset. A
        ``pix_in_sof`` and pixels follow in the first core cycle after the
-       first two resets. Then the reset case without register writes.
-     - Output and light-source checks through each reset, launched codes of
-       the first frame against the case, registers keep their values, status
-       registers at reset values, the reset case in full.
-     - DR2, DR3, DR4
+       first two resets, and ``pix_in_sof`` in every cycle up to edge 266.
+       Then ``rst_n`` with the probe frame size in the registers and a probe
+       frame from edge 267, and the reset case without register writes.
+     - Output and light-source checks through each reset, the release
+       edges, launched codes of the first frame against the case, registers
+       keep their values, status registers at reset values, the probe frame
+       accepted from edge 267, the reset case in full.
+     - DR2, DR3, DR4, DR17
    * - ``reset_apb``
      - ``presetn`` alone at 9 points: after one and after two writes, in
        each of the three ``pclk`` cycles of a write, and 0, 2, 4 and 6
@@ -196,7 +203,7 @@ Runs
        configuration transfer runs. Each is followed by a read in the first
        ``pclk`` cycle after ``presetn`` rises. The points run once while pixels stream and once before a probe
        frame. Then ``rst_n`` alone after one and two writes before a probe
-       frame, and the presetn case.
+       frame from edge 267, and the presetn case.
      - Pixels unharmed during ``presetn``, the extended read completes,
        registers read back defaults (or the value of a write cut by the
        reset), and the core uses what the registers hold (see Probe frame).
@@ -208,9 +215,11 @@ Runs
      - From random traffic and random register writes: both resets at each
        of the 4 core cycles of a quarter period, and a reset 0 to 9 ``pclk``
        cycles after a write (both resets at even offsets, ``rst_n`` alone at
-       odd ones). Each is followed by records 0 and 1 of the reset case.
-       Then both resets from random traffic and the reset case in full.
-     - Output and light-source checks through each reset, registers and
+       odd ones). Each is followed by ``pix_in_sof`` in every cycle up to
+       edge 266 and by records 0 and 1 of the reset case. Then both resets
+       from random traffic and the reset case in full.
+     - Output and light-source checks through each reset, the release edges
+       at each offset of ``rst_n`` in the quarter period, registers and
        status registers after it, the first frame after it.
      - DR2, DR3, DR4
    * - ``shift``
@@ -222,6 +231,17 @@ Runs
      - ``ls_clk`` low through shift, ``ls_clk`` at the quarter rate after
        ``rst_n``, the first frame exact and its strobe received.
      - DR8
+   * - ``status``
+     - Twelve trials with ``rst_n`` one core cycle later against ``pclk``
+       from one to the next. Each sends the frame of record 1 of the reset
+       case from edge 267 and a skipped one-pixel frame during its solve,
+       and reads the five status registers back to back from the frame end
+       until the solve has committed. ``FRAME_SKIPPED`` is cleared after the
+       first read that shows it.
+     - Every read against the frame end, the commit and the skipped frame,
+       by the ``pclk`` edge that loaded it (see Status around a solve), and
+       the strobe codes.
+     - 
 
 ``scan_out`` is tied low until the chains are stitched, so its data is not
 checked.
@@ -235,6 +255,44 @@ shown by the frame size. With ``FRAME_SIZE`` = 0x00020010 (``WIDTH`` = 16,
 ``pix_in_eol`` and sets ``FRAME_BROKEN``. With the reset value the frame does
 not end. The probe is the first frame after ``rst_n``, so it is always
 counted, and ``STATUS`` is read 25 ``pclk`` cycles after its last pixel.
+
+Status around a solve
+~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification bounds the age of each status register at 12
+``pclk`` cycles and says nothing about the order in which the registers
+change. The ``status`` run therefore judges each read by the ``pclk`` edge
+that loaded its data, against three events seen at the ports: the frame end,
+the commit (the core edge on which ``ls_strobe`` rises with the new codes)
+and the sampling edge of the skipped ``pix_in_sof``. The release is the
+quarter edge after the commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register or field
+     - Expected
+   * - ``FRAME_COUNT``, ``LS_CODE_RG``, ``LS_CODE_B``, ``WHITE_LEVEL``
+     - The reset value if loaded before the commit, the value of the record
+       if loaded 120 ns or more after it, either one in between. Every field
+       of the word comes from the same one, and a register that has shown
+       the new value never shows the old one again.
+   * - ``CURVES_VALID``
+     - 0 if loaded before the frame end, 1 from 120 ns after the release.
+   * - ``SOLVER_BUSY``
+     - 0 if loaded before the frame end or 120 ns after the release, 1 from
+       120 ns after the middle of the solve until the commit.
+   * - ``FRAME_SKIPPED``
+     - 0 if loaded before the event or after the clear, 1 from 120 ns after
+       the event until the clear.
+   * - ``INPUT_OPEN``, ``CURVE_LATE``, ``FRAME_BROKEN``
+     - 1, 0 and 0 throughout.
+
+Over the trials the commit moves across the whole ``pclk`` period in steps of
+at most 1.3 ns. The polling starts one ``pclk`` cycle later and in a rotated
+register order from one trial to the next, so each register is loaded at a
+different point around the events in every trial.
 
 Held-back solves
 ~~~~~~~~~~~~~~~~
@@ -313,7 +371,8 @@ Measured run times
 ------------------
 
 Run on the RTL with ``ZONE_COLS`` = 32, one thread per run. The Verilator
-build takes about 60 s with 4 jobs and is not included.
+build takes about 60 s with 4 jobs and is not included. The eight bench runs
+take 7.3 s together in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -325,38 +384,43 @@ build takes about 60 s with 4 jobs and is not included.
      - Result
    * - ``workload``
      - 96 us
-     - 1.0 s
-     - 0.7 s
+     - 0.9 s
+     - 0.5 s
      - pass
    * - ``frames``
      - 344 us
-     - 3.2 s
-     - 1.0 s
+     - 2.1 s
+     - 0.7 s
      - pass
    * - ``apb``
      - 64 us
-     - 0.6 s
-     - 0.5 s
+     - 0.4 s
+     - 0.4 s
      - pass
    * - ``reset_core``
-     - 96 us
-     - 0.8 s
+     - 99 us
+     - 0.7 s
      - 0.6 s
      - pass
    * - ``reset_apb``
      - 75 us
-     - 0.7 s
-     - 0.7 s
+     - 0.6 s
+     - 0.6 s
      - pass
    * - ``reset_both``
-     - 168 us
-     - 0.9 s
+     - 172 us
+     - 1.5 s
      - 0.7 s
      - pass
    * - ``shift``
      - 18 us
-     - 0.1 s
-     - 0.3 s
+     - 0.2 s
+     - 0.4 s
+     - pass
+   * - ``status``
+     - 104 us
+     - 0.9 s
+     - 0.5 s
      - pass
    * - divided clocks
      - 1 us
@@ -383,15 +447,20 @@ Limits
   the reset value is accepted, and the probe frame must then agree with it.
 - The codes, gain and white level after the complete frame of one-pixel lines
   are not compared, because its statistics are undefined.
+- The ``status`` run holds each status register to its own age bound only.
+  Which snapshot one register shows against another is not specified and
+  not checked.
+- The release edges are checked with ``rst_n`` changing at a falling core
+  edge. The extra edge that the synchronizer may take when ``rst_n`` rises
+  close to a rising edge is not simulated.
 
 Mutation survivors
 ------------------
 
-The mutation run of the sign-off command left five mutants alive before the
-held-back solves and the checks of codes, gain and white level after the
-bench's own frames were added. Since then mutant 29 is caught, and the run
-reports 27 of 30 mutants caught (90 %) and 19 of 20 control mutants (95 %),
-where it reported 26 of 30 and 19 of 20 before.
+The mutation run of the sign-off command reports 28 of 30 mutants caught
+(93.3 %) and 19 of 20 control mutants (95 %). Coverage of the RTL is 98.98 %
+of lines and 97.62 % of branches. Before the exact release checks the run
+reported 27 of 30 and 19 of 20. The draw is unchanged, because the RTL is.
 
 .. list-table::
    :header-rows: 1
@@ -401,32 +470,33 @@ where it reported 26 of 30 and 19 of 20 before.
      - Change
      - Answer
    * - 2
-     - ``status_take`` in ``ltm_regs.v`` stuck at 1.
-     - Not visible at the ports. The ``pclk`` side then takes the status
-       snapshot at every ``pclk`` edge and acknowledges it at once, and the
-       core side loads the next snapshot a few core cycles after each
-       ``pclk`` edge. At the specified clocks (0.889 ns and 10 ns) every
-       snapshot is therefore taken at exactly one ``pclk`` edge, as before,
-       so every event sets its bit once and is never lost. The status
-       registers only show more recent core state than the 12 ``pclk``
-       cycles allowed.
+     - ``status_take`` in ``ltm_regs.v`` stuck at 1 (the compare of
+       ``status_req_sync`` and ``status_ack``).
+     - Survives, not visible at the ports. The ``pclk`` side then takes the
+       status snapshot at every ``pclk`` edge and acknowledges it at once,
+       and the core side loads the next snapshot a few core cycles after
+       each ``pclk`` edge. At the specified clocks every snapshot is
+       therefore taken at exactly one ``pclk`` edge, as before, so every
+       event sets its bit once and is never lost. The registers only show
+       more recent core state. Evidence is the ``status`` run, which passes
+       with the mutant applied to a copy of the RTL. The earliest read that
+       shows the new state of a solve there is loaded 16 ns after the
+       commit, against 46 ns on the RTL, and the interface specification
+       allows 120 ns.
    * - 6
      - Reset value of ``quarter_seen`` in ``ltm_clk_rst.v`` inverted.
-     - Not visible at the ports. The sequencer releases the domains after
-       one quarter edge instead of two, 4 core cycles earlier. The first
-       ``ls_clk`` edge, the reset strobe and the input opening move by the
-       same 4 cycles and stay inside the bounds of the interface
-       specification (release within 16 core cycles, the reset strobe within
-       8 quarter cycles, the opening window). The specification sets no
-       lower bound on the release that the ports could show, and every
-       quarter-domain register takes its synchronous reset on the one edge,
-       so the state after the release is the same.
+     - Caught by every run at the power-up reset. The sequencer releases the
+       domains after one quarter edge instead of two, so every release edge
+       comes 4 core cycles early. Applied to a copy of the RTL, the first
+       failure is ``light source: first ls_clk rising edge at core edge 10
+       after rst_n rose, expected 14``. The reset strobe at edge 18 and
+       the input, which then opens at edge 263, fail as well.
    * - 15
      - Read enable of the odd histogram macro stuck at 1.
-     - Not visible at the ports. The macro is read in idle cycles as well,
-       but its read data is used only in the cycle after a pixel update
-       that is not forwarded or after a solver read, and the unmutated
-       design reads the macro in both of those cycles too.
+     - Equivalent. The macro is read in idle cycles as well, but its read
+       data is used only in the cycle after a pixel update that is not
+       forwarded or after a solver read, and the unmutated design reads the
+       macro in both of those cycles too.
    * - 29
      - Bit 10 of the solver's white level inverted on its hold path, so it
        toggles on every quarter edge after the white-level step.
@@ -439,12 +509,19 @@ where it reported 26 of 30 and 19 of 20 before.
        0x00000fff``.
    * - 104
      - ``status_white`` in ``ltm_regs.v`` loaded from the snapshot in every
-       cycle without a take, instead of at the take.
-     - Not visible at the ports. ``WHITE_LEVEL`` then shows a new snapshot
-       up to 3 ``pclk`` cycles before the other status registers do. The
-       interface specification bounds only the age of each register, and
-       registers are read in separate transfers. After ``rst_n`` and after
-       ``presetn`` the core side loads a snapshot before the ``pclk`` side
-       leaves its reset, so no older or unknown value is shown.
+       ``pclk`` cycle without a take, instead of at the take.
+     - Survives, not visible at the ports. ``WHITE_LEVEL`` then shows a new
+       snapshot 2 ``pclk`` cycles before the other status registers do. A
+       read transfer takes 3 ``pclk`` cycles, so no sequence of reads can
+       find ``WHITE_LEVEL`` ahead of a register read after it, and the
+       interface specification bounds only the age of each register. After
+       ``rst_n`` and after ``presetn`` the core side loads a snapshot before
+       the ``pclk`` side leaves its reset, so no older or unknown value is
+       shown. Evidence is the ``status`` run, which passes with the mutant
+       applied to a copy of the RTL. There a read of ``WHITE_LEVEL`` loaded
+       28 ns after the commit of the solve shows the new white level, where
+       on the RTL one loaded 45 ns after it still shows the old one.
 
-Mutants 2, 6, 15 and 104 are kept as known weaknesses of the testbench.
+Mutants 2 and 104 are kept as known weaknesses of the testbench. Either
+would become visible only through a lower bound on the age of the status
+registers, which the interface specification does not give.

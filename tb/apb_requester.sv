@@ -21,6 +21,10 @@ module apb_requester (
   bit allow_extension = 0;
   int last_wait_cycles = 0;
 
+  // the completer loads read data at the pclk edge before the completing cycle
+  realtime last_capture = 0;
+  realtime pclk_rise = 0;
+
   // requester drives 1 ns after the pclk edge and samples the completer at
   // the falling edge, so neither side races the other
   realtime drive_time = -1.0;
@@ -90,6 +94,7 @@ module apb_requester (
     end
     rdata = prdata;
     slverr = pslverr;
+    last_capture = pclk_rise;
     if (!allow_extension && wait_cycles != 1)
       fail($sformatf("transfer at 0x%03x took %0d wait states, expected exactly 1", addr, wait_cycles));
     if (wait_cycles < 1)
@@ -134,6 +139,9 @@ module apb_requester (
     if (!(psel && penable && !pwrite && pready === 1'b1) && prdata !== 32'd0)
       fail($sformatf("prdata 0x%08x outside a read completion", prdata));
   end
+
+  always @(posedge pclk)
+    pclk_rise = $realtime;
 
   // pready held low in reset and for 3 pclk cycles after it
   always @(posedge pclk) begin

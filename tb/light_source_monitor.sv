@@ -14,9 +14,10 @@ module light_source_monitor (
 
   localparam logic [11:0] FULL = 12'hfff;
 
-  // the reset strobe must be captured by this rising edge after reset,
-  // counting the first edge as 1 (8 quarter cycles plus the capture edge)
-  localparam int RESET_STROBE_EDGES = 10;
+  // release timing in core edges, edge 1 being the first after rst_n rises
+  localparam int FIRST_RISE_EDGE = 14;
+  localparam int RESET_STROBE_EDGE = 22;
+  localparam int RESET_CAPTURE_RISE = 4;
 
   typedef struct {
     logic [11:0] r;
@@ -38,13 +39,16 @@ module light_source_monitor (
   int solve_quarter_count = 0;
 
   // reset strobe bookkeeping
+  longint release_cycle = 0;
   bit reset_strobe_pending = 1;
   bit reset_strobe_launched = 0;
   longint reset_strobe_launch = 0;
 
-  // codes of the last strobe launched
+  // codes and core edge of the last strobe launched
   logic [11:0] launch_r, launch_g, launch_b;
   int launches = 0;
+  realtime launch_time = 0;
+  realtime core_rise = 0;
 
   // after scan shift nothing is defined until the next rst_n
   bit after_shift = 0;
@@ -86,6 +90,7 @@ module light_source_monitor (
 
   always @(posedge clk_core) begin
     cycle++;
+    core_rise = $realtime;
     in_reset <= !rst_n;
   end
 
@@ -100,6 +105,9 @@ module light_source_monitor (
     run_length = 0;
     last_captured_strobe = 0;
   end
+
+  always @(posedge rst_n)
+    release_cycle = cycle;
 
   always @(posedge ls_clk) begin
     if (!rst_n)
@@ -131,10 +139,14 @@ module light_source_monitor (
         launch_r = ls_code_r;
         launch_g = ls_code_g;
         launch_b = ls_code_b;
+        launch_time = core_rise;
         launches++;
         if (reset_strobe_pending && !reset_strobe_launched) begin
           reset_strobe_launched = 1;
           reset_strobe_launch = cycle;
+          if (cycle - release_cycle != longint'(RESET_STROBE_EDGE))
+            fail($sformatf("reset strobe launched at core edge %0d after rst_n rose, expected %0d",
+                           cycle - release_cycle, RESET_STROBE_EDGE));
         end
       end
 
@@ -144,6 +156,9 @@ module light_source_monitor (
           if ({prev_strobe, prev_r, prev_g, prev_b} !== {1'b0, FULL, FULL, FULL})
             fail($sformatf("first ls_clk edge after reset carries strobe %0d codes %0d %0d %0d",
                            prev_strobe, prev_r, prev_g, prev_b));
+          if (cycle - release_cycle != longint'(FIRST_RISE_EDGE))
+            fail($sformatf("first ls_clk rising edge at core edge %0d after rst_n rose, expected %0d",
+                           cycle - release_cycle, FIRST_RISE_EDGE));
         end else if (cycle - last_rise != 4) begin
           fail($sformatf("ls_clk rising edges %0d core cycles apart", cycle - last_rise));
         end
@@ -152,12 +167,15 @@ module light_source_monitor (
         if (prev_strobe) begin
           if (last_captured_strobe)
             fail("ls_strobe high for more than one ls_clk period");
+          if (reset_strobe_pending && edges != RESET_CAPTURE_RISE)
+            fail($sformatf("reset strobe captured by ls_clk rising edge %0d after reset, expected %0d",
+                           edges, RESET_CAPTURE_RISE));
           captured_strobe(prev_r, prev_g, prev_b);
         end
         last_captured_strobe = prev_strobe;
 
-        if (reset_strobe_pending && edges >= RESET_STROBE_EDGES) begin
-          fail($sformatf("no strobe with the reset codes by ls_clk edge %0d after reset", edges));
+        if (reset_strobe_pending && edges >= RESET_CAPTURE_RISE) begin
+          fail($sformatf("no strobe with the reset codes by ls_clk rising edge %0d after reset", edges));
           reset_strobe_pending = 0;
         end
       end else if (edges > 0 && {ls_strobe, ls_code_r, ls_code_g, ls_code_b}

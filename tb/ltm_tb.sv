@@ -10,11 +10,15 @@ module ltm_tb;
   // 45 core cycles are 40.005 ns, the shortest legal pulse of either reset
   localparam int RESET_CYCLES = 45;
 
-  // a pix_in_sof this long after rst_n rises always opens the input. The
-  // contract gives 8 pclk cycles plus 320 core cycles with presetn high, and
-  // the margin covers presetn released together with rst_n.
+  // first core edge after rst_n rises, counting from 1, at which a sampled
+  // pix_in_sof opens the input, once the histogram clear has ended
+  localparam int OPEN_EDGE = 267;
+
+  // settling time after a reset before registers are checked
   localparam int OPEN_CYCLES = 520;
-  localparam int IGNORE_CYCLES = 16;
+
+  // age limit of the status registers, 12 pclk cycles
+  localparam realtime STATUS_AGE = 120.0;
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
   localparam logic [11:0] ADDR_CTRL        = 12'h004;
@@ -213,7 +217,6 @@ module ltm_tb;
 
   bit input_open = 0;
   longint open_allowed = 0;
-  longint ignore_until = 0;
   bit unity = 1;
   bit first_output_pending = 1;
   longint reset_fall = 0;
@@ -349,7 +352,9 @@ module ltm_tb;
     pix_in_b = b;
   endtask
 
-  // whether a pixel driven now is accepted, from the contract's opening rules
+  // whether a pixel driven now is accepted. Every reset of the bench releases
+  // presetn no later than rst_n, so the configuration is in place before the
+  // histogram clear ends and the opening edge is exact.
   function automatic bit accepted(input bit sof);
     longint sample;
     sample = cycle + 1;
@@ -357,15 +362,10 @@ module ltm_tb;
       return 0;
     if (input_open)
       return 1;
-    if (!sof)
+    if (!sof || sample < open_allowed)
       return 0;
-    if (sample >= open_allowed) begin
-      input_open = 1;
-      return 1;
-    end
-    if (sample >= ignore_until)
-      fail("pix_in_sof sent where the opening of the input is not defined");
-    return 0;
+    input_open = 1;
+    return 1;
   endfunction
 
   // colors of the bench's own pixels are known only before the first solve
@@ -387,6 +387,15 @@ module ltm_tb;
 
   task automatic own_idle(input int count);
     repeat (count) drive_idle();
+  endtask
+
+  // pix_in_sof in every cycle up to the edge before the opening edge, so the
+  // next pixel sent is sampled at the opening edge
+  task automatic sof_while_closed();
+    if (cycle + 2 > open_allowed)
+      fail("sof_while_closed called after the opening edge");
+    while (cycle + 2 < open_allowed)
+      own_pixel(1, 1'($urandom), 12'($urandom), 12'($urandom), 12'($urandom));
   endtask
 
   // random pixels, flags and gaps, which never make a complete frame
@@ -414,8 +423,7 @@ module ltm_tb;
   endtask
 
   task automatic on_core_release();
-    open_allowed = cycle + 1 + longint'(OPEN_CYCLES);
-    ignore_until = cycle + 1 + longint'(IGNORE_CYCLES);
+    open_allowed = cycle + longint'(OPEN_EDGE);
     first_output_pending = 1;
   endtask
 
@@ -1169,6 +1177,8 @@ module ltm_tb;
       end
     join
     random_traffic(64, 0, 0);
+    sof_while_closed();
+    drive_idle();
     after_core_reset(" (after rst_n in mid-solve)");
 
     note("rst_n while ls_strobe is high, after one write");
@@ -1191,6 +1201,8 @@ module ltm_tb;
     end
     reset_pulse(1, 0, RESET_CYCLES, 1);
     random_traffic(64, 0, 0);
+    sof_while_closed();
+    drive_idle();
     after_core_reset(" (after rst_n with ls_strobe high)");
 
     note("rst_n while a frame streams, after two writes");
@@ -1211,6 +1223,17 @@ module ltm_tb;
       end
     join
     after_core_reset(" (after rst_n in a frame)");
+
+    note("rst_n, then a probe frame from the opening edge");
+    write_register(1, PROBE_FRAME_SIZE);
+    wait_pclk(20);
+    reset_pulse(1, 0);
+    sof_while_closed();
+    probe_frame_size(1, " (probe frame from the opening edge)");
+    write_register(1, record_word(0, 1));
+    wait_pclk(20);
+    reset_pulse(1, 0);
+    after_core_reset(" (before the reset case)");
 
     // the core must fetch the configuration again, so the case writes nothing
     note("reset case");
@@ -1319,7 +1342,7 @@ module ltm_tb;
         write_register(5, 32'h0123_0456);
       wait_pclk(20);
       reset_pulse(1, 0);
-      wait_cycles(OPEN_CYCLES);
+      sof_while_closed();
       probe_frame_size(1, what);
     end
 
@@ -1363,6 +1386,8 @@ module ltm_tb;
   endtask
 
   task automatic reset_point(input bit core_only, input string what);
+    sof_while_closed();
+    drive_idle();
     if (core_only)
       after_core_reset(what);
     else begin
@@ -1420,6 +1445,8 @@ module ltm_tb;
     note("both resets from random traffic, then the reset case");
     random_traffic(500);
     reset_pulse(1, 1);
+    sof_while_closed();
+    drive_idle();
     wait_cycles(OPEN_CYCLES);
     check_status_reset(" (both resets)");
     replay_case();
@@ -1464,6 +1491,8 @@ module ltm_tb;
     wait_cycles(RESET_CYCLES);
     rst_n = 1;
     on_core_release();
+    sof_while_closed();
+    drive_idle();
     wait_cycles(OPEN_CYCLES);
     apb.write(ADDR_STATUS, STICKY);
     replay_case(1, 1, 0, 600);
@@ -1473,6 +1502,156 @@ module ltm_tb;
       fail("no strobe for the first frame after scan shift");
     own_lines(2, 0, 4);
     drain();
+  endtask
+
+  // status registers polled back to back while a solve commits and a
+  // skipped frame starts. Each read shows one core state at most 12 pclk
+  // cycles old, so a read loaded before an event shows the state before it
+  // and one loaded 12 pclk cycles after it the state after it.
+  task automatic test_status();
+    load_case("reset");
+    for (int k = 0; k < RW_COUNT; k++)
+      write_register(k, record_word(0, k));
+    wait_pclk(30);
+    for (int offset = 0; offset < 12; offset++)
+      status_around_solve(offset);
+  endtask
+
+  // offset moves rst_n, and with it every core event, by one core cycle
+  // against pclk per trial
+  task automatic status_around_solve(input int offset);
+    string what;
+    realtime frame_end;
+    realtime skip_time;
+    int launches;
+
+    what = $sformatf(" (status around a solve, offset %0d)", offset);
+    @(posedge pclk);
+    wait_cycles(offset);
+    reset_pulse(1, 0);
+    sof_while_closed();
+    own_lines(1, 0, 1000);
+    frame_end = $realtime;
+    launches = ls.launches;
+    skip_time = 1.0e9;
+
+    fork
+      begin
+        own_idle(150 + 8 * offset);
+        own_pixel(1, 0, 12'($urandom), 12'($urandom), 12'($urandom));
+        @(posedge clk_core);
+        skip_time = $realtime;
+        drive_idle();
+      end
+      poll_status(offset, frame_end, skip_time, launches, what);
+    join
+    if (ls.pending() > 0)
+      fail($sformatf("no strobe%s", what));
+    drain();
+  endtask
+
+  typedef struct {
+    int          index;
+    realtime     loaded;
+    logic [31:0] data;
+  } status_read_t;
+
+  // offset also delays the polling by whole pclk cycles and rotates the
+  // order of the registers, so each register is loaded at other points
+  // around the events in each trial
+  task automatic poll_status(input int offset, input realtime frame_end, ref realtime skip_time,
+                             input int launches, input string what);
+    logic [11:0] addr [5];
+    logic [31:0] old_value [5];
+    logic [31:0] new_value [5];
+    bit seen_new [5];
+    status_read_t reads[$];
+    status_read_t r;
+    realtime commit;
+    realtime clear_time;
+    bit cleared;
+
+    addr = '{ADDR_STATUS, ADDR_FRAME_COUNT, ADDR_LS_CODE_RG, ADDR_LS_CODE_B, ADDR_WHITE_LEVEL};
+    old_value = '{32'h0, 32'h0, 32'h0fff_0fff, 32'h1000_0fff, 32'h0000_0fff};
+    new_value[0] = 0;
+    for (int i = 1; i < 5; i++)
+      new_value[i] = record_word(1, 11 + i);
+    seen_new = '{0, 0, 0, 0, 0};
+    cleared = 0;
+    clear_time = 1.0e9;
+    commit = 1.0e9;
+
+    // one group of back-to-back reads after another, with FRAME_SKIPPED
+    // cleared once it has been read as set
+    wait_pclk(offset);
+    while (reads.size() < 1200) begin
+      for (int k = 0; k < 5; k++) begin
+        r.index = (k + offset) % 5;
+        apb.read(addr[r.index], r.data);
+        r.loaded = apb.last_capture;
+        reads.push_back(r);
+        if (r.index == 0 && r.data[8] === 1'b1 && !cleared) begin
+          apb.write(ADDR_STATUS, FRAME_SKIPPED, 4'b0010);
+          clear_time = apb.last_capture + 10.0;
+          cleared = 1;
+        end
+      end
+      if (ls.launches > launches)
+        commit = ls.launch_time;
+      if (r.loaded > commit + 2.0 * STATUS_AGE && cleared && r.loaded > clear_time + STATUS_AGE)
+        break;
+    end
+    if (commit > 1.0e8 || !cleared)
+      fail($sformatf("status poll%s: %s after %0d reads", what,
+                     commit > 1.0e8 ? "no strobe" : "FRAME_SKIPPED never set", reads.size()));
+
+    foreach (reads[n]) begin
+      r = reads[n];
+      if (r.index == 0) begin
+        check_status_bits(r.data, r.loaded, frame_end, commit, skip_time, clear_time, what);
+      end else if (r.data !== old_value[r.index] && r.data !== new_value[r.index]) begin
+        fail($sformatf("read 0x%03x%s: 0x%08x, neither 0x%08x before the solve nor 0x%08x after it",
+                       addr[r.index], what, r.data, old_value[r.index], new_value[r.index]));
+      end else if (r.data === new_value[r.index]) begin
+        seen_new[r.index] = 1;
+        if (r.loaded < commit)
+          fail($sformatf("read 0x%03x%s: 0x%08x loaded %0.1f ns before the codes changed",
+                         addr[r.index], what, r.data, commit - r.loaded));
+      end else if (r.loaded >= commit + STATUS_AGE) begin
+        fail($sformatf("read 0x%03x%s: 0x%08x loaded %0.1f ns after the codes changed",
+                       addr[r.index], what, r.data, r.loaded - commit));
+      end else if (seen_new[r.index]) begin
+        fail($sformatf("read 0x%03x%s: 0x%08x after it showed 0x%08x", addr[r.index], what, r.data,
+                       new_value[r.index]));
+      end
+    end
+  endtask
+
+  // STATUS bits against the frame end, the commit of the solve and the
+  // skipped frame, by the time its data was loaded
+  task automatic check_status_bits(input logic [31:0] data, input realtime loaded,
+                                   input realtime frame_end, input realtime commit,
+                                   input realtime skip_time, input realtime clear_time,
+                                   input string what);
+    realtime release_time;
+    string text;
+    text = $sformatf("read 0x040%s: 0x%08x loaded", what, data);
+    release_time = commit + 4.0 * core_period;
+    if (data[31:11] !== 0 || data[7:3] !== 0 || data[10:9] !== 0 || data[2] !== 1'b1)
+      fail($sformatf("%s, expected only INPUT_OPEN and the solve bits", text));
+    if (data[0] !== 1'b0 && loaded < frame_end)
+      fail($sformatf("%s before the frame ended", text));
+    if (data[0] !== 1'b1 && loaded >= release_time + STATUS_AGE)
+      fail($sformatf("%s %0.1f ns after the commit without CURVES_VALID", text, loaded - commit));
+    if (data[1] !== 1'b0 && (loaded < frame_end || loaded >= release_time + STATUS_AGE))
+      fail($sformatf("%s outside the solve with SOLVER_BUSY", text));
+    if (data[1] !== 1'b1 && loaded >= (frame_end + commit) / 2.0 + STATUS_AGE && loaded < commit)
+      fail($sformatf("%s in the second half of the solve without SOLVER_BUSY", text));
+    if (data[8] !== 1'b0 && (loaded < skip_time || loaded >= clear_time))
+      fail($sformatf("%s with FRAME_SKIPPED outside its event and clear", text));
+    if (data[8] !== 1'b1 && loaded >= skip_time + STATUS_AGE && loaded < clear_time)
+      fail($sformatf("%s %0.1f ns after the skipped frame without FRAME_SKIPPED", text,
+                     loaded - skip_time));
   endtask
 
   // run control
@@ -1490,6 +1669,7 @@ module ltm_tb;
       "reset_apb":  watchdog_us = 150;
       "reset_both": watchdog_us = 300;
       "shift":      watchdog_us = 100;
+      "status":     watchdog_us = 250;
       default:      watchdog_us = 10;
     endcase
     repeat (watchdog_us) #1000.0;
@@ -1511,6 +1691,7 @@ module ltm_tb;
       "reset_apb":  test_reset_apb();
       "reset_both": test_reset_both();
       "shift":      test_shift();
+      "status":     test_status();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
