@@ -52,8 +52,20 @@ tree by tree in the order clk_core, clk_half, clk_quarter, pclk, each tree
 along a serpentine of 10 um columns from the west to the east edge. This
 sequence is cut into 16 parts of equal length, so a chain leaves its tree
 only where a tree ends inside it. Within each part and tree, the flops are
-ordered by nearest neighbour, starting with the flop nearest the chain's
+first ordered by nearest neighbour, starting with the flop nearest the chain's
 ``scan_in`` pin.
+
+Once the clock trees stand, each part is ordered again by the tree
+(``flow/scan_reorder.tcl``, from the clock-tree hook). The flops under one
+leaf buffer follow each other by nearest neighbour, and the leaves follow
+each other from the latest clock arrival to the earliest, so that a link
+launches from a flop clocked no earlier than the one that captures it. Leaves
+whose mean arrivals lie within 5 ps count as equally late, and the nearest of
+them comes next. Each part opens with the flop nearest its scan input buffer
+or lockup latch, and the lockup latch and the scan output buffer move beside
+the new last flop of the part before them. Chain lengths, lockup latches and
+the balance of the chains stay as stitched. Repair buffers left without a
+load by the new order are removed.
 
 The layout of this revision has the chains below, as written to
 ``reports/scan_chains.rpt`` by the stitching step. The wire length is the

@@ -435,6 +435,14 @@ synchronizer), ``ltm_reset_sync`` (asynchronous-assert reset synchronizer) and
 an enable are gated by ``ltm_icg`` with the test enable on ``scan_en``,
 except the divider gates, whose test enable is ``scan_mode``.
 
+Each wrapper instantiates its kit cell, which synthesis keeps, so the
+constraints, the clock-tree script and the integration notes can name it. The
+kit has no two-input multiplexer, so ``ltm_clock_mux`` carries the clock
+through one ``AO22x2_ASAP7_75t_L`` (``u_cell``: ``clk`` AND NOT
+``scan_mode``, OR ``scan_clk`` AND ``scan_mode``), with the inverted select
+from ``INVx2_ASAP7_75t_L`` (``u_select``). The two root muxes are
+``u_clk_rst/u_mux_core/u_cell`` and ``u_clk_rst/u_mux_pclk/u_cell``.
+
 Solver schedule
 ---------------
 
@@ -453,10 +461,16 @@ Floorplan
 ---------
 
 The outline is 4:1 with the long edges north and south, where the color
-pipeline and the bit-plane formatter abut. It is sized from the measured
-cell area at 54% utilization. The first estimate is about 8,000 um2 of cells
-after scan and the clock tree plus 14,416 um2 of macros, which gives about
-41,900 um2, or about 410 x 103 um.
+pipeline and the bit-plane formatter abut. It is sized so that the placed
+area, standard cells with scan and macros, fills 54% of the core. At RTL
+freeze the placed area was 19,960 um2 (run place_3), so the core needs
+36,963 um2. With the core 1.08 um inside the die on every side, a 4:1 die of
+389.88 x 97.47 um (38,002 um2) gives a core of 387.72 x 95.31 um
+(36,953 um2). The height is a whole number of 0.27 um rows and the width a
+whole number of 0.054 um tracks. The die stays within the 38,500 um2 that the
+outline may take. The clock tree and hold repair add to the placed area, so
+the routed layout reads a little above 54%, and the floorplan check reports
+that figure.
 
 .. list-table::
    :header-rows: 1

@@ -24,8 +24,10 @@ export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(LTM_FLOW)/setrc.tcl
 
 # floorplan
-export DIE_AREA ?= 0 0 390.96 97.74
-export CORE_AREA ?= 1.08 1.08 389.88 96.66
+# 4:1, with the core at 54% of the placed area with macros (19,960 um2 at
+# run place_3); the height is a whole number of rows, the width of M1 tracks
+export DIE_AREA ?= 0 0 389.88 97.47
+export CORE_AREA ?= 1.08 1.08 388.80 96.39
 export POST_FLOORPLAN_TCL = $(LTM_FLOW)/scan_swap.tcl
 export IO_CONSTRAINTS = $(LTM_FLOW)/pins.tcl
 # divider counter, reset sequencer and reset synchronizers stay off the chains
@@ -59,7 +61,14 @@ export PRE_CTS_TCL = $(LTM_FLOW)/cts.tcl
 export CTS_ARGS = -buf_list "BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
 	-library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120 -apply_ndr none -sink_clustering_size 40 $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# setup and design rules are repaired after the tree and in the ECO stage
+export SKIP_INCREMENTAL_REPAIR = 1
+# Hold is repaired once, in the ECO stage on the routed layout, one corner at
+# a time (flow.mk). Before routing the flow can't judge it within a useful
+# margin: from the tree to the routed layout, hold slack at FF fell by up to
+# 8.9 ps (run release_1), gated branches came out up to 30 ps later than
+# their estimate, and with both corners in one session the divided clocks and
+# ls_clk are misjudged by tens of ps (run eco_1).
 export POST_CTS_TCL = $(LTM_FLOW)/post_cts.tcl
 export LTM_SDC = $(SDC_FILE)
 export SKIP_REPORT_METRICS = 1

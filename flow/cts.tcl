@@ -4,11 +4,6 @@ set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 
-proc port_load {block port} {
-    set loads [[[$block findBTerm $port] getNet] getITerms]
-    return [[lindex $loads 0] getInst]
-}
-
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getNet] }
@@ -20,10 +15,14 @@ proc move_to {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+proc root_mux {block name} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 521 "no root clock mux $name" }
+    return $inst
+}
+
 # clk_core root at the die centre
-# The root scan mux is built from gates, so it is found as the cell behind
-# the clk_core port.
-set core_mux [port_load $block clk_core]
+set core_mux [root_mux $block u_clk_rst/u_mux_core/u_cell]
 move_to $core_mux $centre_x $centre_y
 
 # divider gates and counter beside the root
@@ -47,14 +46,14 @@ foreach inst [$block getInsts] {
 # pclk root beside the core root
 # scan_clk then reaches both root muxes together in shift, where paths
 # between the two trees keep their hold checks.
-set pclk_mux [port_load $block pclk]
+set pclk_mux [root_mux $block u_clk_rst/u_mux_pclk/u_cell]
 move_to $pclk_mux [expr {$centre_x - $offset * $step}] $centre_y
 
 # port feeds
 # One strong buffer beside each clock port drives the way to its root mux,
 # where the tree builder would put levels of its own. It is kept out of the
 # tree.
-foreach {port cell} {clk_core BUFx16f_ASAP7_75t_L pclk BUFx12f_ASAP7_75t_L} {
+foreach {port cell} {clk_core BUFx16f_ASAP7_75t_L pclk BUFx12f_ASAP7_75t_L scan_clk BUFx12f_ASAP7_75t_L} {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
     set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]

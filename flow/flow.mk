@@ -66,9 +66,39 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-# global route with repair, detailed route and fill cells
+# global route with repair, detailed route and fill cells, then the ECO stage
 route: cts
 	$(ORFS) route
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+
+# ECO stage on the routed database
+# Each round sees one mode at one corner, as the sign-off does, with extracted
+# parasitics: hold at FF in both modes, then setup at SS. The last round's
+# database becomes the flow's routed result, and reports/eco.rpt lists what
+# each round found and changed.
+ECO_ROUNDS = func:FF:hold shift:FF:hold func:SS:setup shift:SS:setup
+ECO_WORK = $(abspath $(BUILD_DIR))/eco
+# margins of the ECO's own repair against the sign-off's extraction: hold in
+# ps, slew and capacitance in percent of their limits
+ECO_HOLD_MARGIN ?= 2
+ECO_DESIGN_MARGIN ?= 10
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/setrc.tcl constraints/func.sdc constraints/shift.sdc
+	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) $(REPORTS) $(LOGS)
+	rm -f $(REPORTS)/eco.rpt
+	input=$(RESULTS)/5_3_fillcell.odb; round=1; \
+	for entry in $(ECO_ROUNDS); do \
+		mode=$${entry%%:*}; rest=$${entry#*:}; corner=$${rest%%:*}; repair=$${rest#*:}; \
+		ECO_INPUT=$$input ECO_OUTPUT=$(ECO_WORK)/round_$$round.odb ECO_MODE=$$mode ECO_CORNER=$$corner \
+		ECO_REPAIR=$$repair ECO_SDC=constraints/$$mode.sdc ECO_WORK=$(ECO_WORK)/round_$$round \
+		ECO_REPORT=$(REPORTS)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+			$(LAYOUT_CMD) flow/eco.tcl > $(LOGS)/5_4_eco_$$round.log 2>&1 \
+			|| { tail -20 $(LOGS)/5_4_eco_$$round.log; echo "ECO round $$round ($$entry) failed"; exit 1; }; \
+		grep "^eco:" $(LOGS)/5_4_eco_$$round.log; \
+		input=$(ECO_WORK)/round_$$round.odb; round=$$((round + 1)); \
+	done; \
+	cp $$input $@
+	cp $@ $(RESULTS)/5_route.odb
 
 # final database and DEF, extraction and the merged GDS
 final: route

@@ -284,23 +284,14 @@ foreach clock [concat $divided pclk] {
         [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
 }
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+detailed_placement
+estimate_parasitics -placement
+
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(LTM_SDC)
-# scan_en is left free in the flow, so that scan shift paths get hold repair
-# at the tree's real skew. Sign-off holds it in each mode.
-unset_case_analysis [get_ports scan_en]
-# Likewise the scan inputs, which the functional constraints hold low. Their
-# shift budget against the core tree stands in for scan_clk's.
-unset_case_analysis [get_ports scan_in*]
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_in*]
-# In shift the pclk and core trees share scan_clk, so paths between them keep
-# the hold checks that the functional constraints waive. The flow restores
-# them for repair, with pclk moved by the difference of the two feeds.
-set core_clocks [get_clocks {clk_core clk_half clk_quarter}]
-unset_path_exceptions -hold -from [get_clocks pclk] -to $core_clocks
-unset_path_exceptions -hold -from $core_clocks -to [get_clocks pclk]
-set_clock_latency -source [expr {[dict get $shift_extra pclk] - [dict get $shift_extra clk_core]}] [get_clocks pclk]
-repair_timing_helper
+# Setup only: hold is repaired in the ECO stage, one corner at a time.
+repair_timing_helper -setup
 detailed_placement

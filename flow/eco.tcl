@@ -1,0 +1,170 @@
+# One round of the ECO stage on the routed database: one mode at one corner,
+# as the sign-off judges them, with parasitics extracted from the routed
+# wires. It repairs what that view shows, routes the change incrementally and
+# writes the database with a report of every cell it added or changed.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set mode $::env(ECO_MODE)
+set corner $::env(ECO_CORNER)
+set work $::env(ECO_WORK)
+set report_file $::env(ECO_REPORT)
+file mkdir $work
+
+# libraries of the corner
+# An ICG whose SE is held at 1, as in shift, passes no rising edge through the
+# kit's conditional arcs, so the SEQ libraries are read from a copy without
+# that condition.
+foreach vt {LVT SLVT} {
+    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
+        if {[string match *_SEQ_* $library]} {
+            set handle [open $library]
+            set text [read $handle]
+            close $handle
+            regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+            set library $work/[file tail $library]
+            set handle [open $library w]
+            puts -nonewline $handle $text
+            close $handle
+        }
+        read_liberty $library
+    }
+}
+foreach macro {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+set ::env(PLATFORM_DIR) $platform
+source [file join [file dirname [info script]] setrc.tcl]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# parasitics of the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $work/routed.spef
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+read_spef $work/routed.spef
+
+proc eco_summary {label} {
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set line [format "%-7s worst setup %8.1f ps, worst hold %8.1f ps, %d slew and %d capacitance violations" \
+        $label [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $capacitance]
+    puts "eco: $line"
+    return [list $setup $hold $slew $capacitance $line]
+}
+
+set repair $::env(ECO_REPAIR)
+lassign [eco_summary before] setup hold slew capacitance before_line
+# Design rules are repaired to their margin in every round, whether or not
+# this extraction shows a violation; timing only where it does.
+set timing_needed [expr {($repair eq "hold" && $hold < 0) || ($repair eq "setup" && $setup < 0)}]
+set added {}
+set resized {}
+if {1} {
+    set masters {}
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+    # only new and resized cells may move
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+
+    # fill comes out and goes back in once the change is placed
+    # The fill holds decap cells too, which remove_fillers leaves in place.
+    set fill_masters {}
+    foreach inst [$block getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            dict set fill_masters [[$inst getMaster] getName] 1
+            odb::dbInst_destroy $inst
+        }
+    }
+
+    # The margins cover the difference between this extraction and the
+    # sign-off's, which reads the vias' resistance from its own table.
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+    if {$timing_needed} {
+        switch $repair {
+            hold { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 }
+            setup { repair_timing -setup -setup_margin 0 }
+        }
+    }
+
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            lappend added $name
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend resized $name
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set before_place {}
+    foreach inst [$block getInsts] { dict set before_place [$inst getName] [$inst getLocation] }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+
+    # wires of every net whose pins changed or moved
+    set dirty {}
+    foreach name [concat $added $resized] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set dirty [$iterm getNet] 1 }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_place $name] && [dict get $before_place $name] ne [$inst getLocation]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} { dict set dirty [$iterm getNet] 1 }
+            }
+        }
+    }
+    foreach net [dict keys $dirty] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [llength $added] cells added, [llength $resized] resized, [dict size $dirty] nets rerouted"
+
+    global_route -end_incremental
+    set needed [expr {[llength $added] + [llength $resized] > 0}]
+    if {$needed} {
+        detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+            -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+    }
+    filler_placement [dict keys $fill_masters]
+    global_connect
+}
+write_db $::env(ECO_OUTPUT)
+
+# the result, extracted again
+set after_line "after   not measured, nothing was changed"
+if {$needed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $work/eco.spef
+    read_spef $work/eco.spef
+    lassign [eco_summary after] setup hold slew capacitance after_line
+}
+
+set handle [open $report_file a]
+puts $handle "$mode $corner, $repair"
+puts $handle "  $before_line"
+if {!$needed} {
+    puts $handle "  nothing to repair"
+} else {
+    puts $handle "  $after_line"
+    puts $handle "  [llength $added] cells added, [llength $resized] resized"
+    foreach name $added {
+        puts $handle "  added   [[[$block findInst $name] getMaster] getName] $name"
+    }
+    foreach name $resized {
+        puts $handle "  resized [[[$block findInst $name] getMaster] getName] $name"
+    }
+}
+close $handle

@@ -1,0 +1,324 @@
+# Scan chains are stitched after global placement, before the clock trees
+# exist. Here, with the trees built, each domain segment of each chain is
+# ordered by leaf: the flops under one leaf buffer follow each other, and the
+# leaves follow each other from the latest clock arrival to the earliest, so
+# that a link launches from a flop clocked no earlier than the one that
+# captures it. Lockup latches, segment lengths and the chain balance stay.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# leaves whose mean arrivals lie this close count as equally late, and the
+# nearest of them is taken next
+set leaf_tolerance 5.0
+
+proc reorder_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+
+proc reorder_is_buffer {inst} {
+    regexp {^BUF} [[$inst getMaster] getName]
+}
+
+# next element of a chain behind a net, through repair buffers
+proc chain_successor {net} {
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} { return $iterm }
+            if {[string match DLL* [[$inst getMaster] getName]] && $pin eq "D"} { return $iterm }
+            if {[string match scan_out_buffer_* [$inst getName]]} { return $iterm }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [reorder_is_buffer [$iterm getInst]]} {
+                lappend pending [reorder_output_net [$iterm getInst]]
+            }
+        }
+    }
+    return ""
+}
+
+proc inst_point {inst} {
+    lassign [$inst getLocation] x y
+    list $x $y
+}
+
+proc point_distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# clock arrivals at the register clock pins, by instance name
+set ::register_arrival {}
+foreach pin [all_registers -clock_pins] {
+    dict set ::register_arrival [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
+}
+
+proc clock_arrival {inst} {
+    dict get $::register_arrival [string map {\\ {}} [$inst getName]]
+}
+
+proc plain {inst} { string map {\\ {}} [$inst getName] }
+
+# chains as found: segments of flops between the scan input, the lockups and
+# the scan output
+set chains {}
+for {set chain_index 0} {[$block findBTerm "scan_in\[$chain_index\]"] ne "NULL"} {incr chain_index} {
+    set input [$block findInst scan_in_buffer_$chain_index]
+    set net [reorder_output_net $input]
+    set segments {}
+    set segment [list $net {}]
+    while {1} {
+        set iterm [chain_successor $net]
+        if {$iterm eq ""} { utl::error FLW 511 "chain $chain_index ends without its scan output" }
+        set inst [$iterm getInst]
+        if {[string match scan_out_buffer_* [$inst getName]]} {
+            lappend segments $segment
+            lappend chains [list $chain_index $segments $inst]
+            break
+        }
+        if {[string match DLL* [[$inst getMaster] getName]]} {
+            lappend segments $segment
+            set net [reorder_output_net $inst]
+            set segment [list $net {} $inst]
+            continue
+        }
+        lset segment 1 [concat [lindex $segment 1] [list $inst]]
+        set net [[$inst findITerm QN] getNet]
+    }
+}
+
+# units: a flop, or both stages of a synchronizer
+proc chain_units {flops} {
+    set units {}
+    set index 0
+    while {$index < [llength $flops]} {
+        set flop [lindex $flops $index]
+        set next [lindex $flops [expr {$index + 1}]]
+        if {$next ne "" && [regexp {^(.*/u_sync_[^/]+)/meta(\$.*)?$} [plain $flop] -> prefix]
+                && [string match $prefix/q* [plain $next]]} {
+            lappend units [list $flop $next]
+            incr index 2
+        } else {
+            lappend units [list $flop]
+            incr index
+        }
+    }
+    return $units
+}
+
+proc source_point {net} {
+    set driver [$net getFirstOutput]
+    inst_point [$driver getInst]
+}
+
+set before_wire 0
+set after_wire 0
+set before_late 0
+set after_late 0
+set links 0
+set reordered {}
+foreach chain $chains {
+    lassign $chain chain_index segments out_buffer
+    set new_segments {}
+    foreach segment $segments {
+        set net [lindex $segment 0]
+        set flops [lindex $segment 1]
+        set units [chain_units $flops]
+
+        set here [source_point $net]
+        set previous ""
+        foreach unit $units {
+            set first [lindex $unit 0]
+            incr before_wire [point_distance $here [inst_point $first]]
+            if {$previous ne "" && [clock_arrival $previous] < [clock_arrival $first] - $leaf_tolerance} { incr before_late }
+            set here [inst_point [lindex $unit end]]
+            set previous [lindex $unit end]
+        }
+
+        # leaves of the tree and their mean arrivals
+        set leaves {}
+        foreach unit $units {
+            set first [lindex $unit 0]
+            dict lappend leaves [[$first findITerm CLK] getNet] $unit
+        }
+        set leaf_arrival {}
+        dict for {leaf members} $leaves {
+            set sum 0.0
+            foreach unit $members { set sum [expr {$sum + [clock_arrival [lindex $unit 0]]}] }
+            dict set leaf_arrival $leaf [expr {$sum / [llength $members]}]
+        }
+
+        # The segment opens with the flop nearest its source, so that no long
+        # wire hangs on the scan input buffer or a lockup. A lockup moves to
+        # the new last flop of the segment before it.
+        set lockup [lindex $segment 2]
+        if {$lockup ne ""} {
+            $lockup setLocation {*}$last_point
+            $lockup setPlacementStatus PLACED
+            set here $last_point
+        } else {
+            set here [source_point $net]
+        }
+        set order {}
+        set opening ""
+        set opening_distance 0
+        dict for {leaf members} $leaves {
+            foreach unit $members {
+                if {[llength $unit] != 1} continue
+                set d [point_distance $here [inst_point [lindex $unit 0]]]
+                if {$opening eq "" || $d < $opening_distance} {
+                    set opening [list $leaf $unit]
+                    set opening_distance $d
+                }
+            }
+        }
+        if {$opening ne ""} {
+            lassign $opening leaf unit
+            set members [dict get $leaves $leaf]
+            set members [lreplace $members [lsearch -exact $members $unit] [lsearch -exact $members $unit]]
+            if {[llength $members]} {
+                dict set leaves $leaf $members
+            } else {
+                dict unset leaves $leaf
+                dict unset leaf_arrival $leaf
+            }
+            lappend order $unit
+            set here [inst_point [lindex $unit end]]
+        }
+
+        # leaves from late to early, the nearest among equally late ones
+        while {[dict size $leaves]} {
+            set latest [tcl::mathfunc::max {*}[dict values $leaf_arrival]]
+            set best ""
+            set best_distance 0
+            dict for {leaf members} $leaves {
+                if {[dict get $leaf_arrival $leaf] < $latest - $leaf_tolerance} continue
+                foreach unit $members {
+                    set d [point_distance $here [inst_point [lindex $unit 0]]]
+                    if {$best eq "" || $d < $best_distance} {
+                        set best $leaf
+                        set best_distance $d
+                    }
+                }
+            }
+            set remaining [dict get $leaves $best]
+            dict unset leaves $best
+            dict unset leaf_arrival $best
+            while {[llength $remaining]} {
+                set pick 0
+                set pick_distance -1
+                set position 0
+                foreach unit $remaining {
+                    set d [point_distance $here [inst_point [lindex $unit 0]]]
+                    if {$pick_distance < 0 || $d < $pick_distance} {
+                        set pick $position
+                        set pick_distance $d
+                    }
+                    incr position
+                }
+                set unit [lindex $remaining $pick]
+                set remaining [lreplace $remaining $pick $pick]
+                lappend order $unit
+                set here [inst_point [lindex $unit end]]
+            }
+        }
+
+        # A first synchronizer stage must not take its SI from a port or a
+        # lockup, so a pair never opens a segment.
+        set position 0
+        foreach unit $order {
+            if {[llength $unit] == 1} {
+                set order [linsert [lreplace $order $position $position] 0 $unit]
+                break
+            }
+            incr position
+        }
+
+        set here [expr {$lockup ne "" ? $last_point : [source_point $net]}]
+        set previous ""
+        foreach unit $order {
+            set first [lindex $unit 0]
+            incr after_wire [point_distance $here [inst_point $first]]
+            if {$previous ne "" && [clock_arrival $previous] < [clock_arrival $first] - $leaf_tolerance} { incr after_late }
+            set here [inst_point [lindex $unit end]]
+            set previous [lindex $unit end]
+            incr links
+        }
+        lappend new_segments [list $net $order [lindex $segment 2]]
+        set last_point [inst_point [lindex $order end end]]
+    }
+    $out_buffer setLocation {*}$last_point
+    $out_buffer setPlacementStatus PLACED
+    lappend reordered [list $chain_index $new_segments $out_buffer]
+}
+
+# connect the new order
+# Each SI pin moves to the QN net of its new predecessor. A lockup latch takes
+# its D from the new last flop of the segment before it, and the output
+# buffer from the last flop of the chain.
+set touched {}
+foreach chain $reordered {
+    lassign $chain chain_index segments out_buffer
+    set last_net ""
+    foreach segment $segments {
+        lassign $segment net order lockup
+        if {$lockup ne ""} {
+            set data [$lockup findITerm D]
+            dict set touched [$data getNet] 1
+            $data disconnect
+            $data connect $last_net
+        }
+        set previous_net $net
+        foreach unit $order {
+            set scan_in [[lindex $unit 0] findITerm SI]
+            dict set touched [$scan_in getNet] 1
+            $scan_in disconnect
+            $scan_in connect $previous_net
+            set previous_net [[lindex $unit end] findITerm QN]
+            set previous_net [$previous_net getNet]
+        }
+        set last_net $previous_net
+    }
+    set data [$out_buffer findITerm A]
+    dict set touched [$data getNet] 1
+    $data disconnect
+    $data connect $last_net
+}
+
+# repair buffers left without loads
+set removed 0
+set pending [dict keys $touched]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[llength [$net getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![reorder_is_buffer [$driver getInst]]} continue
+    set inst [$driver getInst]
+    if {[string match scan_* [$inst getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input_net ne "NULL"} { lappend pending $input_net }
+}
+
+puts [format "scan reorder: %d links in %d chains, wire %.0f um before and %.0f um after" $links [llength $reordered] \
+    [expr {double($before_wire) / $dbu}] [expr {double($after_wire) / $dbu}]]
+puts [format "scan reorder: links launched more than %.0f ps before their capture, %d before and %d after" \
+    $leaf_tolerance $before_late $after_late]
+puts "scan reorder: $removed repair buffers without loads removed"
