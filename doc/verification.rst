@@ -541,8 +541,18 @@ fan-in of every register input, with case analysis applied. The skew of a
 pair is the latency of the capturing register less that of the launching one.
 
 In ``shift``, ``scan_clk`` reaches every sink through the root muxes and the
-divider gates. Its latencies are reported for the same domains and crossings,
-but are not held to the limits, which apply to the functional clocks. Note
+divider gates. Its latencies are reported for the same domains and crossings
+and its skew is held to 80 ps as in ``func``, but its insertion delay is
+reported without a limit, because the insertion limits are those of the
+functional clocks. ``pclk`` is reported without a limit. The macro clock pins
+that the timer's register list leaves out (the register file macros'
+``wclk``) are measured too. A last section lists the clock trunks, the nets
+on the ``clock_trunk`` rule, with the slew at every pin they drive at SS
+against the tree's aim of 70 ps, which is reported and fails nothing. Any
+unparsed line, missing file or missing end line of a measurement fails the
+table. ``make clock-table-doc CLOCK_RUN=name`` writes the table of a run to
+``doc/clock_table.rst``, with a first line that names its generator and run,
+and ``make pin-table`` writes ``doc/pins.rst`` from the final DEF. Note
 that the kit's clock gates pass no rising edge in the timer while ``SE`` is
 held at 1, so the table reads a copy of the sequential Liberty without that
 arc condition. Without it ``scan_clk`` reached 2,051 of 9,005 sinks in a trial

@@ -1,6 +1,6 @@
 PYTHON ?= python3
 
-CHECKS_DIR = $(abspath $(BUILD_DIR))/checks
+CHECKS_DIR ?= $(abspath $(BUILD_DIR))/checks
 CHECK_DEF ?= $(RESULTS)/6_final.def
 
 # limits of the specification
@@ -8,6 +8,8 @@ SLVT_LIMIT_PCT ?= 25
 CLOCK_CORE_LIMIT_PS ?= 350
 CLOCK_DIVIDED_LIMIT_PS ?= 420
 CLOCK_SKEW_LIMIT_PS ?= 80
+# the tree builder's slew aim at the slow corner, reported for the trunks only
+CLOCK_TRUNK_SLEW_AIM_PS ?= 70
 
 # The clock table reads the parasitics that the sign-off extracted, one file
 # a corner, so it runs after the sign-off. Left empty, they are estimated
@@ -20,8 +22,26 @@ CLOCK_CORNERS = SS FF
 CLOCK_MODES = func shift
 CLOCK_WORK = $(CHECKS_DIR)/clock_table
 CLOCK_REPORT ?= $(REPORTS)/clock_table.rst
+CLOCK_RESULTS = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_WORK)/$(mode)_$(corner).tsv))
+CLOCK_JUDGE = $(PYTHON) flow/clock_table.py --core-limit $(CLOCK_CORE_LIMIT_PS) --divided-limit $(CLOCK_DIVIDED_LIMIT_PS) \
+	--skew-limit $(CLOCK_SKEW_LIMIT_PS) --trunk-slew-aim $(CLOCK_TRUNK_SLEW_AIM_PS)
 
-.PHONY: own-checks own-checks-placed clock-table slvt-share outline-check
+# The committed clock table names the run whose layout and parasitics it
+# measured, for example CLOCK_RUN=release_2.
+CLOCK_RUN ?=
+CLOCK_DOC ?= doc/clock_table.rst
+ifneq ($(filter clock-table-doc,$(MAKECMDGOALS)),)
+ifeq ($(CLOCK_RUN),)
+$(error clock-table-doc needs CLOCK_RUN, the run whose clock table it writes)
+endif
+endif
+
+# pin table of the final layout
+PIN_DEF ?= $(RESULTS)/6_final.def
+PIN_RUN ?= $(CLOCK_RUN)
+PIN_DOC ?= doc/pins.rst
+
+.PHONY: own-checks own-checks-placed clock-measure clock-table clock-table-doc pin-table slvt-share outline-check
 
 own-checks: outline-check slvt-share clock-table
 
@@ -33,7 +53,7 @@ own-checks-placed: CLOCK_REPORT = $(REPORTS)/clock_table_placed.rst
 own-checks-placed: outline-check slvt-share clock-table
 
 # insertion delay, skew and clock slew, each mode at each corner
-clock-table:
+clock-measure:
 	rm -rf $(CLOCK_WORK) && mkdir -p $(CLOCK_WORK) $(dir $(CLOCK_REPORT))
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 		spef=$(if $(CLOCK_SPEF_DIR),$(abspath $(CLOCK_SPEF_DIR))/$$corner.spef); \
@@ -43,10 +63,18 @@ clock-table:
 			$(OPEN_LAYOUT_CMD) flow/clock_table.tcl > $(CLOCK_WORK)/$${mode}_$$corner.log 2>&1 \
 			|| { tail -5 $(CLOCK_WORK)/$${mode}_$$corner.log; echo "FAIL clock table: $$mode $$corner did not finish"; exit 1; }; \
 	done; done
-	$(PYTHON) flow/clock_table.py --output $(CLOCK_REPORT) --layout $(CHECK_DEF) \
-		--parasitics "$(if $(CLOCK_SPEF_DIR),from $(CLOCK_SPEF_DIR),estimated from placement)" \
-		--core-limit $(CLOCK_CORE_LIMIT_PS) --divided-limit $(CLOCK_DIVIDED_LIMIT_PS) --skew-limit $(CLOCK_SKEW_LIMIT_PS) \
-		$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_WORK)/$(mode)_$(corner).tsv))
+
+clock-table: clock-measure
+	$(CLOCK_JUDGE) --output $(CLOCK_REPORT) --layout $(CHECK_DEF) \
+		--parasitics "$(if $(CLOCK_SPEF_DIR),from $(CLOCK_SPEF_DIR),estimated from placement)" $(CLOCK_RESULTS)
+
+clock-table-doc: clock-measure
+	$(CLOCK_JUDGE) --output $(CLOCK_DOC) --run $(CLOCK_RUN) \
+		--parasitics "$(if $(CLOCK_SPEF_DIR),that the sign-off extracted at each corner,estimated from placement)" $(CLOCK_RESULTS)
+
+# pins by edge
+pin-table:
+	$(PYTHON) flow/pin_table.py --def $(PIN_DEF) --output $(PIN_DOC) $(if $(PIN_RUN),--run $(PIN_RUN))
 
 # share of SLVT cells
 slvt-share:

@@ -89,17 +89,40 @@ proc edge_time {clock mark} {
     lassign [lmap time [[get_clocks $clock] waveform] { sta::time_sta_ui $time }] rise fall
     expr {$mark eq "^" ? $rise : $fall}
 }
+set block [ord::get_db_block]
+set macro_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { dict set macro_cells [string map {\\ {}} [$inst getName]] $inst }
+}
 set pin_clocks {}
 set instance_sinks {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
+proc record_sink {pin} {
+    global pin_clocks instance_sinks macro_cells result
     set name [get_full_name $pin]
+    if {[dict exists $pin_clocks $name]} return
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set kind [expr {[dict exists $macro_cells $cell] ? "macro" : "register"}]
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     foreach line [split $text "\n"] {
         if {![regexp {^\((\S+) ([\^v])\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> clock mark early late]} continue
         set latency [expr {$::env(CLOCK_IDEAL) ? 0.0 : ($early + $late) / 2.0 - [edge_time $clock $mark]}]
         dict lappend pin_clocks $name $clock
-        dict lappend instance_sinks [get_full_name [get_cells -of_objects $pin]] [list $clock $name]
-        puts $result [format "sink\t%s\t%s\t%.2f" $clock $name $latency]
+        dict lappend instance_sinks $cell [list $clock $name]
+        puts $result [format "sink\t%s\t%s\t%.2f\t%s" $clock $name $latency $kind]
+    }
+}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    record_sink $pin
+}
+
+# macro clock pins that launch nothing
+# The register file's wclk has setup and hold arcs only, so all_registers
+# leaves it out. Every clock pin of a macro is taken here.
+dict for {name inst} $macro_cells {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+        if {$pin ne "" && [sta::is_clock $pin]} { record_sink $pin }
     }
 }
 
@@ -148,4 +171,23 @@ if {[dict size $slew_limits]} {
     }
 }
 
+# clock trunks: nets on the clock_trunk rule and the input pins they drive
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+    puts $result "trunk_net\t[$net getName]"
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts $result "trunk_end\t[$net getName]\t$name\tmissing"
+            continue
+        }
+        puts $result [format "trunk_end\t%s\t%s\t%.2f" [$net getName] $name [get_property $pin slew_max]]
+    }
+}
+
+# a result without this line did not finish
+puts $result end
 close $result
