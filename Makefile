@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 4
 include tools/sim.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 SIM_MODELS = sim/kit_cells.v sim/fakeram7_64x256.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 
@@ -43,14 +44,16 @@ ci:
 	$(MAKE) divider-phase
 	$(MAKE) known-outputs
 
-# From a clean checkout to GDS, then the sign-off command and the project's
-# own scripts. Every step runs even after a failure, and the target fails if
+# From a clean checkout to GDS and the hand-off views, then the sign-off
+# command and the project's own scripts. Every step runs even after a failure, and the target fails if
 # any step failed. The clock table reads the sign-off's parasitics.
 signoff:
 	$(MAKE) final
+	$(MAKE) handoff
 	status=0; \
 	$(SIGNOFF) run signoff/ltm.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) liberty-check || status=1; \
 	$(MAKE) scan-shift SCAN_DESIGN=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) known-outputs || status=1; \
 	$(MAKE) divider-phase || status=1; \

@@ -6,6 +6,14 @@ synth = "build/ltm/results/1_2_yosys.v"
 def = "build/ltm/results/6_final.def"
 gds = "build/ltm/results/6_final.gds"
 
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/ltm/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/ltm.lef"
+built = "build/ltm/handoff/ltm.lef"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
