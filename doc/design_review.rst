@@ -200,3 +200,94 @@ Second review
        the longest delay.
      - Bench run ``reset_core`` with non-default geometry.
      - pass, bench run reset_core (commit 36e141f)
+
+Review of the first full pass
+-----------------------------
+
+The layout that first passed the sign-off (release_1) was reviewed as a
+block owner reads it before hand-off. The findings and their outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R1
+     - 9,148 hold buffers for 8,993 flops, most on scan links ordered before
+       the clock tree existed, repaired to a 15 ps margin with both corners
+       in one session. Every buffer toggles in functional mode.
+     - serious
+     - Chains ordered again by clock leaf once the tree stands, late leaves
+       first; hold repaired only in the ECO stage, one mode and corner at a
+       time on extracted parasitics, after the measured change of hold slack
+       from the tree to the routed layout (up to 8.9 ps) and the two-corner
+       latency errors were found.
+     - Runs eco_1 and signoff_3; scan shift simulation of the routed
+       netlist.
+     - 2,621 hold buffers (from 9,148); hold met at FF in ``func``
+       (+7.9 ps) and ``shift`` (+7.9 ps); the aim of fewer than 1,500 was
+       missed by three attempts and stays open (``signoff/pending``)
+   * - R2
+     - The outline was sized from an estimate and gave 55.8% on the routed
+       layout.
+     - minor
+     - Outline derived again from the placed area at 54% of the core:
+       389.88 x 97.47 um, 4:1, 38,002 um2 against the goal of 38,500.
+     - Floorplan check and the sign-off's goals.
+     - 54.6% on the routed layout of signoff_3, goals pass
+   * - R3
+     - The root clock muxes were dissolved by synthesis, so the clock script
+       found the root as the cell behind the port.
+     - minor
+     - Each ``ltm_clock_mux`` instantiates an ``AO22x2_ASAP7_75t_L``
+       (``u_cell``) with an ``INVx2_ASAP7_75t_L`` select, kept by
+       synthesis; the kit has no two-input multiplexer. The clock script
+       finds ``u_clk_rst/u_mux_core/u_cell`` and ``u_mux_pclk/u_cell`` by
+       name.
+     - Bench, equivalence and the RTL check of the sign-off.
+     - pass, signoff_3 (commit 0f64dee)
+   * - R4
+     - Mutant 6 (release after one quarter edge) broke the release rule of
+       DR3 unseen; mutants 2 and 104 (status snapshot early or per
+       register) survived.
+     - serious
+     - Exact release edges in the interface specification, checked after
+       every reset; a ``status`` run reading all status registers around a
+       snapshot in twelve ``pclk`` phases.
+     - Sign-off ``mutants``; bench runs ``reset_core``, ``reset_both`` and
+       ``status``.
+     - mutant 6 caught by every run; 28 of 30 and 19 of 20 caught
+       on the RTL before R3, 27 of 30 in signoff_3, where the new mutant 10
+       of the root mux survives (open); mutants 2 and 104 stay unobservable at the ports with
+       the ``status`` run as the evidence; mutant 15 stays equivalent
+   * - R5
+     - The flow had no ECO stage.
+     - serious
+     - ``flow/eco.tcl`` on the routed database, run by ``make route`` and so
+       by ``make signoff``: hold at FF in both modes, then setup at SS, with
+       design rules to a 10% margin, incremental placement and routing, and
+       a report of each added or resized cell.
+     - ``reports/eco.rpt`` of each build; runs eco_1 and signoff_3.
+     - 2,610 cells added in its rounds on the signoff_3 layout; DRC clean
+   * - R6
+     - The pending row on the old cells limit no longer applied.
+     - minor
+     - Row removed with the new lock.
+     - Sign-off ``lock``.
+     - pass, signoff_3
+   * - R7
+     - The trunks carry a double-spacing rule only, without a figure for
+       their slew.
+     - minor
+     - The rule, the nets that carry it and the trunk-end slews stated in
+       the specification; the clock table lists every trunk end against the
+       tree's aim of 70 ps.
+     - Clock table of signoff_3.
+     - 223 trunk nets; worst end 96.3 ps at SS, 9 of 594 ends over the aim
+       (no specification limit; the sign-off's clock slew check passes)
+

@@ -576,6 +576,27 @@ reset synchronizers and the reset sequencer are the only unscanned registers,
 because each must keep its state while ``scan_mode`` is high or is the first
 stage of a synchronizer.
 
+The trunks, every clock net from a root that drives only tree buffers and
+clock gates (223 nets in run signoff_3), are routed on a non-default rule
+``clock_trunk`` of double spacing at the layer's least width. The kit's width
+tables on M2 to M7 hold no double width (M2 steps from 0.018 to 0.09 um), and
+the router kept double-width wires at the least width, so the rule widens the
+spacing alone. The tree builder aims at 70 ps of slew at SS. In run signoff_3
+the worst trunk end reads 96.3 ps at SS, and 9 of the 594 ends are over the
+aim: the three curve-macro clock feeds on ``clknet_4_4_0__11297_`` (up to
+96.3 ps) and the histogram read gate, the histogram macro feeds and a tree
+buffer on ``clknet_leaf_0__11304_`` (up to 80.0 ps). The constraints set no
+clock slew limit, and the sign-off's slew check passes on every clock pin.
+The clock table lists the trunks and their ends.
+
+Hold is repaired on the routed layout, in the ECO stage of the flow, one
+mode and corner at a time with extracted parasitics, rather than after the
+tree: the measured change of hold slack from the tree to the routed layout
+and the fast-corner latencies of the divided clocks in a two-corner session
+made earlier repair insert far more buffers than the sign-off needs. The
+scan chains are ordered by clock leaf once the tree stands, as the scan
+document describes.
+
 RTL freeze
 ----------
 

@@ -457,10 +457,13 @@ Limits
 Mutation survivors
 ------------------
 
-The mutation run of the sign-off command reports 28 of 30 mutants caught
-(93.3 %) and 19 of 20 control mutants (95 %). Coverage of the RTL is 98.98 %
-of lines and 97.62 % of branches. Before the exact release checks the run
-reported 27 of 30 and 19 of 20. The draw is unchanged, because the RTL is.
+With the exact release checks, the mutation run of the sign-off command
+reported 28 of 30 mutants caught (93.3 %) and 19 of 20 control mutants
+(95 %) on the RTL before the root clock muxes became kit cells. Coverage of
+the RTL is 98.98 % of lines and 97.62 % of branches. Before those checks the
+run reported 27 of 30 and 19 of 20. With the root clock muxes as kit cells
+the draw changed in one place, and run signoff_3 reports 27 of 30 and 19 of
+20: mutant 10 below is new and survives.
 
 .. list-table::
    :header-rows: 1
@@ -483,6 +486,19 @@ reported 27 of 30 and 19 of 20. The draw is unchanged, because the RTL is.
        shows the new state of a solve there is loaded 16 ns after the
        commit, against 46 ns on the RTL, and the interface specification
        allows 120 ns.
+   * - 10
+     - The ``scan_mode`` input of the ``pclk`` root mux (pin ``B2`` of
+       ``u_clk_rst/u_mux_pclk/u_cell``) inverted.
+     - Survives. In functional mode the mux then passes ``pclk`` OR
+       ``scan_clk``, and ``scan_clk`` is held low, so nothing changes. In
+       shift the mux passes no clock, so the register file is not clocked
+       by ``scan_clk``. The RTL has no chains, and the ``shift`` run drives
+       no APB transfer during shift, so nothing at the ports shows it. The
+       scan shift simulation of the routed netlist would, because the
+       register file's flops sit on the chains, but it runs on the netlist
+       and not on mutants. A better test is open: an APB write clocked by
+       ``scan_clk`` during shift, read back after shift, would show that
+       ``scan_clk`` reaches the register file.
    * - 6
      - Reset value of ``quarter_seen`` in ``ltm_clk_rst.v`` inverted.
      - Caught by every run at the power-up reset. The sequencer releases the
@@ -524,4 +540,6 @@ reported 27 of 30 and 19 of 20. The draw is unchanged, because the RTL is.
 
 Mutants 2 and 104 are kept as known weaknesses of the testbench. Either
 would become visible only through a lower bound on the age of the status
-registers, which the interface specification does not give.
+registers, which the interface specification does not give. Mutant 10 is
+kept as a known weakness until the shift run writes a register during
+shift.

@@ -27,3 +27,5 @@ signoff_2,2026-12-25,429f126 + working tree,sign-off,79.6,0.0,10.7,0,0,20604,SIG
 scan_shift_2,2026-12-25,85ff383 + working tree,scan shift simulation of final_2,,,,,,,every chain returned its pattern; BENCH PASS
 checks_1,2026-12-25,85ff383 + working tree,own checks of final_2,,,,,,,outline 4.000:1 at 55.8%; SLVT share and clock table clean
 release_1,2026-12-25,aa9c518,make signoff from a clean checkout,79.6,0.0,10.7,0,0,20603,SIGNOFF PASS with 29 checks; own scripts clean
+eco_1,2026-12-25,0f64dee + working tree,GDS with chains ordered by leaf and hold repaired in the ECO stage,89.9,0.0,8.1,0,0,,hold buffers 9148 to 2621 over three attempts; aim of fewer than 1500 missed
+signoff_3,2026-12-25,8480356 + working tree,sign-off,95.4,0.0,2.8,0,0,,SIGNOFF PASS with 29 checks; figures recorded
