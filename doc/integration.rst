@@ -1,0 +1,396 @@
+Crinoline-LTM integration
+=========================
+
+``ltm`` is the illumination and local tone-mapping unit of the 4K
+laser-projector controller. It is one flat ASAP7 block with 12 SRAM macros,
+placed in the pixel path between the color pipeline and the bit-plane
+formatter. This manual gives what the chip must provide at the block's
+boundary and what it can expect there. Every figure names the run it comes
+from. Run signoff_3 is the layout that passed the sign-off. The generated
+tables below are made again on the final run with ``make pin-table`` and
+``make clock-table-doc`` (with ``PIN_RUN`` and ``CLOCK_RUN`` set to that
+run).
+
+Outline and abutment
+--------------------
+
+The die of signoff_3 is 389.880 x 97.470 um, an aspect ratio of 4.000:1. The
+core area is set 1.08 um inside the die on every side. The long edges face
+north and south. The color pipeline abuts the north edge and drives the pixel
+input, and the bit-plane formatter abuts the south edge and takes the pixel
+output. The register interface and the light-source outputs leave on the west
+edge and the test ports on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 36 26
+
+   * - Edge
+     - Neighbour
+     - Ports
+     - Span in signoff_3 (um)
+   * - north
+     - color pipeline
+     - ``pix_in_*``, ``clk_core``, ``rst_n``
+     - x 136.5 to 187.5
+   * - south
+     - bit-plane formatter
+     - ``pix_out_*``
+     - x 204.3 to 217.7
+   * - west
+     - register bus, light-source driver
+     - ``apb_*``, ``pclk``, ``presetn``, ``ls_*``
+     - y 54.8 to 93.4
+   * - east
+     - test access
+     - ``scan_*``
+     - y 51.9 to 93.4
+
+Signals are routed on M2 to M7 inside the block, with M1 for pin access. The
+supply grid uses M1, M2 and M5 to M9, and M8 and M9 carry only the supply
+mesh. The eight curve macros stand in one row along the south edge, four west
+and four east of the centre. What is left free for the chip's own
+routing over the block is given by the abstract (see `Views`_).
+
+Pins
+----
+
+.. include:: pins.rst
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's only supply pins. Both are vertical M9
+stripes of the block's mesh (see the supply table under `Pins`_), 1.6 um wide
+at a pitch of 21.6 um, and they end 1.071 um inside the north and south die
+edges. The chip's grid must connect to every stripe. The block has one
+voltage domain.
+
+The specification allows a static drop of 3% of the supply on each rail. The
+sign-off of signoff_3 measured the drop from the M9 pins, fed as ideal
+sources, to the cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop (mV)
+     - Share of 0.7 V
+     - Run
+   * - ``VDD``
+     - 7.0
+     - 1.00%
+     - signoff_3
+   * - ``VSS``
+     - 8.4
+     - 1.20%
+     - signoff_3
+
+These are the shares of the chip's drop budget that the block takes. The drop
+in the chip's grid up to the M9 pins comes on top. The block drew 79.6 mW in
+the same sign-off, 71.8 mW of it in the macros.
+
+Clocks
+------
+
+The chip provides three clocks: ``clk_core`` in functional mode, ``pclk`` for
+the register interface, and ``scan_clk`` in shift. ``clk_half`` and
+``clk_quarter`` are made inside the block, and ``ls_clk`` is a clock that the
+block forwards to the light-source driver. The constraints of both modes
+assume every input to be driven by a ``BUFx2_ASAP7_75t_L`` and every output
+to see 4 fF, except the ``ls_*`` outputs, which see 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 14 16 48
+
+   * - Clock
+     - Dir
+     - Period
+     - Uncertainty, setup and hold (ps)
+     - Use
+   * - ``clk_core``
+     - in
+     - 889 ps
+     - 27, 8
+     - Core clock, 1.125 GHz, 50% duty cycle. Source of ``clk_half``,
+       ``clk_quarter`` and ``ls_clk``.
+   * - ``pclk``
+     - in
+     - 10 ns
+     - 300, 8
+     - APB clock, 100 MHz, asynchronous to ``clk_core``.
+   * - ``scan_clk``
+     - in
+     - 5 ns
+     - 27, 8
+     - Shift clock, 200 MHz, used only while ``scan_mode`` is 1.
+   * - ``ls_clk``
+     - out
+     - 3.556 ns
+     - 27, 8
+     - Capture clock of the light-source driver, made from ``clk_core``.
+
+clk_core
+~~~~~~~~
+
+A ``BUFx16f`` beside the ``clk_core`` pin drives the way to the root scan mux
+(``u_clk_rst/u_mux_core/u_cell``) at the die centre, where the tree starts.
+The ``BUFx2`` that the constraints assume gave a transition of 19.2 ps at the
+pin at SS on signoff_3. The clock that the chip delivers must be no slower,
+and its jitter must fit in the uncertainty above.
+
+The pixel ports are timed against the mean latency of the block's
+``clk_core`` registers. The inputs ``pix_in_*`` must arrive at most 320 ps and
+at least 0 ps after the ``clk_core`` edge at that mean, and the outputs
+``pix_out_*`` leave 355 ps of the period to the formatter, with no hold
+requirement beyond 0 ps. The chip's tree must therefore reach the
+``clk_core`` pin earlier than the neighbours' registers by the block's mean
+insertion delay. The sign-off of signoff_3 put that mean at 279.1 ps at SS
+and 162.7 ps at FF. Note that it moves with every new layout.
+
+Divided clocks
+~~~~~~~~~~~~~~
+
+``clk_half`` and ``clk_quarter`` are made by two clock gates beside the root,
+from a 2-bit divider counter on ``clk_core``. Each is a pulse of the
+``clk_core`` high phase, every second or every fourth core cycle, and both
+rise together on the core edge where the counter returns to 0. Their high time
+is the high time of ``clk_core``. They do not leave the block, and the chip
+needs to provide nothing for them beyond ``clk_core`` and ``rst_n``.
+
+ls_clk
+~~~~~~
+
+``ls_clk`` comes from a ``clk_core`` register, gated low by ``scan_mode`` and
+by the core reset. It runs at the quarter rate, is high for two core periods,
+and rises on the core edge on which ``clk_quarter`` rises. It is low while
+``rst_n`` is low, until the quarter domain has left reset, and while
+``scan_mode`` is 1.
+
+The codes ``ls_code_r``, ``ls_code_g``, ``ls_code_b`` and ``ls_strobe`` are
+launched by ``clk_quarter``. They change only at the quarter edge before an
+``ls_clk`` rising edge, and the driver samples them at that rising edge, one
+quarter period (3.556 ns) after the launch. The constraints time them against
+``ls_clk`` at its own pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check at the pins
+     - Constraint (ps)
+     - Slack in signoff_3 (ps)
+   * - setup: codes valid before the next ``ls_clk`` rising edge
+     - 1950
+     - +1278.6 at SS
+   * - hold: codes still stable after the ``ls_clk`` rising edge
+     - 0
+     - +11.4 at FF, +61.8 at SS
+
+The 1950 ps are the driver's setup time together with any skew that the
+chip's routing adds between ``ls_clk`` and the codes. The driver must need no
+hold time, and the skew of the two routes must stay within the hold slack
+above, so the chip should route ``ls_clk`` and the codes together.
+
+pclk and scan_clk
+~~~~~~~~~~~~~~~~~
+
+The APB inputs must arrive at most 5000 ps and at least 0 ps after the
+``pclk`` edge at the mean latency of the block's ``pclk`` registers, and the
+APB outputs leave 5000 ps of the period. That mean was 302.1 ps at SS and
+193.9 ps at FF in signoff_3. ``pclk`` has a tree of its own, rooted at
+``u_clk_rst/u_mux_pclk/u_cell`` beside the ``clk_core`` root.
+
+In shift, ``scan_clk`` passes a ``BUFx12f`` beside its pin, like the other
+clock ports, and reaches every register through both root muxes and the
+divider gates. ``scan_in`` must arrive at most 2000 ps and at least 0 ps after
+the ``scan_clk`` edge at the mean register latency (323.2 ps at SS and
+199.6 ps at FF in signoff_3), and ``scan_out`` leaves 2000 ps of the period.
+``clk_core`` and ``pclk`` must be held low in shift.
+
+Clock table
+-----------
+
+.. include:: clock_table.rst
+
+Resets
+------
+
+``rst_n`` resets the core, half and quarter domains, and ``presetn`` resets
+the register file. Both are active low and independent of each other. Each is
+asserted asynchronously and released through synchronizers inside the block,
+so the chip needs no timing relation between either reset and any clock. The
+constraints bound them from the pin to the synchronizers and waive hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requirement
+     - Value
+   * - ``rst_n`` low
+     - at least 4 ``pclk`` cycles and 16 core cycles (40 ns)
+   * - ``presetn`` low
+     - at least 4 ``pclk`` cycles and 16 core cycles
+   * - clocks during a reset
+     - ``clk_core`` and ``pclk`` must both run
+   * - release of the core domains
+     - within 16 core cycles after ``rst_n`` rises
+   * - first ``pix_in_sof`` that can be taken
+     - 16 core cycles after ``rst_n`` rises at the earliest
+   * - pixel input open, with ``presetn`` high
+     - at most 8 ``pclk`` cycles plus 320 core cycles after ``rst_n`` rises
+   * - ``apb_pready`` held at 0
+     - while ``presetn`` is low and for 3 ``pclk`` cycles after it rises
+   * - after scan shift
+     - one ``rst_n`` pulse
+
+While ``rst_n`` is low the divider is stopped, ``ls_clk`` is low and
+``pix_out_valid`` is 0. After release the reset sequencer starts the divider
+and releases all three domains together once each divided clock has had two
+edges. The pixel input opens at the first ``pix_in_sof`` after the core
+domains have received the configuration from the register file and the
+histogram has been cleared. Within 8 quarter cycles of the quarter domain
+leaving reset, one ``ls_strobe`` with the reset codes (4095 on each color) is
+sent to the driver. A ``presetn`` alone leaves pixels, statistics and the
+light-source outputs undisturbed.
+
+Scan
+----
+
+Every register except twelve in the clock and reset unit is a mux-D scan flop
+on one of 16 chains. Shift runs at up to 200 MHz on ``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk_core``, ``pclk``; ``scan_clk`` held low
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk``; ``clk_core`` and ``pclk`` held low
+
+``scan_mode`` must change only while all clocks are stopped. Chain *i* runs
+from ``scan_in[i]`` to ``scan_out[i]``, with a buffer on each pin (a hold
+buffer on six of the inputs). The scan flops have an inverting output only,
+so a chain of odd length returns its input inverted. A ``DLLx3_ASAP7_75t_SL``
+lockup latch sits where a chain passes from one clock tree to the next, and
+adds no shift cycle. The chains are stitched after placement and reordered
+after the clock tree, and the reorder keeps the length, the lockup latches
+and the clock trees of every chain. The chains of signoff_3, from the scan
+report written at stitching:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Output
+     - Lockup latches
+     - Clock trees
+   * - 0, 2, 3
+     - 561
+     - inverted
+     - 0
+     - clk_core
+   * - 1, 4
+     - 562
+     - true
+     - 0
+     - clk_core
+   * - 5
+     - 561
+     - inverted
+     - 1
+     - clk_core (433), then clk_half (128)
+   * - 6, 8, 9, 10, 12
+     - 561
+     - inverted
+     - 0
+     - clk_half
+   * - 7, 11
+     - 562
+     - true
+     - 0
+     - clk_half
+   * - 13
+     - 561
+     - inverted
+     - 1
+     - clk_half (64), then clk_quarter (497)
+   * - 14
+     - 562
+     - true
+     - 0
+     - clk_quarter
+   * - 15
+     - 561
+     - inverted
+     - 1
+     - clk_quarter (60), then pclk (501)
+
+The 16 chains hold 8,981 flops. The divider counter, the reset sequencer and
+the reset synchronizers are not scanned. They hold their start state while
+``scan_mode`` is 1, so the block leaves shift in the state it has after
+``rst_n``, with both divided clocks in phase. The scan specification gives
+the chain order and the unscanned registers in full.
+
+Views
+-----
+
+``make handoff`` builds the views of the routed block into
+``build/ltm/handoff``. The abstract and the Liberty models are also kept in
+``views/``. The document Crinoline-LTM hand-off lists every file, the target
+that builds it and the checks made on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Contents
+   * - GDS
+     - merged layout of the routed block with the kit's cells
+   * - Verilog netlists
+     - the routed block
+   * - SPEF
+     - parasitics at SS and FF, from the sign-off's extraction
+   * - SDC
+     - constraints of ``func`` and of ``shift``
+   * - LEF abstract
+     - outline, pins and routing obstructions
+   * - Liberty timing models
+     - the block at SS and FF, each for ``func`` and ``shift``
+
+Known limits
+------------
+
+The kit gives the SRAM macros a typical view only. The constraints derate
+their cell delays by 10% (0.90 early, 1.10 late) at every corner, so every
+timing figure of this manual and the block's timing models are estimates. The
+kit's macros come with no layout, so the merged GDS contains them as empty
+cells.
+
+The drop figures above assume ideal sources at every M9 stripe, because no
+bump map exists. The chip's grid must be checked with the block's current
+drawn through those stripes.
+
+The clock trunks carry a rule of double spacing only, because the kit's
+routing layers hold no double width that the router kept. At SS nine trunk
+ends on three nets are over the tree builder's aim of 70 ps in signoff_3. The
+``clk_core`` trunk ``clknet_4_4_0__11297_`` reaches the leaf buffers of three
+east curve macros and one tree buffer at 80.1 to 96.3 ps. The ``clk_half``
+trunk ``clknet_leaf_0__11304_`` reaches the histogram memories' leaf buffers,
+their read gate and one tree buffer at 73.7 to 80.0 ps, and the root trunk of
+the input unit's gated branch (``clknet_0__11296_``) reaches one leaf buffer
+at 73.5 ps. The sign-off's slew check passed.
+
+Only functional mode and shift are constrained. A capture cycle under
+``scan_clk`` with ``scan_en`` low has no constraints of its own.
