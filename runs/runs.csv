@@ -29,3 +29,4 @@ checks_1,2026-12-25,85ff383 + working tree,own checks of final_2,,,,,,,outline 4
 release_1,2026-12-25,aa9c518,make signoff from a clean checkout,79.6,0.0,10.7,0,0,20603,SIGNOFF PASS with 29 checks; own scripts clean
 eco_1,2026-12-25,0f64dee + working tree,GDS with chains ordered by leaf and hold repaired in the ECO stage,89.9,0.0,8.1,0,0,,hold buffers 9148 to 2621 over three attempts; aim of fewer than 1500 missed
 signoff_3,2026-12-25,8480356 + working tree,sign-off,95.4,0.0,2.8,0,0,,SIGNOFF PASS with 29 checks; figures recorded
+release_2,2026-12-25,e8c8d3f,make signoff and signoff run --release from a clean checkout,95.4,0.0,2.8,0,0,,SIGNOFF PASS with 30 checks in both; own scripts clean
