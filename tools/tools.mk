@@ -12,6 +12,10 @@ export OPENROAD_EXE = $(LAYOUT_EXE)
 # laypnr's tree builder: buffers only, a slew aim of 70 ps at the slow corner
 # and 60 ps of skew, which it would otherwise spend on timing
 export CTS_TOOL_ARGS = -no_inverters -max_slew 70 -max_skew 60
+# laypnr's hold repair also pads ends that already meet the hold margin,
+# which took 1,960 buffers for 160 failing ends in the ECO's func FF round of
+# release 1.0: buffer only the ends that miss it
+export ECO_HOLD_OPTIONS = -hold_missed_only
 
 # pictures and other open steps
 OPEN_LAYOUT_EXE ?= openroad
