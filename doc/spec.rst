@@ -443,6 +443,21 @@ through one ``AO22x2_ASAP7_75t_L`` (``u_cell``: ``clk`` AND NOT
 from ``INVx2_ASAP7_75t_L`` (``u_select``). The two root muxes are
 ``u_clk_rst/u_mux_core/u_cell`` and ``u_clk_rst/u_mux_pclk/u_cell``.
 
+In the kit's SEQ libraries every ICG cell (``ICGx1_ASAP7_75t_L`` and its
+sizes) times CLK to GCLK by two ``combinational_fall`` arcs and one arc
+without a condition. The first fall arc carries
+``when : "(ENA) + (!ENA * SE)";`` and the second ``when : "(!ENA * !SE)";``.
+In shift the test enable is held at 1, and OpenROAD's timer then passes only
+the falling edge of scan_clk to GCLK. Every register behind a clock gate, the
+divider gates included, is left without a clock. In run liberty_1 (shift at
+FF on the release 1.0 layout) this left 6,952 of the 8,996 registers
+unclocked, the 5,349 behind the 73 unit gates and the 1,603 behind the two
+divider gates, and 13,966 of the 17,977 D and SI pins had no hold check. The
+flow therefore reads the SEQ libraries from a copy without the first fall
+arc's condition. With the copy every register is clocked in shift, and func
+timing does not change. The router's timer passes the rising edge with either
+library and gave the same results with both.
+
 Solver schedule
 ---------------
 

@@ -4,24 +4,8 @@ set work $::env(CLOCK_WORK)
 file mkdir $work
 
 # libraries of the corner
-# An ICG whose SE is held at 1, as in shift, passes no rising edge through the
-# kit's conditional arcs, so the SEQ libraries are read from a copy without
-# that condition.
-foreach vt {LVT SLVT} {
-    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
-        if {[string match *_SEQ_* $library]} {
-            set handle [open $library]
-            set text [read $handle]
-            close $handle
-            regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-            set library $work/[file tail $library]
-            set handle [open $library w]
-            puts -nonewline $handle $text
-            close $handle
-        }
-        read_liberty $library
-    }
-}
+source [file dirname [info script]]/liberty.tcl
+read_kit_liberty $corner {LVT SLVT} $work
 # the macros have a typical view only
 set macro_masters {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64}
 foreach macro $macro_masters {

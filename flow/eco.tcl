@@ -11,24 +11,8 @@ set report_file $::env(ECO_REPORT)
 file mkdir $work
 
 # libraries of the corner
-# An ICG whose SE is held at 1, as in shift, passes no rising edge through the
-# kit's conditional arcs, so the SEQ libraries are read from a copy without
-# that condition.
-foreach vt {LVT SLVT} {
-    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
-        if {[string match *_SEQ_* $library]} {
-            set handle [open $library]
-            set text [read $handle]
-            close $handle
-            regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-            set library $work/[file tail $library]
-            set handle [open $library w]
-            puts -nonewline $handle $text
-            close $handle
-        }
-        read_liberty $library
-    }
-}
+source [file join [file dirname [info script]] liberty.tcl]
+read_kit_liberty $corner {LVT SLVT} $work
 foreach macro {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
@@ -59,88 +43,94 @@ proc eco_summary {label} {
 }
 
 set repair $::env(ECO_REPAIR)
+# options of the router's own hold repair, from the tool settings
+set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : {}}]
 lassign [eco_summary before] setup hold slew capacitance before_line
 # Design rules are repaired to their margin in every round, whether or not
 # this extraction shows a violation; timing only where it does.
 set timing_needed [expr {($repair eq "hold" && $hold < 0) || ($repair eq "setup" && $setup < 0)}]
+
+# masters before the change
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+# only new and resized cells may move
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
+# fill comes out and goes back in once the change is placed
+# The fill holds decap cells too, which remove_fillers leaves in place.
+set fill_masters {}
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+        dict set fill_masters [[$inst getMaster] getName] 1
+        odb::dbInst_destroy $inst
+    }
+}
+
+# The margins cover the difference between this extraction and the
+# sign-off's, which reads the vias' resistance from its own table.
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+if {$timing_needed} {
+    switch $repair {
+        hold { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$hold_options }
+        setup { repair_timing -setup -setup_margin 0 }
+    }
+}
+
+# cells added or resized, the resized ones free to move
 set added {}
 set resized {}
-if {1} {
-    set masters {}
-    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-
-    # only new and resized cells may move
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        lappend added $name
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend resized $name
+        $inst setPlacementStatus PLACED
     }
+}
 
-    # fill comes out and goes back in once the change is placed
-    # The fill holds decap cells too, which remove_fillers leaves in place.
-    set fill_masters {}
-    foreach inst [$block getInsts] {
-        if {[string match FILLER_* [$inst getName]]} {
-            dict set fill_masters [[$inst getMaster] getName] 1
-            odb::dbInst_destroy $inst
-        }
-    }
+# placement of the change
+set before_place {}
+foreach inst [$block getInsts] { dict set before_place [$inst getName] [$inst getLocation] }
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 
-    # The margins cover the difference between this extraction and the
-    # sign-off's, which reads the vias' resistance from its own table.
-    global_route -start_incremental
-    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
-    if {$timing_needed} {
-        switch $repair {
-            hold { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 }
-            setup { repair_timing -setup -setup_margin 0 }
-        }
+# wires of every net whose pins changed or moved
+set dirty {}
+foreach name [concat $added $resized] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set dirty [$iterm getNet] 1 }
     }
-
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name]} {
-            lappend added $name
-        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-            lappend resized $name
-            $inst setPlacementStatus PLACED
-        }
-    }
-    set before_place {}
-    foreach inst [$block getInsts] { dict set before_place [$inst getName] [$inst getLocation] }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
-
-    # wires of every net whose pins changed or moved
-    set dirty {}
-    foreach name [concat $added $resized] {
-        foreach iterm [[$block findInst $name] getITerms] {
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_place $name] && [dict get $before_place $name] ne [$inst getLocation]} {
+        foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL"} { dict set dirty [$iterm getNet] 1 }
         }
     }
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before_place $name] && [dict get $before_place $name] ne [$inst getLocation]} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL"} { dict set dirty [$iterm getNet] 1 }
-            }
-        }
-    }
-    foreach net [dict keys $dirty] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "eco: [llength $added] cells added, [llength $resized] resized, [dict size $dirty] nets rerouted"
-
-    global_route -end_incremental
-    set needed [expr {[llength $added] + [llength $resized] > 0}]
-    if {$needed} {
-        detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-            -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
-    }
-    filler_placement [dict keys $fill_masters]
-    global_connect
 }
+foreach net [dict keys $dirty] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [llength $added] cells added, [llength $resized] resized, [dict size $dirty] nets rerouted"
+
+global_route -end_incremental
+set needed [expr {[llength $added] + [llength $resized] > 0}]
+if {$needed} {
+    detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+}
+filler_placement [dict keys $fill_masters]
+global_connect
+
 write_db $::env(ECO_OUTPUT)
 
 # the result, extracted again

@@ -52,7 +52,7 @@ $(HANDOFF_DIR)/ltm_%.spef: $(HANDOFF_WORK)/ltm.spef
 
 # constraints with every value resolved on the final layout
 $(HANDOFF_WORK)/references_%.tsv $(HANDOFF_WORK)/inputs_%.txt: constraints/%.sdc $(RESULTS)/6_final.odb \
-		$(HANDOFF_WORK)/ltm.spef flow/handoff_load.tcl flow/handoff_resolve.tcl
+		$(HANDOFF_WORK)/ltm.spef flow/handoff_load.tcl flow/liberty.tcl flow/handoff_resolve.tcl
 	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_WORK=$(abspath $(HANDOFF_WORK))/$* \
 		LAYOUT_DESIGN=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(abspath $(HANDOFF_WORK))/ltm.spef \
 		HANDOFF_SDC=constraints/$*.sdc HANDOFF_RESULT=$(abspath $(HANDOFF_WORK))/references_$*.tsv \
@@ -81,7 +81,7 @@ $(HANDOFF_DIR)/ltm.lef: $(HANDOFF_WORK)/abstract.lef $(RESULTS)/6_final.def flow
 # cell on the clock ports. The writer's own comments give way to one line
 # that names the target.
 $(HANDOFF_DIR)/ltm_%.lib: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/model_$(mode).sdc) \
-		$(RESULTS)/6_final.odb $(HANDOFF_WORK)/ltm.spef flow/handoff_load.tcl flow/handoff_model.tcl
+		$(RESULTS)/6_final.odb $(HANDOFF_WORK)/ltm.spef flow/handoff_load.tcl flow/liberty.tcl flow/handoff_model.tcl
 	HANDOFF_CORNERS=$(word 2,$(subst _, ,$*)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK))/$* \
 		LAYOUT_DESIGN=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(abspath $(HANDOFF_WORK))/ltm.spef \
 		HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/model_$(word 1,$(subst _, ,$*)).sdc HANDOFF_LIBRARY=ltm_$* \
