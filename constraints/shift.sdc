@@ -36,6 +36,15 @@ set_input_delay {*}$scan_reference -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_reference -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan_reference -min 0 [get_ports scan_out*]
 
+# scan flop data inputs
+# These flops load SI while scan_en holds SE at 1, yet the kit's view keeps a
+# hold check on D. Setup stays, as it bounds the functional inputs in shift.
+set_false_path -hold -to [set ::shift_unselected_data_pins [get_pins -filter "lib_pin_name == D" -of_objects \
+    [get_cells -filter "ref_name =~ SDFH*" -of_objects \
+        [get_pins -filter "lib_pin_name == SE" [get_fanout -from [get_ports scan_en] -flat -trace_arcs all]]]]]
+# The fanout search traces every arc, as the case value on scan_en stops it
+# otherwise. The scan enable check reads the pins back from the global variable.
+
 # functional ports
 set functional_inputs [get_ports {pix_in_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
 set functional_outputs [get_ports {pix_out_* ls_strobe ls_code_* apb_prdata* apb_pready apb_pslverr}]

@@ -2,6 +2,7 @@ PYTHON ?= python3
 
 CHECKS_DIR ?= $(abspath $(BUILD_DIR))/checks
 CHECK_DEF ?= $(RESULTS)/6_final.def
+CHECK_ODB ?= $(RESULTS)/6_final.odb
 
 # limits of the specification
 SLVT_LIMIT_PCT ?= 25
@@ -41,9 +42,32 @@ PIN_DEF ?= $(RESULTS)/6_final.def
 PIN_RUN ?= $(CLOCK_RUN)
 PIN_DOC ?= doc/pins.rst
 
-.PHONY: own-checks own-checks-placed clock-measure clock-table clock-table-doc pin-table slvt-share outline-check
+# The group table reads the timing reports of a finished sign-off and names
+# its run, for example TIMING_RUN=release_2.
+TIMING_RUN ?=
+TIMING_DOC ?= doc/timing_groups.rst
+TIMING_MODES = func shift
+TIMING_CORNERS = SS TT FF
+ifneq ($(filter timing-groups,$(MAKECMDGOALS)),)
+ifeq ($(TIMING_RUN),)
+$(error timing-groups needs TIMING_RUN, the run whose sign-off reports it reads)
+endif
+endif
 
-own-checks: outline-check slvt-share clock-table
+
+# scan flop pins that a mode's SDC cuts, by the global variable that holds them
+SCAN_ENABLE_MODE ?= shift
+SCAN_ENABLE_SET ?= shift_unselected_data_pins
+SCAN_ENABLE_PIN ?= D
+SCAN_ENABLE_CHECK = SCAN_ENABLE_SDC=constraints/$(SCAN_ENABLE_MODE).sdc SCAN_ENABLE_SET=$(SCAN_ENABLE_SET) \
+	SCAN_ENABLE_PIN=$(SCAN_ENABLE_PIN) $(LAYOUT_CMD) flow/check_scan_enable.tcl
+SCAN_ENABLE_FAULT_CELL = scan_enable_fault
+SCAN_ENABLE_FAULT_ODB = $(CHECKS_DIR)/scan_enable_fault.odb
+
+.PHONY: own-checks own-checks-placed clock-measure clock-table clock-table-doc pin-table timing-groups slvt-share outline-check \
+	hold-buffers scan-enable-check scan-enable-check-fault
+
+own-checks: outline-check slvt-share clock-table scan-enable-check
 
 # before routing: the placed design with ideal clocks
 own-checks-placed: CHECK_DEF = $(BUILD_DIR)/placed.def
@@ -76,6 +100,11 @@ clock-table-doc: clock-measure
 pin-table:
 	$(PYTHON) flow/pin_table.py --def $(PIN_DEF) --output $(PIN_DOC) $(if $(PIN_RUN),--run $(PIN_RUN))
 
+# worst slack of each path group
+timing-groups:
+	$(PYTHON) flow/timing_groups.py --signoff-out $(SIGNOFF_OUT) --modes $(TIMING_MODES) --corners $(TIMING_CORNERS) \
+		--run $(TIMING_RUN) --output $(TIMING_DOC)
+
 # share of SLVT cells
 slvt-share:
 	mkdir -p $(CHECKS_DIR)
@@ -91,3 +120,34 @@ outline-check:
 	LAYOUT_DESIGN=$(CHECK_DEF) LAYOUT_CONFIG=flow/config.mk $(LAYOUT_CMD) flow/check_floorplan.tcl \
 		> $(CHECKS_DIR)/outline.log 2>&1; status=$$?; \
 		grep -E "^(outline|FAIL|floorplan check)|Error" $(CHECKS_DIR)/outline.log; exit $$status
+
+# hold buffers of the ECO stage by what they serve, on the final layout
+HOLD_ECO_REPORT ?= $(REPORTS)/eco.rpt
+HOLD_REPORT ?= $(REPORTS)/hold_buffers.rpt
+hold-buffers:
+	mkdir -p $(CHECKS_DIR) $(dir $(HOLD_REPORT))
+	LAYOUT_DESIGN=$(RESULTS)/6_final.odb LAYOUT_SDC=constraints/func.sdc HOLD_ECO_REPORT=$(HOLD_ECO_REPORT) \
+		HOLD_REPORT=$(abspath $(HOLD_REPORT)) HOLD_WORK=$(CHECKS_DIR)/hold_buffers \
+		$(LAYOUT_CMD) flow/hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers.log 2>&1; status=$$?; \
+		grep -E "^(hold buffers|FAIL)|Error" $(CHECKS_DIR)/hold_buffers.log; exit $$status
+
+# SE of every scan flop in the exception, back to scan_en through buffers
+# The router's database is read in the router's session, as openroad can't.
+scan-enable-check:
+	mkdir -p $(CHECKS_DIR)
+	LAYOUT_DESIGN=$(CHECK_ODB) $(SCAN_ENABLE_CHECK) > $(CHECKS_DIR)/scan_enable.log 2>&1; status=$$?; \
+		grep -E "^(scan enable|FAIL)|Error" $(CHECKS_DIR)/scan_enable.log; exit $$status
+
+# the same check on a copy with one SE through an AND gate, which it must fail
+scan-enable-check-fault:
+	mkdir -p $(CHECKS_DIR)
+	LAYOUT_DESIGN=$(CHECK_ODB) SCAN_ENABLE_FAULT_DESIGN=$(SCAN_ENABLE_FAULT_ODB) SCAN_ENABLE_FAULT_CELL=$(SCAN_ENABLE_FAULT_CELL) \
+		$(LAYOUT_CMD) flow/scan_enable_fault.tcl > $(CHECKS_DIR)/scan_enable_fault.log 2>&1 \
+		|| { tail -5 $(CHECKS_DIR)/scan_enable_fault.log; echo "FAIL scan enable fault: no faulty copy"; exit 1; }
+	grep -E "^(scan enable fault|FAIL)" $(CHECKS_DIR)/scan_enable_fault.log
+	LAYOUT_DESIGN=$(SCAN_ENABLE_FAULT_ODB) $(SCAN_ENABLE_CHECK) > $(CHECKS_DIR)/scan_enable_faulty.log 2>&1; status=$$?; \
+		grep -E "^(scan enable|FAIL)|Error" $(CHECKS_DIR)/scan_enable_faulty.log; \
+		if [ $$status -eq 0 ]; then echo "FAIL scan enable fault: the check passed the faulty copy"; exit 1; fi; \
+		grep -q "^FAIL .* $(SCAN_ENABLE_FAULT_CELL)$$" $(CHECKS_DIR)/scan_enable_faulty.log \
+			|| { echo "FAIL scan enable fault: the check failed, but not on $(SCAN_ENABLE_FAULT_CELL)"; exit 1; }; \
+		echo "scan enable fault: the check fails on the faulty copy"
