@@ -73,17 +73,18 @@ route: cts
 
 # ECO stage on the routed database
 # Each round sees one mode at one corner, as the sign-off does, with extracted
-# parasitics: hold at FF in both modes, then setup at SS. The last round's
+# parasitics: hold at FF in both modes, hold at SS where port budgets can still
+# miss, then setup at SS. Only ends that miss the hold margin get buffers. The last round's
 # database becomes the flow's routed result, and reports/eco.rpt lists what
 # each round found and changed.
-ECO_ROUNDS = func:FF:hold shift:FF:hold func:SS:setup shift:SS:setup
+ECO_ROUNDS = func:FF:hold shift:FF:hold func:SS:hold shift:SS:hold func:SS:setup shift:SS:setup
 ECO_WORK = $(abspath $(BUILD_DIR))/eco
 # margins of the ECO's own repair against the sign-off's extraction: hold in
 # ps, slew and capacitance in percent of their limits
-ECO_HOLD_MARGIN ?= 2
+ECO_HOLD_MARGIN ?= 3
 ECO_DESIGN_MARGIN ?= 10
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/setrc.tcl constraints/func.sdc constraints/shift.sdc
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/liberty.tcl flow/setrc.tcl constraints/func.sdc constraints/shift.sdc
 	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) $(REPORTS) $(LOGS)
 	rm -f $(REPORTS)/eco.rpt
 	input=$(RESULTS)/5_3_fillcell.odb; round=1; \

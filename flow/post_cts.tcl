@@ -144,6 +144,7 @@ foreach entry $feeds {
 
 # trunk rule on clock nets that reach no register
 set trunks 0
+set trunk_nets {}
 set pending {}
 foreach root [dict values $::clock_roots] {
     lappend pending [output_net $root]
@@ -162,11 +163,42 @@ while {[llength $pending]} {
     }
     if {$trunk} {
         assign_ndr -ndr clock_trunk -net [$net getName]
+        lappend trunk_nets $net
         incr trunks
     }
 }
 puts "clock tree: $trunks trunk nets on the double rule"
 
+detailed_placement
+estimate_parasitics -placement
+
+# trunk slew
+# The memory feeds load the trunk nets they hang on, and the tree builder
+# sized those drivers without them. A trunk driver whose ends see more than
+# 60 ps at this estimate, 10 ps under the tree's aim because the routed wires
+# come out slower, is made one size larger.
+set larger {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+for {set round 1} {$round <= 3} {incr round} {
+    set upsized 0
+    foreach net $trunk_nets {
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {$worst > 60.0 && [dict exists $larger $master]} {
+            $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+            incr upsized
+        }
+    }
+    puts "clock tree: round $round, $upsized trunk drivers made larger"
+    if {!$upsized} break
+    estimate_parasitics -placement
+}
 detailed_placement
 estimate_parasitics -placement
 
