@@ -47,8 +47,10 @@ set repair $::env(ECO_REPAIR)
 set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : {}}]
 lassign [eco_summary before] setup hold slew capacitance before_line
 # Design rules are repaired to their margin in every round, whether or not
-# this extraction shows a violation; timing only where it does.
-set timing_needed [expr {($repair eq "hold" && $hold < 0) || ($repair eq "setup" && $setup < 0)}]
+# this extraction shows a violation. Hold is repaired where an end lies under
+# the hold margin, setup only where it fails.
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+set timing_needed [expr {($repair eq "hold" && $hold < $hold_margin) || ($repair eq "setup" && $setup < 0)}]
 
 # masters before the change
 set masters {}

@@ -80,11 +80,12 @@ route: cts
 ECO_ROUNDS = func:FF:hold shift:FF:hold func:SS:hold shift:SS:hold func:SS:setup shift:SS:setup
 ECO_WORK = $(abspath $(BUILD_DIR))/eco
 # margins of the ECO's own repair against the sign-off's extraction: hold in
-# ps, slew and capacitance in percent of their limits
-ECO_HOLD_MARGIN ?= 3
+# ps, slew and capacitance in percent of their limits. Ends that the ECO left
+# at +3.1 ps came out at +0.5 ps in the sign-off (run hold_2).
+ECO_HOLD_MARGIN ?= 5
 ECO_DESIGN_MARGIN ?= 10
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/liberty.tcl flow/setrc.tcl constraints/func.sdc constraints/shift.sdc
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/flow.mk flow/eco.tcl flow/liberty.tcl flow/setrc.tcl constraints/func.sdc constraints/shift.sdc
 	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) $(REPORTS) $(LOGS)
 	rm -f $(REPORTS)/eco.rpt
 	input=$(RESULTS)/5_3_fillcell.odb; round=1; \
