@@ -64,7 +64,7 @@ SCAN_ENABLE_CHECK = SCAN_ENABLE_SDC=constraints/$(SCAN_ENABLE_MODE).sdc SCAN_ENA
 SCAN_ENABLE_FAULT_CELL = scan_enable_fault
 SCAN_ENABLE_FAULT_ODB = $(CHECKS_DIR)/scan_enable_fault.odb
 
-.PHONY: own-checks own-checks-placed clock-measure clock-table clock-table-doc pin-table timing-groups slvt-share outline-check \
+.PHONY: own-checks own-checks-placed clock-measure clock-table clock-table-doc pin-table timing-groups power-split slvt-share outline-check \
 	hold-buffers scan-enable-check scan-enable-check-fault
 
 own-checks: outline-check slvt-share clock-table scan-enable-check
@@ -104,6 +104,10 @@ pin-table:
 timing-groups:
 	$(PYTHON) flow/timing_groups.py --signoff-out $(SIGNOFF_OUT) --modes $(TIMING_MODES) --corners $(TIMING_CORNERS) \
 		--run $(TIMING_RUN) --output $(TIMING_DOC)
+
+# power of a sign-off run by group of cells
+power-split:
+	$(PYTHON) flow/power_split.py --signoff-out $(SIGNOFF_OUT)
 
 # share of SLVT cells
 slvt-share:
