@@ -27,12 +27,6 @@ create_generated_clock -name clk_quarter -source [get_ports clk_core] -edges {1 
 # pin stops the timer in its latency search.
 create_generated_clock -name ls_clk -source [get_ports clk_core] -edges {1 5 9} \
     [get_ports ls_clk]
-# The core reset synchronizer holds ls_clk low through the gate in front of
-# the port but never carries its edge, because ls_clk_q is already low when
-# the reset is released. Clock propagation stops at its output, or its
-# clock-to-output would count as part of ls_clk's latency.
-set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] \
-    [get_pins u_clk_rst/u_sync_rst_core/u_stage2/QN]
 
 # pclk
 create_clock -name pclk -period 10000 [get_ports pclk]
