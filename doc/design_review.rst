@@ -291,3 +291,99 @@ block owner reads it before hand-off. The findings and their outcomes:
      - 223 trunk nets; worst end 96.3 ps at SS, 9 of 594 ends over the aim
        (no specification limit; the sign-off's clock slew check passes)
 
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed for area recovery with its testbench held fixed.
+The findings and their outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - H1
+     - In shift the kit's SDFH view keeps an unconditioned hold check on D,
+       although every scan flop loads SI; about 520 hold buffers served
+       those checks.
+     - serious
+     - Hold false path in ``shift.sdc`` to the D pins of the scan flops
+       whose SE lies in the fanout of ``scan_en``, found by query; proof by
+       ``make scan-enable-check`` on the final layout (SE from ``scan_en``
+       through buffers alone), seen failing on a faulty copy. The SI checks
+       in func were judged from the paths and kept.
+     - Runs hold_2 and signoff_4; scan shift simulation of the routed
+       netlist.
+     - 596 buffers to 0; 8,981 pins, check clean
+   * - H2
+     - 409 buffers recorded on the curve write data between two clocks.
+     - serious
+     - The cause was the repair padding ends that met hold (the data run
+       from ``clk_quarter`` into ``clk_core`` behind ``u_curve/u_icg_write``);
+       the repair now buffers only ends that miss the margin.
+     - Run hold_2.
+     - crossing buffers 901 to 124, the rest within a few ps of the
+       margin
+   * - H3
+     - Registers behind unit clock gates took hold buffers because gated
+       branches came out late after routing.
+     - serious
+     - Unit gates tried one level up the tree (run4): each came out 16 to
+       49 ps early, so none was kept. The padding was removed as for H2.
+     - Run hold_2.
+     - 66 to 32; open in part: no finer balance than one tree level was
+       found
+   * - H4
+     - Light-source outputs held by 186 delay cells against ``ls_clk``.
+     - serious
+     - The timer's late latency of ``ls_clk`` runs through the core reset
+       synchronizer. Stopping ``clk_core`` there gained 22 ps, but the timing
+       model writer kept the path (Liberty check 88.6 ps off), so it was
+       taken out. Moving ``ls_clk_q`` and its gate to the pin was tried twice
+       and made it worse; an earlier ``ls_clk_q`` would break requirement 9's
+       skew.
+     - Runs hold_2 and signoff_4.
+     - open: 158 buffers on 37 outputs (hold miss of 112.3 ps at FF before
+       the ECO)
+   * - H5
+     - 264 buffers on memory inputs.
+     - minor
+     - Memory clock pins measured against their clock's mean (35 ps early
+       to 12 ps late at the tree step); the buffers were padding.
+     - Run hold_2.
+     - 258 to 29
+   * - F1
+     - One worst path per mode and corner does not serve chip integration.
+     - minor
+     - ``flow/timing_groups.py`` writes worst setup and hold per path group
+       from the sign-off's own timing reports (``make timing-groups``) and
+       fails on a report it can't read (seen on a truncated one).
+     - ``doc/timing_groups.rst`` of the release run.
+     - done
+   * - F2
+     - Mutant 10 (pclk root mux select inverted) survives.
+     - minor
+     - The testbench is held fixed in this release; the mutant stays listed
+       in doc/testbench.rst and the README with its reason.
+     - Sign-off ``mutants``.
+     - open
+   * - F3
+     - ``flow/eco.tcl`` wrapped its body in ``if {1} {``.
+     - minor
+     - Written as plain steps; the ECO reproduced release 1.0's database
+       byte for byte.
+     - Run liberty_1.
+     - done
+   * - F4
+     - Three scripts each rewrote the kit's sequential Liberty.
+     - minor
+     - One procedure in ``flow/liberty.tcl``; the arc, the timer's behaviour
+       without the change and run liberty_1 stated in doc/spec.rst.
+     - Run liberty_1.
+     - done
