@@ -592,15 +592,17 @@ because each must keep its state while ``scan_mode`` is high or is the first
 stage of a synchronizer.
 
 The trunks, every clock net from a root that drives only tree buffers and
-clock gates (223 nets in run signoff_3), are routed on a non-default rule
+clock gates (223 nets in run signoff_4), are routed on a non-default rule
 ``clock_trunk`` of double spacing at the layer's least width. The kit's width
 tables on M2 to M7 hold no double width (M2 steps from 0.018 to 0.09 um), and
 the router kept double-width wires at the least width, so the rule widens the
-spacing alone. The tree builder aims at 70 ps of slew at SS. In run signoff_3
-the worst trunk end reads 96.3 ps at SS, and 9 of the 594 ends are over the
-aim: the three curve-macro clock feeds on ``clknet_4_4_0__11297_`` (up to
-96.3 ps) and the histogram read gate, the histogram macro feeds and a tree
-buffer on ``clknet_leaf_0__11304_`` (up to 80.0 ps). The constraints set no
+spacing alone. The tree builder aims at 70 ps of slew at SS. The memory clock
+feeds hang on trunk nets after the tree is built, so the tree step then makes
+each trunk driver whose ends exceed 60 ps at the placement estimate one size
+larger. In run signoff_4 the worst trunk end reads 75.3 ps at SS and 5 of the
+594 ends are over the aim (9 and 96.3 ps in release 1.0): the two curve-macro
+feeds of ``u_curve/u_bank3_*`` and the histogram read branch, on nets of 130 to
+150 um whose drivers are already the largest buffer. The constraints set no
 clock slew limit, and the sign-off's slew check passes on every clock pin.
 The clock table lists the trunks and their ends.
 
@@ -609,6 +611,12 @@ mode and corner at a time with extracted parasitics, rather than after the
 tree: the measured change of hold slack from the tree to the routed layout
 and the fast-corner latencies of the divided clocks in a two-corner session
 made earlier repair insert far more buffers than the sign-off needs. The
+rounds repair hold at FF and then at SS in both modes, to a margin of 5 ps,
+and buffer only the ends that miss it. A hold buffer is a cell that a hold
+round adds (``flow/hold_buffers.tcl`` counts them by class into
+``reports/hold_buffers.rpt``). In shift the hold checks on the D pins of the
+scan flops whose SE comes from ``scan_en`` are cut, because those flops load
+SI there; ``make scan-enable-check`` proves the set on the final layout. The
 scan chains are ordered by clock leaf once the tree stands, as the scan
 document describes.
 
