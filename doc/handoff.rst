@@ -65,7 +65,7 @@ Parasitics
 The parasitics are extracted by OpenROAD's extractor from the final DEF, with
 the platform's rules and with the via resistances of the platform's RC
 settings, which the technology LEF lacks. This is the extraction that the
-sign-off command runs, and on the signoff_3 layout the file equals the
+sign-off command runs, and on the signoff_4 layout the file equals the
 sign-off's ``SS.spef`` but for its date line, which is left empty. The
 router's own extraction with the same rules gave 7% more capacitance in total
 and was not used. ASAP7 has one rule set, so the SS and FF files are one
@@ -83,9 +83,11 @@ procedures is left out. The call ``at_mean_arrival`` becomes ``-clock CLOCK
 -reference_pin PIN``, for the register clock pin nearest the mean latency of
 the clock, chosen with SS and FF loaded at once. A comment above the first budget of each clock
 gives that mean. The script stops on any variable, ``source`` or procedure
-call that it cannot resolve.
+call that it cannot resolve. The exceptions of ``ltm_shift.sdc`` also contain
+the false path for hold to the D pins of the scan flops, which load SI while
+``scan_en`` is 1.
 
-Reference pins of the signoff_3 layout:
+Reference pins of the signoff_4 layout:
 
 .. list-table::
    :header-rows: 1
@@ -95,20 +97,20 @@ Reference pins of the signoff_3 layout:
      - Mean latency SS (ps)
      - Mean latency FF (ps)
    * - clk_core
-     - ``u_curve/rd_data1[161]$_DFF_P_/CLK``
-     - 278.6
-     - 162.5
+     - ``u_input/fe_peak_b[6]$_DFFE_PP_/CLK``
+     - 277.8
+     - 162.4
    * - pclk
      - ``u_regs/clip_count[1]$_SDFFE_PP1P_/CLK``
-     - 301.6
-     - 193.8
+     - 305.9
+     - 197.8
    * - scan_clk (shift)
-     - ``u_zone/g_col[5].set0[11]$_DFF_P_/CLK``
-     - 323.2
-     - 199.7
+     - ``u_curve/rd_data3[71]$_DFF_P_/CLK``
+     - 324.4
+     - 201.2
 
 Read by OpenSTA with ``ltm.v`` and the hand-off SPEF, the two files give the
-worst slacks below on the signoff_3 layout:
+worst slacks below on the signoff_4 layout:
 
 .. list-table::
    :header-rows: 1
@@ -119,28 +121,28 @@ worst slacks below on the signoff_3 layout:
      - Setup FF (ps)
      - Hold FF (ps)
    * - func
-     - +95.4
-     - +25.0
-     - +320.9
-     - +7.9
+     - +75.0
+     - +12.8
+     - +315.8
+     - +0.2
    * - shift
-     - +2192.4
-     - +0.8
-     - +2301.8
-     - +7.9
+     - +2212.7
+     - +16.3
+     - +2316.0
+     - +0.6
 
-These are the worst slacks that the sign-off command reported for signoff_3,
-except the hold slack of shift at SS, which the sign-off put at +2.8 ps on a
-path from ``scan_in[4]``. The sign-off resolves the reference pin at each
-corner on its own (``u_apply/pix_out_g[8]$_SDFF_PP0_/CLK`` for shift at SS),
+These are the worst slacks that the sign-off command reported for signoff_4,
+except the hold slack of func at SS, which the sign-off put at +10.5 ps on a
+path from ``pix_in_b[5]``. The sign-off resolves the reference pin at each
+corner on its own (``u_curve/write_data[56]$_DFF_P_/CLK`` for func at SS),
 while the hand-off takes one pin for SS and FF together.
 
 Note that timers differ on a budget against a reference pin at an output. The
 router's timer captures setup at the pin's early arrival and hold at its late
 one, and credits the clock path that the pin shares with the launch register.
 OpenSTA takes the late arrival for setup and the early one for hold. On
-``pix_out_r[0]`` at SS on the signoff_3 layout the router's timer gives
-351.9 ps of setup and 77.0 ps of hold slack, and OpenSTA 377.8 and 103.1 ps.
+``pix_out_r[0]`` at SS on the signoff_4 layout the router's timer gives
+344.3 ps of setup and 77.3 ps of hold slack, and OpenSTA 371.6 and 104.6 ps.
 
 Abstract
 --------
@@ -160,7 +162,7 @@ final DEF with the cell and macro LEF views:
   and nothing is obstructed on other layers.
 
 ``make handoff`` fails and removes ``ltm.lef`` if any of these fails. On the
-signoff_3 layout every item passed:
+signoff_4 layout every item passed:
 
 .. list-table::
    :header-rows: 1
@@ -170,16 +172,16 @@ signoff_3 layout every item passed:
      - Obstructed (% of die)
      - Metal outside
    * - M1, M2
-     - 48.1, 45.6
+     - 48.0, 45.6
      - 91.1, 92.6
      - none
    * - M3, M4
      - 41.2, 43.3
-     - 68.7, 76.8
+     - 68.8, 76.7
      - none
    * - M5, M6, M7
-     - 8.3, 20.3, 6.0
-     - 31.9, 69.4, 19.2
+     - 8.3, 20.2, 5.8
+     - 32.5, 68.8, 18.2
      - none
    * - M8
      - 15.6
@@ -265,15 +267,15 @@ model does carry:
 Both sides also time without clock reconvergence pessimism removal. A launch
 register and a reference pin share part of the block's clock tree, and flat
 timing credits the early and late difference of that part, which no model of
-the block carries. On the signoff_3 layout that credit reached 29 ps at SS
-and 18 ps at FF (``apb_prdata`` hold), and 23 ps at SS on ``pix_out``. Without
-it, ``apb_prdata`` has +18.7 ps of hold slack at FF, on both sides.
+the block carries. On the signoff_4 layout that credit reached 29.7 ps at SS
+and 18.5 ps at FF (``apb_prdata`` hold), and 17.6 ps at SS on ``pix_out``.
+Without it, ``apb_prdata`` has +18.2 ps of hold slack at FF, on both sides.
 
 Ports that neither side times are listed in the report: ``apb_paddr[0]``,
 ``apb_paddr[1]`` and ``apb_pprot``, which nothing reads, the clock ports, and
 the scan ports, held by case analysis in func.
 
-Results on the signoff_3 layout, worst flat figure of each group and the
+Results on the signoff_4 layout, worst flat figure of each group and the
 largest difference (model less flat) in ps:
 
 .. list-table::
@@ -288,104 +290,105 @@ largest difference (model less flat) in ps:
      - Difference
    * - ``pix_in_*``
      - SS
-     - 349.3
+     - 361.5
      - -0.3
-     - 26.9
+     - 14.0
      - +0.3
    * - ``pix_out_*``
      - SS
-     - 298.5
+     - 274.7
      - -0.4
-     - 46.5
-     - -0.2
+     - 50.7
+     - -0.1
    * - APB inputs
      - SS
-     - 3976.5
-     - -0.6
-     - 37.9
-     - +0.5
+     - 3976.7
+     - -0.5
+     - 32.6
+     - +0.3
    * - APB outputs
      - SS
      - 4429.0
      - -0.5
-     - 50.6
+     - 50.2
      - -0.2
    * - ``rst_n``, ``presetn``
      - SS
-     - 799.3
+     - 800.8
      - 0.0
      -
      -
    * - ``ls_clk`` (arrival)
      - SS
-     - 584.9
+     - 585.3
      - -0.2
-     - 476.1
+     - 476.5
      - -0.5
    * - ``ls_strobe``, ``ls_code_*`` (arrival)
      - SS
-     - 793.9
+     - 773.8
      - +0.8
-     - 637.3
+     - 621.7
      - -0.3
    * - ``scan_out*`` (arrival)
      - SS
-     - 643.7
-     - -0.3
-     - 361.5
-     - -0.5
+     - 686.8
+     - -0.7
+     - 364.0
+     - -0.9
    * - ``pix_in_*``
      - FF
-     - 444.0
+     - 449.0
      - -0.2
-     - 8.7
+     - 0.6
      - +0.3
    * - ``pix_out_*``
      - FF
-     - 404.8
+     - 392.8
      - -0.4
-     - 16.2
-     - +0.1
+     - 19.3
+     - -0.2
    * - APB inputs
      - FF
-     - 4309.1
-     - -0.6
-     - 11.4
-     - +0.5
+     - 4309.0
+     - -0.5
+     - 8.8
+     - +0.3
    * - APB outputs
      - FF
-     - 4555.9
+     - 4555.2
      - -0.3
-     - 18.7
+     - 18.2
      - 0.0
    * - ``rst_n``, ``presetn``
      - FF
-     - 727.4
+     - 730.2
      - 0.0
      -
      -
    * - ``ls_clk`` (arrival)
      - FF
      - 338.1
-     - +0.1
-     - 274.6
+     - 0.0
+     - 274.8
      - -0.2
    * - ``ls_strobe``, ``ls_code_*`` (arrival)
      - FF
-     - 427.4
+     - 419.7
      - +0.5
-     - 348.7
-     - -0.2
+     - 343.7
+     - -0.1
    * - ``scan_out*`` (arrival)
      - FF
-     - 377.3
-     - +0.2
-     - 211.2
-     - -0.3
+     - 399.1
+     - -0.4
+     - 213.1
+     - -0.6
 
-The largest difference was +0.8 ps at SS (``ls_code_r[8]``, late falling
-arrival) and -0.6 ps at FF (``apb_pwdata[11]`` setup), so the check passed.
-OpenSTA, timing the same top with the same models, gave the same figures.
+The largest difference was -0.9 ps at SS (``scan_out[3]``, early falling
+arrival) and -0.6 ps at FF (``scan_out[3]``, early rising arrival), so the
+check passed. OpenSTA, timing the same top with the same models, gave the
+same figures.
 
 A model with the clock ports' driver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,6 +407,15 @@ put ``ls_clk`` at an arrival of 0. The other figures missed the flat ones by
 up to 104.4 ps (``apb_prdata`` hold at SS). The driver's own share, taken
 between OpenROAD models written with and without it, was not measured on
 signoff_3.
+
+Timing by path group
+--------------------
+
+The worst slacks under `Constraints`_ are split below by path group, as the
+sign-off of the release run reported them. That timing reads the constraints
+of ``constraints/`` and resolves each reference pin at its own corner.
+
+.. include:: timing_groups.rst
 
 Run times
 ---------

@@ -6,7 +6,7 @@ laser-projector controller. It is one flat ASAP7 block with 12 SRAM macros,
 placed in the pixel path between the color pipeline and the bit-plane
 formatter. This manual gives what the chip must provide at the block's
 boundary and what it can expect there. Every figure names the run it comes
-from. Run signoff_3 is the layout that passed the sign-off. The generated
+from. Run signoff_4 is the layout that passed the sign-off. The generated
 tables below are made again on the final run with ``make pin-table`` and
 ``make clock-table-doc`` (with ``PIN_RUN`` and ``CLOCK_RUN`` set to that
 run).
@@ -14,7 +14,7 @@ run).
 Outline and abutment
 --------------------
 
-The die of signoff_3 is 389.880 x 97.470 um, an aspect ratio of 4.000:1. The
+The die of signoff_4 is 389.880 x 97.470 um, an aspect ratio of 4.000:1. The
 core area is set 1.08 um inside the die on every side. The long edges face
 north and south. The color pipeline abuts the north edge and drives the pixel
 input, and the bit-plane formatter abuts the south edge and takes the pixel
@@ -28,7 +28,7 @@ edge and the test ports on the east edge.
    * - Edge
      - Neighbour
      - Ports
-     - Span in signoff_3 (um)
+     - Span in signoff_4 (um)
    * - north
      - color pipeline
      - ``pix_in_*``, ``clk_core``, ``rst_n``
@@ -67,7 +67,7 @@ edges. The chip's grid must connect to every stripe. The block has one
 voltage domain.
 
 The specification allows a static drop of 3% of the supply on each rail. The
-sign-off of signoff_3 measured the drop from the M9 pins, fed as ideal
+sign-off of signoff_4 measured the drop from the M9 pins, fed as ideal
 sources, to the cells:
 
 .. list-table::
@@ -80,11 +80,11 @@ sources, to the cells:
    * - ``VDD``
      - 7.0
      - 1.00%
-     - signoff_3
+     - signoff_4
    * - ``VSS``
      - 8.4
      - 1.20%
-     - signoff_3
+     - signoff_4
 
 These are the shares of the chip's drop budget that the block takes. The drop
 in the chip's grid up to the M9 pins comes on top. The block drew 79.6 mW in
@@ -137,7 +137,7 @@ clk_core
 A ``BUFx16f`` beside the ``clk_core`` pin drives the way to the root scan mux
 (``u_clk_rst/u_mux_core/u_cell``) at the die centre, where the tree starts.
 The ``BUFx2`` that the constraints assume gave a transition of 19.2 ps at the
-pin at SS on signoff_3. The clock that the chip delivers must be no slower,
+pin at SS on signoff_4. The clock that the chip delivers must be no slower,
 and its jitter must fit in the uncertainty above.
 
 The pixel ports are timed against the mean latency of the block's
@@ -146,8 +146,8 @@ at least 0 ps after the ``clk_core`` edge at that mean, and the outputs
 ``pix_out_*`` leave 355 ps of the period to the formatter, with no hold
 requirement beyond 0 ps. The chip's tree must therefore reach the
 ``clk_core`` pin earlier than the neighbours' registers by the block's mean
-insertion delay. The sign-off of signoff_3 put that mean at 279.1 ps at SS
-and 162.7 ps at FF. Note that it moves with every new layout.
+insertion delay. The sign-off of signoff_4 put that mean at 278.4 ps at SS
+and 162.6 ps at FF. Note that it moves with every new layout.
 
 Divided clocks
 ~~~~~~~~~~~~~~
@@ -179,13 +179,13 @@ quarter period (3.556 ns) after the launch. The constraints time them against
 
    * - Check at the pins
      - Constraint (ps)
-     - Slack in signoff_3 (ps)
+     - Slack in signoff_4 (ps)
    * - setup: codes valid before the next ``ls_clk`` rising edge
      - 1950
-     - +1278.6 at SS
+     - +1299.4 at SS
    * - hold: codes still stable after the ``ls_clk`` rising edge
      - 0
-     - +11.4 at FF, +61.8 at SS
+     - +6.4 at FF, +45.7 at SS
 
 The 1950 ps are the driver's setup time together with any skew that the
 chip's routing adds between ``ls_clk`` and the codes. The driver must need no
@@ -197,15 +197,15 @@ pclk and scan_clk
 
 The APB inputs must arrive at most 5000 ps and at least 0 ps after the
 ``pclk`` edge at the mean latency of the block's ``pclk`` registers, and the
-APB outputs leave 5000 ps of the period. That mean was 302.1 ps at SS and
-193.9 ps at FF in signoff_3. ``pclk`` has a tree of its own, rooted at
+APB outputs leave 5000 ps of the period. That mean was 306.5 ps at SS and
+197.8 ps at FF in signoff_4. ``pclk`` has a tree of its own, rooted at
 ``u_clk_rst/u_mux_pclk/u_cell`` beside the ``clk_core`` root.
 
 In shift, ``scan_clk`` passes a ``BUFx12f`` beside its pin, like the other
 clock ports, and reaches every register through both root muxes and the
 divider gates. ``scan_in`` must arrive at most 2000 ps and at least 0 ps after
-the ``scan_clk`` edge at the mean register latency (323.2 ps at SS and
-199.6 ps at FF in signoff_3), and ``scan_out`` leaves 2000 ps of the period.
+the ``scan_clk`` edge at the mean register latency (324.5 ps at SS and
+201.1 ps at FF in signoff_4), and ``scan_out`` leaves 2000 ps of the period.
 ``clk_core`` and ``pclk`` must be held low in shift.
 
 Clock table
@@ -279,12 +279,12 @@ on one of 16 chains. Shift runs at up to 200 MHz on ``scan_clk``.
 
 ``scan_mode`` must change only while all clocks are stopped. Chain *i* runs
 from ``scan_in[i]`` to ``scan_out[i]``, with a buffer on each pin (a hold
-buffer on six of the inputs). The scan flops have an inverting output only,
+buffer on ten of the inputs). The scan flops have an inverting output only,
 so a chain of odd length returns its input inverted. A ``DLLx3_ASAP7_75t_SL``
 lockup latch sits where a chain passes from one clock tree to the next, and
 adds no shift cycle. The chains are stitched after placement and reordered
 after the clock tree, and the reorder keeps the length, the lockup latches
-and the clock trees of every chain. The chains of signoff_3, from the scan
+and the clock trees of every chain. The chains of signoff_4, from the scan
 report written at stitching:
 
 .. list-table::
@@ -383,14 +383,13 @@ bump map exists. The chip's grid must be checked with the block's current
 drawn through those stripes.
 
 The clock trunks carry a rule of double spacing only, because the kit's
-routing layers hold no double width that the router kept. At SS nine trunk
-ends on three nets are over the tree builder's aim of 70 ps in signoff_3. The
-``clk_core`` trunk ``clknet_4_4_0__11297_`` reaches the leaf buffers of three
-east curve macros and one tree buffer at 80.1 to 96.3 ps. The ``clk_half``
-trunk ``clknet_leaf_0__11304_`` reaches the histogram memories' leaf buffers,
-their read gate and one tree buffer at 73.7 to 80.0 ps, and the root trunk of
-the input unit's gated branch (``clknet_0__11296_``) reaches one leaf buffer
-at 73.5 ps. The sign-off's slew check passed.
+routing layers hold no double width that the router kept. At SS five trunk
+ends on two nets are over the tree builder's aim of 70 ps in signoff_4. The
+``clk_core`` trunk ``clknet_4_4_0__11297_`` reaches the leaf buffers of two
+east curve macros at 75.3 ps. The ``clk_half`` trunk
+``clknet_leaf_0__11304_`` reaches the leaf buffer of one histogram memory,
+the memories' read gate and one tree buffer at 71.9 to 72.3 ps. The
+sign-off's slew check passed.
 
 Only functional mode and shift are constrained. A capture cycle under
 ``scan_clk`` with ``scan_en`` low has no constraints of its own.

@@ -479,11 +479,12 @@ Own checks
 ----------
 
 Three checks hold the final layout to the targets that the sign-off does not
-measure in this form. Each reads the layout as DEF, with the LEF and Liberty
-of the kit, prints a line starting with ``FAIL`` for every miss and exits
-non-zero on any miss. ``make own-checks`` runs all three on
-``$(BUILD_DIR)/results/6_final.def``. Before routing,
-``make own-checks-placed`` runs them on the placed DEF with ideal clocks.
+measure in this form, and a fourth proves the hold exception of ``shift``.
+Each prints a line starting with ``FAIL`` for every miss and exits non-zero
+on any miss. ``make own-checks`` runs all four on the final layout (the
+first three read ``$(BUILD_DIR)/results/6_final.def``, the scan enable check
+the router's database). Before routing, ``make own-checks-placed`` runs the
+first three on the placed DEF with ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -518,6 +519,15 @@ non-zero on any miss. ``make own-checks`` runs all three on
      - A copy of the placed DEF with the die cut to 90 um high failed at
        4.344:1, and one with the die and every row twice as long failed at
        8:1 and 26.9%.
+   * - Scan enable (``scan-enable-check``)
+     - ``flow/check_scan_enable.tcl``
+     - Every pin of the hold false path in ``shift.sdc`` is the D pin of a
+       scan flop whose SE is driven from ``scan_en`` through buffers alone.
+     - ``make scan-enable-check-fault`` builds a copy of the final layout
+       with one SE through an AND gate with ``scan_mode``; the check fails
+       on that flop, and the target passes only then (run signoff_4's
+       layout: ``FAIL u_apply/apply_en$_DFF_P_/D: SE is driven through
+       AND2x2_ASAP7_75t_L``).
 
 Clock table
 ~~~~~~~~~~~
