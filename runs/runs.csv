@@ -33,3 +33,4 @@ release_2,2026-12-25,e8c8d3f,make signoff and signoff run --release from a clean
 liberty_1,2026-12-25,1c0778e + working tree,timers with and without the ICG arc copy on release 1.0,,,,,,,copy needed by OpenROAD's timer only: 6952 registers unclocked in shift at FF without it
 hold_2,2026-12-25,1c0778e to ad42063 + working trees,GDS with ECO hold rounds on missing ends only,69.4,0.0,5.1,0,0,,hold buffers 2609 to 472 over nine runs; aim of fewer than 1500 met
 signoff_4,2026-12-25,ad42063 + records of 68a373e,sign-off,75.0,0.0,0.2,0,0,5490,SIGNOFF PASS with 29 checks and --record; own scripts clean
+release_3,2026-12-26,68a373e,make signoff and signoff run --release from a clean checkout,75.0,0.0,0.2,0,0,5490,SIGNOFF PASS with 30 checks in both; own scripts clean; DEF equal to signoff_4
