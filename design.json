@@ -2,6 +2,7 @@
   "top": "ltm",
   "files": [
     "rtl/ltm_icg.v",
+    "rtl/ltm_icg_macro.v",
     "rtl/ltm_sync2.v",
     "rtl/ltm_reset_sync.v",
     "rtl/ltm_clock_mux.v",

@@ -1,4 +1,5 @@
 rtl/ltm_icg.v
+rtl/ltm_icg_macro.v
 rtl/ltm_sync2.v
 rtl/ltm_reset_sync.v
 rtl/ltm_clock_mux.v

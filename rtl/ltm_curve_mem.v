@@ -75,20 +75,52 @@ module ltm_curve_mem (
     end
 
     // curve store valid
-    reg curves_new_seen;
+    reg  curves_new_seen;
+    wire curves_new_take = quarter_capture && curves_new_t != curves_new_seen;
 
     always @(posedge clk) begin
         if (rst) begin
             curves_new_seen <= 1'b0;
             curves_valid    <= 1'b0;
-        end else if (quarter_capture && curves_new_t != curves_new_seen) begin
+        end else if (curves_new_take) begin
             curves_new_seen <= curves_new_t;
             curves_valid    <= 1'b1;
         end
     end
 
-    // macro controls, reads first
+    // kept words
+    // Each bank keeps the address of the word that it last read and a valid
+    // bit. A bank reads only when the address asked for differs from the kept
+    // one or the kept word is not valid; otherwise its macros are not clocked
+    // and its capture register holds the word. Reset, a curve write to the
+    // bank and a new set of curves clear the valid bit.
     wire [27:0] read_addr = {rd_addr3, rd_addr2, rd_addr1, rd_addr0};
+    reg  [3:0]  kept_valid;
+    reg  [27:0] kept_addr;
+    wire [3:0]  bank_read;
+    wire [3:0]  bank_written;
+
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_kept
+            assign bank_read[k]    = rd_valid & (~kept_valid[k] | (read_addr[7 * k +: 7] != kept_addr[7 * k +: 7]));
+            assign bank_written[k] = write_go & (write_bank == k);
+
+            always @(posedge clk) begin
+                if (bank_read[k])
+                    kept_addr[7 * k +: 7] <= read_addr[7 * k +: 7];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst | curves_new_take)
+            kept_valid <= 4'd0;
+        else
+            kept_valid <= (kept_valid | bank_read) & ~bank_written;
+    end
+
+    // macro controls, reads first
     wire [7:0]  macro_ce;
     wire [7:0]  macro_we;
     wire [47:0] macro_addr;
@@ -101,7 +133,7 @@ module ltm_curve_mem (
             for (m = 0; m < 2; m = m + 1) begin : g_macro
                 wire write_here = cw_busy && write_bank == b && write_addr[6] == m;
 
-                assign macro_ce[2 * b + m]   = rd_valid ? read_addr[7 * b + 6] == m : write_here;
+                assign macro_ce[2 * b + m]   = rd_valid ? bank_read[b] & (read_addr[7 * b + 6] == m) : write_here;
                 assign macro_we[2 * b + m]   = ~rd_valid & write_here;
                 assign macro_addr[12 * b + 6 * m +: 6] = rd_valid ? read_addr[7 * b +: 6] : write_addr[5:0];
             end
@@ -109,7 +141,8 @@ module ltm_curve_mem (
     endgenerate
 
     ltm_mem_curve u_bank0_0 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ce    (macro_ce[0]),
         .we    (macro_we[0]),
         .addr  (macro_addr[5:0]),
@@ -118,7 +151,8 @@ module ltm_curve_mem (
     );
 
     ltm_mem_curve u_bank0_1 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ce    (macro_ce[1]),
         .we    (macro_we[1]),
         .addr  (macro_addr[11:6]),
@@ -127,7 +161,8 @@ module ltm_curve_mem (
     );
 
     ltm_mem_curve u_bank1_0 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ce    (macro_ce[2]),
         .we    (macro_we[2]),
         .addr  (macro_addr[17:12]),
@@ -136,7 +171,8 @@ module ltm_curve_mem (
     );
 
     ltm_mem_curve u_bank1_1 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ce    (macro_ce[3]),
         .we    (macro_we[3]),
         .addr  (macro_addr[23:18]),
@@ -145,7 +181,8 @@ module ltm_curve_mem (
     );
 
     ltm_mem_curve u_bank2_0 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ce    (macro_ce[4]),
         .we    (macro_we[4]),
         .addr  (macro_addr[29:24]),
@@ -154,7 +191,8 @@ module ltm_curve_mem (
     );
 
     ltm_mem_curve u_bank2_1 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ce    (macro_ce[5]),
         .we    (macro_we[5]),
         .addr  (macro_addr[35:30]),
@@ -163,7 +201,8 @@ module ltm_curve_mem (
     );
 
     ltm_mem_curve u_bank3_0 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ce    (macro_ce[6]),
         .we    (macro_we[6]),
         .addr  (macro_addr[41:36]),
@@ -172,7 +211,8 @@ module ltm_curve_mem (
     );
 
     ltm_mem_curve u_bank3_1 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .ce    (macro_ce[7]),
         .we    (macro_we[7]),
         .addr  (macro_addr[47:42]),
@@ -181,34 +221,62 @@ module ltm_curve_mem (
     );
 
     // bank read mux and capture
-    reg       read_pending;
+    // A bank's capture register loads one cycle after a read of that bank
+    // and holds otherwise.
+    reg [3:0] read_done;
     reg [3:0] read_macro;
 
     always @(posedge clk) begin
         if (rst)
-            read_pending <= 1'b0;
+            read_done <= 4'd0;
         else
-            read_pending <= rd_valid;
+            read_done <= bank_read;
     end
 
     always @(posedge clk) begin
         read_macro <= {read_addr[27], read_addr[20], read_addr[13], read_addr[6]};
     end
 
-    wire capture_clk;
+    wire [3:0] capture_clk;
 
-    ltm_icg u_icg_capture (
+    ltm_icg u_icg_capture0 (
         .clk     (clk),
-        .en      (read_pending),
+        .en      (read_done[0]),
         .scan_en (scan_en),
-        .gclk    (capture_clk)
+        .gclk    (capture_clk[0])
     );
 
-    always @(posedge capture_clk) begin
+    ltm_icg u_icg_capture1 (
+        .clk     (clk),
+        .en      (read_done[1]),
+        .scan_en (scan_en),
+        .gclk    (capture_clk[1])
+    );
+
+    ltm_icg u_icg_capture2 (
+        .clk     (clk),
+        .en      (read_done[2]),
+        .scan_en (scan_en),
+        .gclk    (capture_clk[2])
+    );
+
+    ltm_icg u_icg_capture3 (
+        .clk     (clk),
+        .en      (read_done[3]),
+        .scan_en (scan_en),
+        .gclk    (capture_clk[3])
+    );
+
+    always @(posedge capture_clk[0])
         rd_data0 <= read_macro[0] ? macro_rdata[407:204] : macro_rdata[203:0];
+
+    always @(posedge capture_clk[1])
         rd_data1 <= read_macro[1] ? macro_rdata[815:612] : macro_rdata[611:408];
+
+    always @(posedge capture_clk[2])
         rd_data2 <= read_macro[2] ? macro_rdata[1223:1020] : macro_rdata[1019:816];
+
+    always @(posedge capture_clk[3])
         rd_data3 <= read_macro[3] ? macro_rdata[1631:1428] : macro_rdata[1427:1224];
-    end
 
 endmodule

@@ -75,6 +75,38 @@ module ltm_hist (
         end
     end
 
+    // macro clock gate enables
+    // Each gate enable is a register that loads, in every cycle, the value
+    // that the macro's read or write enable takes in the next cycle: the
+    // enables below are the ren and wen of the macros formed from the next
+    // values of the registers they read. In reset those registers take their
+    // reset values, so the write enables load 1 (hist_clear_busy) and word 0
+    // is cleared at the first edge after release.
+    wire       read_request_next = hist_rd_t ^ read_toggle;
+    wire       clear_busy_next   = hist_clear_busy & (clear_addr != 7'd127);
+    wire [6:0] even_word_next    = pr_max0[11:5];
+    wire [6:0] odd_word_next     = pr_max1[11:5];
+    reg        even_read_gate;
+    reg        even_write_gate;
+    reg        odd_read_gate;
+    reg        odd_write_gate;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            even_read_gate  <= 1'b0;
+            even_write_gate <= 1'b1;
+            odd_read_gate   <= 1'b0;
+            odd_write_gate  <= 1'b1;
+        end else begin
+            even_read_gate  <= read_request_next
+                             | (pr_valid0 & ~(even_valid_a & (even_word_next == even_word_a)));
+            even_write_gate <= clear_busy_next | read_request | even_valid_a;
+            odd_read_gate   <= read_request_next
+                             | (pr_valid1 & ~(odd_valid_a & (odd_word_next == odd_word_a)));
+            odd_write_gate  <= clear_busy_next | read_request | odd_valid_a;
+        end
+    end
+
     wire       zero_write = hist_clear_busy | read_clear;
     wire [6:0] zero_addr  = hist_clear_busy ? clear_addr : read_addr;
 
@@ -108,7 +140,10 @@ module ltm_hist (
         even_last <= even_new;
 
     ltm_mem_hist u_mem_even (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
+        .rclk_en (even_read_gate),
+        .wclk_en (even_write_gate),
         .ren   (read_request | (even_valid_a & ~even_hit)),
         .raddr (read_request ? read_addr : even_word_a),
         .rdata (even_rdata),
@@ -145,7 +180,10 @@ module ltm_hist (
         odd_last <= odd_new;
 
     ltm_mem_hist u_mem_odd (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
+        .rclk_en (odd_read_gate),
+        .wclk_en (odd_write_gate),
         .ren   (read_request | (odd_valid_a & ~odd_hit)),
         .raddr (read_request ? read_addr : odd_word_a),
         .rdata (odd_rdata),

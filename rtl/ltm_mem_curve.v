@@ -1,5 +1,6 @@
 module ltm_mem_curve (
     input  wire         clk,
+    input  wire         scan_en,
     input  wire         ce,
     input  wire         we,
     input  wire [5:0]   addr,
@@ -7,10 +8,19 @@ module ltm_mem_curve (
     output wire [203:0] rdata
 );
 
+    // The macro is clocked only in the cycles that select it.
+    wire        macro_clk;
     wire [255:0] rd_word;
 
-    fakeram7_64x256 u_macro (
+    ltm_icg_macro u_gate (
         .clk     (clk),
+        .en      (ce),
+        .scan_en (scan_en),
+        .gclk    (macro_clk)
+    );
+
+    fakeram7_64x256 u_macro (
+        .clk     (macro_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),

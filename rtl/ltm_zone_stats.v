@@ -329,6 +329,28 @@ module ltm_zone_stats #(
         zone_odd  <= zone_rd_col[0];
     end
 
+    // macro clock gate enables
+    // Each gate enable is a register that loads, in every cycle, the value
+    // that the macro's ce takes in the next cycle, formed from the next
+    // values of the registers it reads. In reset those are store_busy = 0
+    // and zone_request = 0, so the enables load 0.
+    wire       zone_request_next = zone_rd_t ^ zone_toggle;
+    wire       store_busy_next   = row_end_c | (store_busy & (store_step != LAST_STEP[3:0]));
+    wire [3:0] store_step_next   = row_end_c ? 4'd0 : store_busy ? store_step + 4'd1 : store_step;
+    reg        even_gate;
+    reg        odd_gate;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            even_gate <= 1'b0;
+            odd_gate  <= 1'b0;
+        end else begin
+            even_gate <= store_busy_next | (zone_request_next & ~zone_rd_col[0]);
+            odd_gate  <= (store_busy_next & (2 * store_step_next + 1 < ZONE_COLS))
+                       | (zone_request_next & zone_rd_col[0]);
+        end
+    end
+
     // grid macros
     wire [7:0]  grid_addr = store_busy ? {store_row, store_step} : zone_addr;
     wire        odd_store = store_busy & (2 * store_step + 1 < ZONE_COLS);
@@ -336,7 +358,9 @@ module ltm_zone_stats #(
     wire [63:0] odd_rdata;
 
     ltm_mem_grid u_mem_even (
-        .clk   (clk),
+        .clk    (clk),
+        .scan_en(scan_en),
+        .clk_en (even_gate),
         .ce    (store_busy | (zone_request & ~zone_odd)),
         .we    (store_busy),
         .addr  (grid_addr),
@@ -345,7 +369,9 @@ module ltm_zone_stats #(
     );
 
     ltm_mem_grid u_mem_odd (
-        .clk   (clk),
+        .clk    (clk),
+        .scan_en(scan_en),
+        .clk_en (odd_gate),
         .ce    (odd_store | (zone_request & zone_odd)),
         .we    (store_busy),
         .addr  (grid_addr),

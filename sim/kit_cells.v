@@ -16,6 +16,24 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
+module ICGx8DC_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  always @* begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
 module DFFASRHQNx1_ASAP7_75t_L (
   input  wire CLK,
   input  wire D,
