@@ -6,6 +6,7 @@ include tools/sim.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/handoff.mk
+include formal/formal.mk
 
 SIM_MODELS = sim/kit_cells.v sim/fakeram7_64x256.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 
@@ -43,6 +44,8 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) divider-phase
 	$(MAKE) known-outputs
+	$(MAKE) gate-enable-proof
+	$(MAKE) gate-enable-proof-fault
 
 # From a clean checkout to GDS and the hand-off views, then the sign-off
 # command and the project's own scripts. Every step runs even after a failure, and the target fails if
