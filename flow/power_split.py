@@ -61,14 +61,20 @@ def main():
     if stated_mw < -0.01:
         fail(f"instances add up to {cells_mw:.3f} mW, over the run's {power_mw:.3f} mW")
 
-    print(f"{'group':<22} {'instances':>9} {'total mW':>9} {'leakage mW':>11}")
+    # the macros in two rows: their views' power, which the design can change,
+    # and the power that the limits state beyond the views
+    rows = []
     for name, (total, leakage, count) in totals.items():
-        extra = stated_mw if name == "macros" else 0.0
-        print(f"{name:<22} {count:>9} {total * 1e3 + extra:>9.3f} {leakage * 1e3:>11.3f}")
+        if name == "macros":
+            rows.append(("macros, views", count, total * 1e3, leakage * 1e3))
+            rows.append(("macros, stated", count, stated_mw, 0.0))
+        else:
+            rows.append((name, count, total * 1e3, leakage * 1e3))
+    print(f"{'group':<22} {'instances':>9} {'total mW':>9} {'leakage mW':>11}")
+    for name, count, total, leakage in rows:
+        print(f"{name:<22} {count:>9} {total:>9.3f} {leakage:>11.3f}")
     print(f"{'all':<22} {sum(v[2] for v in totals.values()):>9} {power_mw:>9.3f} "
           f"{sum(v[1] for v in totals.values()) * 1e3:>11.3f}")
-    print(f"macros include {stated_mw:.3f} mW that the limits state beyond their Liberty")
-
 
 if __name__ == "__main__":
     main()
