@@ -7,12 +7,16 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/handoff.mk
 include formal/formal.mk
+include flow/shares.mk
+
+.DEFAULT_GOAL := all
 
 SIM_MODELS = sim/kit_cells.v sim/fakeram7_64x256.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 
 .PHONY: all model model-check bench divider-phase known-outputs ci signoff signoff-early clean
 
-all: place
+# every result from the committed files: layout, views, sign-off and own checks
+all: signoff
 
 # reference model and generated cases
 model:
