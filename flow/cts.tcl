@@ -89,8 +89,18 @@ set ::clock_roots [dict create clk_core $core_mux pclk $pclk_mux]
 
 # macro clock pins
 # The tree builder would put the memories on a branch of their own, balanced
-# apart from the registers. Their clock pins are taken off the clock nets here
-# and hung on the register tree once it stands.
+# apart from the registers. Each macro clock pin has a clock gate of its own,
+# which is placed at the pin. The gate's clock input is taken off the clock
+# net here and hung on the register tree once it stands.
+proc pin_centre {inst pin} {
+    set box [[lindex [[[$inst getMaster] findMTerm $pin] getMPins] 0] getBBox]
+    set transform [odb::dbTransform]
+    $transform setOrient [$inst getOrient]
+    $transform setOffset [$inst getOrigin]
+    $transform apply $box
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -99,12 +109,19 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || ![$iterm isInputSignal]} continue
         set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
         if {![get_property $pin is_clock]} continue
-        set driver [[$net getFirstOutput] getInst]
-        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$driver getName]]
-        $iterm disconnect
+        set gate [[$net getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            utl::error FLW 522 "[$inst getName] [[$iterm getMTerm] getName] has no clock gate of its own"
+        }
+        set gate_clock [$gate findITerm CLK]
+        set driver [[[$gate_clock getNet] getFirstOutput] getInst]
+        move_to $gate {*}[pin_centre $inst [[$iterm getMTerm] getName]]
+        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$gate getName] [$driver getName]]
+        $gate_clock disconnect
     }
 }
-puts "clock tree: [llength $::macro_clock_pins] macro clock pins set aside"
+puts "clock tree: [llength $::macro_clock_pins] macro clock gates set aside"
+detailed_placement
 
 # double spacing for the trunks
 # The width tables of M2 to M7 hold no double width (M2 steps from 0.018 to

@@ -64,18 +64,18 @@ proc mean_arrival {clock} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# macro clock pins onto the register tree
-# Each memory gets two buffers of its own, one beside the nearest leaf buffer
-# and one at its pin, so that the long way to the pin loads no branch of the
-# tree. They are fed from the net above that leaf, or from a level higher
-# where the memory would otherwise be clocked late.
+# macro clock gates onto the register tree
+# Each memory gets a buffer of its own beside the nearest leaf buffer, which
+# drives the long way to the clock gates at its pins, so that the way loads no
+# branch of the tree. It is fed from the net above that leaf, or from a level
+# higher where the memory would otherwise be clocked late.
 set macros {}
 foreach entry $::macro_clock_pins {
-    lassign $entry macro pin driver
-    dict lappend macros [list $macro $driver] $pin
+    lassign $entry macro pin gate driver
+    dict lappend macros [list $macro $driver] [list $pin $gate]
 }
 set leaves {}
-dict for {key pins} $macros {
+dict for {key gates} $macros {
     set driver [lindex $key 1]
     if {![dict exists $leaves $driver]} {
         dict set leaves $driver [lmap buffer [tree_buffers [$block findInst $driver]] {
@@ -85,16 +85,10 @@ dict for {key pins} $macros {
     }
 }
 set feeds {}
-dict for {key pins} $macros {
+dict for {key gates} $macros {
     lassign $key macro driver
     set inst [$block findInst $macro]
-    set box [[lindex [[[$inst getMaster] findMTerm [lindex $pins 0]] getMPins] 0] getBBox]
-    set transform [odb::dbTransform]
-    $transform setOrient [$inst getOrient]
-    $transform setOffset [$inst getOrigin]
-    $transform apply $box
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [pin_centre $inst [lindex $gates 0 0]] pin_x pin_y
 
     set nearest ""
     set distance 1e12
@@ -108,19 +102,17 @@ dict for {key pins} $macros {
     }
     set feed [[$nearest findITerm A] getNet]
     set load_pins {}
-    foreach pin $pins {
-        [$inst findITerm $pin] connect $feed
-        lappend load_pins [string map {\\ {}} $macro]/$pin
+    foreach entry $gates {
+        set gate [$block findInst [lindex $entry 1]]
+        [$gate findITerm CLK] connect $feed
+        lappend load_pins [string map {\\ {}} [$gate getName]]/CLK
     }
     set name [string map {\\/ _ / _} $macro]
-    set at_pin [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $load_pins \
-        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-        -buffer_name clkbuf_${name}_pin -net_name clknet_${name}_pin]
     lassign [$nearest getLocation] x y
-    set at_leaf [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list [get_full_name $at_pin]/A] \
+    set at_leaf [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $load_pins \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clkbuf_${name}_leaf -net_name clknet_${name}_leaf]
-    lappend feeds [list $macro [lindex $pins 0] [get_full_name $at_leaf] $nearest]
+    lappend feeds [list $macro [lindex $gates 0 0] [get_full_name $at_leaf] $nearest]
     puts [format "clock tree: %s beside %s, %.1f um from its pin" $macro [$nearest getName] [expr {$distance / double($dbu)}]]
 }
 
