@@ -27,9 +27,13 @@ set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # parasitics of the routed wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $work/routed.spef
+read_spef $work/routed.spef
+
+# The SDC picks the port budgets' reference register from the clock
+# latencies it sees, so the parasitics are read first. On unwired clock nets
+# the pick put the input ports 6 to 8 ps above the sign-off's hold slack at FF.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-read_spef $work/routed.spef
 
 proc eco_summary {label} {
     set setup [sta::worst_slack_cmd max]
@@ -72,7 +76,8 @@ foreach inst [$block getInsts] {
 }
 
 # The margins cover the difference between this extraction and the
-# sign-off's, which reads the vias' resistance from its own table.
+# sign-off's. Both take the platform's via resistances, but the router's
+# extractor finds about 7% more capacitance.
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 if {$timing_needed} {
