@@ -35,12 +35,15 @@ if {$scan_enable eq "NULL" || [$scan_enable getIoType] ne "INPUT"} {
     exit 1
 }
 
-# the net of SE, back through buffers to the port
-# Returns an empty string where the port is reached, else what stops the trace.
+# the net of SE, back through buffers and inverter pairs to the port
+# Returns an empty string where the port is reached with SE equal to scan_en,
+# else what stops the trace. The router's repair may rebuffer the net with
+# pairs of inverters.
 proc trace_enable {inst} {
     set enable [$inst findITerm SE]
     if {$enable eq "NULL"} { return "no SE pin" }
     set net [$enable getNet]
+    set inverters {}
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} { return "SE is open" }
         set drivers {}
@@ -50,12 +53,19 @@ proc trace_enable {inst} {
         foreach bterm [$net getBTerms] {
             if {$bterm ne $::scan_enable} { return "SE reaches the port [plain_name $bterm]" }
             if {[llength $drivers]} { return "the scan_en net has a driver inside" }
+            if {[llength $inverters] % 2} {
+                return "SE is scan_en inverted, through [llength $inverters] inverters from [lindex $inverters 0]"
+            }
             return ""
         }
         if {[llength $drivers] != 1} { return "[plain_name $net] has [llength $drivers] drivers" }
         set driver [[lindex $drivers 0] getInst]
         set master [[$driver getMaster] getName]
-        if {![string match BUF* $master]} { return "SE is driven through $master [plain_name $driver]" }
+        if {[string match INV* $master]} {
+            lappend inverters "$master [plain_name $driver]"
+        } elseif {![string match BUF* $master]} {
+            return "SE is driven through $master [plain_name $driver]"
+        }
         set input [$driver findITerm A]
         if {$input eq "NULL"} { return "$master has no pin A" }
         set net [$input getNet]

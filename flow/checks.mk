@@ -142,16 +142,19 @@ scan-enable-check:
 	LAYOUT_DESIGN=$(CHECK_ODB) $(SCAN_ENABLE_CHECK) > $(CHECKS_DIR)/scan_enable.log 2>&1; status=$$?; \
 		grep -E "^(scan enable|FAIL)|Error" $(CHECKS_DIR)/scan_enable.log; exit $$status
 
-# the same check on a copy with one SE through an AND gate, which it must fail
+# the same check on a copy with one SE through an AND gate and on one with
+# one SE through a single inverter, which it must fail
 scan-enable-check-fault:
 	mkdir -p $(CHECKS_DIR)
-	LAYOUT_DESIGN=$(CHECK_ODB) SCAN_ENABLE_FAULT_DESIGN=$(SCAN_ENABLE_FAULT_ODB) SCAN_ENABLE_FAULT_CELL=$(SCAN_ENABLE_FAULT_CELL) \
-		$(LAYOUT_CMD) flow/scan_enable_fault.tcl > $(CHECKS_DIR)/scan_enable_fault.log 2>&1 \
-		|| { tail -5 $(CHECKS_DIR)/scan_enable_fault.log; echo "FAIL scan enable fault: no faulty copy"; exit 1; }
-	grep -E "^(scan enable fault|FAIL)" $(CHECKS_DIR)/scan_enable_fault.log
-	LAYOUT_DESIGN=$(SCAN_ENABLE_FAULT_ODB) $(SCAN_ENABLE_CHECK) > $(CHECKS_DIR)/scan_enable_faulty.log 2>&1; status=$$?; \
+	for kind in and inverter; do \
+		LAYOUT_DESIGN=$(CHECK_ODB) SCAN_ENABLE_FAULT_DESIGN=$(SCAN_ENABLE_FAULT_ODB) SCAN_ENABLE_FAULT_CELL=$(SCAN_ENABLE_FAULT_CELL) \
+			SCAN_ENABLE_FAULT_KIND=$$kind $(LAYOUT_CMD) flow/scan_enable_fault.tcl > $(CHECKS_DIR)/scan_enable_fault.log 2>&1 \
+			|| { tail -5 $(CHECKS_DIR)/scan_enable_fault.log; echo "FAIL scan enable fault: no faulty copy ($$kind)"; exit 1; }; \
+		grep -E "^(scan enable fault|FAIL)" $(CHECKS_DIR)/scan_enable_fault.log; \
+		LAYOUT_DESIGN=$(SCAN_ENABLE_FAULT_ODB) $(SCAN_ENABLE_CHECK) > $(CHECKS_DIR)/scan_enable_faulty.log 2>&1; status=$$?; \
 		grep -E "^(scan enable|FAIL)|Error" $(CHECKS_DIR)/scan_enable_faulty.log; \
-		if [ $$status -eq 0 ]; then echo "FAIL scan enable fault: the check passed the faulty copy"; exit 1; fi; \
+		if [ $$status -eq 0 ]; then echo "FAIL scan enable fault: the check passed the faulty copy ($$kind)"; exit 1; fi; \
 		grep -q "^FAIL .* $(SCAN_ENABLE_FAULT_CELL)$$" $(CHECKS_DIR)/scan_enable_faulty.log \
-			|| { echo "FAIL scan enable fault: the check failed, but not on $(SCAN_ENABLE_FAULT_CELL)"; exit 1; }; \
-		echo "scan enable fault: the check fails on the faulty copy"
+			|| { echo "FAIL scan enable fault: the check failed, but not on $(SCAN_ENABLE_FAULT_CELL) ($$kind)"; exit 1; }; \
+		echo "scan enable fault: the check fails on the faulty copy ($$kind)"; \
+	done

@@ -1,7 +1,8 @@
 read_db $::env(LAYOUT_DESIGN)
 set block [ord::get_db_block]
 set gate_name $::env(SCAN_ENABLE_FAULT_CELL)
-set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set kind $::env(SCAN_ENABLE_FAULT_KIND)
+set gate_master [[ord::get_db] findMaster [expr {$kind eq "inverter" ? "INVx2_ASAP7_75t_L" : "AND2x2_ASAP7_75t_L"}]]
 
 # first scan flop by name whose SE hangs on a buffer of the scan_en tree
 set victim ""
@@ -18,9 +19,10 @@ if {$victim eq ""} {
     exit 1
 }
 
-# SE through an AND gate with scan_mode
-# The gate passes scan_en in shift, so the constraints still select the flop,
-# but SE no longer follows scan_en through buffers alone.
+# SE through an AND gate with scan_mode, or through one inverter
+# The AND gate passes scan_en in shift, so the constraints still select the
+# flop, but SE no longer follows scan_en through buffers alone. The inverter
+# turns SE against scan_en.
 set enable [$victim findITerm SE]
 set tree_net [$enable getNet]
 set gated_net [odb::dbNet_create $block $gate_name]
@@ -31,8 +33,8 @@ $gate setPlacementStatus PLACED
 $enable disconnect
 $enable connect $gated_net
 [$gate findITerm A] connect $tree_net
-[$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+if {$kind ne "inverter"} { [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet] }
 [$gate findITerm Y] connect $gated_net
 
 write_db $::env(SCAN_ENABLE_FAULT_DESIGN)
-puts "scan enable fault: SE of [string map {\\ {}} [$victim getName]] through $gate_name ([$gate_master getName]) with scan_mode"
+puts "scan enable fault: SE of [string map {\\ {}} [$victim getName]] through $gate_name ([$gate_master getName])"
