@@ -111,6 +111,7 @@ def main():
         failures.append("no result of the func mode, so the registers have no domain")
 
     latency_rows = []
+    macro_rows = []
     crossing_rows = []
     slew_rows = []
     trunk_rows = []
@@ -162,6 +163,13 @@ def main():
             latency_rows.append([mode, corner, label, sinks, ps(min(values)), ps(statistics.fmean(values)),
                                  ps(max(values)), "none" if insertion_limit is None else ps(insertion_limit),
                                  ps(skew), "none" if skew_limit is None else ps(skew_limit), verdict])
+
+        # macro clock pins against their domain's mean
+        if functional:
+            for clock, pin, value, kind in result["sinks"]:
+                if kind == "macro" and groups.get(clock):
+                    macro_rows.append([mode, corner, pin, clock, ps(value),
+                                       ps(value - statistics.fmean(groups[clock]))])
 
         # skew between clk_core and each divided clock at the crossing registers
         directions = {}
@@ -232,6 +240,12 @@ def main():
     lines += heading("Insertion delay and skew", section)
     lines += table(["Mode", "Corner", "Clock", "Sinks", "Min", "Mean", "Max", "Max limit", "Skew", "Skew limit", "Result"],
                    latency_rows)
+
+    if macro_rows:
+        lines += [""] + heading("Macro clock pins", section)
+        lines += paragraph("Each macro clock pin is counted with the registers of its domain above. Its latency in func,"
+                           " and its offset from the mean of its domain:")
+        lines += table(["Mode", "Corner", "Pin", "Clock", "Latency", "From mean"], macro_rows)
 
     lines += [""] + heading("Crossings", section)
     lines += paragraph("The skew of a crossing is the capture register's latency less the launch register's, over"
