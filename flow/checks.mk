@@ -64,7 +64,7 @@ SCAN_ENABLE_CHECK = SCAN_ENABLE_SDC=constraints/$(SCAN_ENABLE_MODE).sdc SCAN_ENA
 SCAN_ENABLE_FAULT_CELL = scan_enable_fault
 SCAN_ENABLE_FAULT_ODB = $(CHECKS_DIR)/scan_enable_fault.odb
 
-.PHONY: own-checks own-checks-placed clock-measure clock-table clock-table-doc pin-table timing-groups power-split slvt-share outline-check \
+.PHONY: own-checks own-checks-placed clock-measure clock-table clock-table-doc pin-table pin-places timing-groups power-split slvt-share outline-check \
 	hold-buffers scan-enable-check scan-enable-check-fault
 
 own-checks: outline-check slvt-share clock-table scan-enable-check gate-enable-proof
@@ -99,6 +99,14 @@ clock-table-doc: clock-measure
 # pins by edge
 pin-table:
 	$(PYTHON) flow/pin_table.py --def $(PIN_DEF) --output $(PIN_DOC) $(if $(PIN_RUN),--run $(PIN_RUN))
+
+# fixed signal pin places, from the abstract of the release whose pins are kept
+PIN_PLACES_COMMIT ?= 68a373e
+pin-places:
+	mkdir -p $(CHECKS_DIR)
+	git show $(PIN_PLACES_COMMIT):views/ltm.lef > $(CHECKS_DIR)/pin_places.lef
+	$(PYTHON) flow/pin_places.py --lef $(CHECKS_DIR)/pin_places.lef --output flow/pin_places.tcl \
+		--source "the abstract of release 1.1 (commit $(PIN_PLACES_COMMIT), views/ltm.lef)"
 
 # worst slack of each path group
 timing-groups:
