@@ -35,6 +35,24 @@ read_spef $work/routed.spef
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
+# macro clock pins in hold rounds
+# The router's extraction gave a long clock feed to the curve macros 4 to 5 ps
+# less delay than the sign-off's, which left the macro inputs of u_bank1_0 up
+# to 8.7 ps optimistic at FF against 1 to 2 ps at register ends. The hold
+# rounds therefore judge the macro clock pins with more hold uncertainty.
+if {$::env(ECO_REPAIR) eq "hold"} {
+    set macro_clock_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "is_clock == 1"] {
+            lappend macro_clock_pins $pin
+        }
+    }
+    set_clock_uncertainty -setup $::env(ECO_MACRO_SETUP_UNCERTAINTY) $macro_clock_pins
+    set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
+    puts "eco: [llength $macro_clock_pins] macro clock pins at $::env(ECO_MACRO_HOLD_UNCERTAINTY) ps of hold uncertainty"
+}
+
 proc eco_summary {label} {
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]

@@ -84,6 +84,11 @@ ECO_WORK = $(abspath $(BUILD_DIR))/eco
 # at +3.1 ps came out at +0.5 ps in the sign-off (run hold_2).
 ECO_HOLD_MARGIN ?= 5
 ECO_DESIGN_MARGIN ?= 10
+# uncertainty at the macro clock pins in the hold rounds: the constraints'
+# 27 ps for setup and 8 ps for hold, with 4 ps more for hold against the
+# router's extraction of the macro clock feeds (run signoff_5)
+ECO_MACRO_SETUP_UNCERTAINTY ?= 27
+ECO_MACRO_HOLD_UNCERTAINTY ?= 12
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/flow.mk flow/eco.tcl flow/liberty.tcl flow/setrc.tcl constraints/func.sdc constraints/shift.sdc
 	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) $(REPORTS) $(LOGS)
@@ -94,6 +99,7 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/flow.mk flow/eco.tcl fl
 		ECO_INPUT=$$input ECO_OUTPUT=$(ECO_WORK)/round_$$round.odb ECO_MODE=$$mode ECO_CORNER=$$corner \
 		ECO_REPAIR=$$repair ECO_SDC=constraints/$$mode.sdc ECO_WORK=$(ECO_WORK)/round_$$round \
 		ECO_REPORT=$(REPORTS)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+		ECO_MACRO_SETUP_UNCERTAINTY=$(ECO_MACRO_SETUP_UNCERTAINTY) ECO_MACRO_HOLD_UNCERTAINTY=$(ECO_MACRO_HOLD_UNCERTAINTY) \
 			$(LAYOUT_CMD) flow/eco.tcl > $(LOGS)/5_4_eco_$$round.log 2>&1 \
 			|| { tail -20 $(LOGS)/5_4_eco_$$round.log; echo "ECO round $$round ($$entry) failed"; exit 1; }; \
 		grep "^eco:" $(LOGS)/5_4_eco_$$round.log; \
