@@ -387,3 +387,98 @@ The findings and their outcomes:
        without the change and run liberty_1 stated in doc/spec.rst.
      - Run liberty_1.
      - done
+
+
+Review of the memory clock gating plan
+--------------------------------------
+
+The plan for release 1.2, which gates the clock of each memory macro, was
+reviewed before the RTL change. The findings and their outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - DR19
+     - The gate planned beside each macro clock pin was the unit gate's
+       ``ICGx1``, which sizing never changes. Driving a 25 fF pin it adds
+       about 134 ps at SS with a 268 ps slew, so the curve macro pins land
+       near 400 ps against the 350 ps insertion limit and about 135 ps from
+       their domain's mean, and hold at the macro inputs at FF loses about
+       60 ps. The tree step, which sets macro pins aside and hangs them on
+       the register tree, would find an unloaded gate output and stop, and
+       hanging the pin past the gate would lose the gating.
+     - serious
+     - Each macro pin has a gate cell sized for the pin (``ltm_icg_macro``,
+       ``ICGx8DC``, 37.5 ps into 27 fF at SS against 35.5 ps for the buffer
+       it replaces), placed at the pin. The tree step sets the gate's clock
+       input aside and feeds it from a buffer beside the nearest leaf, one
+       level up the macro's branch.
+     - Clock table of the new layout with its macro pin rows, the sign-off's
+       clock checks, hold at the macro inputs at FF in the timing-group
+       table.
+     - done, run signoff_5: macro pins 267.6 to 287.6 ps (clk_core) and
+       252.2 to 297.7 ps (clk_half) at SS, -28.0 to +17.6 ps from their
+       domain's mean, skew within 80 ps; worst hold at a macro input
+       +1.2 ps at FF; sign-off clock checks pass
+   * - DR20
+     - A histogram write enable moved one stage earlier and reset to 0 keeps
+       the write gate closed at the first edge after release while the clear
+       address steps on, so word 0 keeps its old count after a mid-frame
+       ``rst_n``.
+     - minor
+     - Each retimed enable register loads the next value of the present
+       enable in every cycle, reset included. The retimed enables are
+       ``even_read_gate``, ``odd_read_gate`` (reset 0), ``even_write_gate``,
+       ``odd_write_gate`` (reset 1) in ``ltm_hist`` and ``even_gate``,
+       ``odd_gate`` (reset 0) in ``ltm_zone_stats``.
+     - Bench runs ``reset_core`` and ``reset_both``; ``make
+       gate-enable-proof``, which fails on a copy whose even write enable
+       resets to 0.
+     - done: both runs pass on commit d2d7e3c, and the proof passes and
+       fails its faulty copy
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R8
+     - The worst hold end, ``pix_in_valid`` at func FF, reads +5 ps in the
+       ECO stage and +0.2 ps in the sign-off.
+     - minor
+     - The ECO read its SDC before its SPEF, so the port budgets' reference
+       register was picked on unwired clock nets and every ``pix_in`` end was
+       launched 6.5 ps late (7.75 ps in the ECO session against 0.16 ps in
+       the sign-off on the release 1.1 layout). The ECO now reads the SPEF
+       first. What remains is the ECO's own extraction, at most 1.84 ps at
+       any port end near the limit, which the ECO's 5 ps hold margin covers,
+       so no separate port margin is set.
+     - ``runs/eco_port_hold.rst``; run signoff_5.
+     - done: on the release 1.1 layout the ``pix_in`` ends agree within
+       -0.53 to +1.13 ps; on signoff_5 no port is among the worst hold
+       ends
+   * - R9
+     - The README and the run records give the memories' power as one
+       figure.
+     - minor
+     - ``make power-split`` gives the macros' view power and the power that
+       the limits state beyond the views as two rows, and the README and the
+       run records carry both.
+     - Run signoff_5.
+     - done, run signoff_5: views 34.83 to 3.48 mW, stated 37.00 mW in
+       both

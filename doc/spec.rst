@@ -361,8 +361,10 @@ Apply pipeline to curve store
 each, one per bank, in the bank's address format) at edge *a*. The curve store
 drives the macros from these registers and returns ``rd_data0`` to
 ``rd_data3`` (204 bits each, after the bank's 2:1 macro mux) in capture
-registers updated at edge *a* + 2. A pending write goes to its macro in a cycle
-in which ``rd_valid`` is 0. Other signals: ``curves_valid`` (core register,
+registers updated at edge *a* + 2. A bank whose kept word is the one asked for
+skips the read and its capture register holds that word (section Memory clock
+gating), so ``rd_data`` is the same as if the word had been read again. A
+pending write goes to its macro in a cycle in which ``rd_valid`` is 0. Other signals: ``curves_valid`` (core register,
 set by ``curves_new_t``, cleared only by reset) and the status pulse
 ``ev_late`` (a write waited for a read).
 
@@ -425,11 +427,71 @@ The zone grid stores zone (r, c) in macro ``c[0]`` at address 16 r + (c >> 1).
 A curve bank holds zone (r, c) with r[0], c[0] equal to the bank's parity at
 address {r[3:1], c[4:1]}; address bit 6 selects the bank's macro.
 
+Memory clock gating
+-------------------
+
+Every macro clock pin is driven by a clock gate of its own, ``u_gate`` in the
+curve and grid wrappers and ``u_gate_read`` and ``u_gate_write`` on the
+``rclk`` and ``wclk`` pins of each histogram register file, 14 in all. The
+gates are ``ltm_icg_macro`` (``ICGx8DC_ASAP7_75t_L``, test enable on
+``scan_en``), so in shift every macro sees ``scan_clk`` as before. A gate is
+open only in a cycle in which its macro is read, written or cleared, and its
+enable equals the macro's own chip, read or write enable in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Gate enable
+   * - curve ``u_curve/u_bank<b>_<m>``
+     - the macro's ``ce_in``: a read of bank *b* that selects macro *m*, or the
+       pending write to it
+   * - histogram ``u_hist/u_mem_*``, ``rclk``
+     - register ``*_read_gate``, equal to ``ren_in``: a solver read or a pixel
+       word that is not forwarded
+   * - histogram ``u_hist/u_mem_*``, ``wclk``
+     - register ``*_write_gate``, equal to ``wen_in``: the clear after reset, a
+       solver clear or a pixel update
+   * - grid ``u_zone/u_mem_*``
+     - register ``even_gate`` or ``odd_gate``, equal to ``ce_in``: a row store
+       or a solver read
+
+Each bank of the curve store keeps the 7-bit address of the word that it last
+read and a valid bit. A bank reads only when ``rd_valid`` is high and the
+address asked for differs from the kept one or the kept word is not valid, and
+only the addressed macro of the bank is then clocked. The bank's capture
+register loads one cycle after such a read and holds otherwise, so the design
+never relies on a macro holding its read data between reads. A curve write to
+a bank, reset and a new set of curves (``curves_new_t``) clear the bank's
+valid bit. Reads keep their priority over curve writes, so a write still waits
+for a cycle with ``rd_valid`` low, as before.
+
+The histogram and grid enables are registers. Each loads, in every cycle, the
+value that the present enable takes in the next cycle, formed from the next
+values of the registers that the enable reads. In reset those registers load
+their reset values, so the histogram write enables load 1 and word 0 is
+cleared at the first edge after release, and the read and grid enables
+load 0. ``make gate-enable-proof`` proves by induction, on the histogram and
+zone statistics units with free inputs, that each of these registers equals
+its macro's enable in every cycle after the first reset edge. It fails on a
+copy whose even write enable resets to 0.
+
+In the tree step each gate is placed at its pin, and its clock input, not the
+macro pin, is set aside before the tree is built and then fed from a buffer
+beside the nearest leaf of the register tree, one level up the macro's branch
+(section Clock tree and scan). ``ICGx8DC`` drives the 25 fF pin in 37.5 ps at
+SS, against 35.5 ps for the ``BUFx12f`` that drove it in release 1.1, so the
+macro pins stay near their domain's mean (-28.0 to +17.6 ps at SS in run
+signoff_5, within the skew limit). ``make gate-shares`` counts how often
+each gate is open on the sign-off's workload and on 4K120 frames, and
+writes the document Memory clock gate shares.
+
 Clock gates and other cells
 ---------------------------
 
 Clock gates, synchronizers and clock muxes stand behind wrappers:
-``ltm_icg`` (ICG cell with test enable), ``ltm_sync2`` (two-stage
+``ltm_icg`` (ICG cell with test enable), ``ltm_icg_macro`` (the gate of a
+macro clock pin, section Memory clock gating), ``ltm_sync2`` (two-stage
 synchronizer), ``ltm_reset_sync`` (asynchronous-assert reset synchronizer) and
 ``ltm_clock_mux`` (root scan clock mux). Register groups that load together on
 an enable are gated by ``ltm_icg`` with the test enable on ``scan_en``,
@@ -584,7 +646,8 @@ The three synchronous clocks form one tree from the centre, with the divider
 gates as branches near the root. The aims are 300 ps of insertion on clk_core
 (limit 350), 340 ps on the divided clocks (limit 420) and 60 ps of skew within
 each domain and between clk_core and each divided clock at the crossing
-registers (limit 80). The macros' clock pins hang on the register tree.
+registers (limit 80). The clock gates of the macro pins hang on the register
+tree.
 ``pclk`` has its own tree. Full scan uses 16 chains ordered by clock tree,
 with a lockup latch where a chain crosses trees. The divider counter, the
 reset synchronizers and the reset sequencer are the only unscanned registers,
@@ -592,17 +655,16 @@ because each must keep its state while ``scan_mode`` is high or is the first
 stage of a synchronizer.
 
 The trunks, every clock net from a root that drives only tree buffers and
-clock gates (223 nets in run signoff_4), are routed on a non-default rule
+clock gates (227 nets in run signoff_5), are routed on a non-default rule
 ``clock_trunk`` of double spacing at the layer's least width. The kit's width
 tables on M2 to M7 hold no double width (M2 steps from 0.018 to 0.09 um), and
 the router kept double-width wires at the least width, so the rule widens the
 spacing alone. The tree builder aims at 70 ps of slew at SS. The memory clock
 feeds hang on trunk nets after the tree is built, so the tree step then makes
 each trunk driver whose ends exceed 60 ps at the placement estimate one size
-larger. In run signoff_4 the worst trunk end reads 75.3 ps at SS and 5 of the
-594 ends are over the aim (9 and 96.3 ps in release 1.0): the two curve-macro
-feeds of ``u_curve/u_bank3_*`` and the histogram read branch, on nets of 130 to
-150 um whose drivers are already the largest buffer. The constraints set no
+larger. In run signoff_5 the worst trunk end reads 80.2 ps at SS and 6 of the
+621 ends are over the aim (5 and 75.3 ps in run signoff_4): five ends of one
+``clk_core`` trunk net and ``clkbuf_leaf_0__11332_/A`` (75.8 ps). The constraints set no
 clock slew limit, and the sign-off's slew check passes on every clock pin.
 The clock table lists the trunks and their ends.
 
@@ -612,7 +674,11 @@ tree: the measured change of hold slack from the tree to the routed layout
 and the fast-corner latencies of the divided clocks in a two-corner session
 made earlier repair insert far more buffers than the sign-off needs. The
 rounds repair hold at FF and then at SS in both modes, to a margin of 5 ps,
-and buffer only the ends that miss it. A hold buffer is a cell that a hold
+and buffer only the ends that miss it. They read the extracted parasitics
+before the constraints, so the port budgets count from the same register as
+in the sign-off, and they judge the macro clock pins with 4 ps more hold
+uncertainty than the constraints, because the router's extraction gives some
+long macro clock feeds less delay than the sign-off's. A hold buffer is a cell that a hold
 round adds (``flow/hold_buffers.tcl`` counts them by class into
 ``reports/hold_buffers.rpt``). In shift the hold checks on the D pins of the
 scan flops whose SE comes from ``scan_en`` are cut, because those flops load
@@ -623,6 +689,10 @@ document describes.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6ef1558, after the first routed layout passed the
-sign-off command in both modes. From then on an RTL change needs a reason from
-a report, a review or a failing test, and the run records name it.
+The RTL is frozen at commit d2d7e3c. It was first frozen at commit 6ef1558,
+after the first routed layout passed the sign-off command in both modes. The
+one change since is the memory clock gating of release 1.2, whose reason is
+the power report of run signoff_4: the macros took 71.83 of the block's
+79.56 mW, 34.8 mW of it clock-pin energy of their views on every edge (run
+signoff_5 has the result). An RTL change needs a reason from a report, a
+review or a failing test, and the run records name it.

@@ -357,8 +357,12 @@ A local build with Verilator, from the project root:
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top ltm_tb \
-       -f tb/files.f -Mdir build/tb
+       -f tb/files.f rtl/ltm_icg_macro.v -Mdir build/tb
    build/tb/Vltm_tb +test=reset_both +period_ns=0.889
+
+``tb/files.f`` is held fixed with the testbench of release 1.0 and does not
+list ``rtl/ltm_icg_macro.v``, the memory clock gate added in release 1.2, so
+the file is named on the command line.
 
 ``+verilator+rand+reset+2`` with ``+verilator+seed+<n>`` starts the design from
 a random state, and ``+verilator+error+limit+<n>`` goes on after the first
@@ -543,3 +547,44 @@ would become visible only through a lower bound on the age of the status
 registers, which the interface specification does not give. Mutant 10 is
 kept as a known weakness until the shift run writes a register during
 shift.
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the text of the curve store, the histogram and grid
+units and the memory wrappers, so the draw changes. With the testbench of
+release 1.0 unchanged, the sign-off reports 25 of 30 mutants caught (83.3 %,
+against a bar of 26) and 19 of 20 control mutants. Mutants 4, 11, 16 and 105
+of the new draw are mutants 2, 10, 15 and 104 above. Two survivors are new.
+Both change only when a macro is clocked, which no port shows, and a check of
+the gate enables inside the design would catch them. That check is a test for
+a later release with the testbench open, so the mutation item stays on the
+testbench's pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 0
+     - The kept-word compare of each curve bank (``bank_read`` in
+       ``ltm_curve_mem.v``) stuck at 1, so every bank reads in every cycle
+       with ``rd_valid`` high.
+     - Survives, not visible at the ports. The banks then read and capture as
+       in release 1.1. A read that the RTL skips returns the kept word,
+       because a curve write to the bank or a new set of curves clears the
+       bank's valid bit and reset clears them all, so the capture register
+       loads the value it already holds. The sign-off's own proof stopped at
+       its frame limit (8 frames).
+   * - 3
+     - The enable of the odd histogram macro's write gate
+       (``odd_write_gate`` at pin ``ENA`` of
+       ``u_hist/u_mem_odd/u_gate_write/u_cell``) stuck at 1.
+     - Survives, not visible at the ports. ``wclk`` then rises in every
+       cycle, and the macro writes only where ``wen_in`` is high, in exactly
+       the cycles in which the RTL opens the gate (``make gate-enable-proof``).
+       The sign-off's proof keeps the gate's enable pin as an output and
+       found it changed at once.
+

@@ -176,20 +176,28 @@ margin of 5 ps applies to every end, ports included, and covers it, so no
 separate margin is set. It would only become a floor for the hold margin if
 that were lowered.
 
+On the gated layout
+-------------------
+
+The fix was first built into the layouts of release 1.2. On the layout of run
+signoff_5 the ECO's session and a session of the same timer on the sign-off's
+parasitics agree at the 39 ``pix_in`` hold ends at FF within -2.0 to +2.6 ps,
+the worst port end reads 7.5 ps in the ECO's session against 9.5 ps on the
+sign-off's parasitics, and no input port is among the sign-off's worst hold
+ends (the worst is +1.2 ps at a macro input). The remaining difference is the
+extraction, which the 5 ps hold margin covers.
+
 Not checked
 -----------
-
-The ECO rounds and the sign-off were not run with the fix, because that means
-rebuilding the layout. On this layout the fixed session sees 27 ``pix_in``
-ends under the margin, as the sign-off does, so the func FF round will buffer
-them further. The count of those buffers and the sign-off slack after them
-are unknown.
 
 The margin itself is not settled by this. At func FF the macro inputs of curve
 bank 1 are up to 7.13 ps optimistic in the ECO's extraction
 (``u_curve/u_bank1_0/u_macro/wd_in[190]``), and 10 of the 665 internal ends under
 10 ps are more than 5 ps optimistic. ``u_curve/u_bank1_1/u_macro/ce_in``
-read 5.41 ps in the ECO and 0.56 ps in the sign-off.
+read 5.41 ps in the ECO and 0.56 ps in the sign-off. On the second gated
+layout of release 1.2 two such inputs missed hold by 1.9 ps in the sign-off,
+and the ECO's hold rounds now add 4 ps of hold uncertainty at the macro clock
+pins (run signoff_5).
 
 The router's timer gave a stale first worst slack (3.93 ps where the report
 gave 0.91 ps) when an input delay named a reference pin before any arrival
