@@ -65,7 +65,7 @@ Parasitics
 The parasitics are extracted by OpenROAD's extractor from the final DEF, with
 the platform's rules and with the via resistances of the platform's RC
 settings, which the technology LEF lacks. This is the extraction that the
-sign-off command runs, and on the signoff_4 layout the file equals the
+sign-off command runs, and on the signoff_5 layout the file equals the
 sign-off's ``SS.spef`` but for its date line, which is left empty. The
 router's own extraction with the same rules gave 7% more capacitance in total
 and was not used. ASAP7 has one rule set, so the SS and FF files are one
@@ -87,7 +87,7 @@ call that it cannot resolve. The exceptions of ``ltm_shift.sdc`` also contain
 the false path for hold to the D pins of the scan flops, which load SI while
 ``scan_en`` is 1.
 
-Reference pins of the signoff_4 layout:
+Reference pins of the signoff_5 layout:
 
 .. list-table::
    :header-rows: 1
@@ -97,20 +97,20 @@ Reference pins of the signoff_4 layout:
      - Mean latency SS (ps)
      - Mean latency FF (ps)
    * - clk_core
-     - ``u_input/fe_peak_b[6]$_DFFE_PP_/CLK``
-     - 277.8
-     - 162.4
+     - ``u_apply/rd_addr3[4]$_DFF_P_/CLK``
+     - 279.7
+     - 167.1
    * - pclk
-     - ``u_regs/clip_count[1]$_SDFFE_PP1P_/CLK``
-     - 305.9
-     - 197.8
+     - ``u_regs/height[7]$_SDFFE_PP0P_/CLK``
+     - 327.0
+     - 210.1
    * - scan_clk (shift)
-     - ``u_curve/rd_data3[71]$_DFF_P_/CLK``
-     - 324.4
-     - 201.2
+     - ``u_curve/kept_addr[23]$_DFFE_PP_/CLK``
+     - 323.3
+     - 203.3
 
 Read by OpenSTA with ``ltm.v`` and the hand-off SPEF, the two files give the
-worst slacks below on the signoff_4 layout:
+worst slacks below on the signoff_5 layout:
 
 .. list-table::
    :header-rows: 1
@@ -121,28 +121,28 @@ worst slacks below on the signoff_4 layout:
      - Setup FF (ps)
      - Hold FF (ps)
    * - func
-     - +75.0
-     - +12.8
-     - +315.8
-     - +0.2
-   * - shift
-     - +2212.7
+     - +94.9
      - +16.3
-     - +2316.0
-     - +0.6
+     - +273.0
+     - +1.2
+   * - shift
+     - +2201.1
+     - +10.7
+     - +2302.7
+     - +1.2
 
-These are the worst slacks that the sign-off command reported for signoff_4,
-except the hold slack of func at SS, which the sign-off put at +10.5 ps on a
-path from ``pix_in_b[5]``. The sign-off resolves the reference pin at each
-corner on its own (``u_curve/write_data[56]$_DFF_P_/CLK`` for func at SS),
+These are the worst slacks that the sign-off command reported for signoff_5,
+except the hold slack of shift at SS, which the sign-off put at +10.2 ps on a
+path from ``scan_in[6]``. The sign-off resolves the reference pin at each
+corner on its own (``u_apply/rd_addr0[4]$_DFF_P_/CLK`` for shift at SS),
 while the hand-off takes one pin for SS and FF together.
 
 Note that timers differ on a budget against a reference pin at an output. The
 router's timer captures setup at the pin's early arrival and hold at its late
 one, and credits the clock path that the pin shares with the launch register.
 OpenSTA takes the late arrival for setup and the early one for hold. On
-``pix_out_r[0]`` at SS on the signoff_4 layout the router's timer gives
-344.3 ps of setup and 77.3 ps of hold slack, and OpenSTA 371.6 and 104.6 ps.
+``pix_out_r[0]`` at SS on the signoff_5 layout the router's timer gives
+351.9 ps of setup and 77.6 ps of hold slack, and OpenSTA 375.7 and 101.3 ps.
 
 Abstract
 --------
@@ -162,7 +162,7 @@ final DEF with the cell and macro LEF views:
   and nothing is obstructed on other layers.
 
 ``make handoff`` fails and removes ``ltm.lef`` if any of these fails. On the
-signoff_4 layout every item passed:
+signoff_5 layout every item passed:
 
 .. list-table::
    :header-rows: 1
@@ -172,16 +172,16 @@ signoff_4 layout every item passed:
      - Obstructed (% of die)
      - Metal outside
    * - M1, M2
-     - 48.0, 45.6
-     - 91.1, 92.6
+     - 48.1, 45.6
+     - 91.1, 92.5
      - none
    * - M3, M4
-     - 41.2, 43.3
-     - 68.8, 76.7
+     - 41.2, 43.5
+     - 69.1, 77.4
      - none
    * - M5, M6, M7
-     - 8.3, 20.2, 5.8
-     - 32.5, 68.8, 18.2
+     - 8.4, 20.3, 5.9
+     - 32.0, 68.4, 18.3
      - none
    * - M8
      - 15.6
@@ -203,7 +203,7 @@ hand-off without a driving cell on the clock ports (``clk_core``, ``pclk``,
 ``scan_clk``), since a writer may count that driver into every arc. The other
 inputs keep theirs. As in the clock table, the SEQ libraries are read from a
 copy without the condition on the ICG arcs, so that the clock passes the gates
-that shift holds open.
+that shift holds open, the gates of the macro clock pins among them.
 
 The models are for timing at a top that uses the block's own constraints:
 
@@ -267,15 +267,15 @@ model does carry:
 Both sides also time without clock reconvergence pessimism removal. A launch
 register and a reference pin share part of the block's clock tree, and flat
 timing credits the early and late difference of that part, which no model of
-the block carries. On the signoff_4 layout that credit reached 29.7 ps at SS
-and 18.5 ps at FF (``apb_prdata`` hold), and 17.6 ps at SS on ``pix_out``.
-Without it, ``apb_prdata`` has +18.2 ps of hold slack at FF, on both sides.
+the block carries. On the signoff_5 layout that credit reached 32.0 ps at SS
+and 20.0 ps at FF (``apb_prdata`` hold), and 22.3 ps at SS on ``pix_out``.
+Without it, ``apb_prdata`` has +16.8 ps of hold slack at FF, on both sides.
 
 Ports that neither side times are listed in the report: ``apb_paddr[0]``,
 ``apb_paddr[1]`` and ``apb_pprot``, which nothing reads, the clock ports, and
 the scan ports, held by case analysis in func.
 
-Results on the signoff_4 layout, worst flat figure of each group and the
+Results on the signoff_5 layout, worst flat figure of each group and the
 largest difference (model less flat) in ps:
 
 .. list-table::
@@ -290,105 +290,104 @@ largest difference (model less flat) in ps:
      - Difference
    * - ``pix_in_*``
      - SS
-     - 361.5
-     - -0.3
-     - 14.0
-     - +0.3
+     - 357.4
+     - -0.6
+     - 30.9
+     - +0.5
    * - ``pix_out_*``
      - SS
-     - 274.7
+     - 305.7
      - -0.4
-     - 50.7
-     - -0.1
+     - 48.3
+     - -0.2
    * - APB inputs
      - SS
-     - 3976.7
-     - -0.5
-     - 32.6
-     - +0.3
+     - 3986.7
+     - -0.9
+     - 22.6
+     - +0.7
    * - APB outputs
      - SS
-     - 4429.0
-     - -0.5
-     - 50.2
+     - 4425.1
+     - -0.7
+     - 46.8
      - -0.2
    * - ``rst_n``, ``presetn``
      - SS
-     - 800.8
+     - 788.3
      - 0.0
      -
      -
    * - ``ls_clk`` (arrival)
      - SS
-     - 585.3
+     - 590.8
      - -0.2
-     - 476.5
+     - 484.0
      - -0.5
    * - ``ls_strobe``, ``ls_code_*`` (arrival)
      - SS
-     - 773.8
+     - 800.1
      - +0.8
-     - 621.7
+     - 630.8
      - -0.3
    * - ``scan_out*`` (arrival)
      - SS
-     - 686.8
+     - 612.2
+     - -0.5
+     - 354.3
      - -0.7
-     - 364.0
-     - -0.9
    * - ``pix_in_*``
      - FF
-     - 449.0
-     - -0.2
-     - 0.6
-     - +0.3
+     - 446.7
+     - -0.8
+     - 9.4
+     - +0.6
    * - ``pix_out_*``
      - FF
-     - 392.8
+     - 405.2
      - -0.4
-     - 19.3
-     - -0.2
+     - 19.5
+     - +0.1
    * - APB inputs
      - FF
-     - 4309.0
-     - -0.5
-     - 8.8
-     - +0.3
+     - 4312.8
+     - -0.9
+     - 3.8
+     - +0.7
    * - APB outputs
      - FF
-     - 4555.2
+     - 4547.6
      - -0.3
-     - 18.2
+     - 16.8
      - 0.0
    * - ``rst_n``, ``presetn``
      - FF
-     - 730.2
-     - 0.0
+     - 724.9
+     - +0.1
      -
      -
    * - ``ls_clk`` (arrival)
      - FF
-     - 338.1
-     - 0.0
-     - 274.8
+     - 344.3
+     - +0.1
+     - 281.6
      - -0.2
    * - ``ls_strobe``, ``ls_code_*`` (arrival)
      - FF
-     - 419.7
-     - +0.5
-     - 343.7
+     - 432.8
+     - +0.6
+     - 348.6
      - -0.1
    * - ``scan_out*`` (arrival)
      - FF
-     - 399.1
-     - -0.4
-     - 213.1
-     - -0.6
+     - 387.7
+     - +0.2
+     - 207.9
+     - -0.3
 
-The largest difference was -0.9 ps at SS (``scan_out[3]``, early falling
-arrival) and -0.6 ps at FF (``scan_out[3]``, early rising arrival), so the
-check passed. OpenSTA, timing the same top with the same models, gave the
-same figures.
+The largest difference was -0.9 ps at both corners, on the setup slack of
+``apb_pwdata[15]``, so the check passed. OpenSTA, timing the same top with
+the same models, gave the same figures.
 
 A model with the clock ports' driver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,7 +411,7 @@ Timing by path group
 --------------------
 
 The worst slacks under `Constraints`_ are split below by path group, as the
-sign-off of the release run reported them. That timing reads the constraints
+sign-off of run signoff_5 reported them. That timing reads the constraints
 of ``constraints/`` and resolves each reference pin at its own corner.
 
 .. include:: timing_groups.rst

@@ -6,15 +6,16 @@ laser-projector controller. It is one flat ASAP7 block with 12 SRAM macros,
 placed in the pixel path between the color pipeline and the bit-plane
 formatter. This manual gives what the chip must provide at the block's
 boundary and what it can expect there. Every figure names the run it comes
-from. Run signoff_4 is the layout that passed the sign-off. The generated
-tables below are made again on the final run with ``make pin-table`` and
-``make clock-table-doc`` (with ``PIN_RUN`` and ``CLOCK_RUN`` set to that
-run).
+from. Run signoff_5 is the layout with the memory clock gating of release 1.2.
+Its sign-off passed 28 checks and left one open, the testbench's mutation
+score, which does not depend on the layout. The generated tables below are
+made again on the final run with ``make pin-table`` and
+``make clock-table-doc`` (with ``PIN_RUN`` and ``CLOCK_RUN`` set to that run).
 
 Outline and abutment
 --------------------
 
-The die of signoff_4 is 389.880 x 97.470 um, an aspect ratio of 4.000:1. The
+The die of signoff_5 is 389.880 x 97.470 um, an aspect ratio of 4.000:1. The
 core area is set 1.08 um inside the die on every side. The long edges face
 north and south. The color pipeline abuts the north edge and drives the pixel
 input, and the bit-plane formatter abuts the south edge and takes the pixel
@@ -28,7 +29,7 @@ edge and the test ports on the east edge.
    * - Edge
      - Neighbour
      - Ports
-     - Span in signoff_4 (um)
+     - Span in signoff_5 (um)
    * - north
      - color pipeline
      - ``pix_in_*``, ``clk_core``, ``rst_n``
@@ -67,7 +68,7 @@ edges. The chip's grid must connect to every stripe. The block has one
 voltage domain.
 
 The specification allows a static drop of 3% of the supply on each rail. The
-sign-off of signoff_4 measured the drop from the M9 pins, fed as ideal
+sign-off of signoff_5 measured the drop from the M9 pins, fed as ideal
 sources, to the cells:
 
 .. list-table::
@@ -78,17 +79,17 @@ sources, to the cells:
      - Share of 0.7 V
      - Run
    * - ``VDD``
-     - 7.0
-     - 1.00%
-     - signoff_4
+     - 3.8
+     - 0.54%
+     - signoff_5
    * - ``VSS``
-     - 8.4
-     - 1.20%
-     - signoff_4
+     - 5.3
+     - 0.76%
+     - signoff_5
 
 These are the shares of the chip's drop budget that the block takes. The drop
-in the chip's grid up to the M9 pins comes on top. The block drew 79.6 mW in
-the same sign-off, 71.8 mW of it in the macros.
+in the chip's grid up to the M9 pins comes on top. The block drew 47.8 mW in
+the same sign-off, 40.5 mW of it in the macros.
 
 Clocks
 ------
@@ -136,8 +137,8 @@ clk_core
 
 A ``BUFx16f`` beside the ``clk_core`` pin drives the way to the root scan mux
 (``u_clk_rst/u_mux_core/u_cell``) at the die centre, where the tree starts.
-The ``BUFx2`` that the constraints assume gave a transition of 19.2 ps at the
-pin at SS on signoff_4. The clock that the chip delivers must be no slower,
+The ``BUFx2`` that the constraints assume gave a transition of 19.5 ps at the
+pin at SS on signoff_5. The clock that the chip delivers must be no slower,
 and its jitter must fit in the uncertainty above.
 
 The pixel ports are timed against the mean latency of the block's
@@ -146,8 +147,8 @@ at least 0 ps after the ``clk_core`` edge at that mean, and the outputs
 ``pix_out_*`` leave 355 ps of the period to the formatter, with no hold
 requirement beyond 0 ps. The chip's tree must therefore reach the
 ``clk_core`` pin earlier than the neighbours' registers by the block's mean
-insertion delay. The sign-off of signoff_4 put that mean at 278.4 ps at SS
-and 162.6 ps at FF. Note that it moves with every new layout.
+insertion delay. The sign-off of signoff_5 put that mean at 279.9 ps at SS
+and 167.2 ps at FF. Note that it moves with every new layout.
 
 Divided clocks
 ~~~~~~~~~~~~~~
@@ -179,13 +180,13 @@ quarter period (3.556 ns) after the launch. The constraints time them against
 
    * - Check at the pins
      - Constraint (ps)
-     - Slack in signoff_4 (ps)
+     - Slack in signoff_5 (ps)
    * - setup: codes valid before the next ``ls_clk`` rising edge
      - 1950
-     - +1299.4 at SS
+     - +1280.8 at SS
    * - hold: codes still stable after the ``ls_clk`` rising edge
      - 0
-     - +6.4 at FF, +45.7 at SS
+     - +5.4 at FF, +49.7 at SS
 
 The 1950 ps are the driver's setup time together with any skew that the
 chip's routing adds between ``ls_clk`` and the codes. The driver must need no
@@ -197,19 +198,24 @@ pclk and scan_clk
 
 The APB inputs must arrive at most 5000 ps and at least 0 ps after the
 ``pclk`` edge at the mean latency of the block's ``pclk`` registers, and the
-APB outputs leave 5000 ps of the period. That mean was 306.5 ps at SS and
-197.8 ps at FF in signoff_4. ``pclk`` has a tree of its own, rooted at
+APB outputs leave 5000 ps of the period. That mean was 326.7 ps at SS and
+209.9 ps at FF in signoff_5. ``pclk`` has a tree of its own, rooted at
 ``u_clk_rst/u_mux_pclk/u_cell`` beside the ``clk_core`` root.
 
 In shift, ``scan_clk`` passes a ``BUFx12f`` beside its pin, like the other
 clock ports, and reaches every register through both root muxes and the
 divider gates. ``scan_in`` must arrive at most 2000 ps and at least 0 ps after
-the ``scan_clk`` edge at the mean register latency (324.5 ps at SS and
-201.1 ps at FF in signoff_4), and ``scan_out`` leaves 2000 ps of the period.
+the ``scan_clk`` edge at the mean register latency (323.1 ps at SS and
+203.2 ps at FF in signoff_5), and ``scan_out`` leaves 2000 ps of the period.
 ``clk_core`` and ``pclk`` must be held low in shift.
 
 Clock table
 -----------
+
+Each of the 14 macro clock pins is driven by a clock gate of its own, placed
+at the pin, which opens only in cycles that access the macro and which
+``scan_en`` holds open in shift. The gated pins remain sinks of their domains
+and are counted with them below, so the chip sees no change at the ports.
 
 .. include:: clock_table.rst
 
@@ -278,14 +284,14 @@ on one of 16 chains. Shift runs at up to 200 MHz on ``scan_clk``.
      - ``scan_clk``; ``clk_core`` and ``pclk`` held low
 
 ``scan_mode`` must change only while all clocks are stopped. Chain *i* runs
-from ``scan_in[i]`` to ``scan_out[i]``, with a buffer on each pin (a hold
-buffer on ten of the inputs). The scan flops have an inverting output only,
-so a chain of odd length returns its input inverted. A ``DLLx3_ASAP7_75t_SL``
-lockup latch sits where a chain passes from one clock tree to the next, and
-adds no shift cycle. The chains are stitched after placement and reordered
-after the clock tree, and the reorder keeps the length, the lockup latches
-and the clock trees of every chain. The chains of signoff_4, from the scan
-report written at stitching:
+from ``scan_in[i]`` to ``scan_out[i]``, with a buffer on each pin (hold
+buffers on eleven of the inputs). The scan flops have an inverting output
+only, so a chain of odd length returns its input inverted. A lockup latch
+(``DLLx3_ASAP7_75t_SL``, on chain 15 ``DLLx2_ASAP7_75t_SL``) sits where a
+chain passes from one clock tree to the next, and adds no shift cycle. The
+chains are stitched after placement and reordered after the clock tree, and
+the reorder keeps the length, the lockup latches and the clock trees of every
+chain. The chains of signoff_5, from the scan report written at stitching:
 
 .. list-table::
    :header-rows: 1
@@ -295,48 +301,48 @@ report written at stitching:
      - Output
      - Lockup latches
      - Clock trees
-   * - 0, 2, 3
-     - 561
-     - inverted
+   * - 0, 1, 2, 3
+     - 564
+     - true
      - 0
      - clk_core
-   * - 1, 4
-     - 562
-     - true
+   * - 4
+     - 563
+     - inverted
      - 0
      - clk_core
    * - 5
-     - 561
-     - inverted
+     - 564
+     - true
      - 1
-     - clk_core (433), then clk_half (128)
-   * - 6, 8, 9, 10, 12
-     - 561
-     - inverted
-     - 0
-     - clk_half
-   * - 7, 11
-     - 562
+     - clk_core (456), then clk_half (108)
+   * - 6, 7, 8, 9, 10, 11
+     - 564
      - true
      - 0
      - clk_half
-   * - 13
-     - 561
+   * - 12
+     - 563
      - inverted
+     - 0
+     - clk_half
+   * - 13
+     - 564
+     - true
      - 1
-     - clk_half (64), then clk_quarter (497)
+     - clk_half (72), then clk_quarter (492)
    * - 14
-     - 562
+     - 564
      - true
      - 0
      - clk_quarter
    * - 15
-     - 561
-     - inverted
+     - 564
+     - true
      - 1
-     - clk_quarter (60), then pclk (501)
+     - clk_quarter (63), then pclk (501)
 
-The 16 chains hold 8,981 flops. The divider counter, the reset sequencer and
+The 16 chains hold 9,022 flops. The divider counter, the reset sequencer and
 the reset synchronizers are not scanned. They hold their start state while
 ``scan_mode`` is 1, so the block leaves shift in the state it has after
 ``rst_n``, with both divided clocks in phase. The scan specification gives
@@ -383,13 +389,12 @@ bump map exists. The chip's grid must be checked with the block's current
 drawn through those stripes.
 
 The clock trunks carry a rule of double spacing only, because the kit's
-routing layers hold no double width that the router kept. At SS five trunk
-ends on two nets are over the tree builder's aim of 70 ps in signoff_4. The
-``clk_core`` trunk ``clknet_4_4_0__11297_`` reaches the leaf buffers of two
-east curve macros at 75.3 ps. The ``clk_half`` trunk
-``clknet_leaf_0__11304_`` reaches the leaf buffer of one histogram memory,
-the memories' read gate and one tree buffer at 71.9 to 72.3 ps. The
-sign-off's slew check passed.
+routing layers hold no double width that the router kept. At SS six trunk
+ends on two nets are over the tree builder's aim of 70 ps in signoff_5. The
+``clk_core`` trunk ``clknet_1_0_0__11338_`` reaches five branch buffers at
+76.3 to 80.2 ps, two of which feed the gates of three west curve macros. The
+``pclk`` trunk ``clknet_0__11332_`` reaches the buffer that feeds the whole
+``pclk`` tree at 75.8 ps. The sign-off's slew check passed.
 
 Only functional mode and shift are constrained. A capture cycle under
 ``scan_clk`` with ``scan_en`` low has no constraints of its own.
