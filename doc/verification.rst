@@ -522,12 +522,29 @@ first three on the placed DEF with ideal clocks.
    * - Scan enable (``scan-enable-check``)
      - ``flow/check_scan_enable.tcl``
      - Every pin of the hold false path in ``shift.sdc`` is the D pin of a
-       scan flop whose SE is driven from ``scan_en`` through buffers alone.
+       scan flop whose SE is driven from ``scan_en`` through buffers and
+       pairs of inverters alone.
      - ``make scan-enable-check-fault`` builds a copy of the final layout
-       with one SE through an AND gate with ``scan_mode``; the check fails
-       on that flop, and the target passes only then (run signoff_4's
-       layout: ``FAIL u_apply/apply_en$_DFF_P_/D: SE is driven through
-       AND2x2_ASAP7_75t_L``).
+       with one SE through an AND gate with ``scan_mode`` and one with one SE
+       through a single inverter; the check fails on that flop in both, and
+       the target passes only then (run signoff_5's layout: ``FAIL
+       u_apply/apply_en$_DFF_P_/D: SE is driven through AND2x2_ASAP7_75t_L``
+       and ``SE is scan_en inverted, through 1 inverters``).
+   * - Gate enables (``gate-enable-proof``)
+     - ``formal/``
+     - By induction on the histogram and zone statistics units with free
+       inputs, from the cycle after the first reset edge: each retimed
+       memory clock gate enable equals the read, write or chip enable of its
+       macro.
+     - ``make gate-enable-proof-fault`` runs the proof on a copy whose even
+       histogram write enable resets to 0; it fails there, at that macro's
+       write enable, and the target passes only then.
+   * - Gate shares (``gate-shares``)
+     - ``flow/gate_shares.py``
+     - Reads the counts of the 14 memory clock gates from the workload run
+       and the 4K120 run and writes the gate share document.
+     - A run log cut short by three lines, and one cut in the middle of a
+       line, each gave a FAIL line and no document.
 
 Clock table
 ~~~~~~~~~~~
