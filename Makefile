@@ -50,6 +50,8 @@ ci:
 	$(MAKE) known-outputs
 	$(MAKE) gate-enable-proof
 	$(MAKE) gate-enable-proof-fault
+	$(MAKE) curve-kept-proof
+	$(MAKE) curve-kept-proof-fault
 
 # From a clean checkout to GDS and the hand-off views, then the sign-off
 # command and the project's own scripts. Every step runs even after a failure, and the target fails if

@@ -67,7 +67,7 @@ SCAN_ENABLE_FAULT_ODB = $(CHECKS_DIR)/scan_enable_fault.odb
 .PHONY: own-checks own-checks-placed clock-measure clock-table clock-table-doc pin-table pin-places timing-groups power-split slvt-share outline-check \
 	hold-buffers scan-enable-check scan-enable-check-fault
 
-own-checks: outline-check slvt-share clock-table scan-enable-check gate-enable-proof
+own-checks: outline-check slvt-share clock-table scan-enable-check gate-enable-proof curve-kept-proof
 
 # before routing: the placed design with ideal clocks
 own-checks-placed: CHECK_DEF = $(BUILD_DIR)/placed.def

@@ -34,3 +34,46 @@ gate-enable-proof-fault:
 		grep -q "Assert failed.*u_mem_even" $(GATE_ENABLE_DIR)_fault/sby.log \
 			|| { echo "FAIL gate enable proof fault: no failed assertion at the even histogram macro"; exit 1; }; \
 		echo "gate enable proof fault: the proof fails on the faulty copy"
+
+# proof that the kept-word compare of the curve banks changes no output of the
+# curve store, against a copy whose banks read on every rd_valid
+CURVE_KEPT_DIR = $(abspath $(BUILD_DIR))/formal/curve_kept
+CURVE_KEPT_FILES = formal/curve_kept.sby formal/curve_kept_top.v formal/ltm_mem_curve_kept.v rtl/ltm_icg.v \
+	sim/kit_cells.v rtl/ltm_curve_mem.v
+
+.PHONY: curve-kept-proof curve-kept-proof-fault
+
+define curve_kept_run
+	rm -rf $(1) && mkdir -p $(1)
+	cp $(CURVE_KEPT_FILES) $(1)/
+	sed -e 's/^module ltm_curve_mem (/module ltm_curve_mem_always_read (/' \
+		-e 's/= rd_valid & (~kept_valid\[k\] | (read_addr\[7 \* k +: 7\] != kept_addr\[7 \* k +: 7\]));/= rd_valid;/' \
+		$(1)/ltm_curve_mem.v > $(1)/ltm_curve_mem_always_read.v
+	grep -q "^module ltm_curve_mem_always_read (" $(1)/ltm_curve_mem_always_read.v \
+		&& [ "$$(grep -c "assign bank_read\[k\] *= rd_valid;" $(1)/ltm_curve_mem_always_read.v)" -eq 1 ] \
+		|| { echo "FAIL curve kept proof: the compare was not found in the curve store"; exit 1; }
+endef
+
+curve-kept-proof:
+	$(call curve_kept_run,$(CURVE_KEPT_DIR))
+	cd $(CURVE_KEPT_DIR) && sby -f curve_kept.sby > sby.log 2>&1; status=$$?; \
+		grep -E "summary: (engine|successful|Elapsed clock)|DONE" $(CURVE_KEPT_DIR)/sby.log; \
+		if [ $$status -ne 0 ] || ! grep -q "DONE (PASS" $(CURVE_KEPT_DIR)/sby.log; then \
+			echo "FAIL curve kept proof"; exit 1; fi; \
+		echo "curve kept proof: passed"
+
+# the same proof on a design copy whose curve writes leave the bank's valid
+# bit set, so a reread of a written word returns the stale one
+curve-kept-proof-fault:
+	$(call curve_kept_run,$(CURVE_KEPT_DIR)_fault)
+	sed -i "s/kept_valid <= (kept_valid | bank_read) & ~bank_written;/kept_valid <= kept_valid | bank_read;/" \
+		$(CURVE_KEPT_DIR)_fault/ltm_curve_mem.v
+	grep -q "kept_valid <= kept_valid | bank_read;" $(CURVE_KEPT_DIR)_fault/ltm_curve_mem.v \
+		|| { echo "FAIL curve kept proof fault: no faulty copy"; exit 1; }
+	cd $(CURVE_KEPT_DIR)_fault && sby -f curve_kept.sby > sby.log 2>&1; \
+		grep -E "returned FAIL for basecase|failed assertion.* step [0-9]+$$|DONE" $(CURVE_KEPT_DIR)_fault/sby.log; \
+		if ! grep -q "DONE (FAIL" $(CURVE_KEPT_DIR)_fault/sby.log; then \
+			echo "FAIL curve kept proof fault: the proof found no counterexample on the faulty copy"; exit 1; fi; \
+		grep -q "failed assertion.*capture_kept.* step [0-9]" $(CURVE_KEPT_DIR)_fault/sby.log \
+			|| { echo "FAIL curve kept proof fault: no failed assertion on the kept capture word"; exit 1; }; \
+		echo "curve kept proof fault: the proof fails on the faulty copy"
