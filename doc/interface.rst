@@ -537,3 +537,15 @@ of 16 chains and shifts on ``scan_clk``. The divider and the sequencer are held
 in their start state while ``scan_mode`` is high, so the block leaves shift in
 the same state as after ``rst_n``, with both divided clocks in phase. A
 ``rst_n`` pulse is expected after shift.
+
+In capture, ``scan_mode`` = 1 and ``scan_en`` = 0. Every register then loads
+its functional next value at each ``scan_clk`` rising edge, because the root
+muxes pass ``scan_clk`` to the core domains and to the register file alike.
+The reset sequencer holds the three core domains in reset while
+``scan_mode`` is high, and ``ls_clk`` stays low. The register file runs on
+``scan_clk`` exactly as on ``pclk``: an APB transfer clocked by ``scan_clk``
+completes with one wait state, and a written register keeps its value after
+``scan_mode`` falls, until it is written again or ``presetn`` is asserted.
+Capture is not a timed mode, so its timing is not signed off at any
+``scan_clk`` frequency. As after shift, a ``rst_n`` pulse is expected before
+the core clock runs again.

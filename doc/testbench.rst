@@ -25,7 +25,9 @@ Structure
        replay, reset tasks and the runs.
    * - ``tb/apb_requester.sv``
      - ``apb_requester``
-     - APB4 transfers, and the checks made on every ``pclk`` cycle.
+     - APB4 transfers, and the checks made in every cycle of its clock,
+       which is ``pclk``, or ``scan_clk`` in the capture part of the
+       ``shift`` run.
    * - ``tb/light_source_monitor.sv``
      - ``light_source_monitor``
      - Checks of ``ls_clk``, ``ls_strobe`` and the codes, and the queue of
@@ -227,9 +229,14 @@ Runs
        clock stopped, 400 ``scan_clk`` cycles with ``scan_mode`` and
        ``scan_en`` high and random ``scan_in``, ``rst_n`` asserted before the
        clocks start again, then records 0 and 1 of the reset case and the
-       start of a further frame.
-     - ``ls_clk`` low through shift, ``ls_clk`` at the quarter rate after
-       ``rst_n``, the first frame exact and its strobe received.
+       start of a further frame. Then capture: every clock stopped,
+       ``scan_mode`` high with ``scan_en`` low, the inverse of
+       ``ZONE_RECIP`` written and read back over ``scan_clk``, and ``rst_n``
+       asserted while the clocks start again.
+     - ``ls_clk`` low through shift and capture, ``ls_clk`` at the quarter
+       rate after ``rst_n``, the first frame exact and its strobe received.
+       The capture write and read with exactly one wait state, and all nine
+       read-write registers read back over ``pclk`` after capture.
      - DR8
    * - ``status``
      - Twelve trials with ``rst_n`` one core cycle later against ``pclk``
@@ -357,12 +364,8 @@ A local build with Verilator, from the project root:
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top ltm_tb \
-       -f tb/files.f rtl/ltm_icg_macro.v -Mdir build/tb
+       -f tb/files.f -Mdir build/tb
    build/tb/Vltm_tb +test=reset_both +period_ns=0.889
-
-``tb/files.f`` is held fixed with the testbench of release 1.0 and does not
-list ``rtl/ltm_icg_macro.v``, the memory clock gate added in release 1.2, so
-the file is named on the command line.
 
 ``+verilator+rand+reset+2`` with ``+verilator+seed+<n>`` starts the design from
 a random state, and ``+verilator+error+limit+<n>`` goes on after the first
@@ -376,7 +379,8 @@ Measured run times
 
 Run on the RTL with ``ZONE_COLS`` = 32, one thread per run. The Verilator
 build takes about 60 s with 4 jobs and is not included. The eight bench runs
-take 7.3 s together in Verilator.
+take 7.3 s together in Verilator. The ``shift`` row was measured again with
+its capture part in release 1.2, which added 0.4 us of simulated time.
 
 .. list-table::
    :header-rows: 1
@@ -417,9 +421,9 @@ take 7.3 s together in Verilator.
      - 0.7 s
      - pass
    * - ``shift``
-     - 18 us
+     - 18.3 us
      - 0.2 s
-     - 0.4 s
+     - 0.5 s
      - pass
    * - ``status``
      - 104 us
@@ -544,22 +548,22 @@ the draw changed in one place, and run signoff_3 reports 27 of 30 and 19 of
 
 Mutants 2 and 104 are kept as known weaknesses of the testbench. Either
 would become visible only through a lower bound on the age of the status
-registers, which the interface specification does not give. Mutant 10 is
-kept as a known weakness until the shift run writes a register during
-shift.
+registers, which the interface specification does not give. Mutant 10 was a
+known weakness until release 1.2, whose ``shift`` run writes a register over
+``scan_clk`` in capture and catches it (mutant 11 below).
 
 Memory clock gating
 ~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 changes the text of the curve store, the histogram and grid
-units and the memory wrappers, so the draw changes. With the testbench of
-release 1.0 unchanged, the sign-off reports 25 of 30 mutants caught (83.3 %,
-against a bar of 26) and 19 of 20 control mutants. Mutants 4, 11, 16 and 105
-of the new draw are mutants 2, 10, 15 and 104 above. Two survivors are new.
-Both change only when a macro is clocked, which no port shows, and a check of
-the gate enables inside the design would catch them. That check is a test for
-a later release with the testbench open, so the mutation item stays on the
-testbench's pending list.
+units and the memory wrappers, so the draw changes. Mutants 4, 11, 16 and 105
+of the new draw are mutants 2, 10, 15 and 104 above. With the testbench of
+release 1.0 unchanged, run release_4 reported 25 of 30 mutants caught (83.3 %,
+against a bar of 26) and 19 of 20 control mutants. With the capture part of
+the ``shift`` run added, the sign-off reports 26 of 30 (86.7 %) and 19 of 20
+control mutants, one more control mutant being set aside by the sign-off's
+own analysis (run release_5). Coverage of the RTL is unchanged at 99.00 % of
+lines (1,189 of 1,201) and 97.67 % of branches (461 of 472).
 
 .. list-table::
    :header-rows: 1
@@ -568,23 +572,64 @@ testbench's pending list.
    * - Mutant
      - Change
      - Answer
+   * - 11
+     - The ``scan_mode`` input of the ``pclk`` root mux (pin ``B2`` of
+       ``u_clk_rst/u_mux_pclk/u_cell``) inverted.
+     - Caught by the ``shift`` run. In capture the register file then gets
+       no clock, so the write clocked by ``scan_clk`` never completes. The
+       sign-off's repeat of the mutant's run fails first with ``apb:
+       transfer at 0x010 never completed``. With the mutant applied to a copy
+       of the RTL (``u_mux_pclk`` built from a copy of ``ltm_clock_mux``
+       whose ``B2`` takes the inverted select) and errors allowed to go on,
+       the run also reports ``transfer at 0x010 took 65 wait states,
+       expected exactly 1`` and ``read 0x010 after scan capture:
+       0x80004000, expected 0x7fffbfff``, and ends with ``BENCH FAIL``.
    * - 0
      - The kept-word compare of each curve bank (``bank_read`` in
        ``ltm_curve_mem.v``) stuck at 1, so every bank reads in every cycle
        with ``rd_valid`` high.
-     - Survives, not visible at the ports. The banks then read and capture as
-       in release 1.1. A read that the RTL skips returns the kept word,
-       because a curve write to the bank or a new set of curves clears the
-       bank's valid bit and reset clears them all, so the capture register
-       loads the value it already holds. The sign-off's own proof stopped at
-       its frame limit (8 frames).
+     - Survives, and changes no output of the curve store in functional
+       mode. The banks then read and capture as in release 1.1. A read that
+       the RTL skips returns the kept word, because a curve write to the bank
+       or a new set of curves clears the bank's valid bit and reset clears
+       them all, so the capture register loads the value it already holds.
+       ``make curve-kept-proof`` proves this by k-induction on a miter of
+       the curve store against a copy with the compare held at 1: every
+       output of the two is equal in every cycle after the first reset edge,
+       with ``scan_en`` low and both copies starting from the same state. The
+       macro stand-in keeps one data bit of the 204, since every bit takes
+       the same path. The proof fails, as it must, on a copy whose curve
+       writes leave the valid bit set (``make curve-kept-proof-fault``). The
+       sign-off's own proof of the whole design stopped at its frame limit
+       (8 frames).
    * - 3
      - The enable of the odd histogram macro's write gate
        (``odd_write_gate`` at pin ``ENA`` of
        ``u_hist/u_mem_odd/u_gate_write/u_cell``) stuck at 1.
      - Survives, not visible at the ports. ``wclk`` then rises in every
-       cycle, and the macro writes only where ``wen_in`` is high, in exactly
-       the cycles in which the RTL opens the gate (``make gate-enable-proof``).
-       The sign-off's proof keeps the gate's enable pin as an output and
-       found it changed at once.
+       cycle, and the macro writes only where ``wen_in`` is high, which are
+       exactly the cycles in which the RTL opens the gate, since ``make
+       gate-enable-proof`` proves the gate's enable equal to ``wen`` in every
+       cycle after the first reset edge. The proof covers the enables and
+       not the macro, so the last step is reasoning from the macro model. The
+       sign-off's proof keeps the gate's enable pin as an output and found it
+       changed at once.
+   * - 16
+     - Read enable of the odd histogram macro (``ren_in`` of
+       ``u_hist/u_mem_odd/u_macro``) stuck at 1.
+     - Survives, not visible at the ports. ``rclk`` rises only where the read
+       gate's enable is high, and ``make gate-enable-proof`` proves that
+       enable equal to ``ren``, so the macro reads at the same edges as in
+       the RTL. Reasoning from the macro model, as for mutant 3.
+   * - 4, 105
+     - Mutants 2 and 104 above.
+     - Survive, answered as above. No port-visible test follows from the
+       interface specification, which bounds only the age of each status
+       register.
 
+Mutants 0, 3 and 16 change only when or how often a macro is clocked. The
+testbench reads nothing inside the design, so no run can show them. A weakness
+found by reasoning and not in the draw: the same inversion at the core root
+mux (``u_clk_rst/u_mux_core/u_cell``) would leave the core domains unclocked
+in capture, where they are held in reset anyway, and the ``shift`` run would
+most likely not show it. It was not simulated.

@@ -3,6 +3,7 @@ sim/fakeram7_64x256.v
 sim/fakeram_256x64.v
 sim/fakeregfile_128x64.v
 rtl/ltm_icg.v
+rtl/ltm_icg_macro.v
 rtl/ltm_sync2.v
 rtl/ltm_reset_sync.v
 rtl/ltm_clock_mux.v

@@ -118,7 +118,7 @@ module light_source_monitor (
 
   always @(posedge scan_clk or negedge scan_clk) begin
     if (scan_mode && ls_clk)
-      fail("ls_clk high in scan shift");
+      fail("ls_clk high while scan_mode is high");
   end
 
   // sampled at the falling core edge, where every output has settled

@@ -103,6 +103,20 @@ module ltm_tb;
     end
   end
 
+  // requester clock, pclk or scan_clk, switched only while both are low.
+  // It is copied in a process and not assigned, because a net starts from a
+  // random value in the gate-level runs and would give the requester a
+  // falling edge at time 0.
+  bit apb_on_scan = 0;
+  logic apb_clk = 0;
+
+  initial begin
+    forever begin
+      @(pclk or scan_clk or apb_on_scan);
+      apb_clk = apb_on_scan ? scan_clk : pclk;
+    end
+  end
+
   // design
 
   logic rst_n = 1;
@@ -179,7 +193,7 @@ module ltm_tb;
   );
 
   apb_requester apb (
-    .pclk    (pclk),
+    .pclk    (apb_clk),
     .presetn (presetn),
     .psel    (apb_psel),
     .penable (apb_penable),
@@ -1502,6 +1516,38 @@ module ltm_tb;
       fail("no strobe for the first frame after scan shift");
     own_lines(2, 0, 4);
     drain();
+
+    note("scan capture, clocks stopped and scan_mode raised");
+    @(negedge clk_core);
+    core_run = 0;
+    @(negedge pclk);
+    pclk_run = 0;
+    #20;
+    scan_mode = 1;
+    apb_on_scan = 1;
+    #5;
+
+    note("ZONE_RECIP written and read over scan_clk");
+    scan_run = 1;
+    write_register(3, ~shadow[3]);
+    apb.read_check(RW_ADDR[3], shadow[3], 32'hffff_ffff, " over scan_clk");
+    @(negedge scan_clk);
+    scan_run = 0;
+    #20;
+    apb_on_scan = 0;
+    scan_mode = 0;
+
+    note("rst_n after capture, then the registers read over pclk");
+    #10;
+    rst_n = 0;
+    on_core_reset();
+    #10;
+    core_run = 1;
+    pclk_run = 1;
+    wait_cycles(RESET_CYCLES);
+    rst_n = 1;
+    on_core_release();
+    check_registers(" after scan capture");
   endtask
 
   // status registers polled back to back while a solve commits and a
