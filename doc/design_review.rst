@@ -372,7 +372,7 @@ The findings and their outcomes:
      - The testbench is held fixed in this release; the mutant stays listed
        in doc/testbench.rst and the README with its reason.
      - Sign-off ``mutants``.
-     - open
+     - done in release 1.2 (T1 below): caught as mutant 11 of the new draw
    * - F3
      - ``flow/eco.tcl`` wrapped its body in ``if {1} {``.
      - minor
@@ -482,3 +482,63 @@ Review of release 1.1
      - Run signoff_5.
      - done, run signoff_5: views 34.83 to 3.48 mW, stated 37.00 mW in
        both
+
+Mutation survivors of release 1.2
+---------------------------------
+
+The mutation run of the gated RTL (run release_4, testbench of release 1.0)
+left five survivors against a bar of four. With the testbench open, each was
+tried for a test at the ports before it was listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - T1
+     - The ``scan_mode`` select of the ``pclk`` root mux inverted (mutant
+       11) leaves the register file unclocked in scan mode, and no run shows
+       it.
+     - minor
+     - The interface specification describes capture beside shift. The
+       ``shift`` run ends with a write and a read of ``ZONE_RECIP`` over
+       ``scan_clk`` in capture, and reads every read-write register back
+       over ``pclk`` after ``rst_n``.
+     - Bench run ``shift`` on the RTL and on both netlists; the mutation
+       run.
+     - done, run release_5: mutant 11 caught by ``shift``, 26 of 30
+       caught; the gate-level runs pass
+   * - T2
+     - The kept-word compare of the curve banks held at 1 (mutant 0) reads
+       the macros more often, which no port shows.
+     - minor
+     - None in the design. ``make curve-kept-proof`` shows by k-induction
+       that the curve store's outputs are unchanged in functional mode, and
+       fails on a copy whose curve writes leave the valid bit set.
+     - ``make curve-kept-proof`` and its fault target, in CI and in the own
+       checks.
+     - done, commit 1e09bc6: proof passed in 50 s, fault copy failed at
+       the kept capture word
+   * - T3
+     - The odd histogram write gate's enable held at 1 (mutant 3), and the
+       odd histogram read enable held at 1 (mutant 16), clock or enable the
+       macro in more cycles, which no port shows.
+     - minor
+     - None. ``make gate-enable-proof`` proves each gate enable equal to
+       the macro's own enable, so the macro acts in the same cycles. The
+       last step rests on the macro model and is reasoning.
+     - ``make gate-enable-proof``.
+     - open as reasoning: the proof passes; the macro step is not proved
+   * - T4
+     - The status take forced (mutants 4 and 105) shows newer status
+       snapshots.
+     - minor
+     - None. The interface specification bounds only the age of each
+       status register, so no test at the ports can tell.
+     - Bench run ``status``.
+     - open as reasoning, unchanged since release 1.0

@@ -397,4 +397,8 @@ ends on two nets are over the tree builder's aim of 70 ps in signoff_5. The
 ``pclk`` tree at 75.8 ps. The sign-off's slew check passed.
 
 Only functional mode and shift are constrained. A capture cycle under
-``scan_clk`` with ``scan_en`` low has no constraints of its own.
+``scan_clk`` with ``scan_en`` low has no constraints of its own. In capture
+the register file takes APB transfers on ``scan_clk`` as it does on
+``pclk``, the core domains are held in reset, and ``ls_clk`` stays low
+(interface specification, section Test). The testbench's ``shift`` run writes
+and reads a register so, at zero delay only.

@@ -480,10 +480,11 @@ Own checks
 
 Three checks hold the final layout to the targets that the sign-off does not
 measure in this form, and a fourth proves the hold exception of ``shift``.
-Each prints a line starting with ``FAIL`` for every miss and exits non-zero
-on any miss. ``make own-checks`` runs all four on the final layout (the
-first three read ``$(BUILD_DIR)/results/6_final.def``, the scan enable check
-the router's database). Before routing, ``make own-checks-placed`` runs the
+Two proofs on the RTL cover the memory clock gating. Each prints a line
+starting with ``FAIL`` for every miss and exits non-zero on any miss. ``make
+own-checks`` runs all six (the first three read
+``$(BUILD_DIR)/results/6_final.def``, the scan enable check the router's
+database, the proofs the RTL). Before routing, ``make own-checks-placed`` runs the
 first three on the placed DEF with ideal clocks.
 
 .. list-table::
@@ -539,6 +540,18 @@ first three on the placed DEF with ideal clocks.
      - ``make gate-enable-proof-fault`` runs the proof on a copy whose even
        histogram write enable resets to 0; it fails there, at that macro's
        write enable, and the target passes only then.
+   * - Curve kept words (``curve-kept-proof``)
+     - ``formal/``
+     - By k-induction on a miter of the curve store against a copy, made at
+       proof time, whose banks read on every ``rd_valid``: every output is
+       equal in every cycle after the first reset edge, with ``scan_en`` low
+       and both copies starting from one state. The curve macro stands in
+       with 64 words of one data bit.
+     - ``make curve-kept-proof-fault`` runs the proof with a design copy
+       whose curve writes leave the bank's valid bit set; it fails there, at
+       the kept capture word (run on commit 1e09bc6: ``failed assertion
+       curve_kept_top.\g_hold[3].capture_kept``), and the target passes
+       only then.
    * - Gate shares (``gate-shares``)
      - ``flow/gate_shares.py``
      - Reads the counts of the 14 memory clock gates from the workload run
