@@ -561,8 +561,8 @@ of the new draw are mutants 2, 10, 15 and 104 above. With the testbench of
 release 1.0 unchanged, run release_4 reported 25 of 30 mutants caught (83.3 %,
 against a bar of 26) and 19 of 20 control mutants. With the capture part of
 the ``shift`` run added, the sign-off reports 26 of 30 (86.7 %) and 19 of 20
-control mutants, one more control mutant being set aside by the sign-off's
-own analysis (run release_5). Coverage of the RTL is unchanged at 99.00 % of
+control mutants (run release_5). In both runs the sign-off's own analysis
+set control mutant 99 aside and control mutant 105 survived. Coverage of the RTL is unchanged at 99.00 % of
 lines (1,189 of 1,201) and 97.67 % of branches (461 of 472).
 
 .. list-table::

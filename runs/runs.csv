@@ -36,3 +36,4 @@ signoff_4,2026-12-25,ad42063 + records of 68a373e,sign-off,75.0,0.0,0.2,0,0,5490
 release_3,2026-12-26,68a373e,make signoff and signoff run --release from a clean checkout,75.0,0.0,0.2,0,0,5490,SIGNOFF PASS with 30 checks in both; own scripts clean; DEF equal to signoff_4
 signoff_5,2026-12-26,e2c1e8f,sign-off of the layout with memory clock gating,94.9,0.0,1.2,0,0,5573,SIGNOFF OPEN with 28 checks passed and --record; mutants open (25 of 30 with the testbench held fixed); own scripts clean; power 79.56 to 47.82 mW
 release_4,2026-12-26,0afaf7a,make signoff and signoff run --release from a clean checkout,94.9,0.0,1.2,0,0,5573,make signoff SIGNOFF OPEN with 29 passed and mutants open; --release SIGNOFF FAIL on mutants alone (25 of 30 with the testbench held fixed); own scripts clean; DEF equal to signoff_5
+release_5,2026-12-26,2423751,make signoff and signoff run --release from a clean checkout,94.9,0.0,1.2,0,0,5573,make signoff SIGNOFF PASS with 30 passed; --release SIGNOFF PASS with 30 passed; mutants 26 of 30 and 19 of 20 with the scan capture test; own scripts clean; DEF equal to signoff_5
