@@ -65,7 +65,7 @@ SCAN_ENABLE_FAULT_CELL = scan_enable_fault
 SCAN_ENABLE_FAULT_ODB = $(CHECKS_DIR)/scan_enable_fault.odb
 
 .PHONY: own-checks own-checks-placed clock-measure clock-table clock-table-doc pin-table pin-places timing-groups power-split slvt-share outline-check \
-	hold-buffers scan-enable-check scan-enable-check-fault
+	hold-buffers hold-causes scan-enable-check scan-enable-check-fault
 
 own-checks: outline-check slvt-share clock-table scan-enable-check gate-enable-proof curve-kept-proof
 
@@ -136,12 +136,25 @@ outline-check:
 # hold buffers of the ECO stage by what they serve, on the final layout
 HOLD_ECO_REPORT ?= $(REPORTS)/eco.rpt
 HOLD_REPORT ?= $(REPORTS)/hold_buffers.rpt
+HOLD_ENDS ?= $(REPORTS)/hold_ends.tsv
 hold-buffers:
 	mkdir -p $(CHECKS_DIR) $(dir $(HOLD_REPORT))
 	LAYOUT_DESIGN=$(RESULTS)/6_final.odb LAYOUT_SDC=constraints/func.sdc HOLD_ECO_REPORT=$(HOLD_ECO_REPORT) \
-		HOLD_REPORT=$(abspath $(HOLD_REPORT)) HOLD_WORK=$(CHECKS_DIR)/hold_buffers \
+		HOLD_REPORT=$(abspath $(HOLD_REPORT)) HOLD_ENDS=$(abspath $(HOLD_ENDS)) HOLD_WORK=$(CHECKS_DIR)/hold_buffers \
 		$(LAYOUT_CMD) flow/hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers.log 2>&1; status=$$?; \
 		grep -E "^(hold buffers|FAIL)|Error" $(CHECKS_DIR)/hold_buffers.log; exit $$status
+
+# causes of the half-to-quarter, scan-link and light-source classes, read at
+# FF on the routed layout before the ECO stage, with the ends that the
+# hold-buffer table lists and the arrivals that the chain order step used
+CAUSES_REPORT ?= $(REPORTS)/hold_causes.rpt
+hold-causes: hold-buffers
+	mkdir -p $(CHECKS_DIR)/hold_causes
+	LAYOUT_DESIGN=$(RESULTS)/5_3_fillcell.odb LAYOUT_SDC=constraints/func.sdc CAUSES_ENDS=$(abspath $(HOLD_ENDS)) \
+		CAUSES_ORDER=$(REPORTS)/scan_order_arrivals.tsv CAUSES_REPORT=$(abspath $(CAUSES_REPORT)) \
+		CAUSES_WORK=$(CHECKS_DIR)/hold_causes \
+		$(LAYOUT_CMD) flow/hold_causes.tcl > $(CHECKS_DIR)/hold_causes.log 2>&1; status=$$?; \
+		grep -E "^(hold causes|FAIL)|Error" $(CHECKS_DIR)/hold_causes.log; exit $$status
 
 # SE of every scan flop in the exception, back to scan_en through buffers
 # The router's database is read in the router's session, as openroad can't.

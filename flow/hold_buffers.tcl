@@ -162,6 +162,7 @@ foreach crossing $crossings {
 # one class a buffer, the first in order that one of its pins meets
 set members {}
 set served {}
+set end_buffers {}
 set units {}
 set failures {}
 dict for {name inst} $present {
@@ -219,7 +220,10 @@ dict for {name inst} $present {
         }
         if {$class eq ""} { set class [lindex [lsort [dict keys $found]] 0] }
         dict lappend members $class $name
-        foreach pin_name [dict get $found $class] { dict set served $class $pin_name 1 }
+        foreach pin_name [dict get $found $class] {
+            dict set served $class $pin_name 1
+            dict incr end_buffers [list $class $pin_name]
+        }
         set first [lindex [dict get $found $class] 0]
         set unit ports
         if {[string match */* $first]} {
@@ -303,6 +307,16 @@ if {[llength $failures]} {
     foreach failure $failures { puts $report "  $failure" }
 }
 close $report
+
+# endpoints by class, with the buffers that serve each, for the cause
+# analysis (flow/hold_causes.tcl)
+if {[info exists ::env(HOLD_ENDS)] && $::env(HOLD_ENDS) ne ""} {
+    set handle [open $::env(HOLD_ENDS) w]
+    dict for {key count} $end_buffers {
+        puts $handle [join [concat $key $count] \t]
+    }
+    close $handle
+}
 
 puts "hold buffers: $listed listed, [dict size $present] in the layout, $gone gone, $total classified"
 if {[llength $failures]} {

@@ -322,3 +322,20 @@ puts [format "scan reorder: %d links in %d chains, wire %.0f um before and %.0f 
 puts [format "scan reorder: links launched more than %.0f ps before their capture, %d before and %d after" \
     $leaf_tolerance $before_late $after_late]
 puts "scan reorder: $removed repair buffers without loads removed"
+
+# the arrivals this step ordered by, for the comparison with the routed
+# layout (flow/hold_causes.tcl)
+if {[info exists ::env(REPORTS_DIR)]} {
+    set handle [open $::env(REPORTS_DIR)/scan_order_arrivals.tsv w]
+    puts $handle "# register\tclock net\tarrival, ps, as the chain order step saw it"
+    foreach chain $reordered {
+        foreach segment [lindex $chain 1] {
+            foreach unit [lindex $segment 1] {
+                foreach flop $unit {
+                    puts $handle [format "%s\t%s\t%.2f" [plain $flop] [[[$flop findITerm CLK] getNet] getName] [clock_arrival $flop]]
+                }
+            }
+        }
+    }
+    close $handle
+}
