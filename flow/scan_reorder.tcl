@@ -8,9 +8,52 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# leaves whose mean arrivals lie this close count as equally late, and the
-# nearest of them is taken next
+# Leaves under one unit clock gate whose mean arrivals lie this close count
+# as equally late, and the nearest of them is taken next. Across gates and
+# across groups no tolerance applies: on the layout of run signoff_5, links
+# between branches of different unit gates whose estimated leads lay within
+# the old 5 ps tolerance were the largest share of the links that needed
+# hold buffers (runs/hold_3.rst).
 set leaf_tolerance 5.0
+
+# group of a leaf behind a unit clock gate: the net at the gate's clock
+# input. A link between gated branches whose gates hang on different nets
+# shares less of the clock path, and the derate on the rest cost such links
+# about 2 ps more hold slack than links within a group (runs/hold_3.rst), so
+# each group's leaves follow each other. Leaves without a unit gate form one
+# group, among which the 5 ps tolerance stays.
+proc reorder_driver_inst {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "NULL" }
+    return [$driver getInst]
+}
+
+proc reorder_is_divider_gate {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    expr {[string match u_clk_rst/u_gate_* $name]}
+}
+
+# unit gate above a leaf, through tree buffers, and the net at its clock input
+proc leaf_gate {leaf} {
+    set net $leaf
+    while {1} {
+        set inst [reorder_driver_inst $net]
+        if {$inst eq "NULL"} { return [list "" ""] }
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            if {[reorder_is_divider_gate $inst]} { return [list "" ""] }
+            return [list $inst [[$inst findITerm CLK] getNet]]
+        }
+        if {![reorder_is_buffer $inst]} { return [list "" ""] }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc leaf_group {leaf} {
+    lassign [leaf_gate $leaf] gate parent
+    if {$gate ne ""} { return [list $gate $parent] }
+    return [list "" ""]
+}
 
 proc reorder_output_net {inst} {
     foreach iterm [$inst getITerms] {
@@ -196,14 +239,50 @@ foreach chain $chains {
             set here [inst_point [lindex $unit end]]
         }
 
-        # leaves from late to early, the nearest among equally late ones
+        # groups from late to early by their latest leaf, and within a group
+        # the leaves from late to early; among leaves of the current unit
+        # gate, the nearest of the equally late ones
+        set leaf_of_group {}
+        set gate_of_leaf {}
+        dict for {leaf members} $leaves {
+            lassign [leaf_group $leaf] gate group
+            dict lappend leaf_of_group $group $leaf
+            dict set gate_of_leaf $leaf $gate
+        }
+        set group ""
+        set current_gate ""
         while {[dict size $leaves]} {
-            set latest [tcl::mathfunc::max {*}[dict values $leaf_arrival]]
+            # the group's remaining leaves, or the latest group's
+            set pool {}
+            if {$group ne "" && [dict exists $leaf_of_group $group]} {
+                set pool [dict get $leaf_of_group $group]
+            }
+            if {![llength $pool]} {
+                set best_group ""
+                set best_latest 0
+                dict for {candidate group_leaves} $leaf_of_group {
+                    if {![llength $group_leaves]} continue
+                    set latest [tcl::mathfunc::max {*}[lmap leaf $group_leaves { dict get $leaf_arrival $leaf }]]
+                    if {$best_group eq "" || $latest > $best_latest} {
+                        set best_group $candidate
+                        set best_latest $latest
+                    }
+                }
+                set group $best_group
+                set pool [dict get $leaf_of_group $group]
+            }
+            set latest [tcl::mathfunc::max {*}[lmap leaf $pool { dict get $leaf_arrival $leaf }]]
             set best ""
             set best_distance 0
-            dict for {leaf members} $leaves {
-                if {[dict get $leaf_arrival $leaf] < $latest - $leaf_tolerance} continue
-                foreach unit $members {
+            foreach leaf $pool {
+                set arrival [dict get $leaf_arrival $leaf]
+                if {$arrival < $latest} {
+                    # equally late only under the current unit gate, or
+                    # among leaves without one
+                    set gate [dict get $gate_of_leaf $leaf]
+                    if {$gate ne $current_gate || $arrival < $latest - $leaf_tolerance} continue
+                }
+                foreach unit [dict get $leaves $leaf] {
                     set d [point_distance $here [inst_point [lindex $unit 0]]]
                     if {$best eq "" || $d < $best_distance} {
                         set best $leaf
@@ -214,6 +293,9 @@ foreach chain $chains {
             set remaining [dict get $leaves $best]
             dict unset leaves $best
             dict unset leaf_arrival $best
+            set position [lsearch -exact $pool $best]
+            dict set leaf_of_group $group [lreplace $pool $position $position]
+            set current_gate [dict get $gate_of_leaf $best]
             while {[llength $remaining]} {
                 set pick 0
                 set pick_distance -1
