@@ -64,6 +64,151 @@ proc mean_arrival {clock} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# light-source clock at its pin
+# ls_clk leaves the clk_core register u_clk_rst/ls_clk_q through an
+# inverter, the AND gate with scan_mode and the core reset, and the port's
+# output buffer. The timer takes ls_clk's latency through the later of the
+# gate's inputs, and on the layout of run signoff_5 that was the core reset:
+# from its synchronizer at the die centre through four repair stages to the
+# gate, then 170 um to the pin, about 120 ps after the codes at FF
+# (runs/hold_3.rst). These cells, the register and both synchronizer stages
+# move to the ls_clk pin once the tree stands, so that the tree itself is
+# built as before; the registers then take the clock one level above the
+# nearest clk_core leaf, and the gate's reset input comes straight from the
+# synchronizer, with a buffer beside it for the synchronizer's other loads.
+proc is_ls_register {inst} {
+    string match u_clk_rst/ls_clk_q* [string map {\\ {}} [$inst getName]]
+}
+# does the register lie within depth cells behind a net
+proc reaches_ls_register {net depth} {
+    if {$net eq "NULL" || $depth < 0} { return 0 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[is_ls_register $inst]} { return 1 }
+    if {[$inst findITerm CLK] ne "NULL"} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [reaches_ls_register [$iterm getNet] [expr {$depth - 1}]]} { return 1 }
+    }
+    return 0
+}
+proc ls_clk_path {block} {
+    set net [[$block findBTerm ls_clk] getNet]
+    set path {}
+    while {[reaches_ls_register $net 4]} {
+        set inst [[$net getFirstOutput] getInst]
+        lappend path $inst
+        if {[is_ls_register $inst]} { return $path }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [reaches_ls_register [$iterm getNet] 3]} {
+                set net [$iterm getNet]
+                break
+            }
+        }
+    }
+    utl::error FLW 523 "no path from u_clk_rst/ls_clk_q to the ls_clk port"
+}
+set ls_cells [ls_clk_path $block]
+set ls_gate [lindex $ls_cells 1]
+set ls_register [lindex $ls_cells end]
+set synchronizer {}
+foreach name {u_clk_rst/u_sync_rst_core/u_stage2 u_clk_rst/u_sync_rst_core/u_stage1} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 528 "no core reset synchronizer stage $name" }
+    lappend synchronizer $inst
+}
+set stage2 [lindex $synchronizer 0]
+
+# the gate's input that the synchronizer drives through inverters and
+# buffers, and whether it carries the synchronizer's output or its inverse
+proc from_synchronizer {net stage} {
+    set inversions 0
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return -1 }
+        set inst [$driver getInst]
+        if {$inst eq $stage} { return $inversions }
+        set master [[$inst getMaster] getName]
+        if {[string match INV* $master]} {
+            incr inversions
+        } elseif {![string match BUF* $master]} {
+            return -1
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return -1
+}
+set reset_input ""
+foreach iterm [$ls_gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set inversions [from_synchronizer [$iterm getNet] $stage2]
+    if {$inversions >= 0} {
+        if {$inversions % 2} { utl::error FLW 529 "the output gate takes the core reset inverted" }
+        set reset_input $iterm
+    }
+}
+if {$reset_input eq ""} { utl::error FLW 530 "the output gate takes no input from the core reset synchronizer" }
+
+set box [[lindex [[$block findBTerm ls_clk] getBPins] 0] getBBox]
+set ls_x [expr {max(double([$box xMin] + [$box xMax]) / 2, 3.0 * $dbu)}]
+set ls_y [expr {double([$box yMin] + [$box yMax]) / 2}]
+set offset 0
+foreach inst [concat $ls_cells $synchronizer] {
+    move_to $inst [expr {$ls_x + $offset * 2 * $dbu}] $ls_y
+    incr offset
+    set master [[$inst getMaster] getName]
+    if {[regsub {^INVx[1-3]_} $master {INVx4_} stronger] || [regsub {^BUFx[1-5]f?_} $master {BUFx6f_} stronger]
+            || [regsub {^(AND[2-4])x[12]_} $master {\1x4_} stronger]} {
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+        set master $stronger
+    }
+    puts "clock tree: [$inst getName] ($master) placed at the ls_clk pin"
+}
+
+# the reset input straight from the synchronizer; its other loads behind a
+# buffer beside it
+set stage2_net [[$stage2 findITerm QN] getNet]
+$reset_input disconnect
+$reset_input connect $stage2_net
+set other_loads {}
+foreach iterm [$stage2_net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $reset_input} continue
+    lappend other_loads [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+detailed_placement
+lassign [$stage2 getLocation] x y
+if {[llength $other_loads]} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $other_loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
+        -buffer_name core_reset_feed -net_name core_reset_feed
+}
+detailed_placement
+
+# clock pins of the moved registers on the nearest clk_core leaf
+set core_leaves [lmap buffer [tree_buffers [dict get $::clock_roots clk_core]] {
+    if {![is_leaf $buffer]} continue
+    set buffer
+}]
+foreach inst [list $ls_register {*}$synchronizer] {
+    lassign [$inst getLocation] rx ry
+    set nearest ""
+    set distance 1e12
+    foreach buffer $core_leaves {
+        lassign [$buffer getLocation] x y
+        set d [expr {abs($x - $rx) + abs($y - $ry)}]
+        if {$d < $distance} {
+            set distance $d
+            set nearest $buffer
+        }
+    }
+    # one level above the leaf
+    set clock_iterm [$inst findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect [[$nearest findITerm A] getNet]
+    puts [format "clock tree: %s on the input of %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$distance / double($dbu)}]]
+}
+estimate_parasitics -placement
+
 # macro clock gates onto the register tree
 # Each memory gets a buffer of its own beside the nearest leaf buffer, which
 # drives the long way to the clock gates at its pins, so that the way loads no
@@ -164,6 +309,120 @@ puts "clock tree: $trunks trunk nets on the double rule"
 detailed_placement
 estimate_parasitics -placement
 
+# A trunk net whose driver is already the largest buffer is split. Its loads
+# fall into two groups at the widest gap between them along the die, and a
+# copy of the driver, fed from the same net, drives the group whose centre
+# lies farther from the driver, from that centre; the copy is one size
+# smaller, since its input hangs at the end of a long wire on the net above
+# and the largest buffer overloaded that net. A net with one group gets a
+# repeater halfway to it instead. Nets are split in the first round only. In run signoff_5 one clk_core trunk net
+# reached from 59 to 270 um across the die, and its five western ends came
+# out at 76.3 to 80.2 ps of slew at SS; the pclk net to its only leaf
+# buffer, 132 um away, at 75.8 ps. Only the trunks of clk_core and pclk are
+# split: those of the divided clocks stayed within the aim, and each split
+# moves the arrivals below it (runs/hold_3.rst).
+set ::trunk_splits 0
+proc split_trunk {net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    # the widest gap along x
+    set cut 0
+    set widest 0
+    for {set i 1} {$i < [llength $loads]} {incr i} {
+        set gap [expr {[lindex $loads $i 0] - [lindex $loads [expr {$i - 1}] 0]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    proc centre {group} {
+        set sx 0
+        set sy 0
+        foreach load $group {
+            incr sx [lindex $load 0]
+            incr sy [lindex $load 1]
+        }
+        list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    }
+    set name clkbuf_split_$::trunk_splits
+    set copy_name clknet_split_$::trunk_splits
+    incr ::trunk_splits
+    if {[llength $loads] < 2 || $widest < 20 * $dbu} {
+        lassign [centre $loads] cx cy
+        set x [expr {($dx + $cx) / 2.0 / $dbu}]
+        set y [expr {($dy + $cy) / 2.0 / $dbu}]
+        set repeater [insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
+            -location [list $x $y] -buffer_name $name -net_name $copy_name]
+        set new_net [output_net [$block findInst [get_full_name $repeater]]]
+        assign_ndr -ndr clock_trunk -net [$new_net getName]
+        puts "clock tree: trunk [$net getName] repeated by [get_full_name $repeater] halfway to its loads"
+        return $new_net
+    }
+    set groups [list [lrange $loads 0 [expr {$cut - 1}]] [lrange $loads $cut end]]
+    set far ""
+    set far_distance -1
+    foreach group $groups {
+        lassign [centre $group] cx cy
+        set d [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        if {$d > $far_distance} {
+            set far $group
+            set far_distance $d
+        }
+    }
+    lassign [centre $far] cx cy
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    set copy_net [odb::dbNet_create $block $copy_name]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $far {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    assign_ndr -ndr clock_trunk -net $copy_name
+    puts "clock tree: trunk [$net getName] split, $name drives [llength $far] of its [llength $loads] loads"
+    return $copy_net
+}
+
+# The split takes the trunks over 60 ps at this estimate, and a trunk to a
+# single load more than 100 um from its driver: the pclk net to its leaf
+# buffer came out at 71.7 ps with the router's extraction where this
+# estimate gave less than 60 (runs/hold_3.rst). The memory feeds hung on the
+# tree above are left as they are.
+proc long_single_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} { return 0 }
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+    lassign [[lindex $loads 0] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {abs($x - $dx) + abs($y - $dy) > 100 * $dbu}
+}
+
+# trunk nets of clk_core and pclk, from their root muxes through buffers
+set split_trunks {}
+foreach root [dict values $::clock_roots] {
+    dict set split_trunks [output_net $root] 1
+    foreach buffer [tree_buffers $root] {
+        if {[string match clkbuf_*_leaf* [$buffer getName]]} continue
+        dict set split_trunks [output_net $buffer] 1
+    }
+}
+
 # trunk slew
 # The memory feeds load the trunk nets they hang on, and the tree builder
 # sized those drivers without them. A trunk driver whose ends see more than
@@ -171,6 +430,7 @@ estimate_parasitics -placement
 # come out slower, is made one size larger.
 set larger {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set split_done {}
 for {set round 1} {$round <= 3} {incr round} {
     set upsized 0
     foreach net $trunk_nets {
@@ -182,17 +442,126 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         set driver [[$net getFirstOutput] getInst]
         set master [[$driver getMaster] getName]
-        if {$worst > 60.0 && [dict exists $larger $master]} {
+        if {$round == 1 && [dict exists $split_trunks $net] && ![dict exists $split_done $net]
+                && ([long_single_load $net] || ($worst > 60.0 && ![dict exists $larger $master]))} {
+            puts [format "clock tree: trunk %s at %.1f ps, driven by %s" [$net getName] $worst $master]
+            set new_net [split_trunk $net]
+            dict set split_done $net 1
+            dict set split_done $new_net 1
+            lappend trunk_nets $new_net
+            incr upsized
+        } elseif {$worst > 60.0 && [dict exists $larger $master]} {
             $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
             incr upsized
         }
     }
-    puts "clock tree: round $round, $upsized trunk drivers made larger"
+    puts "clock tree: round $round, $upsized trunk drivers made larger or split"
     if {!$upsized} break
+    detailed_placement
     estimate_parasitics -placement
 }
 detailed_placement
 estimate_parasitics -placement
+
+# light-source codes
+# The codes and ls_strobe leave clk_quarter registers and ls_clk a clk_core
+# register, so their clock paths part at the root, and the constraints check
+# the codes against ls_clk at the pins with a minimum output delay of 0. The
+# timer takes ls_clk's latency through the later of its two inputs at the
+# output gate, the register and the core reset synchronizer, so both were
+# placed at the ls_clk pin above. The code registers are then clocked later
+# than their leaves by delay buffers, by up to code_lag ps at the slow
+# corner, which their data inputs can take (runs/hold_3.rst).
+set code_lag 60.0
+set code_registers {}
+foreach path [find_timing_paths -to [get_ports {ls_strobe ls_code_*}] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    lappend code_registers [get_full_name [get_cells -of_objects $start]]
+}
+set code_registers [lsort -unique $code_registers]
+if {[llength $code_registers] != 37} { utl::error FLW 527 "[llength $code_registers] code registers found, 37 expected" }
+set code_leaves {}
+foreach name $code_registers {
+    dict lappend code_leaves [[[$block findInst $name] findITerm CLK] getNet] $name/CLK
+}
+set code_before [lmap name $code_registers { arrival [get_pins $name/CLK] }]
+set count 0
+dict for {leaf pins} $code_leaves {
+    set before [tcl::mathfunc::min {*}[lmap pin $pins { arrival [get_pins $pin] }]]
+    set at $before
+    while {$at - $before < $code_lag - 15.0 && $count < 12} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
+            -buffer_name clklag_code_$count -net_name clklag_code_$count
+        incr count
+        detailed_placement
+        estimate_parasitics -placement
+        set at [tcl::mathfunc::min {*}[lmap pin $pins { arrival [get_pins $pin] }]]
+    }
+}
+set code_after [lmap name $code_registers { arrival [get_pins $name/CLK] }]
+puts [format "clock tree: %d code registers on %d leaves, %d delay buffers, clock pins from %.1f to %.1f ps before and %.1f to %.1f ps after" \
+    [llength $code_registers] [dict size $code_leaves] $count \
+    [tcl::mathfunc::min {*}$code_before] [tcl::mathfunc::max {*}$code_before] \
+    [tcl::mathfunc::min {*}$code_after] [tcl::mathfunc::max {*}$code_after]]
+
+# solver read data
+# The read-data registers behind the unit gates u_hist/u_icg_read and
+# u_zone/u_icg_read take macro read data and drive the solver's clk_quarter
+# registers by direct wires, a zero-cycle hold check with 1,778 ps of setup.
+# In run signoff_5 they were clocked 3 to 9 ps before those registers at FF,
+# and 162 hold buffers padded the paths. Each gate's clock input gets delay
+# buffers until its earliest register is estimated at least read_lag ps
+# after the latest register it drives, within the crossing aim at SS
+# (runs/hold_3.rst). No other crossing group moves.
+set read_lag 15.0
+set read_skew_limit 50.0
+proc gate_registers {gate} {
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                lappend nets [output_net $inst]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found [string map {\\ {}} [$inst getName]]
+            }
+        }
+    }
+    return $found
+}
+foreach gate_name {u_hist/u_icg_read/u_cell u_zone/u_icg_read/u_cell} {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} { utl::error FLW 524 "no unit gate $gate_name" }
+    set registers [gate_registers $gate]
+    set captures {}
+    foreach path [find_timing_paths -from [get_cells $registers] -to [get_clocks clk_quarter] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        lappend captures [get_pins -of_objects [get_cells -of_objects $end] -filter "is_clock == 1"]
+    }
+    if {![llength $captures]} { utl::error FLW 525 "$gate_name drives no clk_quarter register" }
+    set count 0
+    while {1} {
+        set launch [lsort -real [lmap name $registers { arrival [get_pins $name/CLK] }]]
+        set capture [lsort -real [lmap pin $captures { arrival $pin }]]
+        set lag [expr {[lindex $launch 0] - [lindex $capture end]}]
+        set skew [expr {[lindex $launch end] - [lindex $capture 0]}]
+        if {$lag >= $read_lag || $count >= 6} break
+        # the next buffer must keep the crossing within its limit
+        if {$skew + 15.0 > $read_skew_limit} break
+        set unit [lindex [split $gate_name /] 0]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $gate_name/CLK] \
+            -buffer_name clklag_${unit}_$count -net_name clklag_${unit}_$count
+        incr count
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "clock tree: %s, %d delay buffers, %d registers from %.1f ps, %d clk_quarter ends to %.1f ps, lag %.1f ps, widest skew %.1f ps" \
+        $gate_name $count [llength $registers] [lindex $launch 0] [llength $captures] [lindex $capture end] $lag $skew]
+}
 
 # the port behind an input pin, through buffers
 proc source_port {iterm} {
@@ -309,6 +678,24 @@ foreach clock [concat $divided pclk] {
 }
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# The scan link from the ls_clk register may lead far from the ls_clk pin,
+# and its wire loaded the register's output on the way to the pin: a buffer
+# beside the register drives the link.
+set ls_output [$ls_register findITerm QN]
+set link_pins {}
+foreach iterm [[$ls_output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend link_pins [string map {\\ {}} [[$iterm getInst] getName]]/SI
+    }
+}
+if {[llength $link_pins]} {
+    lassign [$ls_register getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $link_pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name scan_link_ls_clk -net_name scan_link_ls_clk
+    puts "clock tree: scan link from the ls_clk register buffered"
+}
 detailed_placement
 estimate_parasitics -placement
 
