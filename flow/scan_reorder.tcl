@@ -251,6 +251,7 @@ foreach chain $chains {
         }
         set group ""
         set current_gate ""
+        set current_arrival ""
         while {[dict size $leaves]} {
             # the group's remaining leaves, or the latest group's
             set pool {}
@@ -258,14 +259,19 @@ foreach chain $chains {
                 set pool [dict get $leaf_of_group $group]
             }
             if {![llength $pool]} {
+                # the latest group that opens no later than the leaf just
+                # taken, or else the latest group
                 set best_group ""
                 set best_latest 0
+                set best_fits 0
                 dict for {candidate group_leaves} $leaf_of_group {
                     if {![llength $group_leaves]} continue
                     set latest [tcl::mathfunc::max {*}[lmap leaf $group_leaves { dict get $leaf_arrival $leaf }]]
-                    if {$best_group eq "" || $latest > $best_latest} {
+                    set fits [expr {$current_arrival ne "" && $latest <= $current_arrival}]
+                    if {$best_group eq "" || ($fits && !$best_fits) || ($fits == $best_fits && $latest > $best_latest)} {
                         set best_group $candidate
                         set best_latest $latest
+                        set best_fits $fits
                     }
                 }
                 set group $best_group
@@ -291,6 +297,7 @@ foreach chain $chains {
                 }
             }
             set remaining [dict get $leaves $best]
+            set current_arrival [dict get $leaf_arrival $best]
             dict unset leaves $best
             dict unset leaf_arrival $best
             set position [lsearch -exact $pool $best]
