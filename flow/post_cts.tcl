@@ -73,9 +73,10 @@ proc mean_arrival {clock} {
 # gate, then 170 um to the pin, about 120 ps after the codes at FF
 # (runs/hold_3.rst). These cells, the register and both synchronizer stages
 # move to the ls_clk pin once the tree stands, so that the tree itself is
-# built as before; the registers then take the clock one level above the
-# nearest clk_core leaf, and the gate's reset input comes straight from the
-# synchronizer, with a buffer beside it for the synchronizer's other loads.
+# built as before; the registers then take the clock two levels above the
+# nearest clk_core leaf, the ls_clk register is made the strongest scan flop,
+# and the gate's reset input comes straight from the synchronizer, with a
+# buffer beside it for the synchronizer's other loads.
 proc is_ls_register {inst} {
     string match u_clk_rst/ls_clk_q* [string map {\\ {}} [$inst getName]]
 }
@@ -157,7 +158,7 @@ foreach inst [concat $ls_cells $synchronizer] {
     move_to $inst [expr {$ls_x + $offset * 2 * $dbu}] $ls_y
     incr offset
     set master [[$inst getMaster] getName]
-    if {[regsub {^INVx[1-3]_} $master {INVx4_} stronger] || [regsub {^BUFx[1-5]f?_} $master {BUFx6f_} stronger]
+    if {[regsub {^SDFHx1_} $master {SDFHx4_} stronger] || [regsub {^INVx[1-3]_} $master {INVx4_} stronger] || [regsub {^BUFx[1-5]f?_} $master {BUFx6f_} stronger]
             || [regsub {^(AND[2-4])x[12]_} $master {\1x4_} stronger]} {
         $inst swapMaster [[ord::get_db] findMaster $stronger]
         set master $stronger
@@ -201,10 +202,15 @@ foreach inst [list $ls_register {*}$synchronizer] {
             set nearest $buffer
         }
     }
-    # one level above the leaf
+    # two levels above the leaf
     set clock_iterm [$inst findITerm CLK]
     $clock_iterm disconnect
-    $clock_iterm connect [[$nearest findITerm A] getNet]
+    set upper [[$nearest findITerm A] getNet]
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver ne "NULL" && [is_buffer [$upper_driver getInst]]} {
+        set upper [[[$upper_driver getInst] findITerm A] getNet]
+    }
+    $clock_iterm connect $upper
     puts [format "clock tree: %s on the input of %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$distance / double($dbu)}]]
 }
 estimate_parasitics -placement
@@ -392,6 +398,13 @@ proc split_trunk {net} {
     $copy setLocation $cx $cy
     $copy setPlacementStatus PLACED
     assign_ndr -ndr clock_trunk -net $copy_name
+    # The copy's input hangs at the end of a long wire on the net above,
+    # which slowed that net's driver and so every branch behind it by about
+    # 10 ps at FF, while the far group lost its long wire and came out 3.5 ps
+    # earlier (runs/hold_3.rst). A buffer in front of the copy gives the far
+    # group its share of that delay back.
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $name/A] \
+        -buffer_name clkbalance_$name -net_name clkbalance_$name
     puts "clock tree: trunk [$net getName] split, $name drives [llength $far] of its [llength $loads] loads"
     return $copy_net
 }
