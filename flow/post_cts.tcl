@@ -718,4 +718,10 @@ set ::clock_tree_built 1
 read_sdc $::env(LTM_SDC)
 # Setup only: hold is repaired in the ECO stage, one corner at a time.
 repair_timing_helper -setup
+# Power recovery on the paths with setup slack to spare. With the steps
+# above, the power at TT on the workload came out at 47.87 mW against 47.82 mW
+# in release 1.2, from the added clock buffers and the longer scan links;
+# recovery down to 60 ps of estimated setup slack brought it to 47.80 mW, and
+# down to 40 ps saved no more (runs/hold_3.rst).
+repair_timing -recover_power 100 -setup_margin 60
 detailed_placement
