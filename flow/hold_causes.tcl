@@ -143,14 +143,14 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 proc chain_driver {iterm} {
-    # driving instance of a scan input, back through buffers
+    # driving instance of a scan input, back through buffers and inverters
     set net [$iterm getNet]
     while {1} {
         if {[llength [$net getBTerms]]} { return [list port [[lindex [$net getBTerms] 0] getName]] }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return [list none ""] }
         set inst [$driver getInst]
-        if {[regexp {^BUF} [[$inst getMaster] getName]] && ![string match scan_in_buffer_* [$inst getName]]} {
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![string match scan_in_buffer_* [$inst getName]]} {
             set net [[$inst findITerm A] getNet]
             continue
         }
@@ -193,6 +193,10 @@ foreach entry $si_ends {
     }
     set launch_name [plain $launch]
     set launch_master [[$launch getMaster] getName]
+    if {[$launch findITerm CLK] eq "NULL" && ![string match scan_in_buffer_* $launch_name]} {
+        lappend failures "scan links: $pin_name is driven by $launch_name ($launch_master), neither a register nor a scan input"
+        continue
+    }
     if {[string match DLL* $launch_master] || [string match scan_in_buffer_* $launch_name]} {
         set cause "segment opening (lockup or scan input)"
         set launch_late [expr {[string match DLL* $launch_master] ? [late [get_pins $launch_name/CLK]] : 0.0}]
