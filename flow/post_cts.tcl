@@ -73,7 +73,7 @@ proc mean_arrival {clock} {
 # gate, then 170 um to the pin, about 120 ps after the codes at FF
 # (runs/hold_3.rst). These cells, the register and both synchronizer stages
 # move to the ls_clk pin once the tree stands, so that the tree itself is
-# built as before; the registers then take the clock two levels above the
+# built as before; the registers then take the clock one level above the
 # nearest clk_core leaf, the ls_clk register is made the strongest scan flop,
 # and the gate's reset input comes straight from the synchronizer, with a
 # buffer beside it for the synchronizer's other loads.
@@ -202,15 +202,11 @@ foreach inst [list $ls_register {*}$synchronizer] {
             set nearest $buffer
         }
     }
-    # two levels above the leaf
+    # one level above the leaf: two levels put these registers 93 ps ahead of
+    # the latest clk_core register at SS, over the 80 ps skew limit
     set clock_iterm [$inst findITerm CLK]
     $clock_iterm disconnect
-    set upper [[$nearest findITerm A] getNet]
-    set upper_driver [$upper getFirstOutput]
-    if {$upper_driver ne "NULL" && [is_buffer [$upper_driver getInst]]} {
-        set upper [[[$upper_driver getInst] findITerm A] getNet]
-    }
-    $clock_iterm connect $upper
+    $clock_iterm connect [[$nearest findITerm A] getNet]
     puts [format "clock tree: %s on the input of %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$distance / double($dbu)}]]
 }
 estimate_parasitics -placement
@@ -522,8 +518,9 @@ puts [format "clock tree: %d code registers on %d leaves, %d delay buffers, cloc
 # u_zone/u_icg_read take macro read data and drive the solver's clk_quarter
 # registers by direct wires, a zero-cycle hold check with 1,778 ps of setup.
 # In run signoff_5 they were clocked 3 to 9 ps before those registers at FF,
-# and 162 hold buffers padded the paths. Each gate's clock input gets delay
-# buffers until its earliest register is estimated at least read_lag ps
+# and 162 hold buffers padded the paths. Each gate gets delay buffers
+# between its output and its branch, where they toggle only while the gate
+# is open, until its earliest register is estimated at least read_lag ps
 # after the latest register it drives, within the crossing aim at SS
 # (runs/hold_3.rst). No other crossing group moves.
 set read_lag 15.0
@@ -566,7 +563,14 @@ foreach gate_name {u_hist/u_icg_read/u_cell u_zone/u_icg_read/u_cell} {
         # the next buffer must keep the crossing within its limit
         if {$skew + 15.0 > $read_skew_limit} break
         set unit [lindex [split $gate_name /] 0]
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $gate_name/CLK] \
+        # behind the gate, where the buffer toggles only while the gate is open
+        set gated_loads {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend gated_loads [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+            }
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $gated_loads \
             -buffer_name clklag_${unit}_$count -net_name clklag_${unit}_$count
         incr count
         detailed_placement
