@@ -287,7 +287,7 @@ if {![llength $ls_register]} {
     puts $report [format "  ls_clk: register %s clock pin at %.1f early, %.1f late; output at %.1f late" \
         [get_full_name $ls_register] [early $ls_clock_pin] [late $ls_clock_pin] [late $ls_q]]
     # the output gate's inputs, whose later one sets ls_clk's latency
-    foreach port_pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports ls_clk]] -filter "direction == input"] {
+    foreach port_pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports ls_clk]] -filter "direction == output"] {
         set buffer [get_cells -of_objects $port_pin]
         set gate_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
         set gate [get_cells -of_objects [get_pins -of_objects $gate_net -filter "direction == output"]]
