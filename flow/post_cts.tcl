@@ -518,9 +518,8 @@ puts [format "clock tree: %d code registers on %d leaves, %d delay buffers, cloc
 # u_zone/u_icg_read take macro read data and drive the solver's clk_quarter
 # registers by direct wires, a zero-cycle hold check with 1,778 ps of setup.
 # In run signoff_5 they were clocked 3 to 9 ps before those registers at FF,
-# and 162 hold buffers padded the paths. Each gate gets delay buffers
-# between its output and its branch, where they toggle only while the gate
-# is open, until its earliest register is estimated at least read_lag ps
+# and 162 hold buffers padded the paths. Each gate's clock input gets delay
+# buffers until its earliest register is estimated at least read_lag ps
 # after the latest register it drives, within the crossing aim at SS
 # (runs/hold_3.rst). No other crossing group moves.
 set read_lag 15.0
@@ -563,14 +562,7 @@ foreach gate_name {u_hist/u_icg_read/u_cell u_zone/u_icg_read/u_cell} {
         # the next buffer must keep the crossing within its limit
         if {$skew + 15.0 > $read_skew_limit} break
         set unit [lindex [split $gate_name /] 0]
-        # behind the gate, where the buffer toggles only while the gate is open
-        set gated_loads {}
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend gated_loads [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-            }
-        }
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $gated_loads \
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $gate_name/CLK] \
             -buffer_name clklag_${unit}_$count -net_name clklag_${unit}_$count
         incr count
         detailed_placement

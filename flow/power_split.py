@@ -10,7 +10,7 @@ GROUPS = (
     ("macros", lambda name, cell: cell.startswith(("fakeram", "fakeregfile"))),
     ("flops and latches", lambda name, cell: re.match(r"(SDF|DFF|ASYNC_DFF|DHL|DLL)", cell) is not None),
     ("clock tree and gates",
-     lambda name, cell: cell.startswith("ICG") or re.match(r"(clkbuf|clkfeed|clkskew|clkdelay|clkload)", name) is not None),
+     lambda name, cell: cell.startswith("ICG") or re.match(r"(clkbuf|clkfeed|clkskew|clkdelay|clkload|clklag|clkbalance)", name) is not None),
     ("other logic", lambda name, cell: True),
 )
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
