@@ -542,3 +542,102 @@ tried for a test at the ports before it was listed.
        status register, so no test at the ports can tell.
      - Bench run ``status``.
      - open as reasoning, unchanged since release 1.0
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for release 1.3, which balances the clock at the gated branches and
+recovers hold buffers with the RTL and the testbench held fixed, was
+reviewed before the layout change. The findings and their outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - DR21
+     - Judging changes after the tree: hold is repaired only by the ECO on
+       the routed layout, so no hold count exists after the tree, and the
+       tree's estimates missed routed FF arrivals at gated branches by up to
+       30 ps, more than the 3 to 9 ps being set.
+     - serious
+     - The tree step only steers. Each change is judged on the routed layout
+       after the ECO at FF, with every class counted as in signoff_5.
+     - Hold-buffer class table of each run that decided something, routed
+       and after the ECO (``runs/hold_3.rst``).
+     - done: 29 layouts judged so, from 638 buffers (hold_3a) to 198
+       (hold_3z, the layout of signoff_6). The estimates were seen to
+       mislead: the estimate of the trunk split put its far group 25.5 ps
+       later, the routed layout 3.5 ps earlier at FF.
+   * - DR22
+     - Treating a gated branch as a leaf is what the chain order step
+       already did (it groups flops by the net at their clock pin), so it
+       would not move the 111 links; the stated cause was not in the record.
+     - serious
+     - Take the links from the ECO's report, compare the arrivals that the
+       order step used with the routed FF arrivals, and fix the step at the
+       cause shown.
+     - Run record table of links by cause, before and after; the class
+       count.
+     - done: ``make hold-causes`` compares them link by link. In signoff_5
+       70 of the 122 links lay within the 5 ps tolerance and 44 had an
+       estimate that was not early; estimated and routed leads agreed to
+       about 4 ps, and links between gates on different clock nets missed
+       in 69% of cases against 13% on one net. The step now groups gated
+       branches by the net above their gate, with no tolerance across
+       gates. SI func 122 to 36 links in signoff_6 (7 ordered early at a
+       change of group, 14 within the tolerance, 13 with an estimate not
+       early, 2 from the opening flop).
+   * - DR23
+     - A rule that every crossing's launch arrives no earlier than its
+       capture would pull the curve-write and colour-peak groups apart
+       inside ``clk_core``, where both directions cross with 889 ps of
+       setup, and move the hold need onto their neighbours.
+     - serious
+     - Lag only ``hist_rd_*`` and ``zone_rd_data`` (macro read data that
+       feeds only the solver), within the 60 ps aim; move no other group.
+     - H2 class counts per direction; crossing skew in the clock table;
+       setup at SS by group.
+     - done: delay buffers in front of the two unit gates only; half to
+       quarter 162 to 0 buffers, the read-data paths at +10.4 ps and more
+       at FF before the ECO, their crossing at SS from -41.3 to -21.9 ps.
+       The split of the long ``clk_core`` trunk did move the ``clk_core``
+       branches and so the core and quarter crossings (129 buffers in
+       hold_3l); a buffer in front of the split's copy restored most of the
+       balance (quarter to core 23, core to quarter 0 in signoff_6, against
+       14 and 0 in signoff_5).
+   * - DR24
+     - ``ls_clk`` and the codes cannot share a leaf: the codes are
+       ``clk_quarter`` and ``ls_clk`` a ``clk_core`` register, parting at
+       the root. Matched paths still need about 25 ps at FF, and moving the
+       code registers to their pins shortens the code route, which is on the
+       hold side.
+     - serious
+     - A planned lead of ``ls_clk`` over the codes at the pin, sized to the
+       FF hold need and measured after routing; the integration notes
+       restate the pin slacks at both corners.
+     - H4 class count; pin setup and hold at SS and FF in the integration
+       notes.
+     - done: the measured need was 89.6 to 120.4 ps, most of it from the
+       core reset synchronizer's path into the output gate. The gate, the
+       ``ls_clk`` register and the synchronizer now sit at the pin, clocked
+       two levels above their leaf, and the code registers are clocked up
+       to 60 ps later (the estimate at SS), as far as their data inputs
+       allow. H4 164 to 1 buffer; pin slacks in the integration notes.
+   * - DR25
+     - Lifting the five early ``clk_half`` macro pins to within 15 ps of
+       the mean makes them 7 to 9 ps later at FF, and every input of those
+       macros loses that hold; an earlier gated layout failed a macro input
+       by 1.9 ps. No limit asks for it.
+     - serious
+     - Early macro pins stay; H5's rise of 13 is named as the ECO's
+       deliberate extra uncertainty at the macro clock pins.
+     - H5 class count; hold at the macro inputs at FF in the timing-group
+       table.
+     - done: no macro pin was moved and the ECO keeps its 4 ps; H5 37 to 22
+       buffers in signoff_6.

@@ -6,16 +6,16 @@ laser-projector controller. It is one flat ASAP7 block with 12 SRAM macros,
 placed in the pixel path between the color pipeline and the bit-plane
 formatter. This manual gives what the chip must provide at the block's
 boundary and what it can expect there. Every figure names the run it comes
-from. Run signoff_5 is the layout with the memory clock gating of release 1.2.
-Its sign-off passed 28 checks and left one open, the testbench's mutation
-score, which does not depend on the layout. The generated tables below are
+from. Run signoff_6 is the layout of release 1.3, which keeps the memory
+clock gating of release 1.2 and balances the clock at the gated branches.
+Its sign-off passed every check. The generated tables below are
 made again on the final run with ``make pin-table`` and
 ``make clock-table-doc`` (with ``PIN_RUN`` and ``CLOCK_RUN`` set to that run).
 
 Outline and abutment
 --------------------
 
-The die of signoff_5 is 389.880 x 97.470 um, an aspect ratio of 4.000:1. The
+The die of signoff_6 is 389.880 x 97.470 um, an aspect ratio of 4.000:1. The
 core area is set 1.08 um inside the die on every side. The long edges face
 north and south. The color pipeline abuts the north edge and drives the pixel
 input, and the bit-plane formatter abuts the south edge and takes the pixel
@@ -29,7 +29,7 @@ edge and the test ports on the east edge.
    * - Edge
      - Neighbour
      - Ports
-     - Span in signoff_5 (um)
+     - Span in signoff_6 (um)
    * - north
      - color pipeline
      - ``pix_in_*``, ``clk_core``, ``rst_n``
@@ -68,7 +68,7 @@ edges. The chip's grid must connect to every stripe. The block has one
 voltage domain.
 
 The specification allows a static drop of 3% of the supply on each rail. The
-sign-off of signoff_5 measured the drop from the M9 pins, fed as ideal
+sign-off of signoff_6 measured the drop from the M9 pins, fed as ideal
 sources, to the cells:
 
 .. list-table::
@@ -81,11 +81,11 @@ sources, to the cells:
    * - ``VDD``
      - 3.8
      - 0.54%
-     - signoff_5
+     - signoff_6
    * - ``VSS``
-     - 5.3
-     - 0.76%
-     - signoff_5
+     - 5.2
+     - 0.74%
+     - signoff_6
 
 These are the shares of the chip's drop budget that the block takes. The drop
 in the chip's grid up to the M9 pins comes on top. The block drew 47.8 mW in
@@ -147,8 +147,8 @@ at least 0 ps after the ``clk_core`` edge at that mean, and the outputs
 ``pix_out_*`` leave 355 ps of the period to the formatter, with no hold
 requirement beyond 0 ps. The chip's tree must therefore reach the
 ``clk_core`` pin earlier than the neighbours' registers by the block's mean
-insertion delay. The sign-off of signoff_5 put that mean at 279.9 ps at SS
-and 167.2 ps at FF. Note that it moves with every new layout.
+insertion delay. The sign-off of signoff_6 put that mean at 288.8 ps at SS
+and 173.4 ps at FF. Note that it moves with every new layout.
 
 Divided clocks
 ~~~~~~~~~~~~~~
@@ -173,40 +173,54 @@ The codes ``ls_code_r``, ``ls_code_g``, ``ls_code_b`` and ``ls_strobe`` are
 launched by ``clk_quarter``. They change only at the quarter edge before an
 ``ls_clk`` rising edge, and the driver samples them at that rising edge, one
 quarter period (3.556 ns) after the launch. The constraints time them against
-``ls_clk`` at its own pin:
+``ls_clk`` at its own pin.
+
+The block gives ``ls_clk`` a planned lead over the codes at the pins. The
+``ls_clk`` register, its output gate and output buffer and the core reset
+synchronizer, whose output also enters that gate, sit beside the ``ls_clk``
+pin and take their clock one level above the nearest ``clk_core`` leaf, and
+the 37 code registers are clocked later than the other ``clk_quarter``
+registers, as far as their own data inputs allow. On the layout of
+signoff_6, with the router's extraction at FF before the ECO stage
+(``make hold-causes``), ``ls_clk`` reached its pin at 249.5 ps (late) and
+the codes at 245.2 to 285.9 ps (early), so that one output, ``ls_strobe``,
+needed one hold buffer. In signoff_5 ``ls_clk`` reached its pin at
+342.5 ps and the 37 outputs took 164 hold buffers.
 
 .. list-table::
    :header-rows: 1
 
    * - Check at the pins
      - Constraint (ps)
-     - Slack in signoff_5 (ps)
+     - Slack in signoff_6 (ps)
    * - setup: codes valid before the next ``ls_clk`` rising edge
      - 1950
-     - +1280.8 at SS
+     - +1368.4 at SS, +1474.4 at FF
    * - hold: codes still stable after the ``ls_clk`` rising edge
      - 0
-     - +5.4 at FF, +49.7 at SS
+     - +4.3 at FF, +6.4 at SS
 
 The 1950 ps are the driver's setup time together with any skew that the
 chip's routing adds between ``ls_clk`` and the codes. The driver must need no
-hold time, and the skew of the two routes must stay within the hold slack
-above, so the chip should route ``ls_clk`` and the codes together.
+hold time. The chip must route ``ls_clk`` and the codes so that the delay of
+the ``ls_clk`` route to the driver exceeds that of any code route by no more
+than the hold slack at FF above, and falls short of it by no more than the
+setup slack at SS: routed together, with matched lengths, both hold.
 
 pclk and scan_clk
 ~~~~~~~~~~~~~~~~~
 
 The APB inputs must arrive at most 5000 ps and at least 0 ps after the
 ``pclk`` edge at the mean latency of the block's ``pclk`` registers, and the
-APB outputs leave 5000 ps of the period. That mean was 326.7 ps at SS and
-209.9 ps at FF in signoff_5. ``pclk`` has a tree of its own, rooted at
+APB outputs leave 5000 ps of the period. That mean was 336.1 ps at SS and
+212.5 ps at FF in signoff_6. ``pclk`` has a tree of its own, rooted at
 ``u_clk_rst/u_mux_pclk/u_cell`` beside the ``clk_core`` root.
 
 In shift, ``scan_clk`` passes a ``BUFx12f`` beside its pin, like the other
 clock ports, and reaches every register through both root muxes and the
 divider gates. ``scan_in`` must arrive at most 2000 ps and at least 0 ps after
-the ``scan_clk`` edge at the mean register latency (323.1 ps at SS and
-203.2 ps at FF in signoff_5), and ``scan_out`` leaves 2000 ps of the period.
+the ``scan_clk`` edge at the mean register latency (330.8 ps at SS and
+208.3 ps at FF in signoff_6), and ``scan_out`` leaves 2000 ps of the period.
 ``clk_core`` and ``pclk`` must be held low in shift.
 
 Clock table
@@ -291,7 +305,8 @@ only, so a chain of odd length returns its input inverted. A lockup latch
 chain passes from one clock tree to the next, and adds no shift cycle. The
 chains are stitched after placement and reordered after the clock tree, and
 the reorder keeps the length, the lockup latches and the clock trees of every
-chain. The chains of signoff_5, from the scan report written at stitching:
+chain. The chains of signoff_6 (the same as in signoff_5), from the scan
+report written at stitching:
 
 .. list-table::
    :header-rows: 1
@@ -389,12 +404,12 @@ bump map exists. The chip's grid must be checked with the block's current
 drawn through those stripes.
 
 The clock trunks carry a rule of double spacing only, because the kit's
-routing layers hold no double width that the router kept. At SS six trunk
-ends on two nets are over the tree builder's aim of 70 ps in signoff_5. The
-``clk_core`` trunk ``clknet_1_0_0__11338_`` reaches five branch buffers at
-76.3 to 80.2 ps, two of which feed the gates of three west curve macros. The
-``pclk`` trunk ``clknet_0__11332_`` reaches the buffer that feeds the whole
-``pclk`` tree at 75.8 ps. The sign-off's slew check passed.
+routing layers hold no double width that the router kept. In signoff_5 six
+trunk ends on two nets were over the tree builder's aim of 70 ps at SS (worst
+80.2 ps). The tree step now splits the ``clk_core`` trunk that reached from
+59 to 270 um across the die, and repeats the ``pclk`` trunk to its leaf
+buffer halfway, and in signoff_6 every trunk end is within the aim (worst
+63.1 ps, a ``clk_half`` trunk). The sign-off's slew check passed.
 
 Only functional mode and shift are constrained. A capture cycle under
 ``scan_clk`` with ``scan_en`` low has no constraints of its own. In capture

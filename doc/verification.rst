@@ -552,6 +552,18 @@ first three on the placed DEF with ideal clocks.
        the kept capture word (run on commit 1e09bc6: ``failed assertion
        curve_kept_top.\g_hold[3].capture_kept``), and the target passes
        only then.
+   * - Hold causes (``hold-causes``)
+     - ``flow/hold_causes.tcl``
+     - No limit: a measurement. On the routed layout before the ECO stage,
+       in func at FF, it reports the read-data registers' arrivals against
+       the solver's ``clk_quarter`` registers, each scan link of the
+       hold-buffer table with the leads that the chain order step used and
+       the routed ones, and the split of the ``ls_clk`` and code paths
+       (``runs/hold_3.rst``). ``make signoff`` runs it after the hold-buffer
+       count.
+     - A missing order listing (``FAIL hold causes: no ...``) and an empty
+       one (``the order listing is empty``, with each link named) each
+       failed it.
    * - Gate shares (``gate-shares``)
      - ``flow/gate_shares.py``
      - Reads the counts of the 14 memory clock gates from the workload run
