@@ -65,7 +65,7 @@ Parasitics
 The parasitics are extracted by OpenROAD's extractor from the final DEF, with
 the platform's rules and with the via resistances of the platform's RC
 settings, which the technology LEF lacks. This is the extraction that the
-sign-off command runs, and on the signoff_5 layout the file equals the
+sign-off command runs, and on the signoff_6 layout the file equals the
 sign-off's ``SS.spef`` but for its date line, which is left empty. The
 router's own extraction with the same rules gave 7% more capacitance in total
 and was not used. ASAP7 has one rule set, so the SS and FF files are one
@@ -87,7 +87,7 @@ call that it cannot resolve. The exceptions of ``ltm_shift.sdc`` also contain
 the false path for hold to the D pins of the scan flops, which load SI while
 ``scan_en`` is 1.
 
-Reference pins of the signoff_5 layout:
+Reference pins of the signoff_6 layout:
 
 .. list-table::
    :header-rows: 1
@@ -97,20 +97,20 @@ Reference pins of the signoff_5 layout:
      - Mean latency SS (ps)
      - Mean latency FF (ps)
    * - clk_core
-     - ``u_apply/rd_addr3[4]$_DFF_P_/CLK``
-     - 279.7
-     - 167.1
+     - ``u_apply/curve_high3_s6[8]$_DFF_P_/CLK``
+     - 288.6
+     - 173.3
    * - pclk
      - ``u_regs/height[7]$_SDFFE_PP0P_/CLK``
-     - 327.0
-     - 210.1
+     - 336.4
+     - 212.6
    * - scan_clk (shift)
-     - ``u_curve/kept_addr[23]$_DFFE_PP_/CLK``
-     - 323.3
-     - 203.3
+     - ``u_solver/cw_data[123]$_DFFE_PP_/CLK``
+     - 331.0
+     - 208.4
 
 Read by OpenSTA with ``ltm.v`` and the hand-off SPEF, the two files give the
-worst slacks below on the signoff_5 layout:
+worst slacks below on the signoff_6 layout:
 
 .. list-table::
    :header-rows: 1
@@ -121,28 +121,28 @@ worst slacks below on the signoff_5 layout:
      - Setup FF (ps)
      - Hold FF (ps)
    * - func
-     - +94.9
-     - +16.3
-     - +273.0
-     - +1.2
+     - +83.1
+     - +6.4
+     - +271.2
+     - +2.3
    * - shift
-     - +2201.1
-     - +10.7
-     - +2302.7
-     - +1.2
+     - +2198.4
+     - +5.9
+     - +2309.1
+     - +2.3
 
-These are the worst slacks that the sign-off command reported for signoff_5,
-except the hold slack of shift at SS, which the sign-off put at +10.2 ps on a
-path from ``scan_in[6]``. The sign-off resolves the reference pin at each
-corner on its own (``u_apply/rd_addr0[4]$_DFF_P_/CLK`` for shift at SS),
+These are the worst slacks that the sign-off command reported for signoff_6,
+except the hold slack of shift at SS, which the sign-off put at +6.1 ps on a
+path from ``scan_in[14]``. The sign-off resolves the reference pin at each
+corner on its own (``u_solver/cw_data[170]$_DFFE_PP_/CLK`` for shift at SS),
 while the hand-off takes one pin for SS and FF together.
 
 Note that timers differ on a budget against a reference pin at an output. The
 router's timer captures setup at the pin's early arrival and hold at its late
 one, and credits the clock path that the pin shares with the launch register.
 OpenSTA takes the late arrival for setup and the early one for hold. On
-``pix_out_r[0]`` at SS on the signoff_5 layout the router's timer gives
-351.9 ps of setup and 77.6 ps of hold slack, and OpenSTA 375.7 and 101.3 ps.
+``pix_out_r[0]`` at SS on the signoff_6 layout the router's timer gives
+354.2 ps of setup and 76.2 ps of hold slack, and OpenSTA 377.9 and 99.8 ps.
 
 Abstract
 --------
@@ -162,7 +162,7 @@ final DEF with the cell and macro LEF views:
   and nothing is obstructed on other layers.
 
 ``make handoff`` fails and removes ``ltm.lef`` if any of these fails. On the
-signoff_5 layout every item passed:
+signoff_6 layout every item passed:
 
 .. list-table::
    :header-rows: 1
@@ -172,16 +172,16 @@ signoff_5 layout every item passed:
      - Obstructed (% of die)
      - Metal outside
    * - M1, M2
-     - 48.1, 45.6
-     - 91.1, 92.5
+     - 48.0, 45.6
+     - 91.1, 92.4
      - none
    * - M3, M4
      - 41.2, 43.5
-     - 69.1, 77.4
+     - 69.0, 77.4
      - none
    * - M5, M6, M7
-     - 8.4, 20.3, 5.9
-     - 32.0, 68.4, 18.3
+     - 8.4, 20.6, 6.0
+     - 32.3, 70.2, 19.5
      - none
    * - M8
      - 15.6
@@ -267,15 +267,15 @@ model does carry:
 Both sides also time without clock reconvergence pessimism removal. A launch
 register and a reference pin share part of the block's clock tree, and flat
 timing credits the early and late difference of that part, which no model of
-the block carries. On the signoff_5 layout that credit reached 32.0 ps at SS
-and 20.0 ps at FF (``apb_prdata`` hold), and 22.3 ps at SS on ``pix_out``.
-Without it, ``apb_prdata`` has +16.8 ps of hold slack at FF, on both sides.
+the block carries. On the signoff_6 layout that credit reached 33.4 ps at SS
+and 20.4 ps at FF (``apb_prdata`` hold), and 23.2 ps at SS on ``pix_out``.
+Without it, ``apb_prdata`` has +16.3 ps of hold slack at FF, on both sides.
 
 Ports that neither side times are listed in the report: ``apb_paddr[0]``,
 ``apb_paddr[1]`` and ``apb_pprot``, which nothing reads, the clock ports, and
 the scan ports, held by case analysis in func.
 
-Results on the signoff_5 layout, worst flat figure of each group and the
+Results on the signoff_6 layout, worst flat figure of each group and the
 largest difference (model less flat) in ps:
 
 .. list-table::
@@ -290,104 +290,104 @@ largest difference (model less flat) in ps:
      - Difference
    * - ``pix_in_*``
      - SS
-     - 357.4
-     - -0.6
-     - 30.9
-     - +0.5
+     - 360.6
+     - -0.8
+     - 24.5
+     - +0.6
    * - ``pix_out_*``
      - SS
-     - 305.7
+     - 306.8
      - -0.4
-     - 48.3
+     - 45.8
      - -0.2
    * - APB inputs
      - SS
-     - 3986.7
-     - -0.9
-     - 22.6
+     - 3984.6
+     - -0.8
+     - 25.1
      - +0.7
    * - APB outputs
      - SS
-     - 4425.1
+     - 4426.4
      - -0.7
-     - 46.8
+     - 45.1
      - -0.2
    * - ``rst_n``, ``presetn``
      - SS
-     - 788.3
+     - 807.6
      - 0.0
      -
      -
    * - ``ls_clk`` (arrival)
      - SS
-     - 590.8
-     - -0.2
-     - 484.0
-     - -0.5
+     - 449.8
+     - +0.5
+     - 370.1
+     - -0.1
    * - ``ls_strobe``, ``ls_code_*`` (arrival)
      - SS
-     - 800.1
-     - +0.8
-     - 630.8
-     - -0.3
+     - 599.6
+     - +0.6
+     - 445.3
+     - -0.7
    * - ``scan_out*`` (arrival)
      - SS
-     - 612.2
-     - -0.5
-     - 354.3
-     - -0.7
+     - 629.5
+     - -0.3
+     - 364.5
+     - -0.6
    * - ``pix_in_*``
      - FF
-     - 446.7
+     - 446.2
      - -0.8
-     - 9.4
+     - 7.7
      - +0.6
    * - ``pix_out_*``
      - FF
-     - 405.2
+     - 403.8
      - -0.4
-     - 19.5
-     - +0.1
+     - 18.9
+     - -0.1
    * - APB inputs
      - FF
-     - 4312.8
+     - 4312.0
      - -0.9
-     - 3.8
+     - 3.9
      - +0.7
    * - APB outputs
      - FF
-     - 4547.6
+     - 4549.8
      - -0.3
-     - 16.8
+     - 16.3
      - 0.0
    * - ``rst_n``, ``presetn``
      - FF
-     - 724.9
-     - +0.1
+     - 736.1
+     - 0.0
      -
      -
    * - ``ls_clk`` (arrival)
      - FF
-     - 344.3
-     - +0.1
-     - 281.6
-     - -0.2
+     - 253.0
+     - +0.4
+     - 217.1
+     - 0.0
    * - ``ls_strobe``, ``ls_code_*`` (arrival)
      - FF
-     - 432.8
-     - +0.6
-     - 348.6
-     - -0.1
+     - 331.2
+     - +0.4
+     - 255.8
+     - -0.3
    * - ``scan_out*`` (arrival)
      - FF
-     - 387.7
+     - 411.8
      - +0.2
-     - 207.9
+     - 211.1
      - -0.3
 
-The largest difference was -0.9 ps at both corners, on the setup slack of
-``apb_pwdata[15]``, so the check passed. OpenSTA, timing the same top with
-the same models, gave the same figures.
+The largest difference was -0.8 ps at SS and -0.9 ps at FF, both on the
+setup slack of ``apb_pwdata[11]``, so the check passed. OpenSTA, timing the
+same top with the same models, gave the same figures.
 
 A model with the clock ports' driver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,7 +411,7 @@ Timing by path group
 --------------------
 
 The worst slacks under `Constraints`_ are split below by path group, as the
-sign-off of run signoff_5 reported them. That timing reads the constraints
+sign-off of run signoff_6 reported them. That timing reads the constraints
 of ``constraints/`` and resolves each reference pin at its own corner.
 
 .. include:: timing_groups.rst

@@ -59,9 +59,15 @@ Once the clock trees stand, each part is ordered again by the tree
 (``flow/scan_reorder.tcl``, from the clock-tree hook). The flops under one
 leaf buffer follow each other by nearest neighbour, and the leaves follow
 each other from the latest clock arrival to the earliest, so that a link
-launches from a flop clocked no earlier than the one that captures it. Leaves
-whose mean arrivals lie within 5 ps count as equally late, and the nearest of
-them comes next. Each part opens with the flop nearest its scan input buffer
+launches from a flop clocked no earlier than the one that captures it. The
+leaves behind a unit clock gate are grouped by the net at the gate's clock
+input, because a link between gates on different nets shares less of the
+clock path and lost about 2 ps more of its hold slack to the derates. Each
+group's leaves follow each other, and the next group is the latest one that
+opens no later than the leaf just taken. Among the leaves of one gate, and
+among the leaves without a gate, those whose mean arrivals lie within 5 ps
+count as equally late, and the nearest of them comes next; across gates no
+such tolerance applies. Each part opens with the flop nearest its scan input buffer
 or lockup latch, and the lockup latch and the scan output buffer move beside
 the new last flop of the part before them. Chain lengths, lockup latches and
 the balance of the chains stay as stitched. Repair buffers left without a

@@ -481,8 +481,8 @@ macro pin, is set aside before the tree is built and then fed from a buffer
 beside the nearest leaf of the register tree, one level up the macro's branch
 (section Clock tree and scan). ``ICGx8DC`` drives the 25 fF pin in 37.5 ps at
 SS, against 35.5 ps for the ``BUFx12f`` that drove it in release 1.1, so the
-macro pins stay near their domain's mean (-28.0 to +17.6 ps at SS in run
-signoff_5, within the skew limit). ``make gate-shares`` counts how often
+macro pins stay near their domain's mean (-31.6 to +15.3 ps at SS in run
+signoff_6, within the skew limit). ``make gate-shares`` counts how often
 each gate is open on the sign-off's workload and on 4K120 frames, and
 writes the document Memory clock gate shares.
 
@@ -655,16 +655,20 @@ because each must keep its state while ``scan_mode`` is high or is the first
 stage of a synchronizer.
 
 The trunks, every clock net from a root that drives only tree buffers and
-clock gates (227 nets in run signoff_5), are routed on a non-default rule
+clock gates (233 nets in run signoff_6), are routed on a non-default rule
 ``clock_trunk`` of double spacing at the layer's least width. The kit's width
 tables on M2 to M7 hold no double width (M2 steps from 0.018 to 0.09 um), and
 the router kept double-width wires at the least width, so the rule widens the
 spacing alone. The tree builder aims at 70 ps of slew at SS. The memory clock
 feeds hang on trunk nets after the tree is built, so the tree step then makes
 each trunk driver whose ends exceed 60 ps at the placement estimate one size
-larger. In run signoff_5 the worst trunk end reads 80.2 ps at SS and 6 of the
-621 ends are over the aim (5 and 75.3 ps in run signoff_4): five ends of one
-``clk_core`` trunk net and ``clkbuf_leaf_0__11332_/A`` (75.8 ps). The constraints set no
+larger. A ``clk_core`` or ``pclk`` trunk whose driver is already the
+largest buffer is split at the widest gap between its loads, the far group
+driven by a copy of the driver behind a ``BUFx2`` that keeps its branches'
+latency, and a trunk to a single load more than 100 um away is repeated
+halfway. In run signoff_6 all 624 trunk ends are within the aim, and the
+worst reads 63.1 ps at SS at ``clkbuf_leaf_3__11358_/A`` (in run signoff_5,
+6 ends were over the aim and the worst read 80.2 ps). The constraints set no
 clock slew limit, and the sign-off's slew check passes on every clock pin.
 The clock table lists the trunks and their ends.
 
@@ -684,7 +688,19 @@ round adds (``flow/hold_buffers.tcl`` counts them by class into
 scan flops whose SE comes from ``scan_en`` are cut, because those flops load
 SI there; ``make scan-enable-check`` proves the set on the final layout. The
 scan chains are ordered by clock leaf once the tree stands, as the scan
-document describes.
+document describes, with the leaves behind unit gates grouped by the net
+above their gate.
+
+The tree step also sets three planned offsets, each against a zero-cycle
+hold check that it would otherwise leave to hold buffers. The solver's
+read-data registers behind ``u_hist/u_icg_read`` and ``u_zone/u_icg_read``
+are clocked about 15 ps (estimate at SS) after the ``clk_quarter`` registers
+they feed. The ``ls_clk`` register, its output gate and the core reset
+synchronizer sit at the ``ls_clk`` pin, one level above their ``clk_core``
+leaf, and the code registers are clocked up to 60 ps later than their
+leaves, so that ``ls_clk`` leads the codes at the pins. A power recovery
+after the setup repair keeps the block's power at release 1.2's. The run
+record of these steps is ``runs/hold_3.rst``.
 
 RTL freeze
 ----------
@@ -693,6 +709,7 @@ The RTL is frozen at commit d2d7e3c. It was first frozen at commit 6ef1558,
 after the first routed layout passed the sign-off command in both modes. The
 one change since is the memory clock gating of release 1.2, whose reason is
 the power report of run signoff_4: the macros took 71.83 of the block's
-79.56 mW, 34.8 mW of it clock-pin energy of their views on every edge (run
-signoff_5 has the result). An RTL change needs a reason from a report, a
-review or a failing test, and the run records name it.
+79.56 mW, 34.8 mW of it clock-pin energy of their views on every edge (in
+run signoff_6 they take 40.48 of 47.82 mW, 3.48 mW of it in their views). An
+RTL change needs a reason from a report, a review or a failing test, and the
+run records name it.
