@@ -37,3 +37,6 @@ release_3,2026-12-26,68a373e,make signoff and signoff run --release from a clean
 signoff_5,2026-12-26,e2c1e8f,sign-off of the layout with memory clock gating,94.9,0.0,1.2,0,0,5573,SIGNOFF OPEN with 28 checks passed and --record; mutants open (25 of 30 with the testbench held fixed); own scripts clean; power 79.56 to 47.82 mW
 release_4,2026-12-26,0afaf7a,make signoff and signoff run --release from a clean checkout,94.9,0.0,1.2,0,0,5573,make signoff SIGNOFF OPEN with 29 passed and mutants open; --release SIGNOFF FAIL on mutants alone (25 of 30 with the testbench held fixed); own scripts clean; DEF equal to signoff_5
 release_5,2026-12-26,2423751,make signoff and signoff run --release from a clean checkout,94.9,0.0,1.2,0,0,5573,make signoff SIGNOFF PASS with 30 passed; --release SIGNOFF PASS with 30 passed; mutants 26 of 30 and 19 of 20 with the scan capture test; own scripts clean; DEF equal to signoff_5
+hold_3,2026-12-26,3f0a3f6 to e2d991c + working trees,layouts with the tree and chain order changes at the gated branches,83.1,0.0,2.3,0,0,5560,hold buffers 638 to 198 over 29 layouts; causes measured with make hold-causes
+signoff_6,2026-12-26,e2d991c,sign-off of the layout with balanced gated branches,83.1,0.0,2.3,0,0,5560,SIGNOFF PASS with 29 checks and --record; own scripts clean; hold buffers 198; power 47.820 mW
+release_6,2026-12-26,584f33d,make signoff and signoff run --release from a clean checkout,83.1,0.0,2.3,0,0,5560,make signoff SIGNOFF PASS with 30 passed; --release SIGNOFF PASS with 30 passed; mutants 26 of 30 and 19 of 20; own scripts clean; DEF equal to signoff_6; hold buffers 198
