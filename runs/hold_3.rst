@@ -86,6 +86,34 @@ against the routed lead: 1.03 x lead + 4.9 ps, against 0.79 x lead + 7.3 ps
 on one net). Links between gates on one net missed mostly where their
 estimated lead was negative, that is within the tolerance.
 
+The first rows of the link table in ``reports/hold_causes.rpt`` of run
+hold_3a (lead of launch over capture in ps, as the order step saw it and as
+routed at FF; slack before the ECO)::
+
+   capture                         launch                          order  routed  slack  cause
+   u_zone/g_col[3].set1[27]        u_zone/g_col[9].set1[53]         -0.7    -4.6   -5.5  within the tolerance
+   u_zone/g_col[11].set1[53]       u_zone/g_col[19].set1[53]        -1.1    -4.0   -4.2  within the tolerance
+   u_zone/g_col[15].set1[6]        u_zone/g_col[21].set1[26]        -1.1    -4.0   -4.1  within the tolerance
+   u_zone/g_col[1].set1[48]        u_zone/g_col[7].set1[48]         -0.2    -3.5   -3.6  within the tolerance
+   u_zone/g_col[11].set1[46]       u_zone/g_col[19].set1[46]         0.2    -2.7   -3.1  arrivals: estimate not early
+   u_apply/recip_y[14]             u_curve/rd_data0[1]             -21.0   -10.2   -3.0  ordered early beyond the tolerance
+
+and of run signoff_6, whose 36 links split into 7 ordered early beyond the
+tolerance (at a change of group), 14 within it, 13 with an estimate that
+was not early and 2 from a segment's opening flop::
+
+   capture                         launch                          order  routed  slack  cause
+   u_solver/ls_code_g[7]           u_solver/act_dark_level_q[5]    -62.7   -35.8    2.4  ordered early beyond the tolerance
+   u_zone/g_col[3].set1[26]        u_zone/g_col[19].set0[22]        -8.6    -6.3   -6.6  ordered early beyond the tolerance
+   u_zone/g_col[15].set1[35]       u_zone/g_col[17].set1[28]        -5.6    -6.1   -3.3  opening flop
+   u_apply/recip_y[14]             u_curve/rd_data0[1]             -28.3   -13.2   -1.6  ordered early beyond the tolerance
+   u_zone/g_col[13].set1[43]       u_zone/g_col[31].set0[23]        -9.2    -7.4    0.6  ordered early beyond the tolerance
+   u_apply/flags_s14[1]            u_apply/flags_s14[0]             -1.1    -2.6    0.6  within the tolerance
+
+(register names shortened by their ``$_DFF_P_`` suffixes). In signoff_6 the
+links between zone-set branches that remain are mostly changes of group,
+where the next group's latest leaf is later than the last leaf taken.
+
 Light source (164 buffers). The codes reached their pins at 221.0 to
 251.9 ps (early) and ``ls_clk`` at 342.5 ps (late), so every code missed hold
 by 89.6 to 120.4 ps. ``ls_clk`` leaves ``u_clk_rst/ls_clk_q`` through an
