@@ -8,6 +8,8 @@ include flow/checks.mk
 include flow/handoff.mk
 include formal/formal.mk
 include flow/shares.mk
+include flow/spares.mk
+include flow/spares_check.mk
 
 .DEFAULT_GOAL := all
 

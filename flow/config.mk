@@ -30,8 +30,9 @@ export DIE_AREA ?= 0 0 389.88 97.47
 export CORE_AREA ?= 1.08 1.08 388.80 96.39
 export POST_FLOORPLAN_TCL = $(LTM_FLOW)/scan_swap.tcl
 export IO_CONSTRAINTS = $(LTM_FLOW)/pins.tcl
-# divider counter, reset sequencer and reset synchronizers stay off the chains
-export UNSCANNED_REGISTERS = u_clk_rst/core_phase* u_clk_rst/quarter_seen* u_clk_rst/domain_reset* u_clk_rst/u_sync_*
+# divider counter, reset sequencer and reset synchronizers stay off the chains,
+# and so do the spare flops, whose clocks are tied
+export UNSCANNED_REGISTERS = u_clk_rst/core_phase* u_clk_rst/quarter_seen* u_clk_rst/domain_reset* u_clk_rst/u_sync_* spare_*_dff*
 
 # macros
 export MACRO_PLACEMENT_TCL = $(LTM_FLOW)/macros.tcl
@@ -47,7 +48,22 @@ export PDN_TCL = $(LTM_FLOW)/pdn.tcl
 export PLACE_DENSITY ?= 0.50
 export PRE_IO_PLACEMENT_TCL = $(LTM_FLOW)/pins.tcl
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(LTM_FLOW)/scan_stitch.tcl
+# scan stitch and spare groups after global placement
+export POST_GLOBAL_PLACE_TCL = $(LTM_FLOW)/global_place_hook.tcl
+export POST_DETAIL_PLACE_TCL = $(LTM_FLOW)/spares_fix.tcl
+
+# spare groups for metal-only changes
+# 50 groups of 13 cells, and 30 in the four nearest the solver, are about 2%
+# of the standard cells. Every cell and port lies within 22 um of a group at
+# global placement, which leaves 8 um of the 30 um aim for legalization and
+# later moves: repair moved a scan input buffer 29 um on the first layout
+# with spares (runs/spares_1.rst). The groups nearest the slew-filter
+# registers carry the gates that the planned change of the solver's rising
+# step maps to (doc/spares.rst).
+export SPARE_GROUPS = 50
+export SPARE_SOLVER_GROUPS = 4
+export SPARE_SOLVER_EXTRA = nor 10 nand 3 inv 2
+export SPARE_REACH_UM = 22
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

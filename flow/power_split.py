@@ -8,6 +8,7 @@ import sys
 # groups, in order; the first that matches takes the instance
 GROUPS = (
     ("macros", lambda name, cell: cell.startswith(("fakeram", "fakeregfile"))),
+    ("spare cells", lambda name, cell: name.startswith("spare_")),
     ("flops and latches", lambda name, cell: re.match(r"(SDF|DFF|ASYNC_DFF|DHL|DLL)", cell) is not None),
     ("clock tree and gates",
      lambda name, cell: cell.startswith("ICG") or re.match(r"(clkbuf|clkfeed|clkskew|clkdelay|clkload|clklag|clkbalance)", name) is not None),
