@@ -572,6 +572,53 @@ foreach gate_name {u_hist/u_icg_read/u_cell u_zone/u_icg_read/u_cell} {
         $gate_name $count [llength $registers] [lindex $launch 0] [llength $captures] [lindex $capture end] $lag $skew]
 }
 
+# curve writes
+# The solver's clk_quarter registers that hold a curve write drive the write
+# registers behind u_curve/u_icg_write through one inverter, a zero-cycle hold
+# check with 3,556 ps of setup. In release 1.3 the 204 paths had 6 ps of hold
+# slack at FF. On the first layout with spare cells the write registers came
+# 7 to 14 ps later against them, and 211 hold buffers padded the paths. Each
+# leaf of the solver's registers gets a delay buffer on their clock pins
+# where its earliest register is estimated less than write_lag ps after the
+# latest write register. One buffer adds about 38 ps at SS and 20 ps at FF,
+# which their own data inputs can take (33 ps of hold slack at FF,
+# runs/spares_1.rst).
+set write_lag 10.0
+set write_gate [$block findInst u_curve/u_icg_write/u_cell]
+if {$write_gate eq "NULL"} { utl::error FLW 528 "no unit gate u_curve/u_icg_write/u_cell" }
+set write_registers [gate_registers $write_gate]
+set write_sources {}
+foreach path [find_timing_paths -from [get_clocks clk_quarter] -to [get_pins [lmap name $write_registers { format %s/D $name }]] \
+        -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} continue
+    dict set write_sources [get_full_name [get_cells -of_objects $start]] 1
+}
+if {![dict size $write_sources]} { utl::error FLW 529 "no clk_quarter register drives the curve write registers" }
+set write_leaves {}
+foreach name [dict keys $write_sources] {
+    dict lappend write_leaves [[[$block findInst $name] findITerm CLK] getNet] $name/CLK
+}
+set capture_latest [tcl::mathfunc::max {*}[lmap name $write_registers { arrival [get_pins $name/CLK] }]]
+set count 0
+set launch_before [tcl::mathfunc::min {*}[lmap name [dict keys $write_sources] { arrival [get_pins $name/CLK] }]]
+dict for {leaf pins} $write_leaves {
+    set before [tcl::mathfunc::min {*}[lmap pin $pins { arrival [get_pins $pin] }]]
+    set at $before
+    if {$at - $capture_latest < $write_lag} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
+            -buffer_name clklag_write_$count -net_name clklag_write_$count
+        incr count
+        detailed_placement
+        estimate_parasitics -placement
+        set at [tcl::mathfunc::min {*}[lmap pin $pins { arrival [get_pins $pin] }]]
+    }
+}
+set capture_latest [tcl::mathfunc::max {*}[lmap name $write_registers { arrival [get_pins $name/CLK] }]]
+set launch_after [tcl::mathfunc::min {*}[lmap name [dict keys $write_sources] { arrival [get_pins $name/CLK] }]]
+puts [format "clock tree: curve writes, %d solver registers on %d leaves, %d delay buffers, earliest from %.1f to %.1f ps, %d write registers to %.1f ps" \
+    [dict size $write_sources] [dict size $write_leaves] $count $launch_before $launch_after [llength $write_registers] $capture_latest]
+
 # the port behind an input pin, through buffers
 proc source_port {iterm} {
     set net [$iterm getNet]
