@@ -578,11 +578,12 @@ foreach gate_name {u_hist/u_icg_read/u_cell u_zone/u_icg_read/u_cell} {
 # check with 3,556 ps of setup. In release 1.3 the 204 paths had 6 ps of hold
 # slack at FF. On the first layout with spare cells the write registers came
 # 7 to 14 ps later against them, and 211 hold buffers padded the paths. Each
-# leaf of the solver's registers gets a delay buffer on their clock pins
-# where its earliest register is estimated less than write_lag ps after the
-# latest write register. One buffer adds about 38 ps at SS and 20 ps at FF,
-# which their own data inputs can take (33 ps of hold slack at FF,
-# runs/spares_1.rst).
+# leaf of the solver's registers gets up to two BUFx4 in front of their
+# clock pins until its earliest register is estimated at least write_lag ps
+# after the latest write register. Their own data inputs can take that
+# delay (33 ps of hold slack at FF, runs/spares_1.rst). A BUFx2 added 38 ps
+# at SS on a leaf of 22 registers, but its slew of 61 to 63 ps at TT broke
+# the clock slew limit of 60 ps.
 set write_lag 10.0
 set write_gate [$block findInst u_curve/u_icg_write/u_cell]
 if {$write_gate eq "NULL"} { utl::error FLW 528 "no unit gate u_curve/u_icg_write/u_cell" }
@@ -605,9 +606,11 @@ set launch_before [tcl::mathfunc::min {*}[lmap name [dict keys $write_sources] {
 dict for {leaf pins} $write_leaves {
     set before [tcl::mathfunc::min {*}[lmap pin $pins { arrival [get_pins $pin] }]]
     set at $before
-    if {$at - $capture_latest < $write_lag} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
+    set added 0
+    while {$at - $capture_latest < $write_lag && $added < 2} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
             -buffer_name clklag_write_$count -net_name clklag_write_$count
+        incr added
         incr count
         detailed_placement
         estimate_parasitics -placement
@@ -670,16 +673,20 @@ puts [format "clock tree: scan_clk reaches the roots %.1f ps (clk_core) and %.1f
 puts [format "clock tree: %d buffers at the pclk root, mean arrival %.1f ps against an aim of %.1f ps" \
     $delays [mean_arrival pclk] $aim]
 
+# Lockup latches are left out: the chain order step below places them again,
+# and a buffer set beside one here ended 113 um from it, with 82 ps of slew
+# at TT (runs/spares_1.rst).
 proc clock_pin {pin} {
     if {[get_property $pin is_port]} { return "" }
     if {[is_memory $pin]} { return "" }
+    if {[string match scan_lockup_* [get_full_name [get_cells -of_objects $pin]]]} { return "" }
     return [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
 }
 
 # crossing skew, slow corner
 # Each worst path between the core and divided clocks is held to 60 ps of
 # skew, against the limit of 80. The earlier register of a pair over it gets
-# a buffer in front of its clock pin.
+# a buffer in front of its clock pin, placed beside the register.
 set skew_aim 60
 set divided {clk_core clk_half clk_quarter}
 proc crossing_pairs {clocks} {
@@ -717,7 +724,9 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     if {![dict size $late]} break
     foreach pin [dict keys $late] {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] x y
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name clkskew_$delayed -net_name clkskew_$delayed
         incr delayed
     }
