@@ -112,6 +112,34 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/flow.mk flow/eco.tcl fl
 final: route
 	$(ORFS) finish
 
+# metal-only change on the routed database of the base
+# The patch (METAL_PATCH) names the spare pins and nets to join. The change
+# gets its own build folder, where the flow's last step writes the final
+# database, DEF, netlist, parasitics and GDS. With METAL_BASE_SHA256 the base's
+# final DEF must match the released one first.
+METAL_NAME ?=
+METAL_PATCH ?=
+METAL_BASE_SHA256 ?=
+METAL_BUILD = build/eco/$(METAL_NAME)
+
+.PHONY: eco-metal eco-metal-finish
+eco-metal:
+	@test -n "$(METAL_NAME)" -a -f "$(METAL_PATCH)" || { echo "eco-metal needs METAL_NAME and a METAL_PATCH file"; exit 1; }
+	@if [ -n "$(METAL_BASE_SHA256)" ]; then echo "$(METAL_BASE_SHA256)  $(RESULTS)/6_final.def" | sha256sum --check --quiet - \
+		|| { echo "FAIL the base's final DEF is not the released one"; exit 1; }; fi
+	rm -rf $(METAL_BUILD) && mkdir -p $(METAL_BUILD)/results $(METAL_BUILD)/logs $(METAL_BUILD)/reports $(METAL_BUILD)/work
+	cp $(METAL_PATCH) $(METAL_BUILD)/patch.txt
+	ECO_BASE=$(RESULTS)/6_final.odb ECO_PATCH=$(abspath $(METAL_BUILD))/patch.txt ECO_WORK=$(abspath $(METAL_BUILD))/work \
+		ECO_OUTPUT=$(abspath $(METAL_BUILD))/results/6_1_fill.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+		$(LAYOUT_CMD) flow/eco_metal.tcl > $(METAL_BUILD)/logs/6_0_eco_metal.log 2>&1 \
+		|| { tail -20 $(METAL_BUILD)/logs/6_0_eco_metal.log; echo "metal-only change failed"; exit 1; }
+	grep "^eco metal:" $(METAL_BUILD)/logs/6_0_eco_metal.log
+	cp $(RESULTS)/6_final.sdc $(METAL_BUILD)/results/6_1_fill.sdc
+	$(MAKE) --no-print-directory BUILD_DIR=$(METAL_BUILD) eco-metal-finish
+
+eco-metal-finish:
+	$(ORFS) do-6_report do-gds
+
 # continuous integration: synthesis, floorplan and global placement
 flow-ci: floorplan
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
