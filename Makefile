@@ -38,8 +38,8 @@ signoff-early:
 	$(SIGNOFF) run signoff/ltm.toml --early build/ltm/placed.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # every landing: bench with mutants and coverage, the flow to placement with
-# its checks, equivalence and scan shift of the placed netlist, and the early
-# sign-off
+# its checks, equivalence and scan shift of the placed netlist, the early
+# sign-off, and the spare mapping and spare check on the placed layout
 ci:
 	$(SIGNOFF) run signoff/ltm.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci
 	$(MAKE) flow-ci
@@ -54,6 +54,9 @@ ci:
 	$(MAKE) gate-enable-proof-fault
 	$(MAKE) curve-kept-proof
 	$(MAKE) curve-kept-proof-fault
+	$(MAKE) spare-map-sim
+	$(MAKE) spares-check SPARES_DEF=$(BUILD_DIR)/placed.def
+	$(MAKE) spares-check-fault SPARES_DEF=$(BUILD_DIR)/placed.def
 
 # From a clean checkout to GDS and the hand-off views, then the sign-off
 # command and the project's own scripts. Every step runs even after a failure, and the target fails if
@@ -69,6 +72,9 @@ signoff:
 	$(MAKE) scan-shift SCAN_DESIGN=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) known-outputs || status=1; \
 	$(MAKE) divider-phase || status=1; \
+	$(MAKE) spare-map-sim || status=1; \
+	$(MAKE) spares-check || status=1; \
+	$(MAKE) spares-check-fault || status=1; \
 	exit $$status
 
 # requirement 11: divided clocks in phase after reset and after shift
