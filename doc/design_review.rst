@@ -641,3 +641,89 @@ reviewed before the layout change. The findings and their outcomes:
        table.
      - done: no macro pin was moved and the ECO keeps its 4 ps; H5 37 to 22
        buffers in signoff_6.
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan for release 1.4, which adds spare cells to the base layers and a
+metal-only ECO stage with the RTL and the testbench held fixed, was reviewed
+before the layout change. The findings and their outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - DR26
+     - A spare flop of the scan type with a tied clock stops the chain
+       stitch after global placement ("is on no clock tree"), and listing a
+       scan-type flop as unscanned fails the floorplan check.
+     - serious
+     - Spare flops are plain ``DFFHQNx1`` (LVT), listed among the unscanned
+       registers with the reason; a flop taken by a later change stays
+       unscanned and listed.
+     - Scan check and floorplan check on the release layout; the spare
+       table.
+     - done: the 50 spare flops are ``DFFHQNx1``, listed as
+       ``spare_*_dff*``; floorplan check (62 unscanned) and scan check clean
+       on signoff_8.
+   * - DR27
+     - "Power may rise only by the spares' leakage" (about 0.3 uW) is far
+       inside the tens of uW that any re-placed layout moves either way; the
+       same holds for IR drop and the SLVT share.
+     - serious
+     - Power at TT on the workload at most 0.05 mW over 47.82 mW, with the
+       spares' power on its own line of the power split; IR drop and SLVT
+       share within their limits.
+     - Power split of the release sign-off run.
+     - done: 47.767 mW in signoff_8, the spare cells 0.62 uW on their
+       own line; IR drop 0.74% and 0.79%, SLVT share 2.48%.
+   * - DR28
+     - A trial that runs only routing, timing and frozen misses what a
+       metal-only change breaks: signal vias lost from a DEF streamed from
+       another folder (only drc and lvs see it), and the function (only
+       equivalence). The ECO script would land without ever making a GDS
+       that signs off.
+     - serious
+     - The trial writes its GDS and runs frozen, equivalence, rtl,
+       structure, routing, drc, lvs and timing with its own ``--out``; it
+       measures the clock table again.
+     - Trial run record with those checks' lines.
+     - done: eco_trial_1 wrote its GDS and passed frozen, equiv, rtl,
+       structure, routing, drc, lvs and the timing group (SIGNOFF
+       PARTIAL); 4 nets routed again, none of them a clock net.
+   * - DR29
+     - Carrying the changed RTL in ``rtl/`` and reversing the patch to
+       rebuild the base breaks the requirements' ECO form, and the base
+       layout would be judged against the changed RTL (rtl check: layout
+       older than the RTL).
+     - serious
+     - The frozen RTL and scripts stay; the ECO is a script on the rebuilt
+       base; RTL and test changes are a patch in ``eco/`` applied to a
+       copy; own sign-off configuration with the same limits, ``[frozen]``
+       and own targets. The release records its DEF checksum for the later
+       base.
+     - Release run record (checksum); in release 1.5, the ECO's own
+       sign-off.
+     - open for release 1.5; release 1.4 records the SHA-256 of the
+       signoff_8 DEF, and ``make eco-metal`` checks it with
+       ``METAL_BASE_SHA256``.
+   * - DR30
+     - "At least 60 spare gates within 40 um of the solver" counts any
+       kind, but the planned slew change needs two wide detects per colour,
+       nearly all NAND2 or NOR2, which six groups of the base mix do not
+       hold.
+     - serious
+     - The planned change is mapped onto the spare kinds by a trial
+       synthesis, enough of the kinds it needs are placed near ``level_*``
+       and ``ls_code_*``, and the spare table counts by kind against the
+       mapping.
+     - Spare table by kind near the solver against the trial mapping;
+       ``make spares-check`` fails on a shortfall.
+     - done: the mapping needs 9 inverters, 15 NAND2 and 39 NOR2;
+       within 40 um of the registers lie 34, 38 and 66 in signoff_8.

@@ -174,6 +174,12 @@ The registers below are listed in ``UNSCANNED_REGISTERS`` of
      - 8
      - Reset synchronizers. They assert asynchronously, and no ASAP7 scan
        flop has an asynchronous set or reset.
+   * - ``spare_*_dff1``
+     - 50
+     - Spare flops (``DFFHQNx1``) with D and CLK tied low, one in each spare
+       group. They are on no clock tree and hold no function until a
+       metal-only change takes one, which then stays unscanned
+       (Spare cells, section Groups).
 
 Synchronizers
 ~~~~~~~~~~~~~
