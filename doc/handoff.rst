@@ -65,7 +65,7 @@ Parasitics
 The parasitics are extracted by OpenROAD's extractor from the final DEF, with
 the platform's rules and with the via resistances of the platform's RC
 settings, which the technology LEF lacks. This is the extraction that the
-sign-off command runs, and on the signoff_6 layout the file equals the
+sign-off command runs, and on the signoff_8 layout the file equals the
 sign-off's ``SS.spef`` but for its date line, which is left empty. The
 router's own extraction with the same rules gave 7% more capacitance in total
 and was not used. ASAP7 has one rule set, so the SS and FF files are one
@@ -87,7 +87,7 @@ call that it cannot resolve. The exceptions of ``ltm_shift.sdc`` also contain
 the false path for hold to the D pins of the scan flops, which load SI while
 ``scan_en`` is 1.
 
-Reference pins of the signoff_6 layout:
+Reference pins of the signoff_8 layout:
 
 .. list-table::
    :header-rows: 1
@@ -97,20 +97,20 @@ Reference pins of the signoff_6 layout:
      - Mean latency SS (ps)
      - Mean latency FF (ps)
    * - clk_core
-     - ``u_apply/curve_high3_s6[8]$_DFF_P_/CLK``
-     - 288.6
-     - 173.3
+     - ``u_curve/write_bank[0]$_DFF_P_/CLK``
+     - 275.4
+     - 160.7
    * - pclk
-     - ``u_regs/height[7]$_SDFFE_PP0P_/CLK``
-     - 336.4
-     - 212.6
+     - ``u_regs/status_frame_count[15]$_SDFFE_PP0P_/CLK``
+     - 313.8
+     - 199.8
    * - scan_clk (shift)
-     - ``u_solver/cw_data[123]$_DFFE_PP_/CLK``
-     - 331.0
-     - 208.4
+     - ``u_input/ap_xz[3]$_DFF_P_/CLK``
+     - 325.0
+     - 200.6
 
 Read by OpenSTA with ``ltm.v`` and the hand-off SPEF, the two files give the
-worst slacks below on the signoff_6 layout:
+worst slacks below on the signoff_8 layout:
 
 .. list-table::
    :header-rows: 1
@@ -121,28 +121,28 @@ worst slacks below on the signoff_6 layout:
      - Setup FF (ps)
      - Hold FF (ps)
    * - func
-     - +83.1
-     - +6.4
-     - +271.2
-     - +2.3
+     - +81.0
+     - +13.0
+     - +302.0
+     - +3.4
    * - shift
-     - +2198.4
-     - +5.9
-     - +2309.1
-     - +2.3
+     - +2199.6
+     - +11.3
+     - +2302.7
+     - +3.7
 
-These are the worst slacks that the sign-off command reported for signoff_6,
-except the hold slack of shift at SS, which the sign-off put at +6.1 ps on a
-path from ``scan_in[14]``. The sign-off resolves the reference pin at each
-corner on its own (``u_solver/cw_data[170]$_DFFE_PP_/CLK`` for shift at SS),
+These are the worst slacks that the sign-off command reported for signoff_8,
+except the hold slack of shift at SS, which the sign-off put at +9.2 ps on the
+same path from ``scan_in[15]``. The sign-off resolves the reference pin at
+each corner on its own (``u_zone/head_key[4]$_DFFE_PP_/CLK`` for shift at SS),
 while the hand-off takes one pin for SS and FF together.
 
 Note that timers differ on a budget against a reference pin at an output. The
 router's timer captures setup at the pin's early arrival and hold at its late
 one, and credits the clock path that the pin shares with the launch register.
 OpenSTA takes the late arrival for setup and the early one for hold. On
-``pix_out_r[0]`` at SS on the signoff_6 layout the router's timer gives
-354.2 ps of setup and 76.2 ps of hold slack, and OpenSTA 377.9 and 99.8 ps.
+``pix_out_r[0]`` at SS on the signoff_8 layout the router's timer gives
+362.0 ps of setup and 80.7 ps of hold slack, and OpenSTA 381.3 and 100.0 ps.
 
 Abstract
 --------
@@ -162,7 +162,7 @@ final DEF with the cell and macro LEF views:
   and nothing is obstructed on other layers.
 
 ``make handoff`` fails and removes ``ltm.lef`` if any of these fails. On the
-signoff_6 layout every item passed:
+signoff_8 layout every item passed:
 
 .. list-table::
    :header-rows: 1
@@ -172,16 +172,16 @@ signoff_6 layout every item passed:
      - Obstructed (% of die)
      - Metal outside
    * - M1, M2
-     - 48.0, 45.6
-     - 91.1, 92.4
+     - 48.1, 45.6
+     - 91.1, 92.6
      - none
    * - M3, M4
      - 41.2, 43.5
-     - 69.0, 77.4
+     - 69.1, 77.3
      - none
    * - M5, M6, M7
-     - 8.4, 20.6, 6.0
-     - 32.3, 70.2, 19.5
+     - 8.5, 20.6, 6.0
+     - 32.2, 70.2, 19.6
      - none
    * - M8
      - 15.6
@@ -267,15 +267,16 @@ model does carry:
 Both sides also time without clock reconvergence pessimism removal. A launch
 register and a reference pin share part of the block's clock tree, and flat
 timing credits the early and late difference of that part, which no model of
-the block carries. On the signoff_6 layout that credit reached 33.4 ps at SS
-and 20.4 ps at FF (``apb_prdata`` hold), and 23.2 ps at SS on ``pix_out``.
-Without it, ``apb_prdata`` has +16.3 ps of hold slack at FF, on both sides.
+the block carries. On the signoff_8 layout that credit reached 30.7 ps at SS
+and 18.8 ps at FF (``apb_prdata`` hold), and 30.4 ps at SS on ``pix_out``.
+Without it, ``apb_prdata`` has +18.2 ps of hold slack at FF on the flat side
+and +18.1 ps on the model side.
 
 Ports that neither side times are listed in the report: ``apb_paddr[0]``,
 ``apb_paddr[1]`` and ``apb_pprot``, which nothing reads, the clock ports, and
 the scan ports, held by case analysis in func.
 
-Results on the signoff_6 layout, worst flat figure of each group and the
+Results on the signoff_8 layout, worst flat figure of each group and the
 largest difference (model less flat) in ps:
 
 .. list-table::
@@ -290,103 +291,103 @@ largest difference (model less flat) in ps:
      - Difference
    * - ``pix_in_*``
      - SS
-     - 360.6
-     - -0.8
-     - 24.5
-     - +0.6
+     - 348.4
+     - -0.9
+     - 26.2
+     - +0.8
    * - ``pix_out_*``
      - SS
-     - 306.8
+     - 324.4
      - -0.4
-     - 45.8
-     - -0.2
+     - 41.6
+     - -0.1
    * - APB inputs
      - SS
-     - 3984.6
-     - -0.8
-     - 25.1
-     - +0.7
+     - 3983.1
+     - -0.7
+     - 31.5
+     - +0.5
    * - APB outputs
      - SS
-     - 4426.4
-     - -0.7
-     - 45.1
+     - 4422.9
+     - -0.5
+     - 49.0
      - -0.2
    * - ``rst_n``, ``presetn``
      - SS
-     - 807.6
+     - 780.8
      - 0.0
      -
      -
    * - ``ls_clk`` (arrival)
      - SS
-     - 449.8
-     - +0.5
-     - 370.1
+     - 431.8
+     - +0.4
+     - 359.9
      - -0.1
    * - ``ls_strobe``, ``ls_code_*`` (arrival)
      - SS
-     - 599.6
+     - 600.8
      - +0.6
-     - 445.3
-     - -0.7
+     - 434.5
+     - -0.6
    * - ``scan_out*`` (arrival)
      - SS
-     - 629.5
-     - -0.3
-     - 364.5
-     - -0.6
+     - 631.9
+     - -0.4
+     - 374.6
+     - -0.5
    * - ``pix_in_*``
      - FF
-     - 446.2
-     - -0.8
-     - 7.7
-     - +0.6
+     - 443.6
+     - -0.9
+     - 4.9
+     - +0.7
    * - ``pix_out_*``
      - FF
-     - 403.8
+     - 418.6
      - -0.4
-     - 18.9
-     - -0.1
+     - 14.0
+     - +0.1
    * - APB inputs
      - FF
-     - 4312.0
-     - -0.9
-     - 3.9
-     - +0.7
+     - 4310.4
+     - -0.7
+     - 7.4
+     - +0.6
    * - APB outputs
      - FF
-     - 4549.8
+     - 4547.1
      - -0.3
-     - 16.3
+     - 18.2
      - 0.0
    * - ``rst_n``, ``presetn``
      - FF
-     - 736.1
+     - 722.0
      - 0.0
      -
      -
    * - ``ls_clk`` (arrival)
      - FF
-     - 253.0
-     - +0.4
-     - 217.1
+     - 245.0
+     - +0.3
+     - 210.1
      - 0.0
    * - ``ls_strobe``, ``ls_code_*`` (arrival)
      - FF
-     - 331.2
+     - 328.4
      - +0.4
-     - 255.8
+     - 248.2
      - -0.3
    * - ``scan_out*`` (arrival)
      - FF
-     - 411.8
+     - 386.4
      - +0.2
-     - 211.1
+     - 217.3
      - -0.3
 
-The largest difference was -0.8 ps at SS and -0.9 ps at FF, both on the
-setup slack of ``apb_pwdata[11]``, so the check passed. OpenSTA, timing the
+The largest difference was -0.9 ps at SS and at FF, both on the setup slack
+of ``pix_in_valid``, so the check passed. OpenSTA, timing the
 same top with the same models, gave the same figures.
 
 A model with the clock ports' driver
@@ -411,7 +412,7 @@ Timing by path group
 --------------------
 
 The worst slacks under `Constraints`_ are split below by path group, as the
-sign-off of run signoff_6 reported them. That timing reads the constraints
+sign-off of run signoff_8 reported them. That timing reads the constraints
 of ``constraints/`` and resolves each reference pin at its own corner.
 
 .. include:: timing_groups.rst

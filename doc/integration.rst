@@ -6,16 +6,17 @@ laser-projector controller. It is one flat ASAP7 block with 12 SRAM macros,
 placed in the pixel path between the color pipeline and the bit-plane
 formatter. This manual gives what the chip must provide at the block's
 boundary and what it can expect there. Every figure names the run it comes
-from. Run signoff_6 is the layout of release 1.3, which keeps the memory
-clock gating of release 1.2 and balances the clock at the gated branches.
-Its sign-off passed every check. The generated tables below are
-made again on the final run with ``make pin-table`` and
+from. Run signoff_8 is the layout of release 1.4, which adds 50 groups of
+spare cells to the design of release 1.3 and places it anew. Release 1.3 kept
+the memory clock gating of release 1.2 and balanced the clock at the gated
+branches. The sign-off of signoff_8 passed every check. The generated tables
+below are made again on the final run with ``make pin-table`` and
 ``make clock-table-doc`` (with ``PIN_RUN`` and ``CLOCK_RUN`` set to that run).
 
 Outline and abutment
 --------------------
 
-The die of signoff_6 is 389.880 x 97.470 um, an aspect ratio of 4.000:1. The
+The die of signoff_8 is 389.880 x 97.470 um, an aspect ratio of 4.000:1. The
 core area is set 1.08 um inside the die on every side. The long edges face
 north and south. The color pipeline abuts the north edge and drives the pixel
 input, and the bit-plane formatter abuts the south edge and takes the pixel
@@ -29,7 +30,7 @@ edge and the test ports on the east edge.
    * - Edge
      - Neighbour
      - Ports
-     - Span in signoff_6 (um)
+     - Span in signoff_8 (um)
    * - north
      - color pipeline
      - ``pix_in_*``, ``clk_core``, ``rst_n``
@@ -68,7 +69,7 @@ edges. The chip's grid must connect to every stripe. The block has one
 voltage domain.
 
 The specification allows a static drop of 3% of the supply on each rail. The
-sign-off of signoff_6 measured the drop from the M9 pins, fed as ideal
+sign-off of signoff_8 measured the drop from the M9 pins, fed as ideal
 sources, to the cells:
 
 .. list-table::
@@ -79,17 +80,18 @@ sources, to the cells:
      - Share of 0.7 V
      - Run
    * - ``VDD``
-     - 3.8
-     - 0.54%
-     - signoff_6
-   * - ``VSS``
      - 5.2
      - 0.74%
-     - signoff_6
+     - signoff_8
+   * - ``VSS``
+     - 5.6
+     - 0.79%
+     - signoff_8
 
 These are the shares of the chip's drop budget that the block takes. The drop
 in the chip's grid up to the M9 pins comes on top. The block drew 47.8 mW in
-the same sign-off, 40.5 mW of it in the macros.
+the same sign-off, 40.5 mW of it in the macros. The unused spare cells add
+0.62 uW of leakage.
 
 Clocks
 ------
@@ -147,8 +149,8 @@ at least 0 ps after the ``clk_core`` edge at that mean, and the outputs
 ``pix_out_*`` leave 355 ps of the period to the formatter, with no hold
 requirement beyond 0 ps. The chip's tree must therefore reach the
 ``clk_core`` pin earlier than the neighbours' registers by the block's mean
-insertion delay. The sign-off of signoff_6 put that mean at 288.8 ps at SS
-and 173.4 ps at FF. Note that it moves with every new layout.
+insertion delay. The sign-off of signoff_8 put that mean at 275.7 ps at SS
+and 160.8 ps at FF. Note that it moves with every new layout.
 
 Divided clocks
 ~~~~~~~~~~~~~~
@@ -180,25 +182,25 @@ The block gives ``ls_clk`` a planned lead over the codes at the pins. The
 synchronizer, whose output also enters that gate, sit beside the ``ls_clk``
 pin and take their clock one level above the nearest ``clk_core`` leaf, and
 the 37 code registers are clocked later than the other ``clk_quarter``
-registers, as far as their own data inputs allow. On the layout of
-signoff_6, with the router's extraction at FF before the ECO stage
-(``make hold-causes``), ``ls_clk`` reached its pin at 249.5 ps (late) and
-the codes at 245.2 to 285.9 ps (early), so that one output, ``ls_strobe``,
-needed one hold buffer. In signoff_5 ``ls_clk`` reached its pin at
-342.5 ps and the 37 outputs took 164 hold buffers.
+registers, as far as their own data inputs allow. On the layout of signoff_8,
+with the router's extraction at FF before the ECO stage
+(``make hold-causes``), ``ls_clk`` reached its pin at 242.4 ps (late) and the
+codes at 237.3 to 280.0 ps (early), so that two outputs, ``ls_strobe`` and
+``ls_code_g[6]``, needed one hold buffer each. In signoff_5 ``ls_clk`` reached
+its pin at 342.5 ps and the 37 outputs took 164 hold buffers.
 
 .. list-table::
    :header-rows: 1
 
    * - Check at the pins
      - Constraint (ps)
-     - Slack in signoff_6 (ps)
+     - Slack in signoff_8 (ps)
    * - setup: codes valid before the next ``ls_clk`` rising edge
      - 1950
-     - +1368.4 at SS, +1474.4 at FF
+     - +1356.4 at SS, +1469.9 at FF
    * - hold: codes still stable after the ``ls_clk`` rising edge
      - 0
-     - +4.3 at FF, +6.4 at SS
+     - +4.2 at FF, +13.0 at SS
 
 The 1950 ps are the driver's setup time together with any skew that the
 chip's routing adds between ``ls_clk`` and the codes. The driver must need no
@@ -212,15 +214,15 @@ pclk and scan_clk
 
 The APB inputs must arrive at most 5000 ps and at least 0 ps after the
 ``pclk`` edge at the mean latency of the block's ``pclk`` registers, and the
-APB outputs leave 5000 ps of the period. That mean was 336.1 ps at SS and
-212.5 ps at FF in signoff_6. ``pclk`` has a tree of its own, rooted at
+APB outputs leave 5000 ps of the period. That mean was 313.4 ps at SS and
+199.6 ps at FF in signoff_8. ``pclk`` has a tree of its own, rooted at
 ``u_clk_rst/u_mux_pclk/u_cell`` beside the ``clk_core`` root.
 
 In shift, ``scan_clk`` passes a ``BUFx12f`` beside its pin, like the other
 clock ports, and reaches every register through both root muxes and the
 divider gates. ``scan_in`` must arrive at most 2000 ps and at least 0 ps after
-the ``scan_clk`` edge at the mean register latency (330.8 ps at SS and
-208.3 ps at FF in signoff_6), and ``scan_out`` leaves 2000 ps of the period.
+the ``scan_clk`` edge at the mean register latency (324.8 ps at SS and
+200.5 ps at FF in signoff_8), and ``scan_out`` leaves 2000 ps of the period.
 ``clk_core`` and ``pclk`` must be held low in shift.
 
 Clock table
@@ -279,7 +281,9 @@ Scan
 ----
 
 Every register except twelve in the clock and reset unit is a mux-D scan flop
-on one of 16 chains. Shift runs at up to 200 MHz on ``scan_clk``.
+on one of 16 chains. The 50 spare flops of the layout, one in each spare
+group, are unused and left off the chains. Shift runs at up to 200 MHz on
+``scan_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +309,8 @@ only, so a chain of odd length returns its input inverted. A lockup latch
 chain passes from one clock tree to the next, and adds no shift cycle. The
 chains are stitched after placement and reordered after the clock tree, and
 the reorder keeps the length, the lockup latches and the clock trees of every
-chain. The chains of signoff_6 (the same as in signoff_5), from the scan
-report written at stitching:
+chain. The chains of signoff_8 (the same lengths and clock trees as in
+signoff_6 and signoff_5), from the scan report written at stitching:
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +412,8 @@ routing layers hold no double width that the router kept. In signoff_5 six
 trunk ends on two nets were over the tree builder's aim of 70 ps at SS (worst
 80.2 ps). The tree step now splits the ``clk_core`` trunk that reached from
 59 to 270 um across the die, and repeats the ``pclk`` trunk to its leaf
-buffer halfway, and in signoff_6 every trunk end is within the aim (worst
-63.1 ps, a ``clk_half`` trunk). The sign-off's slew check passed.
+buffer halfway, and in signoff_8 every trunk end is within the aim (worst
+55.2 ps, a ``clk_core`` trunk). The sign-off's slew check passed.
 
 Only functional mode and shift are constrained. A capture cycle under
 ``scan_clk`` with ``scan_en`` low has no constraints of its own. In capture

@@ -481,8 +481,8 @@ macro pin, is set aside before the tree is built and then fed from a buffer
 beside the nearest leaf of the register tree, one level up the macro's branch
 (section Clock tree and scan). ``ICGx8DC`` drives the 25 fF pin in 37.5 ps at
 SS, against 35.5 ps for the ``BUFx12f`` that drove it in release 1.1, so the
-macro pins stay near their domain's mean (-31.6 to +15.3 ps at SS in run
-signoff_6, within the skew limit). ``make gate-shares`` counts how often
+macro pins stay near their domain's mean (-20.5 to -1.6 ps at SS in run
+signoff_8, within the skew limit). ``make gate-shares`` counts how often
 each gate is open on the sign-off's workload and on 4K120 frames, and
 writes the document Memory clock gate shares.
 
@@ -652,10 +652,11 @@ tree.
 with a lockup latch where a chain crosses trees. The divider counter, the
 reset synchronizers and the reset sequencer are the only unscanned registers,
 because each must keep its state while ``scan_mode`` is high or is the first
-stage of a synchronizer.
+stage of a synchronizer. The 50 spare flops of the layout are unused and
+left off the chains.
 
 The trunks, every clock net from a root that drives only tree buffers and
-clock gates (233 nets in run signoff_6), are routed on a non-default rule
+clock gates (214 nets in run signoff_8), are routed on a non-default rule
 ``clock_trunk`` of double spacing at the layer's least width. The kit's width
 tables on M2 to M7 hold no double width (M2 steps from 0.018 to 0.09 um), and
 the router kept double-width wires at the least width, so the rule widens the
@@ -666,10 +667,11 @@ larger. A ``clk_core`` or ``pclk`` trunk whose driver is already the
 largest buffer is split at the widest gap between its loads, the far group
 driven by a copy of the driver behind a ``BUFx2`` that keeps its branches'
 latency, and a trunk to a single load more than 100 um away is repeated
-halfway. In run signoff_6 all 624 trunk ends are within the aim, and the
-worst reads 63.1 ps at SS at ``clkbuf_leaf_3__11358_/A`` (in run signoff_5,
-6 ends were over the aim and the worst read 80.2 ps). The constraints set no
-clock slew limit, and the sign-off's slew check passes on every clock pin.
+halfway. In run signoff_8 all 614 trunk ends are within the aim, and the
+worst reads 55.2 ps at SS at ``clkbuf_u_curve_u_bank1_0_u_macro_leaf4444/A``
+(in run signoff_5, 6 ends were over the aim and the worst read 80.2 ps). The
+constraints set no clock slew limit, and the sign-off's slew check passes on
+every clock pin.
 The clock table lists the trunks and their ends.
 
 Hold is repaired on the routed layout, in the ECO stage of the flow, one
@@ -710,6 +712,6 @@ after the first routed layout passed the sign-off command in both modes. The
 one change since is the memory clock gating of release 1.2, whose reason is
 the power report of run signoff_4: the macros took 71.83 of the block's
 79.56 mW, 34.8 mW of it clock-pin energy of their views on every edge (in
-run signoff_6 they take 40.48 of 47.82 mW, 3.48 mW of it in their views). An
+run signoff_8 they take 40.48 of 47.77 mW, 3.48 mW of it in their views). An
 RTL change needs a reason from a report, a review or a failing test, and the
 run records name it.
