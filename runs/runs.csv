@@ -44,3 +44,4 @@ spares_1,2026-12-26,cc20bdf to 815b4ff + working trees,layouts with spare groups
 signoff_7,2026-12-26,6f91604 + working tree,sign-off of the first layout with spare groups that passed the spare check (spares_1d),84.6,0.0,4.5,0,0,5634,SIGNOFF FAIL: clock slew at TT 82.1 ps at a lockup latch and 61 to 63 ps behind the curve-write delay buffers
 signoff_8,2026-12-26,815b4ff,sign-off of the layout with spare groups (spares_1f),81.0,0.0,3.4,0,0,5632,SIGNOFF PASS with 29 checks and --record; own scripts and spare check clean; hold buffers 169; power 47.767 mW
 eco_trial_1,2026-12-26,be1d83d,metal-only trial on the signoff_8 layout,81.0,0.0,3.4,0,0,5632,SIGNOFF PARTIAL with every run check passed (15); no cell added removed resized or moved; 4 nets routed again; clock table unchanged
+release_7,2026-12-26,be1d83d,make signoff and signoff run --release from a clean checkout,81.0,0.0,3.4,0,0,5632,make signoff SIGNOFF PASS with 30 passed; --release SIGNOFF PASS with 30 passed; mutants 26 of 30 and 19 of 20; own scripts and spare check clean; DEF equal to signoff_8; hold buffers 169
