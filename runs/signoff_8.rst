@@ -134,9 +134,16 @@ input stage of ``u_zone``, fed by the pixel registers of ``u_input``, which
 the re-placed ``clk_core`` tree clocks 14 to 16 ps earlier at FF on a leaf
 one level nearer the root, while their capture stayed where it was
 (``runs/spares_1.rst``, section Core to half). Quarter to half rose by 13
-(3 to 16); it is the class that ``runs/hold_3.rst`` saw move by tens of
-buffers between layouts with no change of flow, and its cause was not
-measured on this layout.
+(3 to 16). Its 16 ends are the read-address registers of ``u_hist``
+(``read_addr``) and ``u_zone`` (``zone_addr``, ``zone_odd``) on
+``clk_half``, fed by the solver's ``hist_rd_addr`` and ``zone_rd_row``
+registers on ``clk_quarter``. Read before the ECO at FF with the router's
+extraction, all 16 lie below 5 ps of hold slack (3 in release 1.3), the worst
+at -7.1 ps (+4.7 ps in release 1.3). The solver's registers are clocked 6.8
+to 8.2 ps earlier than in release 1.3 (``hist_rd_addr[1]`` at 144.2 against
+152.4 ps, ``zone_rd_row[1]`` at 145.8 against 152.6 ps), and the captures
+3.8 to 15.8 ps later (``read_addr[1]`` at 181.7 against 165.9 ps,
+``zone_addr[5]`` at 184.9 against 181.1 ps), on the re-placed trees.
 
 Clock table
 -----------
