@@ -97,9 +97,9 @@ placement, after which every spare is fixed. The tree, the hold ECO and the
 power recovery therefore leave them where they are.
 
 Candidate places lie on a 3 um grid over the core, where a group of about
-3 um in two rows stays 2 um clear of every macro and of the core edge, and
-outside a box of 32 by 8 um around the die centre, where the tree step fixes
-the root muxes and the divider gates. The core is cut into 3 um bins, each
+3 um in two rows stays 2 um clear of every macro, 1 um clear of the core
+edge, and outside a box of 32 by 8 um around the die centre, where the tree
+step fixes the root muxes and the divider gates. The core is cut into 3 um bins, each
 weighted by the standard cells and ports in it at global placement. The
 groups are chosen in three passes:
 
