@@ -10,6 +10,7 @@ include formal/formal.mk
 include flow/shares.mk
 include flow/spares.mk
 include flow/spares_check.mk
+include flow/eco_change.mk
 
 .DEFAULT_GOAL := all
 

@@ -219,9 +219,16 @@ At the end of a complete frame, with ``SOLVE_EN`` = 1:
    *L* = min(4095, 16 x (``b`` + 1)).
 2. Current targets for each color c: *t*\ :sub:`c` =
    max(``MIN_LEVEL``, min(*L*, peak\ :sub:`c`)).
-3. Slew filter on the current codes (13-bit signed arithmetic):
-   *cur*\ :sub:`c` = *cur*\ :sub:`c` + ((*t*\ :sub:`c` - *cur*\ :sub:`c`)
-   >>> ``SLEW_SHIFT``).
+3. Slew filter on the current codes (13-bit signed arithmetic): with
+   *d* = *t*\ :sub:`c` - *cur*\ :sub:`c` and *s* = *d* >>> ``SLEW_SHIFT``,
+   *cur*\ :sub:`c` = *cur*\ :sub:`c` + *s*, except that *s* = 1 where
+   *d* > 0 and *s* = 0. A current therefore reaches its target from either
+   side. This is the rule from release 1.5, made by a metal-only change
+   (the specification, section Metal-only changes). Releases up to 1.4
+   keep *s* = 0 there, so a rising current stops up to
+   2\ :sup:`SLEW_SHIFT` - 1 codes below its target. ``SLEW_SHIFT`` = 0,
+   falling and equal codes, the solve schedule and the solve time are the
+   same in both.
 4. Global gain, unity 4096: *G* = min(``GAIN_MAX``, 16773120 /
    max(*cur*\ :sub:`r`, *cur*\ :sub:`g`, *cur*\ :sub:`b`, 1)), with 16773120
    = 4095 x 4096.
