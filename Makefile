@@ -60,8 +60,10 @@ ci:
 	$(MAKE) spares-check-fault SPARES_DEF=$(BUILD_DIR)/placed.def
 
 # From a clean checkout to GDS and the hand-off views, then the sign-off
-# command and the project's own scripts. Every step runs even after a failure, and the target fails if
-# any step failed. The clock table reads the sign-off's parasitics.
+# command and the project's own scripts, first on the base and then on the
+# metal-only change of the slew filter's rising step. Every step runs even
+# after a failure, and the target fails if any step failed. The clock table
+# reads the sign-off's parasitics.
 signoff:
 	$(MAKE) final
 	$(MAKE) handoff
@@ -76,6 +78,7 @@ signoff:
 	$(MAKE) spare-map-sim || status=1; \
 	$(MAKE) spares-check || status=1; \
 	$(MAKE) spares-check-fault || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # requirement 11: divided clocks in phase after reset and after shift

@@ -715,3 +715,44 @@ the power report of run signoff_4: the macros took 71.83 of the block's
 run signoff_8 they take 40.48 of 47.77 mW, 3.48 mW of it in their views). An
 RTL change needs a reason from a report, a review or a failing test, and the
 run records name it.
+
+Metal-only changes
+------------------
+
+A change of function after the base layers are made is built from the spare
+cells (``doc/spares.rst``) in the metal and via layers. The release's RTL,
+constraints, testbench, cases, flow and sign-off configuration stay as they
+are, so that ``make`` rebuilds the base. A change named NAME keeps in
+``eco/NAME/`` an RTL patch, a test patch and a metal patch. ``make
+eco-source`` applies the first two to a copy of the sources in
+``build/eco/NAME/source/`` and makes the copy's cases from its patched
+model, ``make eco-synth`` synthesizes the copy's own file list, and ``make
+eco-layout`` runs the metal-only stage on the rebuilt base into
+``build/eco/NAME/layout/``. The stage starts only where the base's final
+DEF has the released SHA-256. The change has its own sign-off
+configuration, ``signoff/ltm_NAME.toml``, with the same limits, the copy as
+its design, and a ``[frozen]`` table that keeps the base layers, pins and
+outline of the rebuilt base.
+
+Release 1.5 makes the first such change, ``slew_rise``: the slew filter's
+rising step of 1 (interface specification, section Solver, step 3). The
+patched slew function is
+
+.. code-block:: verilog
+
+   step = step >>> shift;
+   if (step == 13'sd0 && target > code)
+       step = 13'sd1;
+
+For each colour the change replaces the adder's bit 0 input, the step's bit
+0, with
+
+   *step*\ :sub:`0`' = *step*\ :sub:`0` | (*step*\ :sub:`11:1` = 0 & *d*\ :sub:`6:0` != 0)
+
+A zero step means 0 <= *d* < 128, so *d*'s sign and upper bits need no
+gate. The nets that carry *step*\ :sub:`11:0`, *d*\ :sub:`6:1` and the
+target's bit 0 are found in the base's final netlist and proved to carry
+those functions (``make eco-joins``). *d*\ :sub:`0` is not a net of the
+base and is formed from the target's bit 0 and the code register's bit 0.
+The added gates lie on the quarter-rate path into ``level_*`` in state
+``S_SLEW``, which had 1,821 ps of setup slack at SS in the base.

@@ -398,6 +398,24 @@ def main():
                 if others:
                     fail(f"open: {name} {pin} is on net {plain(net)} with {len(others)} other pins")
 
+    # spares that a change has taken: off their ties, and driving a pin
+    for name in sorted(in_use & set(spares)):
+        spare = spares[name]
+        if spare["master"] not in cells or spare["function"] in TIES:
+            continue
+        cell = cells[spare["master"]]
+        for pin in cell["inputs"]:
+            on = pins.get((name, pin), [])
+            if len(on) != 1:
+                fail(f"in use: {name} {pin} is on {len(on) or 'no'} nets")
+            elif any(TIES.get(spares[component]["function"]) == driver for component, driver in nets[on[0]]
+                     if component in spares):
+                fail(f"in use: {name} {pin} is still on the tie net {plain(on[0])}")
+        for pin in cell["outputs"]:
+            loads = [component for net in pins.get((name, pin), []) for component, _ in nets[net] if component != name]
+            if not loads:
+                fail(f"in use: {name} {pin} drives nothing")
+
     for net, members in sorted(nets.items()):
         for component in sorted({component for component, _ in members
                                  if component.startswith("spare_") and component not in components}):
@@ -494,6 +512,11 @@ def main():
     totals_by_kind = {function: sum(counts[group][function] for group in groups) for function in FUNCTIONS}
     say(f"spare groups: {len(groups)}, spares: {len(spares)}, in use: {len(in_use & set(spares))}")
     say("spares by kind: " + " ".join(f"{function} {totals_by_kind[function]}" for function in FUNCTIONS))
+    used_by_kind = {function: sum(1 for name in in_use & set(spares) if spares[name]["function"] == function)
+                    for function in FUNCTIONS}
+    say("used by kind: " + " ".join(f"{function} {used_by_kind[function]}" for function in FUNCTIONS))
+    say("free by kind: " + " ".join(f"{function} {totals_by_kind[function] - used_by_kind[function]}"
+                                    for function in FUNCTIONS))
     if worst[1] is not None:
         say(f"farthest standard cell: {plain(worst[1])} at {worst[0]:.1f} um from group {worst[2]} "
             f"(limit {args.reach:g} um)")

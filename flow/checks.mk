@@ -114,8 +114,9 @@ timing-groups:
 		--run $(TIMING_RUN) --output $(TIMING_DOC)
 
 # power of a sign-off run by group of cells
+POWER_IN_USE ?=
 power-split:
-	$(PYTHON) flow/power_split.py --signoff-out $(SIGNOFF_OUT)
+	$(PYTHON) flow/power_split.py --signoff-out $(SIGNOFF_OUT) $(if $(POWER_IN_USE),--in-use $(POWER_IN_USE))
 
 # share of SLVT cells
 slvt-share:
@@ -134,12 +135,13 @@ outline-check:
 		grep -E "^(outline|FAIL|floorplan check)|Error" $(CHECKS_DIR)/outline.log; exit $$status
 
 # hold buffers of the ECO stage by what they serve, on the final layout
+HOLD_DESIGN ?= $(RESULTS)/6_final.odb
 HOLD_ECO_REPORT ?= $(REPORTS)/eco.rpt
 HOLD_REPORT ?= $(REPORTS)/hold_buffers.rpt
 HOLD_ENDS ?= $(REPORTS)/hold_ends.tsv
 hold-buffers:
 	mkdir -p $(CHECKS_DIR) $(dir $(HOLD_REPORT))
-	LAYOUT_DESIGN=$(RESULTS)/6_final.odb LAYOUT_SDC=constraints/func.sdc HOLD_ECO_REPORT=$(HOLD_ECO_REPORT) \
+	LAYOUT_DESIGN=$(HOLD_DESIGN) LAYOUT_SDC=constraints/func.sdc HOLD_ECO_REPORT=$(HOLD_ECO_REPORT) \
 		HOLD_REPORT=$(abspath $(HOLD_REPORT)) HOLD_ENDS=$(abspath $(HOLD_ENDS)) HOLD_WORK=$(CHECKS_DIR)/hold_buffers \
 		$(LAYOUT_CMD) flow/hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers.log 2>&1; status=$$?; \
 		grep -E "^(hold buffers|FAIL)|Error" $(CHECKS_DIR)/hold_buffers.log; exit $$status
@@ -148,10 +150,12 @@ hold-buffers:
 # FF on the routed layout before the ECO stage, with the ends that the
 # hold-buffer table lists and the arrivals that the chain order step used
 CAUSES_REPORT ?= $(REPORTS)/hold_causes.rpt
+CAUSES_DESIGN ?= $(RESULTS)/5_3_fillcell.odb
+CAUSES_ORDER ?= $(REPORTS)/scan_order_arrivals.tsv
 hold-causes: hold-buffers
 	mkdir -p $(CHECKS_DIR)/hold_causes
-	LAYOUT_DESIGN=$(RESULTS)/5_3_fillcell.odb LAYOUT_SDC=constraints/func.sdc CAUSES_ENDS=$(abspath $(HOLD_ENDS)) \
-		CAUSES_ORDER=$(REPORTS)/scan_order_arrivals.tsv CAUSES_REPORT=$(abspath $(CAUSES_REPORT)) \
+	LAYOUT_DESIGN=$(CAUSES_DESIGN) LAYOUT_SDC=constraints/func.sdc CAUSES_ENDS=$(abspath $(HOLD_ENDS)) \
+		CAUSES_ORDER=$(CAUSES_ORDER) CAUSES_REPORT=$(abspath $(CAUSES_REPORT)) \
 		CAUSES_WORK=$(CHECKS_DIR)/hold_causes \
 		$(LAYOUT_CMD) flow/hold_causes.tcl > $(CHECKS_DIR)/hold_causes.log 2>&1; status=$$?; \
 		grep -E "^(hold causes|FAIL)|Error" $(CHECKS_DIR)/hold_causes.log; exit $$status

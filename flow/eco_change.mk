@@ -35,3 +35,131 @@ eco-synth:
 	$(SYNTH_CMD) $(ECO_SYNTH) $(ZONE_COLS) $(ECO_SOURCE)/files.f constraints/func.sdc > $(ECO_SYNTH).log 2>&1 \
 		|| (tail -20 $(ECO_SYNTH).log; exit 1)
 	@$(SYNTH_SUMMARY) $(ECO_SYNTH).log
+
+# Join nets: the nets of the rebuilt base that carry the parts of the slew step
+# that the change needs, found by simulation of the level registers' cone and
+# proved by the equivalence checker. The fault copy gives one candidate the
+# function of its neighbour bit, which the proof must refuse.
+include tools/joins.mk
+
+ECO_BASE_NETLIST ?= $(RESULTS)/6_final.v
+ECO_JOINS = $(ECO_DIR)/joins
+ECO_JOIN_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*) \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
+
+.PHONY: eco-joins eco-joins-fault eco-patch
+
+eco-joins:
+	rm -rf $(ECO_JOINS) && mkdir -p $(ECO_JOINS)
+	$(PYTHON) flow/join_search.py $(ECO_BASE_NETLIST) $(ECO_JOINS) $(ECO_JOIN_LIBS)
+	$(call join_proof,$(ECO_JOINS)/proof)
+	$(PYTHON) flow/spare_patch.py pick --candidates $(ECO_JOINS)/candidates.tsv --registers $(ECO_JOINS)/registers.tsv \
+		--output $(ECO_JOINS)/joins.tsv
+
+eco-joins-fault:
+	test -f $(ECO_JOINS)/proof/out/reference.v || { echo "eco-joins-fault needs make eco-joins"; exit 1; }
+	rm -rf $(ECO_JOINS)/fault && mkdir -p $(ECO_JOINS)/fault/out
+	cp $(ECO_JOINS)/proof/out/cone.v $(ECO_JOINS)/fault/out/
+	sed '0,/= step_r\[0\];/s//= step_r[1];/' $(ECO_JOINS)/proof/out/reference.v > $(ECO_JOINS)/fault/out/reference.v
+	! cmp -s $(ECO_JOINS)/proof/out/reference.v $(ECO_JOINS)/fault/out/reference.v
+	status=0; $(MAKE) --no-print-directory eco-join-proof-run JOIN_PROOF_DIR=$(ECO_JOINS)/fault || status=$$?; \
+		if [ $$status -eq 0 ]; then echo "FAIL join proof fault: the proof passed a wrong function"; exit 1; fi; \
+		grep -q "NOT-EQUIVALENT" $(ECO_JOINS)/fault/proof.log \
+			|| { echo "FAIL join proof fault: the proof failed, but not as not equivalent"; exit 1; }; \
+		echo "join proof fault: the proof refuses step_r[0] taken for step_r[1]"
+
+eco-join-proof-run:
+	$(call join_proof,$(JOIN_PROOF_DIR))
+
+# The step's bit 0 of each colour as a module over its join nets, mapped onto
+# the spare kinds, and the gates put on the nearest free spares. The patch is
+# committed as eco/NAME/metal.patch, and make compares the two.
+ECO_MAP = $(ECO_DIR)/map
+# At most half of a solver group's 24 logic spares go to the change. With
+# whole groups taken, wires between abutting spares in one group could not
+# be routed (run slew_rise_1).
+ECO_PATCH_ARGS ?= --group-limit 12
+
+eco-patch: eco-joins
+	rm -rf $(ECO_MAP) && mkdir -p $(ECO_MAP)
+	for colour in r g b; do \
+		$(PYTHON) flow/spare_patch.py module --joins $(ECO_JOINS)/joins.tsv --colour $$colour --output $(ECO_MAP)/join_$$colour.v; \
+		mkdir -p $(ECO_MAP)/$$colour; \
+		$(SPARE_MAP_CMD) $(ECO_MAP)/$$colour $(ECO_MAP)/join_$$colour.v slew_rise_join_$$colour > $(ECO_MAP)/$$colour.log 2>&1 \
+			|| { tail -20 $(ECO_MAP)/$$colour.log; exit 1; }; \
+	done
+	$(PYTHON) flow/spare_patch.py patch --joins $(ECO_JOINS)/joins.tsv \
+		--mapped $(foreach colour,r g b,$(colour)=$(ECO_MAP)/$(colour)/slew_rise_join_$(colour).v) \
+		--def $(RESULTS)/6_final.def --name $(ECO_NAME) $(ECO_PATCH_ARGS) \
+		--output $(ECO_DIR)/metal.patch --report $(ECO_DIR)/spares_used.tsv
+	cmp $(ECO_DIR)/metal.patch $(ECO_PATCH_DIR)/metal.patch \
+		|| { echo "FAIL the patch made from the base differs from $(ECO_PATCH_DIR)/metal.patch"; exit 1; }
+
+# the change's layout, from the rebuilt base of release 1.4 only
+ECO_BASE_SHA256 ?= a6820ec7b2a1baadd3e4f2c0b8c365a635dbb340e6ac1ebb2a40a16c5a2338fe
+
+.PHONY: eco-layout
+eco-layout:
+	$(MAKE) --no-print-directory eco-metal METAL_NAME=$(ECO_NAME) METAL_PATCH=$(ECO_PATCH_DIR)/metal.patch \
+		METAL_BASE_SHA256=$(ECO_BASE_SHA256)
+
+# Own checks on the change's layout: clock table against the base's, the
+# floorplan, SLVT share, hold buffers and causes, scan shift of its netlist,
+# the four-state and divider-phase simulations on the copy's RTL, the spare
+# check with the spares that the patch names, and the nets that changed.
+ECO_LAYOUT = $(ECO_DIR)/layout
+ECO_SIGNOFF_OUT ?= build/signoff/$(ECO_NAME)
+ECO_CHECKS = $(abspath $(ECO_LAYOUT))/checks
+ECO_IN_USE = $(shell awk '$$1 == "connect" && $$2 ~ /^spare_/ { print $$2 }' $(ECO_PATCH_DIR)/metal.patch | sort -u | paste -sd, -)
+ECO_CHECK_VARS = CHECK_DEF=$(abspath $(ECO_LAYOUT))/results/6_final.def CHECK_ODB=$(abspath $(ECO_LAYOUT))/results/6_final.odb \
+	CHECKS_DIR=$(ECO_CHECKS) CLOCK_SPEF_DIR=$(abspath $(ECO_SIGNOFF_OUT))/parasitics \
+	CLOCK_REPORT=$(abspath $(ECO_LAYOUT))/reports/clock_table.rst \
+	HOLD_DESIGN=$(abspath $(ECO_LAYOUT))/results/6_final.odb HOLD_REPORT=$(ECO_LAYOUT)/reports/hold_buffers.rpt \
+	HOLD_ENDS=$(ECO_LAYOUT)/reports/hold_ends.tsv CAUSES_REPORT=$(ECO_LAYOUT)/reports/hold_causes.rpt
+
+.PHONY: eco-checks eco-spares-check eco-signoff
+
+eco-spares-check:
+	$(MAKE) --no-print-directory spares-check spares-check-fault BUILD_DIR=$(ECO_LAYOUT) \
+		SPARES_PLACED=$(abspath $(BUILD_DIR))/placed.def SPARES_MAPPING=$(abspath $(BUILD_DIR))/spares/mapping.tsv \
+		SPARES_IN_USE=$(ECO_IN_USE)
+
+eco-checks:
+	mkdir -p $(ECO_CHECKS) $(ECO_LAYOUT)/reports
+	status=0; \
+	$(MAKE) --no-print-directory clock-table $(ECO_CHECK_VARS) || status=1; \
+	$(PYTHON) flow/clock_compare.py $(CHECKS_DIR)/clock_table $(ECO_CHECKS)/clock_table $(ECO_LAYOUT)/reports/clock_compare.tsv \
+		|| status=1; \
+	$(MAKE) --no-print-directory outline-check slvt-share $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory hold-causes $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(abspath $(ECO_LAYOUT))/results/6_final.odb \
+		SCAN_SIM_DIR=$(ECO_LAYOUT)/scan_shift || status=1; \
+	$(SIM_RUN) $(SIM_MODELS) -f $(ECO_SOURCE)/files.f tests/known_outputs_tb.sv --top known_outputs_tb || status=1; \
+	$(SIM_RUN) $(SIM_MODELS) -f $(ECO_SOURCE)/files.f tests/divider_phase_tb.sv --top divider_phase_tb || status=1; \
+	$(MAKE) --no-print-directory eco-spares-check || status=1; \
+	$(PYTHON) flow/changed_nets.py $(RESULTS)/6_final.def $(ECO_LAYOUT)/results/6_final.def \
+		$(ECO_LAYOUT)/reports/changed_nets.tsv || status=1; \
+	$(MAKE) --no-print-directory power-split SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) POWER_IN_USE=$(ECO_IN_USE) || status=1; \
+	exit $$status
+
+# The whole change from the rebuilt base: copy, synthesis, joins, patch,
+# layout, hand-off views, its sign-off and the own checks.
+eco-signoff:
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-joins
+	$(MAKE) --no-print-directory eco-joins-fault
+	$(MAKE) --no-print-directory eco-patch
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory handoff BUILD_DIR=$(ECO_LAYOUT)
+	status=0; \
+	$(SIGNOFF) run signoff/ltm_$(ECO_NAME).toml -j 8 --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# the change's layout around the solver, with the spares that it took marked
+ECO_PICTURE_AREA ?= 14 44 68 94
+eco-picture:
+	LAYOUT_DESIGN=$(ECO_LAYOUT)/results/6_final.def LAYOUT_IMAGE=doc/layout_$(ECO_NAME).png \
+		LAYOUT_MARKED=$(ECO_IN_USE) LAYOUT_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \
+		$(OPEN_LAYOUT_CMD) flow/picture_eco.tcl

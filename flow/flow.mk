@@ -113,14 +113,17 @@ final: route
 	$(ORFS) finish
 
 # metal-only change on the routed database of the base
-# The patch (METAL_PATCH) names the spare pins and nets to join. The change
-# gets its own build folder, where the flow's last step writes the final
-# database, DEF, netlist, parasitics and GDS. With METAL_BASE_SHA256 the base's
-# final DEF must match the released one first.
+# The patch (METAL_PATCH) names the spare pins and nets to join. The change's
+# layout gets a folder of its own, build/eco/NAME/layout, where the flow's last
+# step writes the final database, DEF, netlist, parasitics and GDS; the stage
+# clears only that folder, so the change's source copy beside it stays. With
+# METAL_BASE_SHA256 the base's final DEF must match the released one first.
+# Whether a cell was added, removed, resized or moved is judged by the
+# sign-off's frozen check.
 METAL_NAME ?=
 METAL_PATCH ?=
 METAL_BASE_SHA256 ?=
-METAL_BUILD = build/eco/$(METAL_NAME)
+METAL_BUILD = build/eco/$(METAL_NAME)/layout
 
 .PHONY: eco-metal eco-metal-finish
 eco-metal:
@@ -130,7 +133,7 @@ eco-metal:
 	rm -rf $(METAL_BUILD) && mkdir -p $(METAL_BUILD)/results $(METAL_BUILD)/logs $(METAL_BUILD)/reports $(METAL_BUILD)/work
 	cp $(METAL_PATCH) $(METAL_BUILD)/patch.txt
 	ECO_BASE=$(RESULTS)/6_final.odb ECO_PATCH=$(abspath $(METAL_BUILD))/patch.txt ECO_WORK=$(abspath $(METAL_BUILD))/work \
-		ECO_OUTPUT=$(abspath $(METAL_BUILD))/results/6_1_fill.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+		ECO_OUTPUT=$(abspath $(METAL_BUILD))/results/6_1_fill.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 		$(LAYOUT_CMD) flow/eco_metal.tcl > $(METAL_BUILD)/logs/6_0_eco_metal.log 2>&1 \
 		|| { tail -20 $(METAL_BUILD)/logs/6_0_eco_metal.log; echo "metal-only change failed"; exit 1; }
 	grep "^eco metal:" $(METAL_BUILD)/logs/6_0_eco_metal.log

@@ -25,7 +25,9 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser(description="power of a sign-off run by group of cells")
     parser.add_argument("--signoff-out", required=True)
+    parser.add_argument("--in-use", default="", help="spares that a change has taken, which count as logic")
     args = parser.parse_args()
+    in_use = set(args.in_use.replace(",", " ").split())
 
     path = f"{args.signoff_out}/power/instances.tsv"
     try:
@@ -44,6 +46,8 @@ def main():
             except (TypeError, ValueError):
                 fail(f"{path} line {line}: no number in {row}")
             for name, test in GROUPS:
+                if row["instance"] in in_use and name == "spare cells":
+                    continue
                 if test(row["instance"], row["cell"]):
                     totals[name][0] += total
                     totals[name][1] += leakage

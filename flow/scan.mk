@@ -1,5 +1,6 @@
 SCAN_DESIGN ?= $(RESULTS)/3_place.odb
-SCAN_SIM_DIR = $(BUILD_DIR)/scan_shift
+SCAN_SIM_DIR ?= $(BUILD_DIR)/scan_shift
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.rpt
 SCAN_PLATFORM = $(FLOW_HOME)/platforms/asap7
 SCAN_LIBS = $(wildcard $(SCAN_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
 	$(wildcard $(SCAN_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)
@@ -20,6 +21,6 @@ scan-shift:
 		write_verilog -noattr $(SCAN_SIM_DIR)/cells.v"
 	sed -n 's/^MACRO \(\(FILLER\|DECAP\|TAPCELL\)[A-Za-z0-9_]*\)/module \1 (); endmodule/p' \
 		$(SCAN_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef >> $(SCAN_SIM_DIR)/cells.v
-	awk 'NR > 1 { print $$1, $$2, $$3 }' $(REPORTS)/scan_chains.rpt > $(SCAN_SIM_DIR)/chains.txt
+	awk 'NR > 1 { print $$1, $$2, $$3 }' $(SCAN_CHAINS) > $(SCAN_SIM_DIR)/chains.txt
 	$(SIM_RUN) $(SCAN_SIM_DIR)/cells.v sim/kit_cells.v $(SCAN_MACRO_MODELS) $(SCAN_SIM_DIR)/ltm.v \
 		tests/scan_shift_tb.sv --top scan_shift_tb +chains=$(abspath $(SCAN_SIM_DIR))/chains.txt

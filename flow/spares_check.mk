@@ -54,6 +54,14 @@ SPARES_FAULT_UNTIED = awk -v cell=$(SPARES_FAULT_CELL) '\
 		sub(/^ *- [^ ]+ /, "& ( " cell " A ) "); moved = 1 } \
 	{ print }'
 
+# one spare that a change has taken left without its load
+SPARES_FAULT_USED = $(firstword $(subst $(comma), ,$(SPARES_IN_USE)))
+comma = ,
+SPARES_FAULT_IDLE = awk -v cell=$(SPARES_FAULT_USED) '\
+	$$1 == "NETS" { section = "nets" } \
+	section == "nets" { gsub(" \\( " cell " Y \\)", "") } \
+	{ print }'
+
 .PHONY: spares-check spares-check-fault
 
 spares-check: spare-map
@@ -67,9 +75,11 @@ spares-check-fault: spare-map
 	$(SPARES_FAULT_RESIZED) $(SPARES_DEF) > $(SPARES_FAULT_DIR)/resized.def
 	$(SPARES_FAULT_MOVED) $(SPARES_DEF) > $(SPARES_FAULT_DIR)/moved.def
 	$(SPARES_FAULT_UNTIED) $(SPARES_DEF) > $(SPARES_FAULT_DIR)/untied.def
+	$(if $(SPARES_FAULT_USED),$(SPARES_FAULT_IDLE) $(SPARES_DEF) > $(SPARES_FAULT_DIR)/idle.def)
 	status=0; \
 	for fault in "removed:removed: $(SPARES_FAULT_CELL) " "resized:resized: $(SPARES_FAULT_CELL) " \
-			"moved:moved: spare_$(SPARES_FAULT_GROUP)_" "untied:tie: $(SPARES_FAULT_CELL) A "; do \
+			"moved:moved: spare_$(SPARES_FAULT_GROUP)_" "untied:tie: $(SPARES_FAULT_CELL) A " \
+			$(if $(SPARES_FAULT_USED),"idle:in use: $(SPARES_FAULT_USED) Y drives nothing"); do \
 		name=$${fault%%:*}; finding=$${fault#*:}; copy=$(SPARES_FAULT_DIR)/$$name; \
 		if cmp -s $(SPARES_DEF) $$copy.def; then echo "FAIL spares fault: the $$name copy is the layout unchanged"; status=1; continue; fi; \
 		$(SPARES_CHECK) --def $$copy.def --groups $$copy.tsv --report $$copy.rpt > $$copy.log 2>&1; \
