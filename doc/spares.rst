@@ -137,24 +137,28 @@ distance to the farthest standard cell whose nearest group it is.
 On that layout the farthest standard cell lies 23.4 um from its nearest
 group, against the aim of 30 um.
 
-Planned change
---------------
+Slew filter's rising step
+-------------------------
 
-The change planned next is the solver's slew filter. A positive difference
-*t* - *cur* smaller than 2^\ ``SLEW_SHIFT`` gives a step of 0 today, so a
-rising current stops up to 2^\ ``SLEW_SHIFT`` - 1 codes short of its
-target. The change makes such a step 1. For each colour it adds
+The first change made from the spares is the slew filter's rising step of
+release 1.5 (change ``slew_rise``). A positive difference *t* - *cur*
+smaller than 2^\ ``SLEW_SHIFT`` gave a step of 0 up to release 1.4, so a
+rising current stopped up to 2^\ ``SLEW_SHIFT`` - 1 codes short of its
+target. The change makes such a step 1. For each colour it puts
 
    *step*\ :sub:`0`' = *step*\ :sub:`0` | (*step*\ :sub:`11:1` = 0 & *d*\ :sub:`6:0` != 0)
 
 in front of bit 0 of the adder, where *step* is the shifted difference and
 *d* the difference. A zero step means 0 <= *d* < 128, so the sign and the
 upper bits of *d* need no gate, and a falling difference never gives a zero
-step in 12 bits. ``flow/spare_trial.v`` holds this logic, and ``make
-spare-map`` maps it with synthesis onto the spare kinds alone and writes the
-mapping. ``make spare-map-sim`` runs the mapped netlist over every
-difference from -4095 to 4095 and every shift from 0 to 7 (65,528 cases)
-against the specified step, and passes.
+step in 12 bits.
+
+Before the base layers were made, ``flow/spare_trial.v`` held this logic,
+and ``make spare-map`` mapped it with synthesis onto the spare kinds alone.
+``make spare-map-sim`` runs the mapped netlist over every difference from
+-4095 to 4095 and every shift from 0 to 7 (65,528 cases) against the
+specified step, and passes. The spare check counts the kinds near the
+solver against that mapping:
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +186,115 @@ against the specified step, and passes.
 
 A group counts as near when its place lies within 40 um of the nearest
 slew-filter register; 13 groups do, the four solver groups among them. The
-spare check fails where a kind falls short of the mapping. The change adds
-about seven gate levels in front of bit 0 of the adder, which the mapping
-does not time.
+spare check fails where a kind falls short of the mapping.
+
+The change itself joins the nets of the base that carry *step*, *d* and
+the target's bit 0 (run joins_1). *d*\ :sub:`0` is not a net of the base
+and is formed from the target's bit 0 and the code register's bit 0, so the
+patch's mapping differs from the trial's and takes 68 spares: 11
+inverters, 21 NAND2, 33 NOR2, 2 XOR2 and 1 XNOR2. ``make eco-patch`` puts
+each gate on the nearest free spare of its kind, at most 12 of a group's 24
+logic spares (run slew_rise_1), and writes the spare table of the change,
+``spares_slew_rise.tsv`` in this folder, with each spare's colour, kind,
+group and distance to the loads of its colour's step bit. The spares used
+by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Colours
+     - ``inv``
+     - ``nand``
+     - ``nor``
+     - ``xor``
+     - ``xnor``
+     - Total
+   * - g03
+     - b
+     - 0
+     - 1
+     - 2
+     - 0
+     - 0
+     - 3
+   * - g04
+     - g, b
+     - 1
+     - 4
+     - 7
+     - 0
+     - 0
+     - 12
+   * - g05
+     - r, g
+     - 1
+     - 5
+     - 5
+     - 1
+     - 0
+     - 12
+   * - g06
+     - g
+     - 1
+     - 4
+     - 7
+     - 0
+     - 0
+     - 12
+   * - g08
+     - r
+     - 4
+     - 3
+     - 5
+     - 0
+     - 0
+     - 12
+   * - g09
+     - b
+     - 0
+     - 0
+     - 2
+     - 0
+     - 0
+     - 2
+   * - g11
+     - g
+     - 2
+     - 2
+     - 2
+     - 1
+     - 0
+     - 7
+   * - g12
+     - b
+     - 2
+     - 2
+     - 2
+     - 0
+     - 1
+     - 7
+   * - g13
+     - b
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     - 1
+   * - Total
+     -
+     - 11
+     - 21
+     - 33
+     - 2
+     - 1
+     - 68
+
+The farthest spare lies 28.8 um from its loads. The spare check on the
+change's final DEF reads the used spares from the patch, checks that each
+one drives a load and has no tie left on a used input, and reports the
+used and free spares by kind. No hold buffer was taken.
 
 Metal-only changes
 ------------------
@@ -210,15 +320,22 @@ netlist.
 
 ``make eco-metal METAL_NAME=NAME METAL_PATCH=FILE`` runs the stage
 (``flow/eco_metal.tcl``) on the routed database of the base
-(``build/ltm/results/6_final.odb``) in its own build folder,
-``build/eco/NAME``. It applies the patch with the global router's
-incremental mode open, removes the wires of every net whose pins changed,
-routes those nets again, and compares every cell with the base: a cell
-added, removed, resized or moved stops the stage. The flow's last step then
+(``build/ltm/results/6_final.odb``) in its own folder,
+``build/eco/NAME/layout``, which is the only folder it clears. It applies
+the patch and removes the wires of every net whose pins changed. Every
+other net is held while those nets are routed: its wire is set aside and
+its shapes stand in as fixed special wiring, so the router can neither move
+nor reroute it. The wires are then put back and the whole layout is
+checked, and a routing violation stops the stage. The flow's last step
 writes the final database, DEF, netlist, parasitics and GDS in that folder.
 With ``METAL_BASE_SHA256`` the base's final DEF must first match the
-released one. The router also moves neighbouring wires, so the clock table
-is measured again on the changed layout.
+released one. Whether a cell was added, removed, resized or moved is judged
+by the sign-off's frozen check.
+
+Held nets were needed. With the neighbours free to move, the router moved
+untouched nets around the spare groups and left 74 to 206 violations that
+further calls did not close, and rerouting every net in a box around the
+solver left thousands (run slew_rise_1).
 
 A change of function follows the form that the requirements set for an ECO:
 the RTL and scripts of the release stay as they are, so that ``make``

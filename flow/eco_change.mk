@@ -47,7 +47,20 @@ ECO_JOINS = $(ECO_DIR)/joins
 ECO_JOIN_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*) \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)
 
-.PHONY: eco-joins eco-joins-fault eco-patch
+.PHONY: eco-joins eco-joins-fault eco-patch level-slack
+
+# Setup slack at SS into the level registers, the quarter-rate path through
+# the slew step, on a layout with the parasitics that its sign-off extracted.
+LEVEL_DEF ?= $(RESULTS)/6_final.def
+LEVEL_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+LEVEL_RESULT ?= $(REPORTS)/level_slack.tsv
+level-slack:
+	test -f $(LEVEL_SPEF) || { echo "FAIL level slack: no $(LEVEL_SPEF), the sign-off must run first"; exit 1; }
+	LAYOUT_DESIGN=$(abspath $(LEVEL_DEF)) LAYOUT_SDC=constraints/func.sdc LEVEL_CORNER=SS LEVEL_SPEF=$(abspath $(LEVEL_SPEF)) \
+		LEVEL_WORK=$(abspath $(dir $(LEVEL_RESULT)))/level_slack LEVEL_RESULT=$(abspath $(LEVEL_RESULT)) \
+		$(LAYOUT_CMD) flow/level_slack.tcl > $(LEVEL_RESULT:.tsv=.log) 2>&1 \
+		|| { tail -5 $(LEVEL_RESULT:.tsv=.log); exit 1; }
+	grep "^level slack:" $(LEVEL_RESULT:.tsv=.log)
 
 eco-joins:
 	rm -rf $(ECO_JOINS) && mkdir -p $(ECO_JOINS)
@@ -94,6 +107,8 @@ eco-patch: eco-joins
 		--output $(ECO_DIR)/metal.patch --report $(ECO_DIR)/spares_used.tsv
 	cmp $(ECO_DIR)/metal.patch $(ECO_PATCH_DIR)/metal.patch \
 		|| { echo "FAIL the patch made from the base differs from $(ECO_PATCH_DIR)/metal.patch"; exit 1; }
+	cmp $(ECO_DIR)/spares_used.tsv doc/spares_$(ECO_NAME).tsv \
+		|| { echo "FAIL the spares that the patch takes differ from doc/spares_$(ECO_NAME).tsv"; exit 1; }
 
 # the change's layout, from the rebuilt base of release 1.4 only
 ECO_BASE_SHA256 ?= a6820ec7b2a1baadd3e4f2c0b8c365a635dbb340e6ac1ebb2a40a16c5a2338fe
