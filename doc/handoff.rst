@@ -7,7 +7,11 @@ SS and FF. ``make handoff`` builds all of them from the final database of the
 layout into ``$(HANDOFF_DIR)``, which is ``build/ltm/handoff`` unless given.
 ``make views`` copies the abstract and the four timing models into
 ``views/``, where they are committed, and the sign-off command compares the
-committed copies with freshly built ones. The build is deterministic: two
+committed copies with freshly built ones. A metal-only change has views of
+its own, because its new wires change the abstract's obstructions: ``make
+views BUILD_DIR=build/eco/NAME/layout VIEWS_DIR=views/NAME`` commits them,
+and the change's sign-off configuration compares those. Release 1.5 is
+handed off with the views of ``slew_rise`` in ``views/slew_rise/``. The build is deterministic: two
 builds of the same layout give files that are equal byte for byte.
 
 Files

@@ -32,11 +32,11 @@ max = 0
 figure = "nets_rerouted"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/slew_rise/*.lib"
 built = "build/eco/slew_rise/layout/handoff/*.lib"
 
 [[rebuilt]]
-committed = "views/ltm.lef"
+committed = "views/slew_rise/ltm.lef"
 built = "build/eco/slew_rise/layout/handoff/ltm.lef"
 
 [[mode]]
