@@ -17,6 +17,9 @@ export CTS_TOOL_ARGS = -no_inverters -max_slew 70 -max_skew 60
 # release 1.0: buffer only the ends that miss it
 export ECO_HOLD_OPTIONS = -hold_missed_only
 
+# the router's check of a whole routed layout, for the metal-only stage
+ROUTE_CHECK_HOOK = tools/route_check.tcl
+
 # pictures and other open steps
 OPEN_LAYOUT_EXE ?= openroad
 OPEN_LAYOUT_CMD = $(OPEN_LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
