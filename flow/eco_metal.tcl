@@ -135,10 +135,8 @@ foreach item $held {
     $net clearSpecial
     $wire attach $net
 }
-detailed_route -check_only -output_drc $::env(ECO_WORK)/check_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER)
-set violations [llength [regexp -all -inline {violation type:} [read [set handle [open $::env(ECO_WORK)/check_drc.rpt]]]]]
-close $handle
+source $::env(ROUTE_CHECK_HOOK)
+set violations [routing_violations $::env(ECO_WORK)/check_drc.rpt $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)]
 if {$violations} { utl::error FLW 550 "$violations routing violations after the metal-only change" }
 check_antennas -report_file $::env(ECO_WORK)/antenna.rpt
 

@@ -134,6 +134,7 @@ eco-metal:
 	cp $(METAL_PATCH) $(METAL_BUILD)/patch.txt
 	ECO_BASE=$(RESULTS)/6_final.odb ECO_PATCH=$(abspath $(METAL_BUILD))/patch.txt ECO_WORK=$(abspath $(METAL_BUILD))/work \
 		ECO_OUTPUT=$(abspath $(METAL_BUILD))/results/6_1_fill.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+		ROUTE_CHECK_HOOK=$(abspath $(ROUTE_CHECK_HOOK)) \
 		$(LAYOUT_CMD) flow/eco_metal.tcl > $(METAL_BUILD)/logs/6_0_eco_metal.log 2>&1 \
 		|| { tail -20 $(METAL_BUILD)/logs/6_0_eco_metal.log; echo "metal-only change failed"; exit 1; }
 	grep "^eco metal:" $(METAL_BUILD)/logs/6_0_eco_metal.log
