@@ -107,6 +107,13 @@ touched nets change wiring, and no clock net is among them (the list that
 ``flow/changed_nets.py`` writes). The new wires take longer detours around
 the held ones, which the quarter-rate path into ``level_*`` can afford.
 
+The stage's own check was seen to fail on a bad input: the same stage on
+a patch made with no cap on the groups (``flow/spare_patch.py patch
+--group-limit 99``, farthest spare 14.1 um) stops with::
+
+   [INFO DRT-0199]   Number of violations = 106.
+   [ERROR FLW-0550] 106 routing violations after the metal-only change
+
 What was not tried
 ------------------
 
