@@ -13,7 +13,7 @@ Groups
 Every group holds the cells below, all LVT. The xor column alternates
 between ``XOR2x1`` and ``XNOR2x1`` from one group to the next. The four
 solver groups carry more NOR2, NAND2 and inverters, the gates that the
-planned change of the solver's rising step maps to (section Planned change).
+planned change of the solver's rising step maps to (section Slew filter's rising step).
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ groups are chosen in three passes:
    each at least 7 um from every other group.
 
 The groups are numbered from west to east. The 22 um reach leaves 8 um of
-the 30 um aim for legalization and later moves (``runs/spares_1.rst``).
+the 30 um aim for legalization and later moves (run spares_1).
 
 Group table
 -----------
@@ -344,4 +344,4 @@ to a copy; the patched netlist is proved equal to the patched RTL; and the
 change has its own sign-off configuration with the same limits, a
 ``[frozen]`` table whose start is the release's final DEF with the base
 layers, pins and outline kept, and its own targets. The stage was tried on a
-function-neutral change (``runs/eco_trial_1.rst``).
+function-neutral change (run eco_trial_1).

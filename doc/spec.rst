@@ -702,7 +702,7 @@ synchronizer sit at the ``ls_clk`` pin, one level above their ``clk_core``
 leaf, and the code registers are clocked up to 60 ps later than their
 leaves, so that ``ls_clk`` leads the codes at the pins. A power recovery
 after the setup repair keeps the block's power at release 1.2's. The run
-record of these steps is ``runs/hold_3.rst``.
+record of these steps is hold_3.
 
 RTL freeze
 ----------
@@ -720,9 +720,9 @@ Metal-only changes
 ------------------
 
 A change of function after the base layers are made is built from the spare
-cells (``doc/spares.rst``) in the metal and via layers. The release's RTL,
-constraints, testbench, cases, flow and sign-off configuration stay as they
-are, so that ``make`` rebuilds the base. A change named NAME keeps in
+cells (see the spare cell description) in the metal and via layers. The
+release's RTL, constraints, testbench, cases, flow and sign-off configuration
+stay as they are, so that ``make`` rebuilds the base. A change named NAME keeps in
 ``eco/NAME/`` an RTL patch, a test patch and a metal patch. ``make
 eco-source`` applies the first two to a copy of the sources in
 ``build/eco/NAME/source/`` and makes the copy's cases from its patched

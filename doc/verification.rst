@@ -559,7 +559,7 @@ first three on the placed DEF with ideal clocks.
        the solver's ``clk_quarter`` registers, each scan link of the
        hold-buffer table with the leads that the chain order step used and
        the routed ones, and the split of the ``ls_clk`` and code paths
-       (``runs/hold_3.rst``). ``make signoff`` runs it after the hold-buffer
+       (run hold_3). ``make signoff`` runs it after the hold-buffer
        count.
      - A missing order listing (``FAIL hold causes: no ...``) and an empty
        one (``the order listing is empty``, with each link named) each

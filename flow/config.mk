@@ -57,9 +57,9 @@ export POST_DETAIL_PLACE_TCL = $(LTM_FLOW)/spares_fix.tcl
 # of the standard cells. Every cell and port lies within 22 um of a group at
 # global placement, which leaves 8 um of the 30 um aim for legalization and
 # later moves: repair moved a scan input buffer 29 um on the first layout
-# with spares (runs/spares_1.rst). The groups nearest the slew-filter
+# with spares (run spares_1). The groups nearest the slew-filter
 # registers carry the gates that the planned change of the solver's rising
-# step maps to (doc/spares.rst).
+# step maps to (spare cell description).
 export SPARE_GROUPS = 50
 export SPARE_SOLVER_GROUPS = 4
 export SPARE_SOLVER_EXTRA = nor 10 nand 3 inv 2

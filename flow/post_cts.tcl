@@ -71,7 +71,7 @@ proc mean_arrival {clock} {
 # gate's inputs, and on the layout of run signoff_5 that was the core reset:
 # from its synchronizer at the die centre through four repair stages to the
 # gate, then 170 um to the pin, about 120 ps after the codes at FF
-# (runs/hold_3.rst). These cells, the register and both synchronizer stages
+# (run hold_3). These cells, the register and both synchronizer stages
 # move to the ls_clk pin once the tree stands, so that the tree itself is
 # built as before; the registers then take the clock one level above the
 # nearest clk_core leaf, the ls_clk register is made the strongest scan flop,
@@ -322,7 +322,7 @@ estimate_parasitics -placement
 # out at 76.3 to 80.2 ps of slew at SS; the pclk net to its only leaf
 # buffer, 132 um away, at 75.8 ps. Only the trunks of clk_core and pclk are
 # split: those of the divided clocks stayed within the aim, and each split
-# moves the arrivals below it (runs/hold_3.rst).
+# moves the arrivals below it (run hold_3).
 set ::trunk_splits 0
 proc split_trunk {net} {
     set block [ord::get_db_block]
@@ -397,7 +397,7 @@ proc split_trunk {net} {
     # The copy's input hangs at the end of a long wire on the net above,
     # which slowed that net's driver and so every branch behind it by about
     # 10 ps at FF, while the far group lost its long wire and came out 3.5 ps
-    # earlier (runs/hold_3.rst). A buffer in front of the copy gives the far
+    # earlier (run hold_3). A buffer in front of the copy gives the far
     # group its share of that delay back.
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $name/A] \
         -buffer_name clkbalance_$name -net_name clkbalance_$name
@@ -408,7 +408,7 @@ proc split_trunk {net} {
 # The split takes the trunks over 60 ps at this estimate, and a trunk to a
 # single load more than 100 um from its driver: the pclk net to its leaf
 # buffer came out at 71.7 ps with the router's extraction where this
-# estimate gave less than 60 (runs/hold_3.rst). The memory feeds hung on the
+# estimate gave less than 60 (run hold_3). The memory feeds hung on the
 # tree above are left as they are.
 proc long_single_load {net} {
     set loads {}
@@ -480,7 +480,7 @@ estimate_parasitics -placement
 # output gate, the register and the core reset synchronizer, so both were
 # placed at the ls_clk pin above. The code registers are then clocked later
 # than their leaves by delay buffers, by up to code_lag ps at the slow
-# corner, which their data inputs can take (runs/hold_3.rst).
+# corner, which their data inputs can take (run hold_3).
 set code_lag 60.0
 set code_registers {}
 foreach path [find_timing_paths -to [get_ports {ls_strobe ls_code_*}] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
@@ -521,7 +521,7 @@ puts [format "clock tree: %d code registers on %d leaves, %d delay buffers, cloc
 # and 162 hold buffers padded the paths. Each gate's clock input gets delay
 # buffers until its earliest register is estimated at least read_lag ps
 # after the latest register it drives, within the crossing aim at SS
-# (runs/hold_3.rst). No other crossing group moves.
+# (run hold_3). No other crossing group moves.
 set read_lag 15.0
 set read_skew_limit 50.0
 proc gate_registers {gate} {
@@ -581,7 +581,7 @@ foreach gate_name {u_hist/u_icg_read/u_cell u_zone/u_icg_read/u_cell} {
 # leaf of the solver's registers gets up to two BUFx4 in front of their
 # clock pins until its earliest register is estimated at least write_lag ps
 # after the latest write register. Their own data inputs can take that
-# delay (33 ps of hold slack at FF, runs/spares_1.rst). A BUFx2 added 38 ps
+# delay (33 ps of hold slack at FF, run spares_1). A BUFx2 added 38 ps
 # at SS on a leaf of 22 registers, but its slew of 61 to 63 ps at TT broke
 # the clock slew limit of 60 ps.
 set write_lag 10.0
@@ -675,7 +675,7 @@ puts [format "clock tree: %d buffers at the pclk root, mean arrival %.1f ps agai
 
 # Lockup latches are left out: the chain order step below places them again,
 # and a buffer set beside one here ended 113 um from it, with 82 ps of slew
-# at TT (runs/spares_1.rst).
+# at TT (run spares_1).
 proc clock_pin {pin} {
     if {[get_property $pin is_port]} { return "" }
     if {[is_memory $pin]} { return "" }
@@ -774,6 +774,6 @@ repair_timing_helper -setup
 # above, the power at TT on the workload came out at 47.87 mW against 47.82 mW
 # in release 1.2, from the added clock buffers and the longer scan links;
 # recovery down to 60 ps of estimated setup slack brought it to 47.80 mW, and
-# down to 40 ps saved no more (runs/hold_3.rst).
+# down to 40 ps saved no more (run hold_3).
 repair_timing -recover_power 100 -setup_margin 60
 detailed_placement

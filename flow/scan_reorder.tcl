@@ -13,13 +13,13 @@ set dbu [$block getDbUnitsPerMicron]
 # across groups no tolerance applies: on the layout of run signoff_5, links
 # between branches of different unit gates whose estimated leads lay within
 # the old 5 ps tolerance were the largest share of the links that needed
-# hold buffers (runs/hold_3.rst).
+# hold buffers (run hold_3).
 set leaf_tolerance 5.0
 
 # group of a leaf behind a unit clock gate: the net at the gate's clock
 # input. A link between gated branches whose gates hang on different nets
 # shares less of the clock path, and the derate on the rest cost such links
-# about 2 ps more hold slack than links within a group (runs/hold_3.rst), so
+# about 2 ps more hold slack than links within a group (run hold_3), so
 # each group's leaves follow each other. Leaves without a unit gate form one
 # group, among which the 5 ps tolerance stays.
 proc reorder_driver_inst {net} {

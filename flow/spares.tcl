@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
 }
 
 # Every bin of the row area is to be reached as well, empty or not, because
-# repair moves buffers into gaps after placement (runs/spares_1.rst).
+# repair moves buffers into gaps after placement (run spares_1).
 for {set column 0} {$column < $columns} {incr column} {
     for {set line 0} {$line < $lines} {incr line} {
         set x [expr {$core_left + ($column + 0.5) * $step}]

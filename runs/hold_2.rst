@@ -19,8 +19,8 @@ ends that already meet the margin unless told otherwise, so the round ended
 at +8.1 ps rather than at its 2 ps margin. Before that round only 913 ends
 lay within 10 ps of failing, and the buffers sat on 913 chains. The curve
 write data (616 buffers from ``clk_quarter`` into ``clk_core`` registers
-behind ``u_curve/u_icg_write``, not ``clk_half`` as runs/eco_1.rst has it),
-the macro inputs (258) and most scan links (373) were such padding. The tool
+behind ``u_curve/u_icg_write``, not ``clk_half`` as the run record eco_1 has
+it), the macro inputs (258) and most scan links (373) were such padding. The tool
 settings now limit the repair to the ends that miss the margin.
 
 H1: in shift every scan flop loads SI, yet the kit's SDFH view keeps an
@@ -176,7 +176,7 @@ Result
 ------
 
 The aim of fewer than 1,500 hold buffers is met with 472, on the layout that
-run signoff_4 signed off (runs/signoff_4.rst).
+run signoff_4 signed off.
 
 Not done: the light-source outputs still take 158 buffers, for the causes
 under H4, and a finer balance of the unit clock gates than one tree level

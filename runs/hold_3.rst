@@ -279,7 +279,7 @@ are estimated 15 ps after the ``clk_quarter`` registers they drive).
      - quarter to core 139
 
 Run hold_3z is the flow of commit e2d991c; its layout is that of the
-sign-off run signoff_6 (``runs/signoff_6.rst``), whose DEF it equals.
+sign-off run signoff_6, whose DEF it equals.
 The power figures come from ``signoff run --only power`` on each layout;
 the other runs were judged by the class table, the ECO's log and the clock
 table with the router's extraction. Runs hold_3ab and hold_3ac show how far

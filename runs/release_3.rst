@@ -36,8 +36,8 @@ scripts after it::
    scan shift, four-state and divider phase simulations: BENCH PASS
 
 The final DEF of this build equals that of signoff_4 byte for byte, so the
-figures of ``runs/signoff_4.rst``, ``doc/timing_groups.rst``,
-``doc/clock_table.rst`` and ``doc/pins.rst`` are those of release 1.1, and
+figures of the run record signoff_4, the timing-group tables,
+the clock table and the pin table are those of release 1.1, and
 the record check held every figure within its band.
 
 .. list-table::

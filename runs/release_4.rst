@@ -29,7 +29,7 @@ release_4)::
 Release 1.2 is therefore not signed off. The one failing item is the mutation
 draw of the gated RTL against the testbench of release 1.0, which is held
 fixed. Its two new survivors change only when a macro is clocked
-(doc/testbench.rst, section Mutation survivors), and the check that would
+(testbench description, section Mutation survivors), and the check that would
 catch them looks at the gate enables inside the design, a test for the
 testbench once it is open. Every other check passed, the control draw
 included (19 of 20).
@@ -48,8 +48,8 @@ The project's scripts after the sign-off in ``make signoff``::
    scan shift, four-state and divider phase simulations: BENCH PASS
 
 The final DEF of this build equals that of signoff_5 byte for byte, so the
-figures of ``runs/signoff_5.rst``, ``doc/timing_groups.rst``,
-``doc/clock_table.rst`` and ``doc/pins.rst`` are those of this candidate, and
+figures of the run record signoff_5, the timing-group tables,
+the clock table and the pin table are those of this candidate, and
 the record check held every figure within its band.
 
 .. list-table::

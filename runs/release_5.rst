@@ -47,8 +47,8 @@ The project's scripts after the sign-off in ``make signoff``::
    scan shift (16 chains), four-state and divider phase simulations: BENCH PASS
 
 The final DEF of this build equals that of signoff_5 byte for byte, so the
-layout figures of ``runs/signoff_5.rst``, ``doc/timing_groups.rst``,
-``doc/clock_table.rst`` and ``doc/pins.rst`` are those of release 1.2, and
+layout figures of the run record signoff_5, the timing-group tables,
+the clock table and the pin table are those of release 1.2, and
 the record check held every figure within its band, so no new record was
 written.
 
@@ -80,7 +80,7 @@ run catches mutant 11.
      - 99.00 %, 97.67 %
      - 99.00 % (1,189 of 1,201), 97.67 % (461 of 472)
 
-Answers of the survivors (``doc/testbench.rst``, section Mutation
+Answers of the survivors (testbench description, section Mutation
 survivors):
 
 - 11, caught: the sign-off's repeat of its run fails first with ``apb:

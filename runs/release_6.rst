@@ -3,10 +3,9 @@ Release 1.3
 
 Release 1.3 is commit 584f33d. It balances the clock at the gated branches
 and recovers the hold buffers that the memory clock gating of release 1.2
-added (``runs/hold_3.rst``), with the RTL of the freeze at d2d7e3c and the
-testbench of release 1.2 unchanged. Its layout is that of run signoff_6
-(``runs/signoff_6.rst``), and its sign-off record (``runs/signoff.csv``)
-was written there.
+added (run hold_3), with the RTL of the freeze at d2d7e3c and the
+testbench of release 1.2 unchanged. Its layout is that of run signoff_6,
+and its sign-off record (``runs/signoff.csv``) was written there.
 
 On a fresh clone of 584f33d, with an empty build folder and the lock copied
 in, ``make signoff`` synthesized the RTL, built the layout to GDS with the

@@ -2,11 +2,10 @@ Release 1.4
 ===========
 
 Release 1.4 is commit be1d83d. It adds 50 spare groups to the base layers
-(``doc/spares.rst``, ``runs/spares_1.rst``) and the metal-only ECO stage,
-tried in run eco_trial_1 (``runs/eco_trial_1.rst``), with the RTL of the
-freeze at d2d7e3c and the testbench of release 1.2 unchanged. Its layout is
-that of run signoff_8 (``runs/signoff_8.rst``), and its sign-off record
-(``runs/signoff.csv``) was written there.
+(Spare cells, run spares_1) and the metal-only ECO stage, tried in run
+eco_trial_1, with the RTL of the freeze at d2d7e3c and the testbench of
+release 1.2 unchanged. Its layout is that of run signoff_8, and its sign-off
+record (``runs/signoff.csv``) was written there.
 
 On a fresh clone of be1d83d, with an empty build folder and the lock copied
 in, ``make signoff`` synthesized the RTL, built the layout to GDS with the
@@ -72,4 +71,4 @@ clean clone of commit 8011c80, which differs from be1d83d in documents only,
 with an empty ``HOME`` in 506 seconds.
 
 Hold buffers by class against release 1.3, and the causes of the classes
-that rose, are in ``runs/signoff_8.rst``.
+that rose, are in the run record signoff_8.

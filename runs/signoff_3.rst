@@ -5,7 +5,7 @@ Run signoff_3 is the sign-off command in both modes at SS, TT and FF on the
 layout built from commit 8480356 with the working tree that the next commit
 holds: the outline derived again at 54%, the root clock muxes as kit cells,
 the scan chains ordered by clock leaf after the tree, and hold repaired only
-in the ECO stage (``runs/eco_1.rst``). It ran with ``--record``, which wrote
+in the ECO stage (run eco_1). It ran with ``--record``, which wrote
 the new figures to ``runs/signoff.csv``. The first sign-off of the new flow
 (same layout but for two fixes) had failed ``electrical``: a 240 um wire from
 the scan input buffer of chain 1 (0.3248 ns of slew at SS against 0.32), and

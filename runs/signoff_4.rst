@@ -6,7 +6,7 @@ layout built from commit ad42063 with the working tree that commit 68a373e
 holds (views and records only): hold repaired only where an end misses the
 5 ps margin, the hold checks on the scan flops' data inputs cut in shift,
 trunk drivers sized for the memory feeds, and release 1.0's synthesized
-netlist (``runs/hold_2.rst``, run7). It ran with ``--record``::
+netlist (run record hold_2, run7). It ran with ``--record``::
 
    PASS  electrical   13 of 13 items passed
    PASS  slack        45 of 45 items passed
@@ -88,7 +88,7 @@ FF -0.6 ps), scan enable check clean, hold buffers 472.
 The power split comes from ``make power-split`` on each run; the memories
 take 71.83 mW in both.
 
-Worst slack by path group, ps (from ``doc/timing_groups.rst`` of each run):
+Worst slack by path group, ps (from the timing-group tables of each run):
 
 .. list-table::
    :header-rows: 1

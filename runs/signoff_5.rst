@@ -26,8 +26,8 @@ testbench of release 1.0 is unchanged::
 
 The mutation item is open on the pending list. The new draw holds two
 mutants that change only when a macro is clocked, which no port shows and no
-test of the fixed testbench can catch (doc/testbench.rst, section Mutation
-survivors). Every other check passes.
+test of the fixed testbench can catch (testbench description, section
+Mutation survivors). Every other check passes.
 
 The project's own scripts on the same layout all pass: floorplan check
 (outline 389.88 x 97.47 um, 4.000:1, utilization 54.4%), SLVT share 2,456 of
@@ -192,7 +192,7 @@ earlier to a later branch loses hold with the spread of those branches. The
 class H5 holds 13 more than the layout before this one, from the ECO's added
 uncertainty at the macro clock pins. The input ports of ``u_input`` take 40
 (38 in release 1.1), now that the ECO times them as the sign-off does
-(``runs/eco_port_hold.rst``). The tree step was not changed for these
+(run eco_port_hold). The tree step was not changed for these
 classes, and the count stays well under the aim of 1,500.
 
 Cells, area and timing

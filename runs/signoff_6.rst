@@ -9,7 +9,7 @@ moves the ``ls_clk`` register, its output gate and the core reset
 synchronizer to the ``ls_clk`` pin, splits the long ``clk_core`` trunk and
 repeats the ``pclk`` trunk, and recovers power after its setup repair. The
 RTL (freeze d2d7e3c) and the testbench of release 1.2 are unchanged. The
-runs that led there are in ``runs/hold_3.rst``; this layout is that of run
+runs that led there are in the run record hold_3; this layout is that of run
 hold_3z::
 
    PASS  slack        45 of 45 items passed, 174 s
@@ -117,7 +117,7 @@ Classes that did not fall, with the measured cause:
   of ``u_input`` against the pixel input budget, which counts from the mean
   ``clk_core`` arrival, within 3 of release 1.2.
 
-How each change acted, from the runs of ``runs/hold_3.rst``:
+How each change acted, from the runs of hold_3:
 
 - Chain order (groups by the net above the gate, no tolerance across
   gates, next group no later than the leaf just taken): SI func 122 to 36.
@@ -141,7 +141,7 @@ How each change acted, from the runs of ``runs/hold_3.rst``:
 Timing by path group
 --------------------
 
-Worst slack by path group, ps (``doc/timing_groups.rst``):
+Worst slack by path group, ps (timing-group tables):
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +240,7 @@ other logic. The total is 3.3 uW under release 1.2's.
 Clock table
 -----------
 
-Sign-off parasitics, ps (``doc/clock_table.rst``):
+Sign-off parasitics, ps (clock table):
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ Sign-off of the layout with spare groups
 ========================================
 
 Run signoff_8 is the sign-off command in both modes at SS, TT and FF, with
-``--record``, on the layout of run spares_1f (``runs/spares_1.rst``), built
+``--record``, on the layout of run spares_1f (run record spares_1), built
 from the flow of commit 815b4ff: 50 spare groups after global placement, a
 delay on the leaves of the solver's curve-write registers, crossing skew
 buffers beside their register, and the lockup latches out of the crossing
@@ -27,7 +27,7 @@ unchanged::
 
 The sign-off before it, run signoff_7 on the layout of spares_1d, failed
 the clock slew limit at TT (82.1 ps at a lockup latch, 116 pins over 60 ps);
-``runs/spares_1.rst`` gives the cause and the change.
+the run record spares_1 gives the cause and the change.
 
 The project's own scripts on the same layout all passed: floorplan check
 (outline 389.88 x 97.47 um, 4.000:1, utilization 54.6%, 9,022 scan flops and
@@ -133,7 +133,7 @@ One class rose by more than ten: core to half, 1 to 40. Its ends are the
 input stage of ``u_zone``, fed by the pixel registers of ``u_input``, which
 the re-placed ``clk_core`` tree clocks 14 to 16 ps earlier at FF on a leaf
 one level nearer the root, while their capture stayed where it was
-(``runs/spares_1.rst``, section Core to half). Quarter to half rose by 13
+(run spares_1, section Core to half). Quarter to half rose by 13
 (3 to 16). Its 16 ends are the read-address registers of ``u_hist``
 (``read_addr``) and ``u_zone`` (``zone_addr``, ``zone_odd``) on
 ``clk_half``, fed by the solver's ``hist_rd_addr`` and ``zone_rd_row``
@@ -148,8 +148,7 @@ to 8.2 ps earlier than in release 1.3 (``hist_rd_addr[1]`` at 144.2 against
 Clock table
 -----------
 
-The clock table (``doc/clock_table.rst``, make clock-table-doc on this
-run's parasitics) is within every limit: clk_core 249.4 to 303.2 ps at SS
-(skew 53.8 ps), clk_half skew 25.0 ps, clk_quarter skew 61.5 ps, crossings
--49.0 to +55.0 ps at SS, and every trunk end within the 70 ps aim (worst
-55.2 ps).
+The clock table (make clock-table-doc on this run's parasitics) is within
+every limit: clk_core 249.4 to 303.2 ps at SS (skew 53.8 ps), clk_half skew
+25.0 ps, clk_quarter skew 61.5 ps, crossings -49.0 to +55.0 ps at SS, and
+every trunk end within the 70 ps aim (worst 55.2 ps).

@@ -173,7 +173,7 @@ Hold buffers by class
 
 Between spares_1b, 1c and 1d only the places of the groups changed, and
 the classes between the domains moved by tens of buffers, as they did in
-release 1.3 (``runs/hold_3.rst``).
+release 1.3 (run hold_3).
 
 Clock slew
 ----------
