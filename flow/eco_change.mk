@@ -36,6 +36,24 @@ eco-synth:
 		|| (tail -20 $(ECO_SYNTH).log; exit 1)
 	@$(SYNTH_SUMMARY) $(ECO_SYNTH).log
 
+# The change's new bench run on release 1.4's RTL, with the copy's testbench
+# and cases: it must fail there, on the codes of a rising step.
+ECO_CASE ?= slew_rise
+ECO_CASE_FAILURE ?= strobe of record 1 carries codes 2000 1500 1198, expected 2001 1501 1198
+ECO_CASE_LOG = $(ECO_DIR)/case_on_base.log
+ECO_CASE_RTL ?= rtl/files.f
+
+.PHONY: eco-case-on-base
+eco-case-on-base:
+	test -f $(ECO_SOURCE)/files.f || { echo "eco-case-on-base needs the copy: make eco-source"; exit 1; }
+	status=0; $(SIM_RUN) $(SIM_MODELS) -f $(ECO_CASE_RTL) $(addprefix $(ECO_SOURCE)/,$(shell grep '^tb/' $(ECO_SOURCE)/tb/files.f)) \
+		--top ltm_tb +test=$(ECO_CASE) +cases=$(ECO_SOURCE)/tests/cases > $(ECO_CASE_LOG) 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || grep -aq "^BENCH PASS" $(ECO_CASE_LOG); then \
+		echo "FAIL eco case: run $(ECO_CASE) passed on the base's RTL"; exit 1; fi; \
+	grep -aq "$(ECO_CASE_FAILURE)" $(ECO_CASE_LOG) \
+		|| { echo "FAIL eco case: run $(ECO_CASE) failed on the base's RTL, but not on the rising step"; grep -a "ERROR" $(ECO_CASE_LOG) | head -3; exit 1; }; \
+	echo "eco case: run $(ECO_CASE) fails on the base's RTL, as it must:"; grep -a "ERROR\|^BENCH" $(ECO_CASE_LOG) | head -1; grep -a "^BENCH" $(ECO_CASE_LOG)
+
 # Join nets: the nets of the rebuilt base that carry the parts of the slew step
 # that the change needs, found by simulation of the level registers' cone and
 # proved by the equivalence checker. The fault copy gives one candidate the
@@ -121,7 +139,8 @@ eco-layout:
 # Own checks on the change's layout: clock table against the base's, the
 # floorplan, SLVT share, hold buffers and causes, scan shift of its netlist,
 # the four-state and divider-phase simulations on the copy's RTL, the spare
-# check with the spares that the patch names, and the nets that changed.
+# check with the spares that the patch names, the slack into the level
+# registers, the nets that changed and the power split.
 ECO_LAYOUT = $(ECO_DIR)/layout
 ECO_SIGNOFF_OUT ?= build/signoff/$(ECO_NAME)
 ECO_CHECKS = $(abspath $(ECO_LAYOUT))/checks
@@ -151,7 +170,10 @@ eco-checks:
 		SCAN_SIM_DIR=$(ECO_LAYOUT)/scan_shift || status=1; \
 	$(SIM_RUN) $(SIM_MODELS) -f $(ECO_SOURCE)/files.f tests/known_outputs_tb.sv --top known_outputs_tb || status=1; \
 	$(SIM_RUN) $(SIM_MODELS) -f $(ECO_SOURCE)/files.f tests/divider_phase_tb.sv --top divider_phase_tb || status=1; \
+	$(MAKE) --no-print-directory eco-case-on-base || status=1; \
 	$(MAKE) --no-print-directory eco-spares-check || status=1; \
+	$(MAKE) --no-print-directory level-slack LEVEL_DEF=$(ECO_LAYOUT)/results/6_final.def \
+		LEVEL_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef LEVEL_RESULT=$(ECO_LAYOUT)/reports/level_slack.tsv || status=1; \
 	$(PYTHON) flow/changed_nets.py $(RESULTS)/6_final.def $(ECO_LAYOUT)/results/6_final.def \
 		$(ECO_LAYOUT)/reports/changed_nets.tsv || status=1; \
 	$(MAKE) --no-print-directory power-split SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) POWER_IN_USE=$(ECO_IN_USE) || status=1; \
