@@ -710,9 +710,13 @@ before the layout change. The findings and their outcomes:
        base.
      - Release run record (checksum); in release 1.5, the ECO's own
        sign-off.
-     - open for release 1.5; release 1.4 records the SHA-256 of the
-       signoff_8 DEF, and ``make eco-metal`` checks it with
-       ``METAL_BASE_SHA256``.
+     - done in release 1.5: ``rtl/``, ``tb/``, ``tests/cases``, the
+       constraints, the base flow and ``signoff/ltm.toml`` are as in
+       release 1.4; the change ``slew_rise`` is an RTL, a test and a metal
+       patch in ``eco/slew_rise/``, applied to a copy, with its own
+       configuration ``signoff/ltm_slew_rise.toml``; ``make eco-layout``
+       starts only from a rebuilt base whose DEF has the SHA-256 of
+       signoff_8 (run signoff_9).
    * - DR30
      - "At least 60 spare gates within 40 um of the solver" counts any
        kind, but the planned slew change needs two wide detects per colour,
@@ -727,3 +731,62 @@ before the layout change. The findings and their outcomes:
        ``make spares-check`` fails on a shortfall.
      - done: the mapping needs 9 inverters, 15 NAND2 and 39 NOR2;
        within 40 um of the registers lie 34, 38 and 66 in signoff_8.
+
+Review of the release 1.5 plan
+------------------------------
+
+The plan for release 1.5, which makes the slew filter's rising step in
+metal on the base of release 1.4, was reviewed. The findings and their
+outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - DR31
+     - The metal-only stage began by clearing ``build/eco/NAME``, so a
+       change whose patched copy and synthesized netlist lie in
+       ``build/eco/slew_rise/`` would lose them before its layout is
+       written, and design, bench, gatesim, coverage, mutants, rtl, size
+       and equiv would fail on every clean build.
+     - serious
+     - The copy goes to ``build/eco/slew_rise/source/``, the layout to
+       ``build/eco/slew_rise/layout/``, and the stage clears only its own
+       folder.
+     - ``make signoff`` on a clean checkout, both configurations SIGNOFF
+       PASS.
+     - done: the stage clears only ``build/eco/slew_rise/layout``; the
+       change's whole sign-off passed every check on the rebuilt base
+       (run signoff_9; ``make signoff`` on a clean checkout in the release
+       run).
+   * - DR32
+     - The spare budget fits only a join at the adder's input (step bit 0,
+       step bits 11 to 1, *d*\ [6:0]). If step bit 0 is not a net, the +1
+       after the adder needs a 12-bit increment a colour, about 300 cells
+       against 177 logic spares within reach.
+     - serious
+     - The join nets are settled first on the rebuilt release 1.4
+       netlist, by name or proof. With no entry point, release 1.5 is an
+       all-layer ECO in the same form, and the spare plan's weakness is
+       listed.
+     - Run record of the join search (nets per colour, their proof); the
+       change's frozen figures.
+     - done: no name survived synthesis, and every join net is proved by
+       the equivalence checker, whose fault copy is refused; step bit 0 is
+       a net in every colour (``_16334_``, ``_16505_``, ``_16045_``) read
+       only by the adder's bit 0 (run joins_1). The change is metal-only:
+       68 spares, cells added, removed, resized and moved 0, 149 nets
+       routed again (run signoff_9).
+
+Three minor findings were taken as they stood: synthesis of the copy reads
+the copy's own file list and not ``rtl/``; the change's configuration is
+run once with ``--record`` before the release run, since the record held
+rows only for ``ltm``; and the new case is written to catch changes of the
+patched slew function, since release 1.4 caught exactly its mutant bar.
+

@@ -633,3 +633,75 @@ found by reasoning and not in the draw: the same inversion at the core root
 mux (``u_clk_rst/u_mux_core/u_cell``) would leave the core domains unclocked
 in capture, where they are held in reset anyway, and the ``shift`` run would
 most likely not show it. It was not simulated.
+
+Run of the change slew_rise
+---------------------------
+
+The metal-only change ``slew_rise`` of release 1.5 brings its bench changes
+as a test patch (``eco/slew_rise/test.patch``), which ``make eco-source``
+applies to the copy in ``build/eco/slew_rise/source``. The testbench in
+``tb/`` stays as it is. The patch gives the model and the bench's own copy
+of the solver step (``solve_record``) the new rule, changes the model's
+unit test (``slew(1000, 1003, 2)`` gives 1001, with the rule's edges at
+shifts 0 to 7), adds the case ``slew_rise`` and the run below. The existing
+cases come out the same from the patched model, because none of them has a
+rise smaller than 2^\ ``SLEW_SHIFT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 45 44
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``slew_rise``
+     - Nine frames of 128 x 32 pixels with 25,000 cycles of blanking. With
+       ``CLIP_COUNT`` = 1 and ``MIN_LEVEL`` = 256 each colour's target is
+       its peak, carried by one pixel a frame. The codes fall from 4095 to
+       (2000, 1500, 1200) at shift 0. Then red and green are held 1 to
+       2\ :sup:`SLEW_SHIFT` - 1 codes below their targets at shifts 1, 2
+       and 7 while blue falls, and green at shift 2 and red at shift 7 sit
+       one frame at their target. A last frame at shift 0 rises by 2048, 2
+       and 4 codes.
+     - Every record replayed and checked: the strobe codes, every output
+       pixel (the global gain follows the red code) and the pixel count.
+
+The run takes 235 us of simulated time (238,912 cycles). Its results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Design
+     - Result
+   * - Release 1.4's RTL (``rtl/``), ``make eco-case-on-base``
+     - ``light source: strobe of record 1 carries codes 2000 1500 1198,
+       expected 2001 1501 1198``, then ``BENCH FAIL``. The target fails
+       where the run passes.
+   * - Patched RTL of the copy, the sign-off's ``bench``
+     - ``BENCH PASS``, with the other eight runs.
+   * - The change's final netlist, the sign-off's ``gatesim``
+     - ``BENCH PASS`` from three random starts and from all ones, as on
+       the copy's synthesized netlist.
+
+The run was written to catch changes of the patched slew function. Each of
+the following, made by hand one at a time in a scratch copy of
+``ltm_solver.v`` and run with ``+test=slew_rise``, fails the run: the
+compare ``==`` made ``!=``; ``target > code`` made ``target < code``,
+``target >= code``, or dropped; ``&&`` made ``||``; the zero constant made
+2, 4, 8 or 2048; the step of 1 made 0, 2 or -1; and the compare made on
+``step[0]``, ``step[10:0]`` or ``step[11:2]``. Two survive, and no run can
+catch them: the compare on ``step[11:0]`` or on ``step[11:1]``. A sweep of
+every code, target and shift (4096 x 4096 x 8) gives the same step for
+both, because the step is never -4096 and a step of 1 is left as it is.
+The hand mutants are not part of the sign-off's draw, and none of the 50
+drawn mutants falls in the slew function, so the run adds no catch to the
+sign-off's figures: 26 of 30 and 19 of 20 on the copy, as on release 1.4.
+Coverage of the copy is 99.002% of lines (1,191 of 1,203) and 97.679% of
+branches (463 of 474), against release 1.4's bars of 99.0% and 97.6%;
+the new branch is taken 12 times and left 105 times.
+
+Weaknesses of the run: the figures clear their bars by the least margin
+(26 of 30 caught, lines and branches by 0.002 and 0.08 points), and the
+bench's own solver step (``solve_record``) takes the new rule, but no run
+makes its step of 1 decide a result.
