@@ -74,8 +74,8 @@ so the router sees them as obstructions that it can neither rip up nor
 move. The touched nets are routed by the global router and the detailed
 router with the base's settings (routing adjustment 0.25, signal layers M2
 to M7, clock layers M4 to M7). The wires are then attached to their nets
-again and the detailed router checks the whole layout without routing
-(``-check_only``), and the stage stops on any violation.
+again and the router checks the whole layout without routing, through the
+hook that ``tools/`` gives, and the stage stops on any violation.
 
 .. list-table::
    :header-rows: 1
