@@ -16,3 +16,20 @@ ltm,setup_slack_ns,0.080998
 ltm,synth_cells,26699
 ltm,timed_endpoints,40509
 ltm,wire_length_um,365379
+ltm-slew_rise,bench_latency_cycles,16
+ltm-slew_rise,bench_pixels_per_cycle,1
+ltm-slew_rise,bench_solve_quarter_cycles,1209
+ltm-slew_rise,cell_area_um2,5631.86
+ltm-slew_rise,core_area_um2,36953.6
+ltm-slew_rise,die_area_um2,38001.6
+ltm-slew_rise,excepted_endpoints,10393
+ltm-slew_rise,exceptions,23
+ltm-slew_rise,hold_slack_ns,0.003403
+ltm-slew_rise,max_delays_ns,5.889
+ltm-slew_rise,period_ns,0.889
+ltm-slew_rise,pixel_rate_gpps,1.12486
+ltm-slew_rise,power_mw,47.7675
+ltm-slew_rise,setup_slack_ns,0.080962
+ltm-slew_rise,synth_cells,26788
+ltm-slew_rise,timed_endpoints,40509
+ltm-slew_rise,wire_length_um,366918

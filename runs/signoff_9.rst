@@ -31,8 +31,10 @@ row for the new configuration::
    SIGNOFF FAIL ltm-slew_rise (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
 
 The same configuration with ``--record -j 8 --out
-build/signoff/slew_rise_rec`` wrote the rows of ``ltm-slew_rise`` into
-``runs/signoff.csv``; its verdict is given below.
+build/signoff/slew_rise_rec`` wrote the 17 rows of ``ltm-slew_rise`` into
+``runs/signoff.csv`` with the same figures, and passed::
+
+   SIGNOFF PASS ltm-slew_rise: 30 passed; not applicable: antenna, levels, faults, record
 
 Frozen figures
 --------------
