@@ -761,10 +761,9 @@ outcomes:
        folder.
      - ``make signoff`` on a clean checkout, both configurations SIGNOFF
        PASS.
-     - done: the stage clears only ``build/eco/slew_rise/layout``; the
-       change's whole sign-off passed every check on the rebuilt base
-       (run signoff_9; ``make signoff`` on a clean checkout in the release
-       run).
+     - done: the stage clears only ``build/eco/slew_rise/layout``;
+       ``make signoff`` on a clean checkout of 1f134ec gave SIGNOFF PASS
+       for both configurations (run release_8).
    * - DR32
      - The spare budget fits only a join at the adder's input (step bit 0,
        step bits 11 to 1, *d*\ [6:0]). If step bit 0 is not a net, the +1

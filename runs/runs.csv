@@ -48,3 +48,4 @@ release_7,2026-12-26,be1d83d,make signoff and signoff run --release from a clean
 joins_1,2026-12-26,8b55d2f,join nets of the slew change on the rebuilt base netlist,,,,,,,60 join nets over three colours; step bit 0 a net in each; proof EQUIVALENT and fault copy NOT-EQUIVALENT; level slack at SS +1806.0 to +1812.8 ps
 slew_rise_1,2026-12-26,8b55d2f + working trees,routing trials of the slew change's metal patch,,,,,,,neighbours free 74 to 4705 violations; held nets with at most 12 spares a group 0 violations and 0 antenna; uncapped patch 106 and the stage stops
 signoff_9,2026-12-26,8b55d2f to d677274,sign-off of the rebuilt base and of the change slew_rise,81.0,0.0,3.4,0,0,5632,base SIGNOFF PASS 30; change 30 passed with record failing for lack of rows and then SIGNOFF PASS 30 with --record; frozen 0 0 0 0 and 149 nets routed again; power 47.767 mW; own scripts clean
+release_8,2026-12-26,1f134ec,make signoff and both configurations with --release from a clean checkout,81.0,0.0,3.4,0,0,5632,make signoff 61 min exit 0: ltm SIGNOFF PASS 30 and ltm-slew_rise SIGNOFF PASS 31; --release PASS for both; both DEFs equal to signoff_9; own scripts and spare check clean
