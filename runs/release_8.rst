@@ -102,4 +102,5 @@ Mutants on the change's copy: 26 of 30 and 19 of 20 control, survivors 0,
 
 ``signoff/pending`` holds no row. The test command (``.ci/run``) passed on
 a clean clone of commit 7d54417, which differs from 1f134ec in the
-sign-off record and documents only, with an empty ``HOME`` in 545 seconds.
+sign-off record and documents only, with an empty ``HOME`` in 545 seconds,
+and on a clean clone of eee00b9, which adds this record, in 605 seconds.
