@@ -10,7 +10,6 @@ include formal/formal.mk
 include flow/shares.mk
 include flow/spares.mk
 include flow/spares_check.mk
-include flow/eco_change.mk
 
 .DEFAULT_GOAL := all
 
@@ -30,19 +29,31 @@ model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/make_cases.py --check
 
-# testbench and mutants under the sign-off command
-bench:
-	$(SIGNOFF) run signoff/ltm.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+# testbench and mutants under the sign-off command, at both grades
+bench: grade-design-check
+	$(SIGNOFF) run signoff/ltm_1250.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench_1250
+	$(SIGNOFF) run signoff/ltm.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-# constraints and taps of the placed design
+# the speed grade's design file is the block's with clk_core at 0.800 ns
+GRADE_DESIGN = designs/ltm_1250.json
+.PHONY: grade-design grade-design-check
+grade-design:
+	$(PYTHON) flow/grade_design.py design.json 0.800 $(GRADE_DESIGN)
+grade-design-check:
+	$(PYTHON) flow/grade_design.py design.json 0.800 $(GRADE_DESIGN) --check
+
+# constraints and taps of the placed design, at the speed grade it is laid out for
 signoff-early:
-	$(SIGNOFF) run signoff/ltm.toml --early build/ltm/placed.def -j $(SIGNOFF_CORES) --out build/signoff/early
+	$(SIGNOFF) run signoff/ltm_1250.toml --early build/ltm/placed.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# every landing: bench with mutants and coverage, the flow to placement with
-# its checks, equivalence and scan shift of the placed netlist, the early
+# every landing: the speed grade's design file, bench at both grades with
+# mutants and coverage at the speed grade, the flow to placement with its
+# checks, equivalence and scan shift of the placed netlist, the early
 # sign-off, and the spare mapping and spare check on the placed layout
 ci:
-	$(SIGNOFF) run signoff/ltm.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci
+	$(MAKE) grade-design-check
+	$(SIGNOFF) run signoff/ltm_1250.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_1250
+	$(SIGNOFF) run signoff/ltm.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci
 	$(MAKE) flow-ci
 	$(MAKE) place
 	$(MAKE) floorplan-check
@@ -60,14 +71,14 @@ ci:
 	$(MAKE) spares-check-fault SPARES_DEF=$(BUILD_DIR)/placed.def
 
 # From a clean checkout to GDS and the hand-off views, then the sign-off
-# command and the project's own scripts, first on the base and then on the
-# metal-only change of the slew filter's rising step. Every step runs even
-# after a failure, and the target fails if any step failed. The clock table
-# reads the sign-off's parasitics.
+# command at both grades on the one layout, and the project's own scripts.
+# Every step runs even after a failure, and the target fails if any step
+# failed. The clock table reads the sign-off's parasitics.
 signoff:
 	$(MAKE) final
 	$(MAKE) handoff
 	status=0; \
+	$(SIGNOFF) run signoff/ltm_1250.toml -j 8 --out $(SIGNOFF_OUT_1250) || status=1; \
 	$(SIGNOFF) run signoff/ltm.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) hold-causes || status=1; \
@@ -78,7 +89,6 @@ signoff:
 	$(MAKE) spare-map-sim || status=1; \
 	$(MAKE) spares-check || status=1; \
 	$(MAKE) spares-check-fault || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # requirement 11: divided clocks in phase after reset and after shift

@@ -70,7 +70,8 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=shift",
-      "+test=status"
+      "+test=status",
+      "+test=slew_rise"
     ]
   },
   "spec": "doc/spec.rst",

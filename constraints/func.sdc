@@ -10,8 +10,19 @@ set_case_analysis 0 [get_ports scan_clk]
 # the scan inputs reach only SI pins and are held low outside shift
 set_case_analysis 0 [get_ports scan_in*]
 
+# the core period in ps, the constraints' one parameter: 889 at the block's
+# grade (1.125 GHz) and 800 at the speed grade (1.25 GHz). Each sign-off
+# configuration sets it through its modes' variables, and the flow through its
+# environment. The divided clocks, ls_clk and every bound given in core
+# periods follow from it; uncertainties and port delays are the chip's
+# figures and stay at both grades.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set: 889 for the block's grade, 800 for the speed grade"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # clk_core
-create_clock -name clk_core -period 889 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # clk_half and clk_quarter
 # the divider gates pass a pulse of half a core period every second core cycle
@@ -75,23 +86,23 @@ set_output_delay {*}$apb_reference -min 0 $apb_outputs
 # resets
 # rst_n and presetn are asserted asynchronously and reach only the reset
 # synchronizers, so one core period bounds them
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # their release is resolved by the synchronizers
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # scan outputs
 # scan_out carries the last flop of each chain, which nothing outside reads in
 # functional mode, so one core period bounds it
-set_max_delay 889 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
 # likewise no hold requirement
 set_false_path -hold -to [get_ports scan_out*]
 
 # pclk crossings
 # configuration and status cross by toggle handshakes through two-stage
 # synchronizers, and the qualified data must settle within one core period
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks {clk_core clk_half clk_quarter}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks {clk_core clk_half clk_quarter}]
 # the same bound towards the register file
-set_max_delay 889 -ignore_clock_latency -from [get_clocks {clk_core clk_half clk_quarter}] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk_core clk_half clk_quarter}] -to [get_clocks pclk]
 # the handshakes hold the data until the far side has taken it
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks {clk_core clk_half clk_quarter}]
 # likewise for status towards the register file

@@ -1,6 +1,10 @@
 include tools/tools.mk
 
 BUILD_DIR ?= build/ltm
+# The core period in ps that the layout is constrained at: the speed grade's.
+# It is the constraints' one parameter; the block's grade (889) is judged on
+# the same layout by its own sign-off configuration and clock table.
+export CORE_PERIOD_PS ?= 800
 ZONE_COLS ?= 32
 NUM_CORES ?= 8
 
@@ -31,7 +35,7 @@ RTL_FILES = $(shell cat rtl/files.f 2>/dev/null)
 .PHONY: synth floorplan place cts route final flow-ci floorplan-check picture picture-routed equiv clean-layout
 
 # synthesis
-$(SYNTH_DIR)/ltm.v: $(RTL_FILES) rtl/files.f constraints/func.sdc tools/synth.tcl
+$(SYNTH_DIR)/ltm.v: $(RTL_FILES) rtl/files.f constraints/func.sdc tools/synth.tcl flow/flow.mk
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD) $(SYNTH_DIR) $(ZONE_COLS) rtl/files.f constraints/func.sdc > $(SYNTH_DIR).log 2>&1 || (tail -20 $(SYNTH_DIR).log; exit 1)
 	@$(SYNTH_SUMMARY) $(SYNTH_DIR).log
@@ -47,7 +51,7 @@ synth: $(RESULTS)/1_2_yosys.v
 
 # The flow does not follow its hooks, so a change of a hook or setting
 # starts the layout again from the floorplan.
-$(RESULTS)/settings.stamp: $(wildcard flow/*.tcl) flow/config.mk constraints/func.sdc
+$(RESULTS)/settings.stamp: $(wildcard flow/*.tcl) flow/config.mk flow/flow.mk constraints/func.sdc
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/2_1_floorplan.odb
 	touch $@

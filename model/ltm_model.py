@@ -208,7 +208,10 @@ def current_target(peak, level, min_level):
 
 
 def slew(current, target, shift):
-    return current + ((target - current) >> shift)
+    step = (target - current) >> shift
+    if step == 0 and target > current:
+        step = 1
+    return current + step
 
 
 def global_gain(currents, gain_max):

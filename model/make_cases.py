@@ -369,11 +369,47 @@ def case_preset(zone_cols):
     return records
 
 
+def peak_frame(regs, peaks, seed):
+    config = ltm.Config.from_registers(regs)
+    rng = random.Random(seed)
+    lines = [[tuple(rng.randint(0, 900) for _ in range(3)) for _ in range(config.width)]
+             for _ in range(config.height)]
+    lines[rng.randrange(config.height)][rng.randrange(config.width)] = peaks
+    return lines
+
+
+def case_slew_rise(zone_cols):
+    # With CLIP_COUNT = 1 the white level lies above the brightest pixel, and
+    # MIN_LEVEL lies below every peak, so each target is its color's peak.
+    # Red and green rise by less than 2^SLEW_SHIFT while blue falls. At shift 7
+    # red starts 127 codes short and its target is then brought down, so the
+    # rise ends within the case. The last frame rises by 2048, 2 and 4 codes
+    # at shift 0.
+    plan = (
+        (0, (2000, 1500, 1200)),
+        (1, (2001, 1501, 1197)),
+        (2, (2004, 1503, 1190)),
+        (2, (2004, 1503, 1190)),
+        (2, (2004, 1503, 1190)),
+        (7, (2131, 1506, 1180)),
+        (7, (2006, 1506, 1180)),
+        (7, (2006, 1506, 1180)),
+        (0, (4054, 1508, 1194)),
+    )
+    records = []
+    for n, (shift, peaks) in enumerate(plan):
+        regs = small_grid(zone_cols, min_level=256, clip_count=1, gain_max=16383, slew_shift=shift)
+        lines = peak_frame(regs, peaks, seed=41 + n)
+        records.append(Record(regs, serialize(lines, CONFIG_GAP if n == 0 else BLANK)))
+    return records
+
+
 CASES = {
     "workload": case_workload,
     "frames": case_frames,
     "reset": case_reset,
     "preset": case_preset,
+    "slew_rise": case_slew_rise,
 }
 
 

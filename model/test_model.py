@@ -74,10 +74,46 @@ class Solver(unittest.TestCase):
 
     def test_slew(self):
         self.assertEqual(ltm.slew(4095, 3000, 1), 3547)
-        self.assertEqual(ltm.slew(1000, 1003, 2), 1000)
+        self.assertEqual(ltm.slew(1000, 1003, 2), 1001)
         self.assertEqual(ltm.slew(1003, 1000, 2), 1002)
         self.assertEqual(ltm.slew(1024, 256, 3), 928)
         self.assertEqual(ltm.slew(4095, 512, 0), 512)
+
+    def test_slew_rise(self):
+        # rises below 2^shift step by one code
+        for shift in (1, 2, 3, 5, 7):
+            top = (1 << shift) - 1
+            self.assertEqual(ltm.slew(1000, 1001, shift), 1001)
+            self.assertEqual(ltm.slew(1000, 1000 + top, shift), 1001)
+            self.assertEqual(ltm.slew(0, top, shift), 1)
+            self.assertEqual(ltm.slew(4095 - top, 4095, shift), 4096 - top)
+            self.assertEqual(ltm.slew(1000, 1000 + (1 << shift), shift), 1001)
+            self.assertEqual(ltm.slew(1000, 1000 + 2 * (1 << shift), shift), 1002)
+
+        # shift 0, falling and equal codes as before
+        self.assertEqual(ltm.slew(1000, 1001, 0), 1001)
+        self.assertEqual(ltm.slew(1000, 3048, 0), 3048)
+        self.assertEqual(ltm.slew(0, 4095, 0), 4095)
+        for shift in range(8):
+            self.assertEqual(ltm.slew(1000, 1000, shift), 1000)
+            self.assertEqual(ltm.slew(0, 0, shift), 0)
+            self.assertEqual(ltm.slew(4095, 4095, shift), 4095)
+            self.assertEqual(ltm.slew(1001, 1000, shift), 1000)
+            self.assertEqual(ltm.slew(1000 + (1 << shift), 1000, shift), 1000 + (1 << shift) - 1)
+        self.assertEqual(ltm.slew(4095, 0, 0), 0)
+        self.assertEqual(ltm.slew(4095, 0, 7), 4063)
+        self.assertEqual(ltm.slew(1127, 1000, 7), 1126)
+        self.assertEqual(ltm.slew(1000, 1127, 7), 1001)
+        self.assertEqual(ltm.slew(1000, 1128, 7), 1001)
+        self.assertEqual(ltm.slew(1000, 1256, 7), 1002)
+
+    def test_slew_reaches_target(self):
+        for shift in range(8):
+            for start, target in ((1000, 1001), (1000, 1000 + (1 << shift) - 1), (1000, 1300), (300, 0)):
+                current = start
+                for _ in range(abs(target - start)):
+                    current = ltm.slew(current, target, shift)
+                self.assertEqual(current, target)
 
     def test_targets_and_gain(self):
         self.assertEqual(ltm.current_target(3890, 3872, 512), 3872)

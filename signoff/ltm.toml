@@ -1,5 +1,7 @@
 include = "signoff/ltm.limits.toml"
 design = "design.json"
+# the block's grade: clk_core at 1.125 GHz, on the layout closed at the speed
+# grade's 800 ps (signoff/ltm_1250.toml names the same files)
 
 [files]
 synth = "build/ltm/results/1_2_yosys.v"
@@ -17,10 +19,12 @@ built = "build/ltm/handoff/ltm.lef"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "889" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "889" }
 
 [[macro]]
 name = "fakeram7_64x256"

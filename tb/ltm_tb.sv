@@ -845,6 +845,8 @@ module ltm_tb;
         target = record_word(n, 5)[27:16];
       step = $signed({1'b0, target}) - $signed({1'b0, code[c]});
       step = step >>> record_word(n, 8)[18:16];
+      if (step == 13'sd0 && target > code[c])
+        step = 13'sd1;
       code[c] = code[c] + 12'(step);
       if (int'(code[c]) > largest)
         largest = int'(code[c]);
@@ -905,6 +907,14 @@ module ltm_tb;
     $display("FIGURE solve_quarter_cycles %0d", ls.solve_quarter_max);
     if (latency_min != latency_max)
       fail($sformatf("latency varies from %0d to %0d core cycles", latency_min, latency_max));
+  endtask
+
+  // every strobe and every checked record carries the codes of the case
+  task automatic test_slew_rise();
+    load_case("slew_rise");
+    replay_case();
+    if (outputs != int'(case_info[4]))
+      fail($sformatf("%0d output pixels, case expects %0d", outputs, case_info[4]));
   endtask
 
   task automatic test_frames();
@@ -1716,6 +1726,7 @@ module ltm_tb;
       "reset_both": watchdog_us = 300;
       "shift":      watchdog_us = 100;
       "status":     watchdog_us = 250;
+      "slew_rise":  watchdog_us = 300;
       default:      watchdog_us = 10;
     endcase
     repeat (watchdog_us) #1000.0;
@@ -1738,6 +1749,7 @@ module ltm_tb;
       "reset_both": test_reset_both();
       "shift":      test_shift();
       "status":     test_status();
+      "slew_rise":  test_slew_rise();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -1,51 +1,33 @@
-include = "signoff/ltm.limits.toml"
-name = "ltm-slew_rise"
-design = "build/eco/slew_rise/source/design.json"
+include = "signoff/ltm_1250.limits.toml"
+name = "ltm_1250"
+# the speed grade: clk_core at 1.25 GHz. Its design file is the block's with
+# clk_core at 0.800 ns (flow/grade_design.py), so the bench, the gate
+# simulation and the workload behind power and IR run at 800 ps. The layout
+# and its views are those of signoff/ltm.toml.
+design = "designs/ltm_1250.json"
 
 [files]
-synth = "build/eco/slew_rise/synth/ltm.v"
-def = "build/eco/slew_rise/layout/results/6_final.def"
-gds = "build/eco/slew_rise/layout/results/6_final.gds"
-
-[frozen]
-start = "build/ltm/results/6_final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "metal-only change on the rebuilt base of release 1.4: the slew filter's rising step is built from spare cells joined in the metal and via layers, and no cell is added, removed, resized or moved"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
+synth = "build/ltm/results/1_2_yosys.v"
+def = "build/ltm/results/6_final.def"
+gds = "build/ltm/results/6_final.gds"
 
 [[rebuilt]]
-committed = "views/slew_rise/*.lib"
-built = "build/eco/slew_rise/layout/handoff/*.lib"
+committed = "views/*.lib"
+built = "build/ltm/handoff/*.lib"
 
 [[rebuilt]]
-committed = "views/slew_rise/ltm.lef"
-built = "build/eco/slew_rise/layout/handoff/ltm.lef"
+committed = "views/ltm.lef"
+built = "build/ltm/handoff/ltm.lef"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "800" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "800" }
 
 [[macro]]
 name = "fakeram7_64x256"
