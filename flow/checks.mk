@@ -16,6 +16,8 @@ CLOCK_TRUNK_SLEW_AIM_PS ?= 70
 # a corner, so it runs after the sign-off. Left empty, they are estimated
 # from placement.
 SIGNOFF_OUT ?= $(dir $(abspath $(BUILD_DIR)))signoff/final
+# the speed grade's sign-off of the same layout
+SIGNOFF_OUT_1250 ?= $(dir $(abspath $(BUILD_DIR)))signoff/final_1250
 CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 CLOCK_SDC_DIR ?= constraints
 CLOCK_IDEAL ?= 0
@@ -31,7 +33,7 @@ CLOCK_JUDGE = $(PYTHON) flow/clock_table.py --core-limit $(CLOCK_CORE_LIMIT_PS) 
 # measured, for example CLOCK_RUN=release_2.
 CLOCK_RUN ?=
 CLOCK_DOC ?= doc/clock_table.rst
-ifneq ($(filter clock-table-doc,$(MAKECMDGOALS)),)
+ifneq ($(filter clock-table-doc clock-tables-doc,$(MAKECMDGOALS)),)
 ifeq ($(CLOCK_RUN),)
 $(error clock-table-doc needs CLOCK_RUN, the run whose clock table it writes)
 endif
@@ -67,7 +69,23 @@ SCAN_ENABLE_FAULT_ODB = $(CHECKS_DIR)/scan_enable_fault.odb
 .PHONY: own-checks own-checks-placed clock-measure clock-table clock-table-doc pin-table pin-places timing-groups power-split slvt-share outline-check \
 	hold-buffers hold-causes scan-enable-check scan-enable-check-fault
 
-own-checks: outline-check slvt-share clock-table scan-enable-check gate-enable-proof curve-kept-proof
+own-checks: outline-check slvt-share clock-tables scan-enable-check gate-enable-proof curve-kept-proof
+
+# The clock table at both grades, each on the parasitics of its own sign-off
+# and with its own period: 800 ps (the speed grade) and 889 ps (the block's).
+.PHONY: clock-tables clock-tables-doc
+clock-tables:
+	status=0; \
+	$(MAKE) --no-print-directory clock-table CORE_PERIOD_PS=800 CLOCK_SPEF_DIR=$(SIGNOFF_OUT_1250)/parasitics \
+		CLOCK_WORK=$(CHECKS_DIR)/clock_table_800 CLOCK_REPORT=$(REPORTS)/clock_table_800.rst || status=1; \
+	$(MAKE) --no-print-directory clock-table CORE_PERIOD_PS=889 CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+		CLOCK_WORK=$(CHECKS_DIR)/clock_table_889 CLOCK_REPORT=$(REPORTS)/clock_table_889.rst || status=1; \
+	exit $$status
+clock-tables-doc:
+	$(MAKE) --no-print-directory clock-table-doc CORE_PERIOD_PS=800 CLOCK_SPEF_DIR=$(SIGNOFF_OUT_1250)/parasitics \
+		CLOCK_WORK=$(CHECKS_DIR)/clock_table_800 CLOCK_DOC=doc/clock_table.rst CLOCK_RUN=$(CLOCK_RUN)
+	$(MAKE) --no-print-directory clock-table-doc CORE_PERIOD_PS=889 CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+		CLOCK_WORK=$(CHECKS_DIR)/clock_table_889 CLOCK_DOC=doc/clock_table_889.rst CLOCK_RUN=$(CLOCK_RUN)
 
 # before routing: the placed design with ideal clocks
 own-checks-placed: CHECK_DEF = $(BUILD_DIR)/placed.def
@@ -183,3 +201,19 @@ scan-enable-check-fault:
 			|| { echo "FAIL scan enable fault: the check failed, but not on $(SCAN_ENABLE_FAULT_CELL) ($$kind)"; exit 1; }; \
 		echo "scan enable fault: the check fails on the faulty copy ($$kind)"; \
 	done
+
+# Worst setup path of each end at SS, sorted by class, with a slack histogram
+# per class (flow/path_classes.tcl). On the placed layout with the placement
+# estimate; with CLASS_SPEF on an extracted layout. The period is the flow's
+# CORE_PERIOD_PS.
+CLASS_DESIGN ?= $(RESULTS)/3_place.odb
+CLASS_SPEF ?=
+CLASS_DIR ?= $(REPORTS)/path_classes
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(CLASS_DIR)
+	LAYOUT_DESIGN=$(abspath $(CLASS_DESIGN)) LAYOUT_SDC=constraints/func.sdc CLASS_SPEF=$(CLASS_SPEF) \
+		CLASS_TABLE=$(abspath $(CLASS_DIR))/paths.tsv CLASS_REPORT=$(abspath $(CLASS_DIR))/classes.rpt \
+		$(LAYOUT_CMD) flow/path_classes.tcl > $(CLASS_DIR)/path_classes.log 2>&1 \
+		|| { tail -5 $(CLASS_DIR)/path_classes.log; exit 1; }
+	cat $(CLASS_DIR)/classes.rpt
