@@ -4,6 +4,13 @@ HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = SS FF
 HANDOFF_MODES = func shift
+# the core periods in ps of the two grades, each with its own constraints:
+# 800 for the speed grade (1.25 GHz), 889 for the block's grade (1.125 GHz).
+# The timing models are written at the speed grade, which the layout is
+# closed at; their arcs do not follow the period.
+HANDOFF_GRADES = 800 889
+HANDOFF_MODEL_PERIOD = 800
+grade_name = $(if $(filter 800,$(1)),speed grade with clk_core at 1.25 GHz,block's grade with clk_core at 1.125 GHz)
 HANDOFF_CLOCK_PORTS = clk_core pclk scan_clk
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_LEFS = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -14,7 +21,7 @@ HANDOFF_LEFS = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ltm_$(mode)_$(corner).lib))
 HANDOFF_FILES = $(HANDOFF_DIR)/ltm.gds $(HANDOFF_DIR)/ltm.v $(HANDOFF_DIR)/ltm_physical.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ltm_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ltm_$(mode).sdc) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/ltm_$(mode)_$(grade).sdc)) \
 	$(HANDOFF_DIR)/ltm.lef $(HANDOFF_LIBS)
 
 .PHONY: handoff views liberty-check
@@ -62,14 +69,17 @@ $(HANDOFF_WORK)/references_%.tsv $(HANDOFF_WORK)/inputs_%.txt: constraints/%.sdc
 
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/references_$(mode).tsv $(HANDOFF_WORK)/inputs_$(mode).txt)
 
-$(HANDOFF_DIR)/ltm_%.sdc: constraints/%.sdc $(HANDOFF_WORK)/references_%.tsv flow/handoff_sdc.py
-	$(PYTHON) flow/handoff_sdc.py --source $< --references $(HANDOFF_WORK)/references_$*.tsv \
-		--target handoff --output $@
+define handoff_sdc_rule
+$$(HANDOFF_DIR)/ltm_%_$(1).sdc: constraints/%.sdc $$(HANDOFF_WORK)/references_%.tsv flow/handoff_sdc.py
+	$$(PYTHON) flow/handoff_sdc.py --source $$< --references $$(HANDOFF_WORK)/references_$$*.tsv \
+		--period-ps $(1) --grade "$(call grade_name,$(1))" --target handoff --output $$@
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_sdc_rule,$(grade))))
 
 $(HANDOFF_WORK)/model_%.sdc: constraints/%.sdc $(HANDOFF_WORK)/references_%.tsv $(HANDOFF_WORK)/inputs_%.txt flow/handoff_sdc.py
 	$(PYTHON) flow/handoff_sdc.py --source $< --references $(HANDOFF_WORK)/references_$*.tsv \
 		--inputs $(HANDOFF_WORK)/inputs_$*.txt --clock-ports $(HANDOFF_CLOCK_PORTS) \
-		--target handoff --output $@
+		--period-ps $(HANDOFF_MODEL_PERIOD) --target handoff --output $@
 
 # abstract, with obstructions on the routing layers and the M8 straps
 $(HANDOFF_DIR)/ltm.lef: $(HANDOFF_WORK)/abstract.lef $(RESULTS)/6_final.def flow/handoff_lef.py
@@ -98,7 +108,7 @@ views: $(HANDOFF_DIR)/ltm.lef $(HANDOFF_LIBS)
 
 # Liberty check: the ports timed through the model in a top and flat, at SS
 # and FF in func. LIBERTY_CHECK_MODEL=bad times models written from
-# ltm_func.sdc, with the driving cell left on the clock ports. The router's
+# ltm_func_800.sdc, with the driving cell left on the clock ports. The router's
 # writer leaves that driver out, so the models only go wrong, and the check
 # fails, with LIBERTY_CHECK_WRITER='$(OPEN_LAYOUT_CMD)' as well.
 LIBERTY_CHECK_CORNERS = SS FF
@@ -108,16 +118,16 @@ LIBERTY_CHECK_WRITER ?= $(LAYOUT_CMD)
 LIBERTY_CHECK_WORK = $(HANDOFF_WORK)/liberty_check_$(LIBERTY_CHECK_MODEL)
 LIBERTY_CHECK_REPORT = $(HANDOFF_DIR)/liberty_check$(if $(filter bad,$(LIBERTY_CHECK_MODEL)),_bad).rpt
 
-liberty-check: $(HANDOFF_DIR)/ltm.v $(HANDOFF_DIR)/ltm_func.sdc $(HANDOFF_DIR)/ltm.lef \
+liberty-check: $(HANDOFF_DIR)/ltm.v $(HANDOFF_DIR)/ltm_func_800.sdc $(HANDOFF_DIR)/ltm.lef \
 		$(foreach corner,$(LIBERTY_CHECK_CORNERS),$(HANDOFF_DIR)/ltm_$(corner).spef $(HANDOFF_DIR)/ltm_func_$(corner).lib)
 	rm -rf $(LIBERTY_CHECK_WORK) && mkdir -p $(LIBERTY_CHECK_WORK)
-	$(PYTHON) flow/liberty_check.py flat-sdc --source $(HANDOFF_DIR)/ltm_func.sdc --output $(LIBERTY_CHECK_WORK)/flat.sdc
+	$(PYTHON) flow/liberty_check.py flat-sdc --source $(HANDOFF_DIR)/ltm_func_800.sdc --output $(LIBERTY_CHECK_WORK)/flat.sdc
 	set -e; work=$(abspath $(LIBERTY_CHECK_WORK)); for corner in $(LIBERTY_CHECK_CORNERS); do \
 		model=$(abspath $(HANDOFF_DIR))/ltm_func_$$corner.lib; \
 		if [ "$(LIBERTY_CHECK_MODEL)" = bad ]; then \
 			model=$$work/bad_func_$$corner.lib; \
 			HANDOFF_CORNERS=$$corner HANDOFF_WORK=$$work/$$corner LAYOUT_DESIGN=$(abspath $(HANDOFF_DIR))/ltm.v \
-			HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/ltm_$$corner.spef HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/ltm_func.sdc \
+			HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/ltm_$$corner.spef HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/ltm_func_800.sdc \
 			HANDOFF_LIBRARY=ltm_func_$$corner HANDOFF_MODEL=$$model \
 				$(LIBERTY_CHECK_WRITER) flow/handoff_model.tcl > $$work/bad_$$corner.log 2>&1 \
 				|| { tail -5 $$work/bad_$$corner.log; echo "FAIL liberty check: no model at $$corner"; exit 1; }; \
