@@ -770,10 +770,14 @@ set ::clock_tree_built 1
 read_sdc $::env(LTM_SDC)
 # Setup only: hold is repaired in the ECO stage, one corner at a time.
 repair_timing_helper -setup
-# Power recovery on the paths with setup slack to spare. With the steps
-# above, the power at TT on the workload came out at 47.87 mW against 47.82 mW
-# in release 1.2, from the added clock buffers and the longer scan links;
-# recovery down to 60 ps of estimated setup slack brought it to 47.80 mW, and
-# down to 40 ps saved no more (run hold_3).
-repair_timing -recover_power 100 -setup_margin 60
+# Power recovery on the paths with setup slack to spare. On the layout of the
+# block's grade, constrained at 889 ps, recovery down to 60 ps of estimated
+# setup slack brought the power at TT from 47.87 to 47.80 mW (run hold_3),
+# and that layout's sign-off read +81 ps at SS against the 60 ps estimate
+# (run signoff_8). Release 1.6 is constrained at 800 ps, where the aim is
+# +20 ps at SS and the block's grade needs +60 ps at 889 ps, which any path
+# with 0 ps or more at 800 ps has (its period is 89 ps longer). The margin
+# is the aim plus 20 ps, the largest gap seen between this estimate and the
+# sign-off, in case the gap turns the other way at the faster clock.
+repair_timing -recover_power 100 -setup_margin 40
 detailed_placement
