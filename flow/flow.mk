@@ -85,8 +85,11 @@ ECO_ROUNDS = func:FF:hold shift:FF:hold func:SS:hold shift:SS:hold func:SS:setup
 ECO_WORK = $(abspath $(BUILD_DIR))/eco
 # margins of the ECO's own repair against the sign-off's extraction: hold in
 # ps, slew and capacitance in percent of their limits. Ends that the ECO left
-# at +3.1 ps came out at +0.5 ps in the sign-off (run hold_2).
-ECO_HOLD_MARGIN ?= 5
+# at +3.1 ps came out at +0.5 ps in the sign-off (run hold_2). On the 800 ps
+# layout a margin of 5 ps left the solver's status words into u_regs and the
+# light-source codes at +0.4 to +0.5 ps at FF in the sign-off; 8 ps left
+# +2.6 ps for 156 more buffers (run grade_2).
+ECO_HOLD_MARGIN ?= 8
 ECO_DESIGN_MARGIN ?= 10
 # uncertainty at the macro clock pins in the hold rounds: the constraints'
 # 27 ps for setup and 8 ps for hold, with 4 ps more for hold against the

@@ -10,11 +10,15 @@
 #   CLASS_ENDS     ends to read (default 20000)   CLASS_SPEF  optional, else placement estimate
 set design_file $::env(LAYOUT_DESIGN)
 set sdc_file $::env(LAYOUT_SDC)
+set extracted [expr {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""}]
+# on a layout with its tree, port budgets count from the tree's mean arrival
+if {$extracted} { set ::clock_tree_built 1 }
 source [file dirname [info script]]/load.tcl
 
-if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
+if {$extracted} {
     read_spef $::env(CLASS_SPEF)
-    set parasitics "extracted ($::env(CLASS_SPEF))"
+    set_propagated_clock [all_clocks]
+    set parasitics "extracted parasitics, propagated clocks"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"
