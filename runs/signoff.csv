@@ -33,3 +33,20 @@ ltm-slew_rise,setup_slack_ns,0.080962
 ltm-slew_rise,synth_cells,26788
 ltm-slew_rise,timed_endpoints,40509
 ltm-slew_rise,wire_length_um,366918
+ltm_1250,bench_latency_cycles,16
+ltm_1250,bench_pixels_per_cycle,1
+ltm_1250,bench_solve_quarter_cycles,1209
+ltm_1250,cell_area_um2,5678.87
+ltm_1250,core_area_um2,36953.6
+ltm_1250,die_area_um2,38001.6
+ltm_1250,excepted_endpoints,10393
+ltm_1250,exceptions,23
+ltm_1250,hold_slack_ns,0.002567
+ltm_1250,max_delays_ns,5.8
+ltm_1250,period_ns,0.8
+ltm_1250,pixel_rate_gpps,1.25
+ltm_1250,power_mw,52.948
+ltm_1250,setup_slack_ns,0.061689
+ltm_1250,synth_cells,27274
+ltm_1250,timed_endpoints,40509
+ltm_1250,wire_length_um,365243
