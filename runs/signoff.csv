@@ -2,20 +2,20 @@ name,figure,value
 ltm,bench_latency_cycles,16
 ltm,bench_pixels_per_cycle,1
 ltm,bench_solve_quarter_cycles,1209
-ltm,cell_area_um2,5631.86
+ltm,cell_area_um2,5678.87
 ltm,core_area_um2,36953.6
 ltm,die_area_um2,38001.6
 ltm,excepted_endpoints,10393
 ltm,exceptions,23
-ltm,hold_slack_ns,0.003403
+ltm,hold_slack_ns,0.002567
 ltm,max_delays_ns,5.889
 ltm,period_ns,0.889
 ltm,pixel_rate_gpps,1.12486
-ltm,power_mw,47.7673
-ltm,setup_slack_ns,0.080998
-ltm,synth_cells,26699
+ltm,power_mw,47.7614
+ltm,setup_slack_ns,0.150688
+ltm,synth_cells,27274
 ltm,timed_endpoints,40509
-ltm,wire_length_um,365379
+ltm,wire_length_um,365243
 ltm-slew_rise,bench_latency_cycles,16
 ltm-slew_rise,bench_pixels_per_cycle,1
 ltm-slew_rise,bench_solve_quarter_cycles,1209
