@@ -32,6 +32,7 @@ CLOCK_JUDGE = $(PYTHON) flow/clock_table.py --core-limit $(CLOCK_CORE_LIMIT_PS) 
 # The committed clock table names the run whose layout and parasitics it
 # measured, for example CLOCK_RUN=release_2.
 CLOCK_RUN ?=
+CLOCK_GRADE ?=
 CLOCK_DOC ?= doc/clock_table.rst
 ifneq ($(filter clock-table-doc clock-tables-doc,$(MAKECMDGOALS)),)
 ifeq ($(CLOCK_RUN),)
@@ -48,6 +49,7 @@ PIN_DOC ?= doc/pins.rst
 # its run, for example TIMING_RUN=release_2.
 TIMING_RUN ?=
 TIMING_DOC ?= doc/timing_groups.rst
+TIMING_GRADE ?=
 TIMING_MODES = func shift
 TIMING_CORNERS = SS TT FF
 ifneq ($(filter timing-groups,$(MAKECMDGOALS)),)
@@ -83,9 +85,11 @@ clock-tables:
 	exit $$status
 clock-tables-doc:
 	$(MAKE) --no-print-directory clock-table-doc CORE_PERIOD_PS=800 CLOCK_SPEF_DIR=$(SIGNOFF_OUT_1250)/parasitics \
-		CLOCK_WORK=$(CHECKS_DIR)/clock_table_800 CLOCK_DOC=doc/clock_table.rst CLOCK_RUN=$(CLOCK_RUN)
+		CLOCK_WORK=$(CHECKS_DIR)/clock_table_800 CLOCK_DOC=doc/clock_table.rst CLOCK_RUN=$(CLOCK_RUN) \
+		CLOCK_GRADE="the speed grade, clk_core at 800 ps"
 	$(MAKE) --no-print-directory clock-table-doc CORE_PERIOD_PS=889 CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
-		CLOCK_WORK=$(CHECKS_DIR)/clock_table_889 CLOCK_DOC=doc/clock_table_889.rst CLOCK_RUN=$(CLOCK_RUN)
+		CLOCK_WORK=$(CHECKS_DIR)/clock_table_889 CLOCK_DOC=doc/clock_table_889.rst CLOCK_RUN=$(CLOCK_RUN) \
+		CLOCK_GRADE="the block's grade, clk_core at 889 ps"
 
 # before routing: the placed design with ideal clocks
 own-checks-placed: CHECK_DEF = $(BUILD_DIR)/placed.def
@@ -111,7 +115,7 @@ clock-table: clock-measure
 		--parasitics "$(if $(CLOCK_SPEF_DIR),from $(CLOCK_SPEF_DIR),estimated from placement)" $(CLOCK_RESULTS)
 
 clock-table-doc: clock-measure
-	$(CLOCK_JUDGE) --output $(CLOCK_DOC) --run $(CLOCK_RUN) \
+	$(CLOCK_JUDGE) --output $(CLOCK_DOC) --run $(CLOCK_RUN) $(if $(CLOCK_GRADE),--grade "$(CLOCK_GRADE)") \
 		--parasitics "$(if $(CLOCK_SPEF_DIR),that the sign-off extracted at each corner,estimated from placement)" $(CLOCK_RESULTS)
 
 # pins by edge
@@ -129,7 +133,7 @@ pin-places:
 # worst slack of each path group
 timing-groups:
 	$(PYTHON) flow/timing_groups.py --signoff-out $(SIGNOFF_OUT) --modes $(TIMING_MODES) --corners $(TIMING_CORNERS) \
-		--run $(TIMING_RUN) --output $(TIMING_DOC)
+		--run $(TIMING_RUN) $(if $(TIMING_GRADE),--grade "$(TIMING_GRADE)") --output $(TIMING_DOC)
 
 # power of a sign-off run by group of cells
 POWER_IN_USE ?=
@@ -172,7 +176,7 @@ CAUSES_DESIGN ?= $(RESULTS)/5_3_fillcell.odb
 CAUSES_ORDER ?= $(REPORTS)/scan_order_arrivals.tsv
 hold-causes: hold-buffers
 	mkdir -p $(CHECKS_DIR)/hold_causes
-	LAYOUT_DESIGN=$(CAUSES_DESIGN) LAYOUT_SDC=constraints/func.sdc CAUSES_ENDS=$(abspath $(HOLD_ENDS)) \
+	LAYOUT_DESIGN=$(CAUSES_DESIGN) LAYOUT_SDC=constraints/func.sdc CAUSES_MARGIN=$(ECO_HOLD_MARGIN) CAUSES_ENDS=$(abspath $(HOLD_ENDS)) \
 		CAUSES_ORDER=$(CAUSES_ORDER) CAUSES_REPORT=$(abspath $(CAUSES_REPORT)) \
 		CAUSES_WORK=$(CHECKS_DIR)/hold_causes \
 		$(LAYOUT_CMD) flow/hold_causes.tcl > $(CHECKS_DIR)/hold_causes.log 2>&1; status=$$?; \

@@ -26,7 +26,7 @@
 # A missing input, section or pin fails the script.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set margin 5.0
+set margin $::env(CAUSES_MARGIN)
 set tolerance 5.0
 set failures {}
 

@@ -331,6 +331,7 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--run", required=True)
+    parser.add_argument("--grade", default="", help="the grade whose sign-off the reports come from")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
     timing = os.path.join(options.signoff_out, "timing")
@@ -428,7 +429,8 @@ def main():
     corner_words = ", ".join(options.corners[:-1]) + " and " + options.corners[-1] if len(options.corners) > 1 \
         else options.corners[0]
     count_words = " or ".join(str(count) for count in sorted(counts))
-    lines += paragraph(f"The worst setup and hold slack of each path group in run {options.run} are read from the"
+    grade = f" at {options.grade}" if options.grade else ""
+    lines += paragraph(f"The worst setup and hold slack of each path group in run {options.run}{grade} are read from the"
                        f" sign-off's timing reports of {mode_words} at {corner_words} and given in ps. The timer"
                        f" reports up to {count_words} worst paths of each group, and the worst of them is the"
                        " group's slack. The last row of a table is the worst over every group, which equals the"
