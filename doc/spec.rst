@@ -707,32 +707,36 @@ record of these steps is hold_3.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d2d7e3c. It was first frozen at commit 6ef1558,
-after the first routed layout passed the sign-off command in both modes. The
-one change since is the memory clock gating of release 1.2, whose reason is
-the power report of run signoff_4: the macros took 71.83 of the block's
-79.56 mW, 34.8 mW of it clock-pin energy of their views on every edge (in
-run signoff_8 they take 40.48 of 47.77 mW, 3.48 mW of it in their views). An
-RTL change needs a reason from a report, a review or a failing test, and the
-run records name it.
+The RTL was frozen at commit d2d7e3c, the memory clock gating of release
+1.2, whose reason was the power report of run signoff_4 (the macros took
+71.83 of the block's 79.56 mW, 34.8 mW of it clock-pin energy of their views
+on every edge). It was first frozen at commit 6ef1558, after the first
+routed layout passed the sign-off command in both modes. The freeze ended
+with release 1.6, whose first commit (be58f68) folded release 1.5's rising
+step of the slew filter into ``rtl/`` and opened the RTL for the speed
+grade's timing. An RTL change from then on carries the path that calls for
+it at 0.800 ns (the path, its slack and its class) in its commit and run
+record, passes the locked testbench, and keeps the mutant and coverage bars
+of release 1.5. The latency stays 16 core cycles at both grades, so a
+retime moves logic within the existing stages. Release 1.6 closed at
+800 ps with no RTL change beyond the fold (runs grade_1 to grade_3).
 
 Metal-only changes
 ------------------
 
 A change of function after the base layers are made is built from the spare
-cells (see the spare cell description) in the metal and via layers. The
-release's RTL, constraints, testbench, cases, flow and sign-off configuration
-stay as they are, so that ``make`` rebuilds the base. A change named NAME keeps in
-``eco/NAME/`` an RTL patch, a test patch and a metal patch. ``make
-eco-source`` applies the first two to a copy of the sources in
-``build/eco/NAME/source/`` and makes the copy's cases from its patched
-model, ``make eco-synth`` synthesizes the copy's own file list, and ``make
-eco-layout`` runs the metal-only stage on the rebuilt base into
-``build/eco/NAME/layout/``. The stage starts only where the base's final
-DEF has the released SHA-256. The change has its own sign-off
-configuration, ``signoff/ltm_NAME.toml``, with the same limits, the copy as
-its design, and a ``[frozen]`` table that keeps the base layers, pins and
-outline of the rebuilt base.
+cells (see the spare cell description) in the metal and via layers, with the
+release's RTL, constraints, testbench, cases, flow and sign-off
+configuration left as they are, so that ``make`` rebuilds the base. ``make
+eco-metal`` runs the metal-only stage on the rebuilt base into
+``build/eco/NAME/layout/`` from a patch that names the spare pins and nets
+to join, and starts only where the base's final DEF has the released
+SHA-256 (``METAL_BASE_SHA256``). Release 1.5 made such a change in three
+patches (RTL, test and metal) applied to a copy of the sources, with its own
+sign-off configuration whose ``[frozen]`` table kept the base layers, pins
+and outline; commit 1f134ec holds that form. Release 1.6 folded the change
+into the main sources and laid the block out again, so its base is the new
+layout.
 
 Release 1.5 makes the first such change, ``slew_rise``: the slew filter's
 rising step of 1 (interface specification, section Solver, step 3). The
@@ -752,7 +756,7 @@ For each colour the change replaces the adder's bit 0 input, the step's bit
 A zero step means 0 <= *d* < 128, so *d*'s sign and upper bits need no
 gate. The nets that carry *step*\ :sub:`11:0`, *d*\ :sub:`6:1` and the
 target's bit 0 are found in the base's final netlist and proved to carry
-those functions (``make eco-joins``). *d*\ :sub:`0` is not a net of the
+those functions (in release 1.5, run joins_1). *d*\ :sub:`0` is not a net of the
 base and is formed from the target's bit 0 and the code register's bit 0.
 The added gates lie on the quarter-rate path into ``level_*`` in state
 ``S_SLEW``, which had 1,821 ps of setup slack at SS in the base.

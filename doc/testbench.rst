@@ -637,10 +637,10 @@ most likely not show it. It was not simulated.
 Run of the change slew_rise
 ---------------------------
 
-The metal-only change ``slew_rise`` of release 1.5 brings its bench changes
-as a test patch (``eco/slew_rise/test.patch``), which ``make eco-source``
-applies to the copy in ``build/eco/slew_rise/source``. The testbench in
-``tb/`` stays as it is. The patch gives the model and the bench's own copy
+The change ``slew_rise`` of release 1.5 brought its bench changes as a
+test patch, applied in release 1.5 to a copy of the sources and folded into
+``tb/``, ``model/`` and ``design.json`` in release 1.6, where the testbench
+with this run is the locked one. The patch gives the model and the bench's own copy
 of the solver step (``solve_record``) the new rule, changes the model's
 unit test (``slew(1000, 1003, 2)`` gives 1001, with the rule's edges at
 shifts 0 to 7), adds the case ``slew_rise`` and the run below. The existing

@@ -129,7 +129,8 @@ final: route
 # sign-off's frozen check.
 METAL_NAME ?=
 METAL_PATCH ?=
-METAL_BASE_SHA256 ?=
+# the final DEF of release 1.6 (run grade_3)
+METAL_BASE_SHA256 ?= 88919a6320f4c475849255fb5b0f6ab49d3ae29b7522dfd1d3100585a5aba4af
 METAL_BUILD = build/eco/$(METAL_NAME)/layout
 
 .PHONY: eco-metal eco-metal-finish
