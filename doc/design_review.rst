@@ -789,3 +789,77 @@ run once with ``--record`` before the release run, since the record held
 rows only for ``ltm``; and the new case is written to catch changes of the
 patched slew function, since release 1.4 caught exactly its mutant bar.
 
+
+Review of the release 1.6 plan
+------------------------------
+
+The plan for release 1.6, a 1.25 GHz speed grade laid out again with
+release 1.5's function, was reviewed. The findings and their outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - DR33
+     - The plan let the latency become 17 core cycles at the speed grade
+       where the path classes leave no other fix. The locked testbench
+       holds a latency of 16 and fails every pixel at 17, and both grades
+       share one netlist, so the block's grade would change its sync delay
+       too; a difference between the grades cannot exist.
+     - serious
+     - The latency stays 16 at both grades; a retime moves logic within
+       the existing stages.
+     - Bench ``workload`` on the RTL and the final netlist,
+       ``bench_latency_cycles`` 16 under both configurations.
+     - done: no retime was needed. The bench ``workload`` gives a latency
+       of 16 core cycles for every pixel under both configurations
+       (``bench_latency_cycles`` 16, least and most 16), and the gate
+       simulation of the final netlist passes under both (run grade_3).
+   * - DR34
+     - With one design file, the sign-off runs the bench and the workload
+       at 889 ps while the speed grade's constraints are at 800 ps: the
+       power check's period item fails, the IR drop is not the 1.25 GHz
+       figure, and no run tries ``pclk`` at 12.5 core periods. Setting the
+       design file to 0.800 fails the block's configuration instead.
+     - serious
+     - The speed grade has its own design file (``designs/ltm_1250.json``,
+       ``clk_core`` at 0.800 ns), named by ``signoff/ltm_1250.toml``; each
+       configuration sets its constraints' period through its modes'
+       variables.
+     - ``signoff run signoff/ltm_1250.toml`` whole: bench, gate
+       simulation, power and IR at 800 ps.
+     - done: ``signoff run signoff/ltm_1250.toml`` passed whole (run
+       grade_3): bench and gate simulation at 800 ps, the workload behind
+       power and IR at 800 ps with ``pclk`` at 10 ns (12.5 core periods),
+       whose period items the power check confirms.
+   * - DR35
+     - The new lock (release 1.5's testbench with ``slew_rise``, the speed
+       grade's limits, no ``rtl/``) differs from main and from every
+       release commit: main's lock check fails until the fold lands, and a
+       sign-off of release 1.4's or 1.5's checkout now fails the lock.
+     - serious
+     - The fold lands in one commit with the lock copy and
+       ``signoff/ltm_1250.toml``. Each release's lock set is its own
+       commit's files, which the README says; release 1.5's evidence stays
+       run release_8 and its DEF checksum.
+     - The test command on the fold's commit (``signoff lock`` passes);
+       the README's release lines.
+     - done: the fold landed as one commit (be58f68) with the lock copy,
+       ``signoff/ltm_1250.toml`` and ``designs/ltm_1250.json``, and
+       ``signoff lock`` passes on it; the README gives each release's
+       commit and run, and says that each release's lock set is its own
+       commit's files.
+
+Three minor findings were taken as they stood: mutants and coverage run on
+each RTL change before it goes to layout, since release 1.5 met the mutant
+bar exactly and the testbench is locked; the utilization is held to the
+floorplan check's band (51 to 57%) rather than only reported; and at the
+speed grade ``ls_clk`` and the light-source codes run at 312.5 MHz, above
+the block grade's 281.25 MHz driver rate, which the integration notes state
+for the chip's driver.

@@ -49,3 +49,6 @@ joins_1,2026-12-26,8b55d2f,join nets of the slew change on the rebuilt base netl
 slew_rise_1,2026-12-26,8b55d2f + working trees,routing trials of the slew change's metal patch,,,,,,,neighbours free 74 to 4705 violations; held nets with at most 12 spares a group 0 violations and 0 antenna; uncapped patch 106 and the stage stops
 signoff_9,2026-12-26,8b55d2f to d677274,sign-off of the rebuilt base and of the change slew_rise,81.0,0.0,3.4,0,0,5632,base SIGNOFF PASS 30; change 30 passed with record failing for lack of rows and then SIGNOFF PASS 30 with --record; frozen 0 0 0 0 and 149 nets routed again; power 47.767 mW; own scripts clean
 release_8,2026-12-26,1f134ec,make signoff and both configurations with --release from a clean checkout,81.0,0.0,3.4,0,0,5632,make signoff 61 min exit 0: ltm SIGNOFF PASS 30 and ltm-slew_rise SIGNOFF PASS 31; --release PASS for both; both DEFs equal to signoff_9; own scripts and spare check clean
+grade_1,2026-12-26,be58f68 + working tree,synthesis and placement of the folded netlist at 800 ps,21.3,0.0,12.8,,,20133,no class misses at placement; apply datapath worst at +21.3 ps (2.7% of the period); no RTL change
+grade_2,2026-12-26,381b19d,tree routing ECO and the speed grade's sign-off at 800 ps,61.7,0.0,0.4,0,0,5669.8,ltm_1250 29 passed and record missing; hold at FF +0.4 ps at u_regs status words and light-source codes; ECO hold margin 8 ps tried: +2.6 ps for 156 more buffers
+grade_3,2026-12-26,3af1091,release 1.6 layout; sign-off of both configurations with --record,61.7,0.0,2.6,0,0,5678.9,ltm_1250 SIGNOFF PASS 29 (52.948 mW); ltm SIGNOFF PASS 29 (+150.7 ps at 889 ps; 47.761 mW); own scripts clean; 351 hold buffers
