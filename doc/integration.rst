@@ -6,17 +6,69 @@ laser-projector controller. It is one flat ASAP7 block with 12 SRAM macros,
 placed in the pixel path between the color pipeline and the bit-plane
 formatter. This manual gives what the chip must provide at the block's
 boundary and what it can expect there. Every figure names the run it comes
-from. Run signoff_8 is the layout of release 1.4, which adds 50 groups of
-spare cells to the design of release 1.3 and places it anew. Release 1.3 kept
-the memory clock gating of release 1.2 and balanced the clock at the gated
-branches. The sign-off of signoff_8 passed every check. The generated tables
-below are made again on the final run with ``make pin-table`` and
-``make clock-table-doc`` (with ``PIN_RUN`` and ``CLOCK_RUN`` set to that run).
+from. Run grade_3 is the layout of release 1.6, which carries the function of
+release 1.5 (the slew filter's rising step) in its main sources and was laid
+out anew with ``clk_core`` at 800 ps. It was signed off at both grades of
+the block, and both sign-offs passed with 29 checks each. The generated
+tables below are made again on the final run with ``make pin-table`` and
+``make clock-tables-doc`` (with ``PIN_RUN`` and ``CLOCK_RUN`` set to that
+run).
+
+Grades
+------
+
+The one layout of grade_3 serves two grades. The speed grade runs
+``clk_core`` at 1.25 GHz, and the block's own grade at 1.125 GHz. The same
+GDS, netlists, parasitics, abstract and timing models serve both, and the
+constraints differ only in the core period. The divided clocks and
+``ls_clk`` follow that period, while ``pclk``, ``scan_clk``, the
+uncertainties and the port budgets are the same at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Clock or file
+     - Speed grade
+     - Block's grade
+   * - ``clk_core``
+     - 1.25 GHz (800 ps)
+     - 1.125 GHz (889 ps)
+   * - ``clk_half``
+     - 625 MHz (1.600 ns)
+     - 562.5 MHz (1.778 ns)
+   * - ``clk_quarter``, ``ls_clk`` and the light-source codes
+     - 312.5 MHz (3.200 ns)
+     - 281.25 MHz (3.556 ns)
+   * - constraints of ``func``
+     - ``ltm_func_800.sdc``
+     - ``ltm_func_889.sdc``
+   * - constraints of ``shift``
+     - ``ltm_shift_800.sdc``
+     - ``ltm_shift_889.sdc``
+   * - sign-off configuration
+     - ``signoff/ltm_1250.toml``
+     - ``signoff/ltm.toml``
+
+The chip must time the block with the constraints of the grade at which it
+runs ``clk_core``. The two shift files differ only in their first line,
+because shift has no core period. Where a figure of this manual differs
+between the grades, both are given and each is named by its grade. This
+holds for the setup slacks, which are smaller at the speed grade, and for the
+power and the static drop, which are higher there, because its workload runs
+at 800 ps and its limits state more power for the macros. Hold slacks, clock
+latencies and the clock table are the same at both grades, because no
+latency follows the period.
+
+At the speed grade ``ls_clk`` and the light-source codes run at 312.5 MHz,
+above the 281.25 MHz of the block's grade. A chip that runs the block at the
+speed grade needs a light-source driver that captures at 312.5 MHz, with the
+setup time and routing rule given under `ls_clk`_.
 
 Outline and abutment
 --------------------
 
-The die of signoff_8 is 389.880 x 97.470 um, an aspect ratio of 4.000:1. The
+The die of grade_3 is 389.880 x 97.470 um, an aspect ratio of 4.000:1. The
 core area is set 1.08 um inside the die on every side. The long edges face
 north and south. The color pipeline abuts the north edge and drives the pixel
 input, and the bit-plane formatter abuts the south edge and takes the pixel
@@ -30,7 +82,7 @@ edge and the test ports on the east edge.
    * - Edge
      - Neighbour
      - Ports
-     - Span in signoff_8 (um)
+     - Span in grade_3 (um)
    * - north
      - color pipeline
      - ``pix_in_*``, ``clk_core``, ``rst_n``
@@ -69,29 +121,63 @@ edges. The chip's grid must connect to every stripe. The block has one
 voltage domain.
 
 The specification allows a static drop of 3% of the supply on each rail. The
-sign-off of signoff_8 measured the drop from the M9 pins, fed as ideal
-sources, to the cells:
+two sign-offs of grade_3 measured the drop from the M9 pins, fed as ideal
+sources, to the cells, each with the workload at its own grade:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Worst drop (mV)
+     - Speed grade, worst drop (mV)
      - Share of 0.7 V
-     - Run
+     - Block's grade, worst drop (mV)
+     - Share of 0.7 V
    * - ``VDD``
-     - 5.2
-     - 0.74%
-     - signoff_8
+     - 4.11
+     - 0.587%
+     - 3.71
+     - 0.530%
    * - ``VSS``
-     - 5.6
-     - 0.79%
-     - signoff_8
+     - 5.46
+     - 0.780%
+     - 4.93
+     - 0.704%
 
 These are the shares of the chip's drop budget that the block takes. The drop
-in the chip's grid up to the M9 pins comes on top. The block drew 47.8 mW in
-the same sign-off, 40.5 mW of it in the macros. The unused spare cells add
-0.62 uW of leakage.
+in the chip's grid up to the M9 pins comes on top.
+
+The same sign-offs give the block's power at TT on the workload, by group of
+cells. The macros' stated power is what each grade's limits give for them
+beyond their views, and no design change moves it. The 718 unused spare cells
+add 0.62 uW of leakage at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Speed grade (mW)
+     - Block's grade (mW)
+   * - macros, stated by the limits
+     - 41.180
+     - 37.000
+   * - macros, their views
+     - 3.697
+     - 3.482
+   * - flops and latches
+     - 4.547
+     - 4.101
+   * - clock tree and gates
+     - 1.959
+     - 1.765
+   * - other logic
+     - 1.565
+     - 1.412
+   * - spare cells
+     - 0.001
+     - 0.001
+   * - total
+     - 52.948
+     - 47.761
 
 Clocks
 ------
@@ -114,10 +200,10 @@ to see 4 fF, except the ``ls_*`` outputs, which see 10 fF.
      - Use
    * - ``clk_core``
      - in
-     - 889 ps
+     - by grade (see `Grades`_)
      - 27, 8
-     - Core clock, 1.125 GHz, 50% duty cycle. Source of ``clk_half``,
-       ``clk_quarter`` and ``ls_clk``.
+     - Core clock, 50% duty cycle. Source of ``clk_half``, ``clk_quarter``
+       and ``ls_clk``.
    * - ``pclk``
      - in
      - 10 ns
@@ -130,7 +216,7 @@ to see 4 fF, except the ``ls_*`` outputs, which see 10 fF.
      - Shift clock, 200 MHz, used only while ``scan_mode`` is 1.
    * - ``ls_clk``
      - out
-     - 3.556 ns
+     - 4 core periods
      - 27, 8
      - Capture clock of the light-source driver, made from ``clk_core``.
 
@@ -139,18 +225,21 @@ clk_core
 
 A ``BUFx16f`` beside the ``clk_core`` pin drives the way to the root scan mux
 (``u_clk_rst/u_mux_core/u_cell``) at the die centre, where the tree starts.
-The ``BUFx2`` that the constraints assume gave a transition of 19.5 ps at the
-pin at SS on signoff_5. The clock that the chip delivers must be no slower,
+The ``BUFx2`` that the constraints assume gave a transition of 19.3 ps at the
+pin at SS in grade_3. The clock that the chip delivers must be no slower,
 and its jitter must fit in the uncertainty above.
 
 The pixel ports are timed against the mean latency of the block's
 ``clk_core`` registers. The inputs ``pix_in_*`` must arrive at most 320 ps and
 at least 0 ps after the ``clk_core`` edge at that mean, and the outputs
 ``pix_out_*`` leave 355 ps of the period to the formatter, with no hold
-requirement beyond 0 ps. The chip's tree must therefore reach the
-``clk_core`` pin earlier than the neighbours' registers by the block's mean
-insertion delay. The sign-off of signoff_8 put that mean at 275.7 ps at SS
-and 160.8 ps at FF. Note that it moves with every new layout.
+requirement beyond 0 ps. These budgets are the same at both grades. The
+chip's tree must therefore reach the ``clk_core`` pin earlier than the
+neighbours' registers by the block's mean insertion delay. The sign-off of
+grade_3 put that mean at 279.5 ps at SS and 168.7 ps at FF, at both grades.
+Note that it moves with every new layout. Release 1.5 had 275.7 ps at SS and
+160.8 ps at FF (its clock table, commit 1f134ec), so a chip tree balanced for
+release 1.5 must be adjusted.
 
 Divided clocks
 ~~~~~~~~~~~~~~
@@ -169,60 +258,69 @@ ls_clk
 by the core reset. It runs at the quarter rate, is high for two core periods,
 and rises on the core edge on which ``clk_quarter`` rises. It is low while
 ``rst_n`` is low, until the quarter domain has left reset, and while
-``scan_mode`` is 1.
+``scan_mode`` is 1. Its rate follows the grade (see `Grades`_).
 
 The codes ``ls_code_r``, ``ls_code_g``, ``ls_code_b`` and ``ls_strobe`` are
 launched by ``clk_quarter``. They change only at the quarter edge before an
 ``ls_clk`` rising edge, and the driver samples them at that rising edge, one
-quarter period (3.556 ns) after the launch. The constraints time them against
-``ls_clk`` at its own pin.
+quarter period (four core periods) after the launch. The constraints time
+them against ``ls_clk`` at its own pin.
 
 The block gives ``ls_clk`` a planned lead over the codes at the pins. The
 ``ls_clk`` register, its output gate and output buffer and the core reset
 synchronizer, whose output also enters that gate, sit beside the ``ls_clk``
 pin and take their clock one level above the nearest ``clk_core`` leaf, and
 the 37 code registers are clocked later than the other ``clk_quarter``
-registers, as far as their own data inputs allow. On the layout of signoff_8,
+registers, as far as their own data inputs allow. On the layout of grade_3,
 with the router's extraction at FF before the ECO stage
-(``make hold-causes``), ``ls_clk`` reached its pin at 242.4 ps (late) and the
-codes at 237.3 to 280.0 ps (early), so that two outputs, ``ls_strobe`` and
-``ls_code_g[6]``, needed one hold buffer each. In signoff_5 ``ls_clk`` reached
-its pin at 342.5 ps and the 37 outputs took 164 hold buffers.
+(``make hold-causes``), ``ls_clk`` reached its pin at 249.3 ps (late) and the
+codes at 249.1 to 288.8 ps (early). Against the ECO stage's hold margin of
+8 ps, nine outputs (``ls_code_r[4]``, ``ls_code_r[5]``, ``ls_code_r[10]``,
+``ls_code_r[11]``, ``ls_code_g[5]``, ``ls_code_b[1]``, ``ls_code_b[2]``,
+``ls_code_b[3]`` and ``ls_code_b[10]``) needed one hold buffer each, nine of
+the layout's 351.
+
+The sign-offs of grade_3 timed the pins as follows. Hold does not depend on
+the grade, and the worst hold at FF is on ``ls_code_b[11]``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check at the pins
      - Constraint (ps)
-     - Slack in signoff_8 (ps)
+     - Slack at the speed grade (ps)
+     - Slack at the block's grade (ps)
    * - setup: codes valid before the next ``ls_clk`` rising edge
      - 1950
-     - +1356.4 at SS, +1469.9 at FF
+     - +970.8 at SS, +1099.9 at FF
+     - +1326.8 at SS, +1455.9 at FF
    * - hold: codes still stable after the ``ls_clk`` rising edge
      - 0
-     - +4.2 at FF, +13.0 at SS
+     - +2.6 at FF, +30.9 at SS
+     - +2.6 at FF, +30.9 at SS
 
 The 1950 ps are the driver's setup time together with any skew that the
-chip's routing adds between ``ls_clk`` and the codes. The driver must need no
-hold time. The chip must route ``ls_clk`` and the codes so that the delay of
-the ``ls_clk`` route to the driver exceeds that of any code route by no more
-than the hold slack at FF above, and falls short of it by no more than the
-setup slack at SS: routed together, with matched lengths, both hold.
+chip's routing adds between ``ls_clk`` and the codes, at both grades. The
+driver must need no hold time. The chip must route ``ls_clk`` and the codes
+so that the delay of the ``ls_clk`` route to the driver exceeds that of any
+code route by no more than the hold slack at FF above, and falls short of it
+by no more than the setup slack at SS of the grade at which the chip runs.
+Routed together, with matched lengths, both hold.
 
 pclk and scan_clk
 ~~~~~~~~~~~~~~~~~
 
 The APB inputs must arrive at most 5000 ps and at least 0 ps after the
 ``pclk`` edge at the mean latency of the block's ``pclk`` registers, and the
-APB outputs leave 5000 ps of the period. That mean was 313.4 ps at SS and
-199.6 ps at FF in signoff_8. ``pclk`` has a tree of its own, rooted at
+APB outputs leave 5000 ps of the period. That mean was 313.7 ps at SS and
+200.6 ps at FF in grade_3. ``pclk`` has a tree of its own, rooted at
 ``u_clk_rst/u_mux_pclk/u_cell`` beside the ``clk_core`` root.
 
 In shift, ``scan_clk`` passes a ``BUFx12f`` beside its pin, like the other
 clock ports, and reaches every register through both root muxes and the
 divider gates. ``scan_in`` must arrive at most 2000 ps and at least 0 ps after
-the ``scan_clk`` edge at the mean register latency (324.8 ps at SS and
-200.5 ps at FF in signoff_8), and ``scan_out`` leaves 2000 ps of the period.
+the ``scan_clk`` edge at the mean register latency (323.7 ps at SS and
+203.6 ps at FF in grade_3), and ``scan_out`` leaves 2000 ps of the period.
 ``clk_core`` and ``pclk`` must be held low in shift.
 
 Clock table
@@ -232,6 +330,10 @@ Each of the 14 macro clock pins is driven by a clock gate of its own, placed
 at the pin, which opens only in cycles that access the macro and which
 ``scan_en`` holds open in shift. The gated pins remain sinks of their domains
 and are counted with them below, so the chip sees no change at the ports.
+
+The table below is that of the speed grade. The table of the block's grade,
+made from its own sign-off, has the same figure in every row, because no
+latency follows the period.
 
 .. include:: clock_table.rst
 
@@ -283,7 +385,7 @@ Scan
 Every register except twelve in the clock and reset unit is a mux-D scan flop
 on one of 16 chains. The 50 spare flops of the layout, one in each spare
 group, are unused and left off the chains. Shift runs at up to 200 MHz on
-``scan_clk``.
+``scan_clk`` at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -302,15 +404,15 @@ group, are unused and left off the chains. Shift runs at up to 200 MHz on
      - ``scan_clk``; ``clk_core`` and ``pclk`` held low
 
 ``scan_mode`` must change only while all clocks are stopped. Chain *i* runs
-from ``scan_in[i]`` to ``scan_out[i]``, with a buffer on each pin (hold
-buffers on eleven of the inputs). The scan flops have an inverting output
-only, so a chain of odd length returns its input inverted. A lockup latch
-(``DLLx3_ASAP7_75t_SL``, on chain 15 ``DLLx2_ASAP7_75t_SL``) sits where a
-chain passes from one clock tree to the next, and adds no shift cycle. The
+from ``scan_in[i]`` to ``scan_out[i]``, with a buffer on each pin. In grade_3
+hold buffers follow 14 of the 16 inputs. The scan flops have an inverting
+output only, so a chain of odd length returns its input inverted. A lockup
+latch (``DLLx1_ASAP7_75t_L``, on chain 15 ``DLLx2_ASAP7_75t_L``) sits where
+a chain passes from one clock tree to the next, and adds no shift cycle. The
 chains are stitched after placement and reordered after the clock tree, and
 the reorder keeps the length, the lockup latches and the clock trees of every
-chain. The chains of signoff_8 (the same lengths and clock trees as in
-signoff_6 and signoff_5), from the scan report written at stitching:
+chain. The chains of grade_3 have the same lengths and clock trees as those
+of release 1.5. From the scan report written at stitching:
 
 .. list-table::
    :header-rows: 1
@@ -364,16 +466,18 @@ signoff_6 and signoff_5), from the scan report written at stitching:
 The 16 chains hold 9,022 flops. The divider counter, the reset sequencer and
 the reset synchronizers are not scanned. They hold their start state while
 ``scan_mode`` is 1, so the block leaves shift in the state it has after
-``rst_n``, with both divided clocks in phase. The scan specification gives
-the chain order and the unscanned registers in full.
+``rst_n``, with both divided clocks in phase. Crinoline-LTM scan gives the
+chain order and the unscanned registers in full (sections Chains and
+Unscanned registers).
 
 Views
 -----
 
 ``make handoff`` builds the views of the routed block into
 ``build/ltm/handoff``. The abstract and the Liberty models are also kept in
-``views/``. The document Crinoline-LTM hand-off lists every file, the target
-that builds it and the checks made on it.
+``views/``, and one set serves both grades. The document Crinoline-LTM
+hand-off views lists every file in its section Files, with the target that
+builds it and the checks made on it.
 
 .. list-table::
    :header-rows: 1
@@ -388,11 +492,12 @@ that builds it and the checks made on it.
    * - SPEF
      - parasitics at SS and FF, from the sign-off's extraction
    * - SDC
-     - constraints of ``func`` and of ``shift``
+     - constraints of ``func`` and of ``shift``, each at both grades
    * - LEF abstract
      - outline, pins and routing obstructions
    * - Liberty timing models
-     - the block at SS and FF, each for ``func`` and ``shift``
+     - the block at SS and FF, each for ``func`` and ``shift``, for both
+       grades
 
 Known limits
 ------------
@@ -405,19 +510,21 @@ cells.
 
 The drop figures above assume ideal sources at every M9 stripe, because no
 bump map exists. The chip's grid must be checked with the block's current
-drawn through those stripes.
+drawn through those stripes, at the grade at which it runs.
 
 The clock trunks carry a rule of double spacing only, because the kit's
-routing layers hold no double width that the router kept. In signoff_5 six
-trunk ends on two nets were over the tree builder's aim of 70 ps at SS (worst
-80.2 ps). The tree step now splits the ``clk_core`` trunk that reached from
-59 to 270 um across the die, and repeats the ``pclk`` trunk to its leaf
-buffer halfway, and in signoff_8 every trunk end is within the aim (worst
-55.2 ps, a ``clk_core`` trunk). The sign-off's slew check passed.
+routing layers hold no double width that the router kept. The tree step
+splits a ``clk_core`` trunk whose ends are too slow and repeats the ``pclk``
+trunk halfway to its leaf buffers, once each in grade_3. Even so, in that
+layout six ends of a ``clk_core`` trunk (worst 100.4 ps) and 16 ends of the
+``clk_half`` net that feeds the zone column gates (worst 76.0 ps) are over the
+tree builder's slew aim of 70 ps at SS. The aim is a design figure and no
+limit of the specification, and the sign-off's slew checks passed at both
+grades.
 
 Only functional mode and shift are constrained. A capture cycle under
 ``scan_clk`` with ``scan_en`` low has no constraints of its own. In capture
 the register file takes APB transfers on ``scan_clk`` as it does on
 ``pclk``, the core domains are held in reset, and ``ls_clk`` stays low
-(interface specification, section Test). The testbench's ``shift`` run writes
+(Crinoline-LTM interface, section Test). The testbench's ``shift`` run writes
 and reads a register so, at zero delay only.
