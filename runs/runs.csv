@@ -52,3 +52,4 @@ release_8,2026-12-26,1f134ec,make signoff and both configurations with --release
 grade_1,2026-12-26,be58f68 + working tree,synthesis and placement of the folded netlist at 800 ps,21.3,0.0,12.8,,,20133,no class misses at placement; apply datapath worst at +21.3 ps (2.7% of the period); no RTL change
 grade_2,2026-12-26,381b19d,tree routing ECO and the speed grade's sign-off at 800 ps,61.7,0.0,0.4,0,0,5669.8,ltm_1250 29 passed and record missing; hold at FF +0.4 ps at u_regs status words and light-source codes; ECO hold margin 8 ps tried: +2.6 ps for 156 more buffers
 grade_3,2026-12-26,3af1091,release 1.6 layout; sign-off of both configurations with --record,61.7,0.0,2.6,0,0,5678.9,ltm_1250 SIGNOFF PASS 29 (52.948 mW); ltm SIGNOFF PASS 29 (+150.7 ps at 889 ps; 47.761 mW); own scripts clean; 351 hold buffers
+eco_trial_2,2026-12-26,3af1091 + trial configuration,metal-only trial on the release 1.6 layout,61.7,0.0,2.6,,0,,15 checks passed (partial run); frozen 0 0 0 0 and 3 nets routed again; no clock net
