@@ -91,6 +91,50 @@ clock-tables-doc:
 		CLOCK_WORK=$(CHECKS_DIR)/clock_table_889 CLOCK_DOC=doc/clock_table_889.rst CLOCK_RUN=$(CLOCK_RUN) \
 		CLOCK_GRADE="the block's grade, clk_core at 889 ps"
 
+# The ECO's hold figures against the sign-off's at the worst FF hold ends of
+# each mode: the ECO's session (the router's timer on the flow's extraction)
+# on the database of the ECO's last round and on the final database, and a
+# session of OpenROAD's timer on the sign-off's own FF parasitics, which
+# gives the sign-off's figures.
+ECO_COMPARE_DIR = $(CHECKS_DIR)/eco_compare
+ECO_COMPARE_ENDS ?= 30
+ECO_COMPARE_SPEF ?= $(SIGNOFF_OUT_1250)/parasitics/FF.spef
+.PHONY: eco-compare
+eco-compare:
+	rm -rf $(ECO_COMPARE_DIR) && mkdir -p $(ECO_COMPARE_DIR)
+	@test -f $(ECO_COMPARE_SPEF) || { echo "FAIL eco compare: no $(ECO_COMPARE_SPEF), the sign-off must run first"; exit 1; }
+	last=$$(ls $(ECO_WORK)/round_*.odb | sort -t_ -k2 -n | tail -1); \
+	for mode in func shift; do \
+		run() { label=$$1; tool=$$2; design=$$3; spef=$$4; \
+			CMP_DESIGN=$$design CMP_SDC=constraints/$$mode.sdc CMP_MODE=$$mode CMP_SPEF=$$spef CMP_SOURCE=$$label \
+			CMP_ENDS=200 CMP_OUT=$(ECO_COMPARE_DIR)/$${label}_$$mode.tsv CMP_REPORT=$(ECO_COMPARE_DIR)/$${label}_$$mode.rpt \
+			CMP_WORK=$(ECO_COMPARE_DIR)/work_$${label}_$$mode EXTRACT_CMD="$(ECO_EXTRACT_CMD)" \
+				$$tool flow/eco_compare.tcl > $(ECO_COMPARE_DIR)/$${label}_$$mode.log 2>&1 \
+				&& grep -q "^eco compare:" $(ECO_COMPARE_DIR)/$${label}_$$mode.log \
+				|| { tail -5 $(ECO_COMPARE_DIR)/$${label}_$$mode.log; echo "FAIL eco compare: $$label $$mode"; return 1; }; }; \
+		run signoff "$(OPEN_LAYOUT_CMD)" $(RESULTS)/6_final.def $(abspath $(ECO_COMPARE_SPEF)) || exit 1; \
+		run last_round "$(LAYOUT_CMD)" $$last "" || exit 1; \
+		run final "$(LAYOUT_CMD)" $(RESULTS)/6_final.odb "" || exit 1; \
+		$(PYTHON) flow/eco_compare.py --signoff $(ECO_COMPARE_DIR)/signoff_$$mode.tsv \
+			--estimate last_round=$(ECO_COMPARE_DIR)/last_round_$$mode.tsv --estimate final=$(ECO_COMPARE_DIR)/final_$$mode.tsv \
+			--ends $(ECO_COMPARE_ENDS) --output $(REPORTS)/eco_compare_$$mode.rpt || exit 1; \
+	done
+
+# the clock table of the routed layout before any sign-off, on the
+# sign-off's extraction run by the flow (one rule set, so one file serves SS,
+# TT and FF)
+.PHONY: clock-table-routed
+ROUTED_SPEF_DIR = $(CHECKS_DIR)/routed_spef
+clock-table-routed:
+	rm -rf $(ROUTED_SPEF_DIR) && mkdir -p $(ROUTED_SPEF_DIR)
+	LAYOUT_DESIGN=$(CHECK_DEF) EXTRACT_SPEF=$(ROUTED_SPEF_DIR)/SS.spef \
+		$(OPEN_LAYOUT_CMD) flow/extract.tcl > $(ROUTED_SPEF_DIR)/extract.log 2>&1 \
+		|| { tail -5 $(ROUTED_SPEF_DIR)/extract.log; echo "FAIL clock table: extraction"; exit 1; }
+	cp $(ROUTED_SPEF_DIR)/SS.spef $(ROUTED_SPEF_DIR)/TT.spef
+	cp $(ROUTED_SPEF_DIR)/SS.spef $(ROUTED_SPEF_DIR)/FF.spef
+	$(MAKE) --no-print-directory clock-table CLOCK_SPEF_DIR=$(ROUTED_SPEF_DIR) \
+		CLOCK_WORK=$(CHECKS_DIR)/clock_table_routed CLOCK_REPORT=$(REPORTS)/clock_table_routed.rst
+
 # before routing: the placed design with ideal clocks
 own-checks-placed: CHECK_DEF = $(BUILD_DIR)/placed.def
 own-checks-placed: CLOCK_SPEF_DIR =
@@ -178,7 +222,7 @@ hold-causes: hold-buffers
 	mkdir -p $(CHECKS_DIR)/hold_causes
 	LAYOUT_DESIGN=$(CAUSES_DESIGN) LAYOUT_SDC=constraints/func.sdc CAUSES_MARGIN=$(ECO_HOLD_MARGIN) CAUSES_ENDS=$(abspath $(HOLD_ENDS)) \
 		CAUSES_ORDER=$(CAUSES_ORDER) CAUSES_REPORT=$(abspath $(CAUSES_REPORT)) \
-		CAUSES_WORK=$(CHECKS_DIR)/hold_causes \
+		CAUSES_WORK=$(CHECKS_DIR)/hold_causes EXTRACT_CMD="$(ECO_EXTRACT_CMD)" \
 		$(LAYOUT_CMD) flow/hold_causes.tcl > $(CHECKS_DIR)/hold_causes.log 2>&1; status=$$?; \
 		grep -E "^(hold causes|FAIL)|Error" $(CHECKS_DIR)/hold_causes.log; exit $$status
 

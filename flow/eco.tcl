@@ -1,7 +1,15 @@
 # One round of the ECO stage on the routed database: one mode at one corner,
 # as the sign-off judges them, with parasitics extracted from the routed
-# wires. It repairs what that view shows, routes the change incrementally and
-# writes the database with a report of every cell it added or changed.
+# wires as the sign-off extracts them (flow/eco_extract.tcl). It repairs what
+# that view shows, routes the change incrementally and writes the database
+# with a report of every cell it added or changed.
+#
+# ECO_REPAIR is hold, setup or check. A check round comes after the last
+# repair round and times hold again, since later rounds add cells and reroute
+# neighbours of ends that an earlier round repaired: it changes nothing where
+# every end holds the hold margin and no design rule fails, and otherwise
+# repairs hold as a hold round does and says so on its report line, so that
+# the stage runs its checks again (flow.mk).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set mode $::env(ECO_MODE)
@@ -25,9 +33,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # parasitics of the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $work/routed.spef
-read_spef $work/routed.spef
+source [file join [file dirname [info script]] eco_extract.tcl]
+eco_extract $work/routed.spef
 
 # The SDC picks the port budgets' reference register from the clock
 # latencies it sees, so the parasitics are read first. On unwired clock nets
@@ -36,11 +43,11 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
 # macro clock pins in hold rounds
-# The router's extraction gave a long clock feed to the curve macros 4 to 5 ps
-# less delay than the sign-off's, which left the macro inputs of u_bank1_0 up
-# to 8.7 ps optimistic at FF against 1 to 2 ps at register ends. The hold
-# rounds therefore judge the macro clock pins with more hold uncertainty.
-if {$::env(ECO_REPAIR) eq "hold"} {
+# With the router's own extraction a long clock feed to the curve macros got
+# 4 to 5 ps less delay than in the sign-off, and the hold rounds judged the
+# macro clock pins with more hold uncertainty (run signoff_5). With the
+# sign-off's extraction the flow sets these to the constraints' own figures.
+if {$::env(ECO_REPAIR) in {hold check}} {
     set macro_clock_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -72,7 +79,19 @@ lassign [eco_summary before] setup hold slew capacitance before_line
 # this extraction shows a violation. Hold is repaired where an end lies under
 # the hold margin, setup only where it fails.
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
-set timing_needed [expr {($repair eq "hold" && $hold < $hold_margin) || ($repair eq "setup" && $setup < 0)}]
+set timing_needed [expr {($repair in {hold check} && $hold < $hold_margin) || ($repair eq "setup" && $setup < 0)}]
+# a check round changes nothing while hold and the design rules hold
+set check_clean [expr {$repair eq "check" && !$timing_needed && $slew == 0 && $capacitance == 0}]
+if {$check_clean} {
+    write_db $::env(ECO_OUTPUT)
+    set handle [open $report_file a]
+    puts $handle "$mode $corner, check"
+    puts $handle "  $before_line"
+    puts $handle "  clean, nothing changed"
+    close $handle
+    puts "eco: check clean"
+    exit 0
+}
 
 # masters before the change
 set masters {}
@@ -100,7 +119,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 if {$timing_needed} {
     switch $repair {
-        hold { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$hold_options }
+        hold - check { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 {*}$hold_options }
         setup { repair_timing -setup -setup_margin 0 }
     }
 }
@@ -161,9 +180,7 @@ write_db $::env(ECO_OUTPUT)
 # the result, extracted again
 set after_line "after   not measured, nothing was changed"
 if {$needed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $work/eco.spef
-    read_spef $work/eco.spef
+    eco_extract $work/eco.spef
     lassign [eco_summary after] setup hold slew capacitance after_line
 }
 
@@ -173,6 +190,7 @@ puts $handle "  $before_line"
 if {!$needed} {
     puts $handle "  nothing to repair"
 } else {
+    if {$repair eq "check"} { puts $handle "  repaired in the check round" }
     puts $handle "  $after_line"
     puts $handle "  [llength $added] cells added, [llength $resized] resized"
     foreach name $added {

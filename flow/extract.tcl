@@ -1,3 +1,10 @@
+# Parasitics of a routed DEF by the platform's extraction rules, in
+# OpenROAD, as the sign-off extracts them: the LEFs and the DEF are read
+# afresh, the cut layers get the platform's via resistances and the one rule
+# set of the kit gives the corner. The hand-off SPEF and the ECO stage's
+# timing both come from here.
+#   LAYOUT_DESIGN  routed DEF
+#   EXTRACT_SPEF   SPEF to write
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # one library for the units
@@ -17,4 +24,4 @@ source [file dirname [info script]]/setrc.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(HANDOFF_SPEF)
+write_spef $::env(EXTRACT_SPEF)

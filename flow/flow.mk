@@ -76,42 +76,69 @@ route: cts
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 
 # ECO stage on the routed database
-# Each round sees one mode at one corner, as the sign-off does, with extracted
-# parasitics: hold at FF in both modes, hold at SS where port budgets can still
-# miss, then setup at SS. Only ends that miss the hold margin get buffers. The last round's
-# database becomes the flow's routed result, and reports/eco.rpt lists what
-# each round found and changed.
+# Each round sees one mode at one corner, as the sign-off does, with the
+# sign-off's extraction of the routed wires: hold at FF in both modes, hold
+# at SS where port budgets can still miss, then setup at SS. Only ends that
+# miss the hold margin get buffers. Check rounds at FF in both modes follow:
+# the later rounds add cells and reroute neighbours of ends that the FF
+# rounds repaired, and nothing timed func FF again (run grade_2: +5.1 ps
+# after its round, +0.4 ps in the sign-off). A check round that finds an end
+# under the margin repairs it, and the checks run again, up to
+# ECO_CHECK_PASSES times; a last pass that still repairs fails the stage.
+# The last round's database becomes the flow's routed result, and
+# reports/eco.rpt lists what each round found and changed.
 ECO_ROUNDS = func:FF:hold shift:FF:hold func:SS:hold shift:SS:hold func:SS:setup shift:SS:setup
+ECO_CHECKS = func:FF:check shift:FF:check
+ECO_CHECK_PASSES ?= 3
 ECO_WORK = $(abspath $(BUILD_DIR))/eco
-# margins of the ECO's own repair against the sign-off's extraction: hold in
-# ps, slew and capacitance in percent of their limits. Ends that the ECO left
-# at +3.1 ps came out at +0.5 ps in the sign-off (run hold_2). On the 800 ps
-# layout a margin of 5 ps left the solver's status words into u_regs and the
-# light-source codes at +0.4 to +0.5 ps at FF in the sign-off; 8 ps left
-# +2.6 ps for 156 more buffers (run grade_2).
-ECO_HOLD_MARGIN ?= 8
+# margins of the ECO's own repair: hold in ps, slew and capacitance in
+# percent of their limits. The hold margin is the hold aim at FF (+3 ps) and
+# the largest difference left between the ECO's figure and the sign-off's
+# at the 30 worst FF hold ends in either mode once both extract alike
+# (run eco_signoff_1).
+ECO_HOLD_MARGIN ?= 4
 ECO_DESIGN_MARGIN ?= 10
 # uncertainty at the macro clock pins in the hold rounds: the constraints'
-# 27 ps for setup and 8 ps for hold, with 4 ps more for hold against the
-# router's extraction of the macro clock feeds (run signoff_5)
+# 27 ps for setup and 8 ps for hold. The 4 ps more for hold that covered the
+# router's own extraction of the macro clock feeds (run signoff_5) went with
+# that extraction.
 ECO_MACRO_SETUP_UNCERTAINTY ?= 27
-ECO_MACRO_HOLD_UNCERTAINTY ?= 12
+ECO_MACRO_HOLD_UNCERTAINTY ?= 8
+# the extraction runs in OpenROAD, as the sign-off's does
+ECO_EXTRACT_CMD = $(OPEN_LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/flow.mk flow/eco.tcl flow/liberty.tcl flow/setrc.tcl constraints/func.sdc constraints/shift.sdc
+ECO_ENV = ECO_REPORT=$(REPORTS)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	ECO_MACRO_SETUP_UNCERTAINTY=$(ECO_MACRO_SETUP_UNCERTAINTY) ECO_MACRO_HOLD_UNCERTAINTY=$(ECO_MACRO_HOLD_UNCERTAINTY) \
+	EXTRACT_CMD="$(ECO_EXTRACT_CMD)"
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/flow.mk flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl \
+		flow/liberty.tcl flow/setrc.tcl constraints/func.sdc constraints/shift.sdc
 	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) $(REPORTS) $(LOGS)
 	rm -f $(REPORTS)/eco.rpt
 	input=$(RESULTS)/5_3_fillcell.odb; round=1; \
-	for entry in $(ECO_ROUNDS); do \
-		mode=$${entry%%:*}; rest=$${entry#*:}; corner=$${rest%%:*}; repair=$${rest#*:}; \
-		ECO_INPUT=$$input ECO_OUTPUT=$(ECO_WORK)/round_$$round.odb ECO_MODE=$$mode ECO_CORNER=$$corner \
+	run_round() { \
+		mode=$${1%%:*}; rest=$${1#*:}; corner=$${rest%%:*}; repair=$${rest#*:}; \
+		$(ECO_ENV) ECO_INPUT=$$input ECO_OUTPUT=$(ECO_WORK)/round_$$round.odb ECO_MODE=$$mode ECO_CORNER=$$corner \
 		ECO_REPAIR=$$repair ECO_SDC=constraints/$$mode.sdc ECO_WORK=$(ECO_WORK)/round_$$round \
-		ECO_REPORT=$(REPORTS)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-		ECO_MACRO_SETUP_UNCERTAINTY=$(ECO_MACRO_SETUP_UNCERTAINTY) ECO_MACRO_HOLD_UNCERTAINTY=$(ECO_MACRO_HOLD_UNCERTAINTY) \
 			$(LAYOUT_CMD) flow/eco.tcl > $(LOGS)/5_4_eco_$$round.log 2>&1 \
-			|| { tail -20 $(LOGS)/5_4_eco_$$round.log; echo "ECO round $$round ($$entry) failed"; exit 1; }; \
+			|| { tail -20 $(LOGS)/5_4_eco_$$round.log; echo "ECO round $$round ($$1) failed"; return 1; }; \
 		grep "^eco:" $(LOGS)/5_4_eco_$$round.log; \
+		last_log=$(LOGS)/5_4_eco_$$round.log; \
 		input=$(ECO_WORK)/round_$$round.odb; round=$$((round + 1)); \
+	}; \
+	for entry in $(ECO_ROUNDS); do run_round $$entry || exit 1; done; \
+	pass=1; while :; do \
+		repaired=0; \
+		for entry in $(ECO_CHECKS); do \
+			run_round $$entry || exit 1; \
+			grep -q "^eco: check clean" $$last_log || repaired=1; \
+		done; \
+		[ $$repaired = 0 ] && break; \
+		[ $$pass -ge $(ECO_CHECK_PASSES) ] && { echo "ECO checks still repairing after $$pass passes"; exit 1; }; \
+		pass=$$((pass + 1)); \
 	done; \
+	echo "eco: checks clean after $$pass passes"; \
 	cp $$input $@
 	cp $@ $(RESULTS)/5_route.odb
 

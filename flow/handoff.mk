@@ -47,10 +47,10 @@ $(HANDOFF_DIR)/ltm_physical.v $(HANDOFF_WORK)/abstract.lef &: $(RESULTS)/6_final
 # Parasitics by the platform's extraction rules, as the sign-off extracts them.
 # The router's own extraction gave 7% more capacitance, so openroad runs it.
 # ASAP7 has one rule set, so both corners get the same file.
-$(HANDOFF_WORK)/ltm.spef: $(RESULTS)/6_final.def flow/handoff_extract.tcl flow/setrc.tcl
+$(HANDOFF_WORK)/ltm.spef: $(RESULTS)/6_final.def flow/extract.tcl flow/setrc.tcl
 	mkdir -p $(@D)
-	LAYOUT_DESIGN=$< HANDOFF_SPEF=$(abspath $@).raw \
-		$(OPEN_LAYOUT_CMD) flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
+	LAYOUT_DESIGN=$< EXTRACT_SPEF=$(abspath $@).raw \
+		$(OPEN_LAYOUT_CMD) flow/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
 		|| { tail -5 $(HANDOFF_WORK)/extract.log; exit 1; }
 	sed '1,10s/^\*DATE .*/*DATE ""/' $@.raw > $@ && rm $@.raw
 

@@ -3,7 +3,9 @@ set eco_report $::env(HOLD_ECO_REPORT)
 
 # cells added by the hold rounds of the ECO stage
 # A hold buffer is any cell that a round headed "MODE CORNER, hold" lists as
-# added, whatever its master. It is counted only if the layout still holds it.
+# added, whatever its master, and so is one that a check round (headed
+# "MODE CORNER, check") added when it repaired hold. It is counted only if the
+# layout still holds it.
 if {![file exists $eco_report]} {
     puts "FAIL hold buffers: no $eco_report"
     exit 1
@@ -13,7 +15,7 @@ set round ""
 set handle [open $eco_report]
 while {[gets $handle line] >= 0} {
     if {[regexp {^(\S+) (\S+), (\S+)$} $line -> mode corner repair]} {
-        set round [expr {$repair eq "hold" ? $mode : ""}]
+        set round [expr {$repair in {hold check} ? $mode : ""}]
     } elseif {$round ne "" && [regexp {^\s+added\s+\S+\s+(\S+)$} $line -> name]} {
         dict set round_of $name $round
     }

@@ -2,7 +2,7 @@
 #
 # The ECO stage repairs hold on the routed layout, one mode at one corner.
 # This script reads the same layout as its first round (func at FF, with the
-# router's extraction) and measures, for three classes of the hold-buffer
+# sign-off's extraction, as the ECO now reads it) and measures, for three classes of the hold-buffer
 # table, what the clock tree and the scan order leave to that repair:
 #
 #   half to quarter  arrivals of the read-data registers behind the unit gates
@@ -52,9 +52,9 @@ read_db $::env(LAYOUT_DESIGN)
 set block [ord::get_db_block]
 set ::env(PLATFORM_DIR) $platform
 source [file dirname [info script]]/setrc.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(CAUSES_WORK)/routed.spef
-read_spef $::env(CAUSES_WORK)/routed.spef
+# the ECO stage's extraction, which is the sign-off's
+source [file dirname [info script]]/eco_extract.tcl
+eco_extract $::env(CAUSES_WORK)/routed.spef
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 
@@ -74,7 +74,7 @@ set report [open $::env(CAUSES_REPORT) w]
 puts $report "Causes of the hold buffers"
 puts $report ""
 puts $report "layout  $::env(LAYOUT_DESIGN)"
-puts $report "mode func, corner FF, the router's extraction; arrivals in ps, early for a"
+puts $report "mode func, corner FF, the sign-off's extraction; arrivals in ps, early for a"
 puts $report "launch and late for a capture, except the scan links' leads, which compare late"
 puts $report "arrivals as the order step does; slack is hold slack, margin $margin ps as in the ECO"
 puts $report ""
