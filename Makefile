@@ -82,6 +82,7 @@ signoff:
 	$(SIGNOFF) run signoff/ltm.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) hold-causes || status=1; \
+	$(MAKE) eco-compare || status=1; \
 	$(MAKE) liberty-check || status=1; \
 	$(MAKE) scan-shift SCAN_DESIGN=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) known-outputs || status=1; \

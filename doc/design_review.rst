@@ -863,3 +863,93 @@ floorplan check's band (51 to 57%) rather than only reported; and at the
 speed grade ``ls_clk`` and the light-source codes run at 312.5 MHz, above
 the block grade's 281.25 MHz driver rate, which the integration notes state
 for the chip's driver.
+
+
+Review of the release 1.7 plan
+------------------------------
+
+The plan for release 1.7, a hold and clock-tree recovery of the speed-grade
+layout with the same netlist, outline and pins, was reviewed. The findings
+and their outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - DR36
+     - ``clk_half`` skew of at most 30 ps cannot be met while the early
+       macro pins stay: at SS the domain's minimum, 250.6 ps, is the
+       histogram macro's read clock pin itself, 30.4 ps under the mean.
+       Against release 1.5 the macro pins moved from 6 to 12 ps to 26 to
+       30 ps ahead, and curve banks 2_1, 3_0 and 3_1 from early to 9 to
+       14 ps late at FF, where the macro-input hold buffers rose from 18
+       to 40.
+     - serious
+     - Each macro feed is tapped towards its release 1.5 offset, judged by
+       the macro-input hold class at FF (DR25 stands). The 30 ps skew holds
+       where the pins return; otherwise the registers' own spread is no
+       worse than release 1.6's and the macro lead is stated.
+     - Clock table macro-pin rows and skew at both grades; macro-input
+       class count.
+     - open
+   * - DR37
+     - The buffer count and the hold aim conflict: release 1.5's 169
+       buffers came with +3.4 and +3.7 ps at FF, no layout since 1.1
+       signed off at +5 ps, and release 1.6 took about 50 buffers a ps of
+       margin. Caps per class at release 1.6's counts fail core to half
+       (0 in 1.6, 40 in 1.5) once ``clk_half`` sinks move.
+     - serious
+     - The hold aim at FF is +3 ps (the bar stays 0). A dry run of the ECO
+       at the new margin gives each class's budget, less what the tree and
+       order fixes remove. Hold wins over the count, and a missed count is
+       listed by class with its cause.
+     - Hold-buffer class table before and after; dry-run counts in the
+       run record.
+     - open
+   * - DR38
+     - The scan-order fix was to be tuned before the tree fix, though 14 of
+       the 22 trunk ends over the aim are the ``u_zone/g_col[even].u_icg1``
+       clock pins, whose registers hold 130 of the 134 links. The order
+       step has applied no tolerance across gated branches since release
+       1.3, so the -5 to 0 ps leads come from leaf boundaries. Divided-clock
+       trunks cannot be split without raising core to quarter (run
+       hold_3e).
+     - serious
+     - Trunks and macro feeds first, then the order step on the new tree,
+       fixed at the leaf boundaries (each leaf ends on its latest flop and
+       the next opens on its earliest). Divided-clock trunks are sized, not
+       split. The tree step's trunk check is set from routed figures.
+     - Trunk rows of the clock table; scan-link class by cause on the new
+       tree.
+     - open
+   * - DR39
+     - The ECO times func FF only in its first round. Later shift rounds
+       add cells and reroute neighbours, and nothing times func FF again
+       (run grade_2: +5.1 ps after the round, +0.4 ps at sign-off), so a
+       comparison of terms on the grade_3 database can come out clean and
+       set the margin too low.
+     - serious
+     - Check-only FF rounds in both modes after the last repair round,
+       which repair again or fail. The ECO's last-round and final-database
+       figures are compared with the sign-off's at the 30 worst FF hold
+       ends, and the difference is measured again on the release 1.7
+       layout before the margin is set.
+     - Run record: the ECO against the sign-off per end, both modes.
+     - open
+   * - DR40
+     - "Power no higher than release 1.6's" rests on the tree, not on the
+       buffers: 182 added buffers moved other logic only from 1.409 to
+       1.412 mW, while rebuilt trees moved the clock group by -20 and
+       -55 uW, and trunk sizing at 1.25 GHz adds clock power.
+     - serious
+     - Power at most release 1.6's plus 0.05 mW at each grade (DR27's
+       allowance), the clock-tree group no higher than release 1.6's, and
+       each tree change judged by that group.
+     - Power split of both sign-off runs.
+     - open

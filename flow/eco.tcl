@@ -42,11 +42,12 @@ eco_extract $work/routed.spef
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
-# macro clock pins in hold rounds
-# With the router's own extraction a long clock feed to the curve macros got
-# 4 to 5 ps less delay than in the sign-off, and the hold rounds judged the
-# macro clock pins with more hold uncertainty (run signoff_5). With the
-# sign-off's extraction the flow sets these to the constraints' own figures.
+# hold classes whose ECO figure lies above the sign-off's
+# The router's timer gives the clk_core root multiplexer a faster late slew
+# than the sign-off's timer, so captures at clk_core and ls_clk under a
+# divided-clock launch, and macro pins, read up to 0.6 and 0.95 ps better in
+# the ECO than in the sign-off (run eco_signoff_1). Those classes get that
+# much more hold uncertainty in the hold and check rounds.
 if {$::env(ECO_REPAIR) in {hold check}} {
     set macro_clock_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -58,6 +59,11 @@ if {$::env(ECO_REPAIR) in {hold check}} {
     set_clock_uncertainty -setup $::env(ECO_MACRO_SETUP_UNCERTAINTY) $macro_clock_pins
     set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
     puts "eco: [llength $macro_clock_pins] macro clock pins at $::env(ECO_MACRO_HOLD_UNCERTAINTY) ps of hold uncertainty"
+    if {$mode eq "func"} {
+        set_clock_uncertainty -hold $::env(ECO_CROSSING_HOLD_UNCERTAINTY) \
+            -from [get_clocks {clk_half clk_quarter}] -to [get_clocks {clk_core ls_clk}]
+        puts "eco: divided clocks into clk_core and ls_clk at $::env(ECO_CROSSING_HOLD_UNCERTAINTY) ps of hold uncertainty"
+    }
 }
 
 proc eco_summary {label} {

@@ -92,25 +92,24 @@ ECO_CHECKS = func:FF:check shift:FF:check
 ECO_CHECK_PASSES ?= 3
 ECO_WORK = $(abspath $(BUILD_DIR))/eco
 # margins of the ECO's own repair: hold in ps, slew and capacitance in
-# percent of their limits. The hold margin is the hold aim at FF (+3 ps) and
-# the largest difference left between the ECO's figure and the sign-off's
-# at the 30 worst FF hold ends in either mode once both extract alike
-# (run eco_signoff_1).
-ECO_HOLD_MARGIN ?= 4
+# percent of their limits. Hold is the aim at FF (+3 ps) and, per class, the
+# difference between the ECO's figure and the sign-off's at the worst FF ends
+# of either mode, rounded up to 0.1 ps (run eco_signoff_1): 0.1 ps for most
+# ends, 0.7 ps where a divided clock launches into clk_core or ls_clk, and
+# 1.0 ps at macro inputs. The last two go on as hold uncertainty above the
+# constraints' 8 ps; setup keeps the constraints' 27 ps.
+ECO_HOLD_MARGIN ?= 3.1
 ECO_DESIGN_MARGIN ?= 10
-# uncertainty at the macro clock pins in the hold rounds: the constraints'
-# 27 ps for setup and 8 ps for hold. The 4 ps more for hold that covered the
-# router's own extraction of the macro clock feeds (run signoff_5) went with
-# that extraction.
 ECO_MACRO_SETUP_UNCERTAINTY ?= 27
-ECO_MACRO_HOLD_UNCERTAINTY ?= 8
+ECO_MACRO_HOLD_UNCERTAINTY ?= 8.9
+ECO_CROSSING_HOLD_UNCERTAINTY ?= 8.6
 # the extraction runs in OpenROAD, as the sign-off's does
 ECO_EXTRACT_CMD = $(OPEN_LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 
 ECO_ENV = ECO_REPORT=$(REPORTS)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	ECO_MACRO_SETUP_UNCERTAINTY=$(ECO_MACRO_SETUP_UNCERTAINTY) ECO_MACRO_HOLD_UNCERTAINTY=$(ECO_MACRO_HOLD_UNCERTAINTY) \
-	EXTRACT_CMD="$(ECO_EXTRACT_CMD)"
+	ECO_CROSSING_HOLD_UNCERTAINTY=$(ECO_CROSSING_HOLD_UNCERTAINTY) EXTRACT_CMD="$(ECO_EXTRACT_CMD)"
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/flow.mk flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl \
 		flow/liberty.tcl flow/setrc.tcl constraints/func.sdc constraints/shift.sdc
