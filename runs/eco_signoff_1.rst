@@ -119,6 +119,11 @@ FF end +4.04 ps. The dry run left 199 hold buffers, against 351 on release
 1.6: scan links 53 (func) and 15 (shift), quarter to core 26, behind a unit
 gate 32, light-source outputs 11, macro inputs 14, other 48.
 
+The check rounds were seen to fail once. With no repair rounds and one check
+pass allowed, on the routed database before the ECO stage, the func FF check
+found -25.9 ps, repaired with 163 cells, the shift check repaired with 17,
+and the stage stopped: "ECO checks still repairing after 1 passes".
+
 Margin
 ------
 
