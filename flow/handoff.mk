@@ -107,44 +107,56 @@ views: $(HANDOFF_DIR)/ltm.lef $(HANDOFF_LIBS)
 	cp $^ $(VIEWS_DIR)/
 
 # Liberty check: the ports timed through the model in a top and flat, at SS
-# and FF in func. LIBERTY_CHECK_MODEL=bad times models written from
-# ltm_func_800.sdc, with the driving cell left on the clock ports. The router's
-# writer leaves that driver out, so the models only go wrong, and the check
-# fails, with LIBERTY_CHECK_WRITER='$(OPEN_LAYOUT_CMD)' as well.
+# and FF in func, with the constraints of each grade. The models are the
+# hand-off's, written at the speed grade, since one set serves both grades.
+# LIBERTY_CHECK_MODEL=bad times models written from ltm_func_800.sdc, with
+# the driving cell left on the clock ports. The router's writer leaves that
+# driver out, so the models only go wrong, and the check fails, with
+# LIBERTY_CHECK_WRITER='$(OPEN_LAYOUT_CMD)' as well.
 LIBERTY_CHECK_CORNERS = SS FF
+LIBERTY_CHECK_GRADES = $(HANDOFF_GRADES)
 LIBERTY_CHECK_MODEL ?= good
 LIBERTY_CHECK_CMD ?= $(LAYOUT_CMD)
 LIBERTY_CHECK_WRITER ?= $(LAYOUT_CMD)
 LIBERTY_CHECK_WORK = $(HANDOFF_WORK)/liberty_check_$(LIBERTY_CHECK_MODEL)
 LIBERTY_CHECK_REPORT = $(HANDOFF_DIR)/liberty_check$(if $(filter bad,$(LIBERTY_CHECK_MODEL)),_bad).rpt
 
-liberty-check: $(HANDOFF_DIR)/ltm.v $(HANDOFF_DIR)/ltm_func_800.sdc $(HANDOFF_DIR)/ltm.lef \
+liberty-check: $(HANDOFF_DIR)/ltm.v $(HANDOFF_DIR)/ltm.lef \
+		$(foreach grade,$(sort $(LIBERTY_CHECK_GRADES) $(HANDOFF_MODEL_PERIOD)),$(HANDOFF_DIR)/ltm_func_$(grade).sdc) \
 		$(foreach corner,$(LIBERTY_CHECK_CORNERS),$(HANDOFF_DIR)/ltm_$(corner).spef $(HANDOFF_DIR)/ltm_func_$(corner).lib)
 	rm -rf $(LIBERTY_CHECK_WORK) && mkdir -p $(LIBERTY_CHECK_WORK)
-	$(PYTHON) flow/liberty_check.py flat-sdc --source $(HANDOFF_DIR)/ltm_func_800.sdc --output $(LIBERTY_CHECK_WORK)/flat.sdc
+	set -e; for grade in $(LIBERTY_CHECK_GRADES); do \
+		mkdir -p $(LIBERTY_CHECK_WORK)/$$grade; \
+		$(PYTHON) flow/liberty_check.py flat-sdc --source $(HANDOFF_DIR)/ltm_func_$$grade.sdc \
+			--output $(LIBERTY_CHECK_WORK)/$$grade/flat.sdc; \
+	done
 	set -e; work=$(abspath $(LIBERTY_CHECK_WORK)); for corner in $(LIBERTY_CHECK_CORNERS); do \
 		model=$(abspath $(HANDOFF_DIR))/ltm_func_$$corner.lib; \
 		if [ "$(LIBERTY_CHECK_MODEL)" = bad ]; then \
 			model=$$work/bad_func_$$corner.lib; \
 			HANDOFF_CORNERS=$$corner HANDOFF_WORK=$$work/$$corner LAYOUT_DESIGN=$(abspath $(HANDOFF_DIR))/ltm.v \
-			HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/ltm_$$corner.spef HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/ltm_func_800.sdc \
+			HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/ltm_$$corner.spef \
+			HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/ltm_func_$(HANDOFF_MODEL_PERIOD).sdc \
 			HANDOFF_LIBRARY=ltm_func_$$corner HANDOFF_MODEL=$$model \
 				$(LIBERTY_CHECK_WRITER) flow/handoff_model.tcl > $$work/bad_$$corner.log 2>&1 \
 				|| { tail -5 $$work/bad_$$corner.log; echo "FAIL liberty check: no model at $$corner"; exit 1; }; \
 		fi; \
-		HANDOFF_CORNERS=$$corner HANDOFF_WORK=$$work/$$corner LAYOUT_DESIGN=$(abspath $(HANDOFF_DIR))/ltm.v \
-		HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/ltm_$$corner.spef CHECK_SIDE=flat CHECK_SDC=$$work/flat.sdc \
-		CHECK_RESULT=$$work/flat_$$corner.tsv \
-			$(LIBERTY_CHECK_CMD) flow/liberty_check.tcl > $$work/flat_$$corner.log 2>&1 \
-			|| { tail -5 $$work/flat_$$corner.log; echo "FAIL liberty check: flat timing at $$corner"; exit 1; }; \
-		$(PYTHON) flow/liberty_check.py top-sdc --source $$work/flat.sdc --flat $$work/flat_$$corner.tsv \
-			--output $$work/top_$$corner.sdc; \
 		$(PYTHON) flow/liberty_check.py top --model $$model --output $$work/top_$$corner.v; \
-		HANDOFF_CORNERS=$$corner CHECK_MODEL=$$model CHECK_ABSTRACT=$(abspath $(HANDOFF_DIR))/ltm.lef \
-		CHECK_TOP=$$work/top_$$corner.v CHECK_SIDE=model CHECK_SDC=$$work/top_$$corner.sdc \
-		CHECK_RESULT=$$work/model_$$corner.tsv \
-			$(LIBERTY_CHECK_CMD) flow/liberty_check.tcl > $$work/model_$$corner.log 2>&1 \
-			|| { tail -5 $$work/model_$$corner.log; echo "FAIL liberty check: model timing at $$corner"; exit 1; }; \
+		for grade in $(LIBERTY_CHECK_GRADES); do \
+			HANDOFF_CORNERS=$$corner HANDOFF_WORK=$$work/$$corner LAYOUT_DESIGN=$(abspath $(HANDOFF_DIR))/ltm.v \
+			HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/ltm_$$corner.spef CHECK_SIDE=flat CHECK_SDC=$$work/$$grade/flat.sdc \
+			CHECK_RESULT=$$work/$$grade/flat_$$corner.tsv \
+				$(LIBERTY_CHECK_CMD) flow/liberty_check.tcl > $$work/$$grade/flat_$$corner.log 2>&1 \
+				|| { tail -5 $$work/$$grade/flat_$$corner.log; echo "FAIL liberty check: flat timing at $$corner, $$grade ps"; exit 1; }; \
+			$(PYTHON) flow/liberty_check.py top-sdc --source $$work/$$grade/flat.sdc --flat $$work/$$grade/flat_$$corner.tsv \
+				--output $$work/$$grade/top_$$corner.sdc; \
+			HANDOFF_CORNERS=$$corner CHECK_MODEL=$$model CHECK_ABSTRACT=$(abspath $(HANDOFF_DIR))/ltm.lef \
+			CHECK_TOP=$$work/top_$$corner.v CHECK_SIDE=model CHECK_SDC=$$work/$$grade/top_$$corner.sdc \
+			CHECK_RESULT=$$work/$$grade/model_$$corner.tsv \
+				$(LIBERTY_CHECK_CMD) flow/liberty_check.tcl > $$work/$$grade/model_$$corner.log 2>&1 \
+				|| { tail -5 $$work/$$grade/model_$$corner.log; echo "FAIL liberty check: model timing at $$corner, $$grade ps"; exit 1; }; \
+		done; \
 	done
 	$(PYTHON) flow/liberty_check.py compare --corners $(LIBERTY_CHECK_CORNERS) --work $(LIBERTY_CHECK_WORK) \
+		$(foreach grade,$(LIBERTY_CHECK_GRADES),--grade $(grade) "$(call grade_name,$(grade))") \
 		--report $(LIBERTY_CHECK_REPORT)

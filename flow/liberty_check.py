@@ -166,17 +166,16 @@ def cell(value):
     return "-" if value is None else f"{value:.1f}"
 
 
-def compare(args):
-    lines = []
-    failures = []
+def compare_grade(work, period, grade, corners, lines, failures):
     largest = {}
-    for corner in args.corners:
-        flat = {row["name"]: row for row in read_table(f"{args.work}/flat_{corner}.tsv") if row["kind"] == "port"}
-        model = {row["name"]: row for row in read_table(f"{args.work}/model_{corner}.tsv") if row["kind"] == "port"}
+    for corner in corners:
+        flat = {row["name"]: row for row in read_table(f"{work}/flat_{corner}.tsv") if row["kind"] == "port"}
+        model = {row["name"]: row for row in read_table(f"{work}/model_{corner}.tsv") if row["kind"] == "port"}
+        where = f"{period} ps, {corner}"
         if not flat or not model:
-            failures.append(f"{corner}: no ports were timed")
+            failures.append(f"{where}: no ports were timed")
         for port in sorted(set(flat) ^ set(model)):
-            failures.append(f"{corner}: port {port} is on one side only")
+            failures.append(f"{where}: port {port} is on one side only")
 
         slack_groups = {}
         arrival_groups = {}
@@ -197,7 +196,7 @@ def compare(args):
                     if model_value is not None:
                         entry[1] = model_value if entry[1] is None else pick(entry[1], model_value)
                     if flat_value is None or model_value is None:
-                        failures.append(f"{corner}: {port} {field} is timed on one side only")
+                        failures.append(f"{where}: {port} {field} is timed on one side only")
                         continue
                     difference = model_value - flat_value
                     if entry[2] is None or abs(difference) >= abs(entry[2]):
@@ -205,7 +204,7 @@ def compare(args):
                     if abs(difference) > abs(worst[0]):
                         worst = (difference, f"{port} {field.replace('_', ' ')} arrival")
                     if abs(difference) > LIMIT_PS:
-                        failures.append(f"{corner}: {port} {field} arrival differs by {difference:+.1f} ps")
+                        failures.append(f"{where}: {port} {field} arrival differs by {difference:+.1f} ps")
                 continue
             timed = False
             for check in ("setup", "hold"):
@@ -219,7 +218,7 @@ def compare(args):
                 if model_value is not None:
                     entry[1] = model_value if entry[1] is None else min(entry[1], model_value)
                 if flat_value is None or model_value is None:
-                    failures.append(f"{corner}: {port} {check} is timed on the "
+                    failures.append(f"{where}: {port} {check} is timed on the "
                                     f"{'model' if flat_value is None else 'flat'} side only")
                     continue
                 difference = model_value - flat_value
@@ -228,11 +227,12 @@ def compare(args):
                 if abs(difference) > abs(worst[0]):
                     worst = (difference, f"{port} {check}")
                 if abs(difference) > LIMIT_PS:
-                    failures.append(f"{corner}: {port} {check} slack differs by {difference:+.1f} ps")
+                    failures.append(f"{where}: {port} {check} slack differs by {difference:+.1f} ps")
             if not timed:
                 untimed.append(port)
 
-        lines.append(f"corner {corner}, mode func, ps; difference is model less flat, the largest in the group")
+        lines.append(f"grade {period} ps ({grade}), corner {corner}, mode func, ps; "
+                     "difference is model less flat, the largest in the group")
         lines.append("")
         lines.append(f"{'ports':<16}{'setup flat':>11}{'model':>9}{'diff':>7}{'hold flat':>11}{'model':>9}{'diff':>7}")
         for group, checks in sorted(slack_groups.items()):
@@ -256,15 +256,26 @@ def compare(args):
             whole = all(group_of(port) != group or port in untimed for port in set(flat) & set(model))
             names += [group + ("[*]" if members[0] != group else "")] if whole else members
         lines.append(f"untimed on both sides: {', '.join(names) or 'none'}")
-        lines.append(f"largest difference at {corner}: {worst[0]:+.1f} ps ({worst[1]})")
+        lines.append(f"largest difference at {period} ps, {corner}: {worst[0]:+.1f} ps ({worst[1]})")
         lines.append("")
         largest[corner] = worst
+
+    return largest
+
+
+def compare(args):
+    lines = []
+    failures = []
+    largest = {}
+    for period, grade in args.grade:
+        largest[period] = compare_grade(f"{args.work}/{period}", period, grade, args.corners, lines, failures)
 
     for failure in failures:
         lines.append(f"FAIL {failure}")
     verdict = "FAIL" if failures else "pass"
-    lines.append(f"liberty check: {verdict}, limit {LIMIT_PS:.0f} ps, "
-                 + ", ".join(f"{corner} {value:+.1f} ps" for corner, (value, where) in largest.items()))
+    figures = "; ".join(f"{period} ps " + ", ".join(f"{corner} {value:+.1f} ps" for corner, (value, where) in worst.items())
+                        for period, worst in largest.items())
+    lines.append(f"liberty check: {verdict}, limit {LIMIT_PS:.0f} ps, {figures}")
     text = "\n".join(lines) + "\n"
     with open(args.report, "w") as handle:
         handle.write(text)
@@ -286,7 +297,8 @@ step.add_argument("--model", required=True)
 step.add_argument("--output", required=True)
 step = steps.add_parser("compare")
 step.add_argument("--corners", nargs="+", required=True)
-step.add_argument("--work", required=True)
+step.add_argument("--work", required=True, help="folder with one folder of results per grade")
+step.add_argument("--grade", nargs=2, action="append", required=True, metavar=("PERIOD_PS", "NAME"))
 step.add_argument("--report", required=True)
 args = parser.parse_args()
 
