@@ -567,9 +567,12 @@ first three on the placed DEF with ideal clocks.
    * - Gate shares (``gate-shares``)
      - ``flow/gate_shares.py``
      - Reads the counts of the 14 memory clock gates from the workload run
-       and the 4K120 run and writes the gate share document.
-     - A run log cut short by three lines, and one cut in the middle of a
-       line, each gave a FAIL line and no document.
+       and the 4K120 run of each grade, checks each run's ``clk_core``
+       period and 4K120 frame against its grade, and writes the gate share
+       document.
+     - A run log cut short by three lines, one cut in the middle of a line,
+       one without the monitor's period line, and the logs of one grade
+       given for the other, each gave a FAIL line and no document.
 
 Clock table
 ~~~~~~~~~~~

@@ -5,9 +5,15 @@ import re
 import sys
 import textwrap
 
-DOMAIN_GHZ = {"clk_core": 1.125, "clk_half": 0.5625}
-UHD_FRAME_CYCLES = 9375000
+DOMAIN_DIVIDERS = {"clk_core": 1, "clk_half": 2}
 GATE_COUNT = 14
+
+# CTA 4K120 timing, which the 4K120 bench keeps at every core clock
+UHD_WIDTH = 3840
+UHD_HEIGHT = 2160
+UHD_LINES = 2250
+UHD_LINE_PIXELS = 4400
+UHD_PIXEL_KHZ = 1188000
 
 # macro view and clock pin behind each kind of gate
 VIEWS = (
@@ -20,7 +26,8 @@ VIEWS = (
 DOMAIN_LINE = re.compile(r"^GATE_SHARE domain (\S+) edges (\d+)$")
 GATE_LINE = re.compile(r"^GATE_SHARE gate (\S+) domain (\S+) clock (\d+) open (\d+)$")
 END_LINE = re.compile(r"^GATE_SHARE end (\d+) gates$")
-WINDOW_LINE = re.compile(r"^GATE_SHARE_4K window (\d+) core cycles")
+PERIOD_LINE = re.compile(r"^GATE_SHARE clk_core period (\d+) ps$")
+WINDOW_LINE = re.compile(r"^GATE_SHARE_4K window (\d+) core cycles.*, core clock (\d+) MHz$")
 
 
 class InputError(Exception):
@@ -39,14 +46,16 @@ def read_monitor(path):
     domains = {}
     gates = {}
     ended = None
+    period = None
     window = None
+    clock_mhz = None
     passed = False
     for count, line in enumerate(read_text(path).splitlines(), 1):
         line = line.strip()
         if line == "BENCH PASS":
             passed = True
         if match := WINDOW_LINE.match(line):
-            window = int(match.group(1))
+            window, clock_mhz = int(match.group(1)), int(match.group(2))
         if not line.startswith("GATE_SHARE "):
             continue
         if match := DOMAIN_LINE.match(line):
@@ -56,6 +65,8 @@ def read_monitor(path):
             if name in gates:
                 raise InputError(f"{path} line {count}: gate {name} given twice")
             gates[name] = {"domain": domain, "clock": int(clock), "open": int(open_count)}
+        elif match := PERIOD_LINE.match(line):
+            period = int(match.group(1))
         elif match := END_LINE.match(line):
             ended = int(match.group(1))
         else:
@@ -67,8 +78,10 @@ def read_monitor(path):
         raise InputError(f"{path}: no end line from the monitor, the output is cut short")
     if ended != GATE_COUNT or len(gates) != GATE_COUNT:
         raise InputError(f"{path}: {len(gates)} gates read, the monitor ended at {ended}, expected {GATE_COUNT}")
+    if period is None:
+        raise InputError(f"{path}: no clk_core period from the monitor")
     for name, gate in gates.items():
-        if gate["domain"] not in DOMAIN_GHZ:
+        if gate["domain"] not in DOMAIN_DIVIDERS:
             raise InputError(f"{path}: gate {name} in unknown domain {gate['domain']}")
         if gate["domain"] not in domains:
             raise InputError(f"{path}: no edge count of domain {gate['domain']}")
@@ -77,7 +90,33 @@ def read_monitor(path):
                              f"its domain {gate['domain']} {domains[gate['domain']]}")
         if gate["clock"] == 0 or gate["open"] > gate["clock"]:
             raise InputError(f"{path}: gate {name} open {gate['open']} times in {gate['clock']} edges")
-    return gates, domains, window
+    return {"path": path, "gates": gates, "domains": domains, "period": period, "window": window,
+            "clock_mhz": clock_mhz}
+
+
+# end of a 4K120 line in core cycles from the frame's start, rounded up as the bench does
+def line_end(line, mhz):
+    return -(-(line + 1) * UHD_LINE_PIXELS * mhz * 1000 // UHD_PIXEL_KHZ)
+
+
+def read_grade(period, mhz, workload_path, uhd_path):
+    workload = read_monitor(workload_path)
+    uhd = read_monitor(uhd_path)
+    for run in (workload, uhd):
+        if run["period"] != period:
+            raise InputError(f"{run['path']}: clk_core period {run['period']} ps, expected {period} ps")
+    frame = line_end(UHD_LINES - 1, mhz)
+    if uhd["clock_mhz"] != mhz:
+        raise InputError(f"{uhd_path}: core clock {uhd['clock_mhz']} MHz, expected {mhz} MHz")
+    if uhd["window"] != frame or uhd["domains"].get("clk_core") != frame:
+        raise InputError(f"{uhd_path}: window of {uhd['window']} core cycles with "
+                         f"{uhd['domains'].get('clk_core')} counted, expected {frame}")
+    if set(workload["gates"]) != set(uhd["gates"]):
+        raise InputError(f"{workload_path} and {uhd_path} name different gates")
+    return {"period": period, "mhz": mhz, "ghz": mhz / 1000.0, "frame": frame,
+            "workload": workload["gates"], "workload_cycles": workload["domains"]["clk_core"],
+            "uhd": uhd["gates"],
+            "workload_run": f"workload_{period}", "uhd_run": f"4k120_{period}"}
 
 
 def liberty_units(text, path):
@@ -157,13 +196,13 @@ def view_of(name):
     raise InputError(f"gate {name} is behind no known macro clock pin")
 
 
-def estimate(gates, views):
+def estimate(gates, views, ghz):
     rows = []
     for name, gate in gates.items():
         macro, pin = view_of(name)
         rise, fall = views[macro]["edge_pj"][pin]
         share = gate["open"] / gate["clock"]
-        power = (rise + fall) * DOMAIN_GHZ[gate["domain"]] * share
+        power = (rise + fall) * ghz / DOMAIN_DIVIDERS[gate["domain"]] * share
         rows.append((name, macro, pin, rise + fall, share, power))
     macros = {name.rsplit("/", 1)[0]: view_of(name)[0] for name in gates}
     leakage = sum(views[macro]["leakage_mw"] for macro in macros.values())
@@ -193,13 +232,49 @@ def table(header, rows, widths=None):
     return lines + [""]
 
 
-def write_document(path, workload, uhd, views, slew):
-    workload_rows, macro_count, leakage = estimate(workload, views)
-    uhd_rows, _, _ = estimate(uhd, views)
-    full_rows, _, _ = estimate({name: dict(gate, open=gate["clock"]) for name, gate in uhd.items()}, views)
-    workload_total = sum(row[5] for row in workload_rows) + leakage
-    uhd_total = sum(row[5] for row in uhd_rows) + leakage
-    full_total = sum(row[5] for row in full_rows) + leakage
+GRADE_NAMES = {1125: "block's grade", 1250: "speed grade"}
+
+
+def grade_title(grade):
+    name = GRADE_NAMES.get(grade["mhz"], "grade")
+    return f"{name[0].upper()}{name[1:]}, {grade['ghz']:g} GHz"
+
+
+def uhd_timing(grade):
+    ends = [0] + [line_end(line, grade["mhz"]) for line in range(UHD_LINES)]
+    lengths = sorted({second - first for first, second in zip(ends, ends[1:])}, reverse=True)
+    return {
+        "line": UHD_LINE_PIXELS * grade["mhz"] * 1000 / UHD_PIXEL_KHZ,
+        "lengths": lengths,
+        "blanking": sorted(length - UHD_WIDTH for length in lengths),
+        "vertical": ends[UHD_LINES] - ends[UHD_HEIGHT],
+        "exact": grade["mhz"] * 1e6 / 120,
+    }
+
+
+def share_rows(grade):
+    rows = []
+    for name, first in grade["workload"].items():
+        second = grade["uhd"][name]
+        rows.append([f"``{name}``", first["domain"], f"{first['open']:,} / {first['clock']:,}",
+                     percent(first["open"] / first["clock"]), f"{second['open']:,} / {second['clock']:,}",
+                     percent(second["open"] / second["clock"])])
+    return rows
+
+
+def ratio_text(low, high):
+    return f"{low:.3f}" if abs(high - low) < 0.0005 else f"{low:.3f} to {high:.3f}"
+
+
+def write_document(path, grades, views, slew):
+    for grade in grades:
+        grade["workload_rows"], macro_count, leakage = estimate(grade["workload"], views, grade["ghz"])
+        grade["uhd_rows"], _, _ = estimate(grade["uhd"], views, grade["ghz"])
+        full_rows, _, _ = estimate({name: dict(gate, open=gate["clock"]) for name, gate in grade["uhd"].items()},
+                                   views, grade["ghz"])
+        grade["workload_total"] = sum(row[5] for row in grade["workload_rows"]) + leakage
+        grade["uhd_total"] = sum(row[5] for row in grade["uhd_rows"]) + leakage
+        grade["full_total"] = sum(row[5] for row in full_rows) + leakage
 
     if all(view["flat"] for view in views.values()):
         slew_text = "The tables give the same energy at every clock slew."
@@ -216,17 +291,48 @@ def write_document(path, workload, uhd, views, slew):
 
     text += heading("Runs", "-")
     text += paragraph(
-        "The workload run is the testbench run ``+test=workload`` of the sign-off (three frames of 192 x 48 "
+        "Each grade has a workload run and a 4K120 run of its own, named after the grade's core period in "
+        "ps. The gate share monitor reports the ``clk_core`` period of each run, which must be the grade's.")
+    rows = []
+    for grade in grades:
+        clock = f"{grade['ghz']:g} GHz ({grade['period']} ps)"
+        rows.append([grade["workload_run"], GRADE_NAMES.get(grade["mhz"], ""), clock,
+                     f"``+test=workload +period_ns={grade['period'] / 1000:.3f}``",
+                     f"{grade['workload_cycles']:,}"])
+        rows.append([grade["uhd_run"], GRADE_NAMES.get(grade["mhz"], ""), clock,
+                     f"4K120, ``+core_mhz={grade['mhz']}``", f"{grade['frame']:,}"])
+    text += table(["Run", "Grade", "clk_core", "Bench and plusargs", "Core cycles counted"], rows,
+                  [16, 16, 18, 32, 18])
+    text += paragraph(
+        "The workload runs are the testbench run ``+test=workload`` of the sign-off (three frames of 192 x 48 "
         "pixels with zones 6 pixels wide and about 25,000 core cycles of blanking), counted from power-up "
         "to its end.")
     text += paragraph(
-        "The 4K120 run configures 3840 x 2160 pixels with zones of 120 x 135 pixels and drives frames of "
-        f"{UHD_FRAME_CYCLES:,} core cycles, 120 frames a second at 1.125 GHz. The frame keeps the 2250 lines "
-        "of the CTA 4K120 timing, so a line lasts 4166.67 core cycles (lines of 4167, 4167 and 4166 cycles "
-        "in turn), with 3840 pixels followed by 326 or 327 cycles of horizontal blanking, and 90 lines "
-        "(375,000 core cycles) of vertical blanking follow the last active line. The picture is a sum of "
-        "smooth gradients per color with a bright disc of radius 400 pixels, and noise of -32 to +31 codes "
-        "is added to each component from a 32-bit xorshift generator that is seeded anew for each frame.")
+        "The 4K120 runs configure 3840 x 2160 pixels with zones of 120 x 135 pixels and drive frames with the "
+        f"CTA 4K120 timing of {UHD_LINE_PIXELS} x {UHD_LINES} pixel clocks at {UHD_PIXEL_KHZ / 1000:g} MHz, "
+        f"120 frames a second. A line lasts {UHD_LINE_PIXELS / UHD_PIXEL_KHZ * 1000:.3f} us at every grade, "
+        "so it holds more core cycles at the faster clock. Each line ends at the first core cycle edge at or "
+        "after its end at the pixel clock, counted from the start of the frame. The 3840 pixels of a line "
+        f"are followed by horizontal blanking, and {UHD_LINES - UHD_HEIGHT} lines of vertical blanking follow "
+        "the last active line.")
+    rows = []
+    for grade in grades:
+        timing = uhd_timing(grade)
+        rows.append([grade["uhd_run"], f"{timing['line']:.2f}", ", ".join(map(str, timing["lengths"])),
+                     ", ".join(map(str, timing["blanking"])), f"{timing['vertical']:,}", f"{grade['frame']:,}"])
+    text += table(["Run", "Line (core cycles)", "Lines of (cycles)", "Horizontal blanking (cycles)",
+                   "Vertical blanking (core cycles)", "Frame (core cycles)"], rows, [16, 14, 16, 18, 18, 18])
+    for grade in grades:
+        timing = uhd_timing(grade)
+        if grade["frame"] != timing["exact"]:
+            text += paragraph(
+                f"At {grade['ghz']:g} GHz a frame of 120 a second lasts {timing['exact']:,.2f} core cycles, "
+                f"and the rounding of its last line makes run {grade['uhd_run']}'s frame "
+                f"{grade['frame'] - timing['exact']:.2f} cycles longer.")
+    text += paragraph(
+        "The picture is a sum of smooth gradients per color with a bright disc of radius 400 pixels, and "
+        "noise of -32 to +31 codes is added to each component from a 32-bit xorshift generator that is "
+        "seeded anew for each frame.")
     text += paragraph(
         "The first frame solves the first set of curves. The second frame is counted from its "
         "``pix_in_sof`` to that of the third, which is exactly one frame period and contains the solve "
@@ -234,82 +340,125 @@ def write_document(path, workload, uhd, views, slew):
         "with its curves.")
 
     text += heading("Shares", "-")
-    rows = []
-    for name in workload:
-        first = workload[name]
-        second = uhd[name]
-        rows.append([f"``{name}``", first["domain"], f"{first['open']:,} / {first['clock']:,}",
-                     percent(first["open"] / first["clock"]), f"{second['open']:,} / {second['clock']:,}",
-                     percent(second["open"] / second["clock"])])
-    text += table(["Gate", "Domain", "Workload open / domain cycles", "Workload share (%)",
-                   "4K120 open / domain cycles", "4K120 share (%)"], rows, [30, 10, 18, 10, 18, 10])
+    for grade in grades:
+        text += heading(grade_title(grade), "~")
+        text += table(["Gate", "Domain", f"{grade['workload_run']} open / domain cycles",
+                       f"{grade['workload_run']} share (%)", f"{grade['uhd_run']} open / domain cycles",
+                       f"{grade['uhd_run']} share (%)"], share_rows(grade), [30, 10, 18, 10, 18, 10])
+    text += heading("Between runs and grades", "~")
     text += paragraph(
-        "The workload run spends most of its time in blanking, so its histogram shares are far below those "
-        "at 4K120. Its curve and grid shares are higher, because its zones are 6 pixels wide and a solve "
-        "follows every 34,000 core cycles or so.")
+        "The workload runs spend most of their time in blanking, so their histogram shares are far below "
+        "those at 4K120. Their curve and grid shares are higher, because their zones are 6 pixels wide and "
+        "a solve follows every 34,000 core cycles or so.")
     text += paragraph(
         "The read shares of the histogram gates depend on the picture. A pixel skips its read when it falls "
         "into the same histogram word (32 codes) as the pixel of the same slot in the pair before, so noise "
         "raises them.")
+    text += grade_comparison(grades)
 
     text += heading("Power estimate", "-")
     text += paragraph(
         "The power that the macro views charge at TT is estimated, and is not a sign-off figure. Each gate "
         "contributes the energy of one rising and one falling edge at its macro clock pin, from the "
-        "``internal_power`` of the pin in the macro's Liberty view, times its domain frequency (1.125 GHz "
-        "for clk_core, 0.5625 GHz for clk_half) and its open share, and the leakage of the "
-        f"{macro_count} macro views is added once per macro. {slew_text} The energy of the views' other "
-        "pins, the clock gates themselves and the power that the sign-off states for the macros beyond "
-        "their views are left out.")
+        "``internal_power`` of the pin in the macro's Liberty view, times its domain frequency and its open "
+        "share, and the leakage of the "
+        f"{macro_count} macro views is added once per macro. The frequency of clk_core is that of the run's "
+        f"grade, and clk_half runs at half of it. {slew_text} The energy of the views' other pins, the clock "
+        "gates themselves and the power that the sign-off states for the macros beyond their views are "
+        "left out.")
+    columns = [(grade, kind) for grade in grades for kind in ("workload", "uhd")]
     rows = []
-    for first, second in zip(workload_rows, uhd_rows):
-        rows.append([f"``{first[0]}``", f"``{first[1]}/{first[2]}``", f"{first[3]:.3f}",
-                     f"{first[5]:.4f}", f"{second[5]:.4f}"])
-    rows.append(["Leakage", f"{macro_count} macros", "", f"{leakage:.4f}", f"{leakage:.4f}"])
-    rows.append(["Total", "", "", f"{workload_total:.3f}", f"{uhd_total:.3f}"])
-    text += table(["Gate", "View and pin", "Energy per open cycle (pJ)", "Workload (mW)", "4K120 (mW)"],
-                  rows, [30, 28, 14, 14, 14])
-    text += paragraph(
-        f"With every gate open in every cycle the same views would draw {full_total:.3f} mW, so the gates "
-        f"take the views' power at 4K120 to {100.0 * uhd_total / full_total:.1f}% of that.")
+    for index, name in enumerate(grades[0]["workload"]):
+        first = grades[0]["workload_rows"][index]
+        row = [f"``{first[0]}``", f"``{first[1]}/{first[2]}``", f"{first[3]:.3f}"]
+        row += [f"{grade[kind + '_rows'][index][5]:.4f}" for grade, kind in columns]
+        rows.append(row)
+    rows.append(["Leakage", f"{macro_count} macros", ""] + [f"{leakage:.4f}"] * len(columns))
+    rows.append(["Total", "", ""] + [f"{grade[kind + '_total']:.3f}" for grade, kind in columns])
+    text += table(["Gate", "View and pin", "Energy per open cycle (pJ)"]
+                  + [f"{grade[kind + '_run']} (mW)" for grade, kind in columns],
+                  rows, [26, 24, 10] + [10] * len(columns))
+    for grade in grades:
+        text += paragraph(
+            f"With every gate open in every cycle at {grade['ghz']:g} GHz the same views would draw "
+            f"{grade['full_total']:.3f} mW, so the gates take the views' power in run {grade['uhd_run']} to "
+            f"{100.0 * grade['uhd_total'] / grade['full_total']:.1f}% of that.")
     try:
         with open(path, "w") as handle:
             handle.write("\n".join(text))
     except OSError as error:
         raise InputError(f"{path}: {error.strerror}") from None
-    return workload_total, uhd_total, full_total
+
+
+def grade_comparison(grades):
+    text = []
+    base = grades[0]
+    for other in grades[1:]:
+        for kind, cycles in (("workload", "workload_cycles"), ("uhd", "frame")):
+            first, second = base[kind], other[kind]
+            same = [name for name in first if first[name]["open"] == second[name]["open"]]
+            moved = [name for name in first if name not in same]
+            sentences = [f"Run {other[kind + '_run']} counts {other[cycles]:,} core cycles against "
+                         f"{base[cycles]:,} in run {base[kind + '_run']}."]
+            if same:
+                sentences.append(f"{len(same)} of the {len(first)} gates open exactly as often in both runs.")
+            if moved:
+                names = ", ".join(f"``{name}``" for name in moved)
+                total_first = sum(first[name]["open"] for name in moved)
+                total_second = sum(second[name]["open"] for name in moved)
+                spread = max(abs(first[name]["open"] - second[name]["open"]) for name in moved)
+                if total_first == total_second:
+                    sentences.append(f"The others ({names}) open {total_first:,} times together in both runs, "
+                                     f"but each gate's count moves by up to {spread:,}.")
+                else:
+                    sentences.append(f"The others ({names}) open {total_first:,} times together in run "
+                                     f"{base[kind + '_run']} and {total_second:,} in run {other[kind + '_run']}.")
+            text += paragraph(" ".join(sentences))
+        text += paragraph(
+            "The workload runs take about as many core cycles at either grade, so their shares stay and their "
+            "power follows the clock. A 4K120 frame lasts as long at either grade, so at the faster clock the "
+            "shares fall by the ratio of the frames' core cycles "
+            f"({base['frame'] / other['frame']:.3f}), while the gates open as often in a second. A pixel takes "
+            "the even or the odd histogram memory by the parity of its core cycle against the clock divider, "
+            "and that parity at the start of each line differs between the grades.")
+    return text
 
 
 def main():
     parser = argparse.ArgumentParser(description="Open share of each memory clock gate and the macro views' power.")
-    parser.add_argument("--workload", required=True, help="log of the workload run with the gate share monitor")
-    parser.add_argument("--uhd", required=True, help="log of the 4K120 run with the gate share monitor")
+    parser.add_argument("--grade", nargs=4, action="append", required=True,
+                        metavar=("PERIOD_PS", "CORE_MHZ", "WORKLOAD_LOG", "UHD_LOG"),
+                        help="a grade with the logs of its workload run and its 4K120 run")
     parser.add_argument("--liberty-dir", required=True, help="folder of the macros' Liberty views")
     parser.add_argument("--clock-slew", type=float, default=0.07, help="clock slew at the macro pins in ns")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
     try:
-        workload, _, _ = read_monitor(options.workload)
-        uhd, domains, window = read_monitor(options.uhd)
-        if window != UHD_FRAME_CYCLES or domains.get("clk_core") != UHD_FRAME_CYCLES:
-            raise InputError(f"{options.uhd}: window of {window} core cycles with {domains.get('clk_core')} "
-                             f"counted, expected {UHD_FRAME_CYCLES}")
-        if set(workload) != set(uhd):
-            raise InputError("the two runs name different gates")
+        grades = []
+        for period, mhz, workload_path, uhd_path in options.grade:
+            if not period.isdigit() or not mhz.isdigit():
+                raise InputError(f"grade {period} ps at {mhz} MHz is not a pair of whole numbers")
+            grades.append(read_grade(int(period), int(mhz), workload_path, uhd_path))
+        names = set(grades[0]["workload"])
+        if any(set(grade["workload"]) != names for grade in grades):
+            raise InputError("the grades' runs name different gates")
         pins = {}
-        for name in workload:
+        for name in names:
             macro, pin = view_of(name)
             pins.setdefault(macro, set()).add(pin)
         views = {macro: read_view(options.liberty_dir, macro, sorted(names), options.clock_slew)
                  for macro, names in pins.items()}
-        totals = write_document(options.output, workload, uhd, views, options.clock_slew)
+        write_document(options.output, grades, views, options.clock_slew)
     except InputError as error:
         print(f"FAIL gate shares: {error}")
         sys.exit(1)
 
-    print(f"gate shares: macro views {totals[0]:.3f} mW on the workload, {totals[1]:.3f} mW at 4K120, "
-          f"{totals[2]:.3f} mW with every gate open, written to {options.output}")
+    for grade in grades:
+        print(f"gate shares at {grade['ghz']:g} GHz: macro views {grade['workload_total']:.3f} mW in run "
+              f"{grade['workload_run']}, {grade['uhd_total']:.3f} mW in run {grade['uhd_run']}, "
+              f"{grade['full_total']:.3f} mW with every gate open")
+    print(f"written to {options.output}")
 
 
 if __name__ == "__main__":

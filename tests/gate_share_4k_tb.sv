@@ -7,10 +7,20 @@ module gate_share_4k_tb;
   localparam int ZONE_W = 120;
   localparam int ZONE_H = HEIGHT / 16;
 
-  // 2250 lines of 4166.67 core cycles make 9,375,000 cycles, 120 frames a
-  // second at 1.125 GHz. Lines of 4167, 4167 and 4166 cycles repeat.
+  // CTA 4K120 timing: 4400 x 2250 pixel clocks of 1188 MHz. Each line lasts
+  // as long in core cycles as at the pixel clock, with its end rounded up to
+  // a whole core cycle from the frame's start, so the lines at 1.125 GHz are
+  // 4167, 4167 and 4166 cycles in turn and the frame is 9,375,000 cycles.
   localparam int LINES = 2250;
-  localparam int FRAME_CYCLES = 9375000;
+  localparam longint LINE_PIXELS = 4400;
+  localparam longint PIXEL_KHZ = 1188000;
+
+  int core_mhz = 1125;
+  longint frame_cycles;
+
+  function automatic longint line_end(input int line);
+    return ((line + 1) * LINE_PIXELS * core_mhz * 1000 + PIXEL_KHZ - 1) / PIXEL_KHZ;
+  endfunction
 
   localparam logic [11:0] ADDR_CTRL        = 12'h004;
   localparam logic [11:0] ADDR_FRAME_SIZE  = 12'h008;
@@ -29,11 +39,19 @@ module gate_share_4k_tb;
   logic clk_core = 0;
   logic pclk = 0;
 
-  initial
+  // the period in whole picoseconds, the low phase taking the odd one
+  initial begin
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("core_mhz=%d", core_mhz));
+    frame_cycles = line_end(LINES - 1);
+    period_ps = (2000000 / core_mhz + 1) / 2;
+    high_ps = period_ps / 2;
     forever begin
-      #0.445 clk_core = 1;
-      #0.444 clk_core = 0;
+      #((period_ps - high_ps) / 1000.0) clk_core = 1;
+      #(high_ps / 1000.0) clk_core = 0;
     end
+  end
 
   initial begin
     #1.7;
@@ -192,7 +210,7 @@ module gate_share_4k_tb;
     logic [11:0] b;
     noise_state = 32'h2545_f491 ^ (32'(frame) * 32'h9e37_79b9);
     for (int y = 0; y < LINES; y++) begin
-      line_cycles = y % 3 == 2 ? 4166 : 4167;
+      line_cycles = int'(line_end(y) - (y == 0 ? 0 : line_end(y - 1)));
       for (int c = 0; c < line_cycles; c++) begin
         @(negedge clk_core);
         if (y == 0 && c == 0) begin
@@ -276,12 +294,12 @@ module gate_share_4k_tb;
     pix_in_valid = 0;
     pix_in_sof = 0;
     pix_in_eol = 0;
-    if (window_cycles != FRAME_CYCLES)
-      fail($sformatf("window of %0d core cycles, expected %0d", window_cycles, FRAME_CYCLES));
+    if (window_cycles != frame_cycles)
+      fail($sformatf("window of %0d core cycles, expected %0d", window_cycles, frame_cycles));
     if (window_outputs != WIDTH * HEIGHT)
       fail($sformatf("%0d output pixels in the window, expected %0d", window_outputs, WIDTH * HEIGHT));
-    $display("GATE_SHARE_4K window %0d core cycles, frame %0d x %0d in %0d lines, zones %0d x %0d",
-             window_cycles, WIDTH, HEIGHT, LINES, ZONE_W, ZONE_H);
+    $display("GATE_SHARE_4K window %0d core cycles, frame %0d x %0d in %0d lines, zones %0d x %0d, core clock %0d MHz",
+             window_cycles, WIDTH, HEIGHT, LINES, ZONE_W, ZONE_H, core_mhz);
     if (errors + apb.errors == 0)
       $display("BENCH PASS");
     else

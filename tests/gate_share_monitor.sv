@@ -88,7 +88,16 @@ module gate_share_monitor;
   logic core_last = 1'bx;
   logic half_last = 1'bx;
 
+  // the shortest time between rises, which a stopped clock only lengthens
+  realtime core_rise = -1;
+  realtime core_period = 0;
+
   always @(core_clock) begin
+    if (core_last === 1'b0 && core_clock === 1'b1) begin
+      if (core_rise >= 0 && (core_period == 0 || $realtime - core_rise < core_period))
+        core_period = $realtime - core_rise;
+      core_rise = $realtime;
+    end
     if (counting && core_last === 1'b0 && core_clock === 1'b1)
       core_edges++;
     core_last = core_clock;
@@ -119,6 +128,7 @@ module gate_share_monitor;
 
   // domain counts let the reader check each gate's clock against its root
   final begin
+    $display("GATE_SHARE clk_core period %0d ps", $rtoi(core_period * 1000.0 + 0.5));
     $display("GATE_SHARE domain clk_core edges %0d", core_edges);
     $display("GATE_SHARE domain clk_half edges %0d", half_edges);
     for (int g = 0; g < GATES; g++)
