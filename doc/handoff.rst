@@ -244,7 +244,10 @@ clock pins among them.
 
 The models are written at 800 ps, and their arcs do not follow the period,
 so the same four models serve both grades. The top sets the period of its
-own grade. They are for timing at a top that uses the block's own
+own grade. Written from the model constraints at 889 ps on the layout of run
+checks_1, the four models came out equal byte for byte to those at 800 ps,
+but for the minimum period of ``clk_core`` in the func model at FF (438.66571
+against 438.66565 ps). They are for timing at a top that uses the block's own
 constraints:
 
 - The clock-to-output arcs carry no derate, while the setup and hold arcs
@@ -265,9 +268,10 @@ Liberty check
 -------------
 
 ``make liberty-check`` times the block's ports in func at SS and FF twice,
-at the speed grade. The flat side reads ``ltm.v`` with the corner's SPEF and
-``ltm_func_800.sdc``. The model side reads a top (``ltm_top``) that holds the
-block as one instance of ``ltm_func_<corner>.lib``, with the same clocks,
+at each grade. The flat side reads ``ltm.v`` with the corner's SPEF and the
+grade's func file (``ltm_func_800.sdc`` or ``ltm_func_889.sdc``). The model
+side reads a top (``ltm_top``) that holds the block as one instance of
+``ltm_func_<corner>.lib``, the same model at both grades, with the same clocks,
 drivers, loads, uncertainty, derates and exceptions. Budgets against a
 reference pin become plain budgets against the clock, offset by the pin's
 arrival on the flat side (the late arrival where an input launches and for
@@ -275,8 +279,8 @@ an output's hold, the early one for an output's setup). For every port, each
 side gives the worst setup and hold slack, and the early and late arrival at
 the rising clock edges. The check fails where a compared figure differs by
 more than 5 ps, where a port is timed on one side only, and where a file is
-missing or a line cannot be read. The check is not run with
-``ltm_func_889.sdc``, because the models' arcs do not follow the period.
+missing or a line cannot be read. Each table of ``liberty_check.rpt`` names
+its grade and corner, and the last line gives the largest difference of each.
 
 Some ports cannot be compared by slack. For these the check compares what the
 model does carry:
@@ -318,8 +322,8 @@ Ports that neither side times are listed in the report: ``apb_paddr[0]``,
 ``apb_paddr[1]`` and ``apb_pprot``, which nothing reads, the clock ports, and
 the scan ports, held by case analysis in func.
 
-Results on the grade_3 layout, worst flat figure of each group and the
-largest difference (model less flat) in ps:
+Results on the grade_3 layout at the speed grade, worst flat figure of each
+group and the largest difference (model less flat) in ps:
 
 .. list-table::
    :header-rows: 1
@@ -432,24 +436,73 @@ The largest difference was -0.9 ps at SS and -0.8 ps at FF, both on the early
 falling arrival of ``scan_out[2]``, so the check passed. OpenSTA, timing the
 same top with the same models, gave the same figures.
 
+Both grades
+~~~~~~~~~~~
+
+On the layout of run checks_1 the check passed at both grades with the same
+largest differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraints
+     - Largest difference SS (ps)
+     - Largest difference FF (ps)
+   * - ``ltm_func_800.sdc``
+     - -0.9
+     - -0.8
+   * - ``ltm_func_889.sdc``
+     - -0.9
+     - -0.8
+
+Both are on the early falling arrival of ``scan_out[2]``. From 800 to 889 ps
+the setup slack of the ports timed against ``clk_core`` grew by 89.0 ps on
+both sides, as did that of ``rst_n`` and ``presetn``, whose bound is one core
+period. The APB ports, every hold slack and every arrival stayed the same on
+both sides. Each of the 538 compared figures a corner differs from flat by the
+same amount at both grades, within 0.001 ps. The models carry the arcs and the
+constraints carry the period, so the models written at 800 ps serve the
+block's grade as well.
+
+The setup slack of ``ls_strobe`` and ``ls_code_*``, which is not compared,
+grew by 356 ps on the flat side (four core periods, one ``ls_clk`` period)
+and by 89 ps on the model side. A top cannot take that slack from the models
+at either grade.
+
 A model with the clock ports' driver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make liberty-check LIBERTY_CHECK_MODEL=bad`` writes the check's models
 from ``ltm_func_800.sdc`` itself, with the driving cell left on the clock
-ports, and reports into ``liberty_check_bad.rpt``. The figures below come
-from the signoff_3 layout, and this check was not run again on grade_3. The
-router's writer leaves that driver out, and on signoff_3 its timing arcs came
-out equal to those of the hand-off models (the files differ only in the
-supply pins, which the netlist lacks), so the check passed. With
+ports, times them at both grades, and reports into ``liberty_check_bad.rpt``.
+The router's writer leaves that driver out, and on the layout of run checks_1
+its timing arcs came out equal to those of the hand-off models (the files
+differ only in the supply pins, which the netlist lacks, and in their
+comment lines), so the check passed at both grades. With
 ``LIBERTY_CHECK_WRITER='$(OPEN_LAYOUT_CMD)'`` the models are written by
-OpenROAD, which counts the driver into every arc, and on signoff_3 the check
-failed on 1076 figures (largest -584.9 ps at SS, the late arrival of
-``ls_clk``). Much of that comes from OpenROAD's writer as such, because its
-models lack the arcs of ``ls_strobe`` and ``ls_code_*`` and put ``ls_clk`` at
-an arrival of 0. The other figures missed the flat ones by up to 104.4 ps
-(``apb_prdata`` hold at SS). The driver's own share, taken between OpenROAD
-models written with and without it, was not measured.
+OpenROAD, which counts the driver into every arc, and the check failed at
+both grades on 1076 figures each, 538 a corner, the same at 800 and 889 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference (ps)
+     - Largest slack difference (ps)
+     - Figures timed on one side only
+   * - SS
+     - -422.6 (``ls_clk`` late arrival)
+     - +102.9 (``apb_pslverr`` hold)
+     - 188
+   * - FF
+     - -252.7 (``ls_clk`` late arrival)
+     - +60.8 (``apb_pslverr`` hold)
+     - 188
+
+Much of that comes from OpenROAD's writer as such, because its models lack
+the arcs of ``ls_strobe`` and ``ls_code_*`` and put ``ls_clk`` at an arrival
+of 0. The driver's own share, taken between OpenROAD models written with and
+without it, was not measured.
 
 Timing by path group
 --------------------
@@ -469,6 +522,6 @@ Run times
 By the times of the files that it wrote, ``make handoff`` took about 100 s on
 the grade_3 layout with 8 threads. The extraction took about 20 s, the
 abstract check 39 s and each timing model's run about 6 s. ``make
-liberty-check`` took 4 s with 4 threads. With OpenROAD writing the models the
-check took 115 s on the signoff_3 layout, and that variant was not timed on
-grade_3.
+liberty-check`` took 4 s with 4 threads at the speed grade alone, and 8 s at
+both grades on the layout of run checks_1. With OpenROAD writing the models
+the check took 107 s at both grades on that layout.

@@ -54,3 +54,4 @@ grade_2,2026-12-26,381b19d,tree routing ECO and the speed grade's sign-off at 80
 grade_3,2026-12-26,3af1091,release 1.6 layout; sign-off of both configurations with --record,61.7,0.0,2.6,0,0,5678.9,ltm_1250 SIGNOFF PASS 29 (52.948 mW); ltm SIGNOFF PASS 29 (+150.7 ps at 889 ps; 47.761 mW); own scripts clean; 351 hold buffers
 eco_trial_2,2026-12-26,3af1091 + trial configuration,metal-only trial on the release 1.6 layout,61.7,0.0,2.6,,0,,15 checks passed (partial run); frozen 0 0 0 0 and 3 nets routed again; no clock net
 release_9,2026-12-26,04ed719,make signoff and both configurations with --release from a clean checkout,61.7,0.0,2.6,0,0,5678.9,make signoff 55 min exit 0: ltm_1250 SIGNOFF PASS 30 and ltm SIGNOFF PASS 30; --release PASS for both (23.0 and 22.0 min); DEF equal to grade_3; own scripts clean
+checks_1,2026-12-26,ab32ba1 + working tree,Liberty check and gate shares at both grades on the current flow's layout,,,,,,,Liberty check pass at 800 and 889 ps (-0.9 ps SS and -0.8 ps FF at both); bad models pass with the router's writer and fail with OpenROAD's on 1076 figures a grade; macro views 5.790 mW at 4K120 at both grades and 3.475 and 3.689 mW on the workload
