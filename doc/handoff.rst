@@ -475,13 +475,14 @@ A model with the clock ports' driver
 ``make liberty-check LIBERTY_CHECK_MODEL=bad`` writes the check's models
 from ``ltm_func_800.sdc`` itself, with the driving cell left on the clock
 ports, times them at both grades, and reports into ``liberty_check_bad.rpt``.
-The router's writer leaves that driver out, and on the layout of run checks_1
-its timing arcs came out equal to those of the hand-off models (the files
-differ only in the supply pins, which the netlist lacks, and in their
-comment lines), so the check passed at both grades. With
-``LIBERTY_CHECK_WRITER='$(OPEN_LAYOUT_CMD)'`` the models are written by
-OpenROAD, which counts the driver into every arc, and the check failed at
-both grades on 1076 figures each, 538 a corner, the same at 800 and 889 ps:
+The router's writer leaves that driver out: on the layout of run checks_1
+its bad models came out with the timing arcs of the hand-off models (the
+files differ only in the supply pins, which the netlist lacks, and in their
+comment lines), and the check passed at both grades. The bad models are
+therefore written by OpenROAD (``LIBERTY_CHECK_WRITER``, by default
+``$(OPEN_LAYOUT_CMD)``), which counts the driver into every arc, and the
+check fails at both grades on 1076 figures each, 538 a corner, the same at
+800 and 889 ps (run checks_1):
 
 .. list-table::
    :header-rows: 1

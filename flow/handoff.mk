@@ -111,13 +111,12 @@ views: $(HANDOFF_DIR)/ltm.lef $(HANDOFF_LIBS)
 # hand-off's, written at the speed grade, since one set serves both grades.
 # LIBERTY_CHECK_MODEL=bad times models written from ltm_func_800.sdc, with
 # the driving cell left on the clock ports. The router's writer leaves that
-# driver out, so the models only go wrong, and the check fails, with
-# LIBERTY_CHECK_WRITER='$(OPEN_LAYOUT_CMD)' as well.
+# driver out, so the bad models are written by OpenROAD's, which keeps it.
 LIBERTY_CHECK_CORNERS = SS FF
 LIBERTY_CHECK_GRADES = $(HANDOFF_GRADES)
 LIBERTY_CHECK_MODEL ?= good
 LIBERTY_CHECK_CMD ?= $(LAYOUT_CMD)
-LIBERTY_CHECK_WRITER ?= $(LAYOUT_CMD)
+LIBERTY_CHECK_WRITER ?= $(OPEN_LAYOUT_CMD)
 LIBERTY_CHECK_WORK = $(HANDOFF_WORK)/liberty_check_$(LIBERTY_CHECK_MODEL)
 LIBERTY_CHECK_REPORT = $(HANDOFF_DIR)/liberty_check$(if $(filter bad,$(LIBERTY_CHECK_MODEL)),_bad).rpt
 
