@@ -166,6 +166,37 @@ clock-table-doc: clock-measure
 pin-table:
 	$(PYTHON) flow/pin_table.py --def $(PIN_DEF) --output $(PIN_DOC) $(if $(PIN_RUN),--run $(PIN_RUN))
 
+# Slack at each signal pin in func, setup at SS and hold at FF, at both
+# grades, each on the parasitics of its own sign-off, so it runs after the
+# sign-off. The table names its run, for example PIN_SLACK_RUN=release_2.
+PIN_SLACK_RUN ?=
+PIN_SLACK_DOC ?= doc/pin_slacks.rst
+PIN_SLACK_WORK = $(CHECKS_DIR)/pin_slacks
+PIN_SLACK_SPEF_800 ?= $(SIGNOFF_OUT_1250)/parasitics
+PIN_SLACK_SPEF_889 ?= $(SIGNOFF_OUT)/parasitics
+PIN_SLACK_PARASITICS ?= that each grade's sign-off extracted
+PIN_SLACK_RESULTS = $(foreach period,800 889,$(foreach corner,SS FF,$(PIN_SLACK_WORK)/func_$(corner)_$(period).tsv))
+ifneq ($(filter pin-slacks,$(MAKECMDGOALS)),)
+ifeq ($(PIN_SLACK_RUN),)
+$(error pin-slacks needs PIN_SLACK_RUN, the run whose pin slacks it writes)
+endif
+endif
+.PHONY: pin-slacks
+pin-slacks:
+	rm -rf $(PIN_SLACK_WORK) && mkdir -p $(PIN_SLACK_WORK)
+	for grade in 800:$(abspath $(PIN_SLACK_SPEF_800)) 889:$(abspath $(PIN_SLACK_SPEF_889)); do for corner in SS FF; do \
+		period=$${grade%%:*}; spef=$${grade#*:}/$$corner.spef; \
+		test -f $$spef || { echo "FAIL pin slacks: no $$spef, the sign-off must run first"; exit 1; }; \
+		name=func_$${corner}_$$period; \
+		CORE_PERIOD_PS=$$period SLACK_DESIGN=$(CHECK_DEF) SLACK_SPEF=$$spef SLACK_SDC=constraints/func.sdc SLACK_MODE=func \
+		SLACK_CORNER=$$corner SLACK_WORK=$(PIN_SLACK_WORK)/work SLACK_RESULT=$(PIN_SLACK_WORK)/$$name.tsv \
+			$(OPEN_LAYOUT_CMD) flow/pin_slacks.tcl > $(PIN_SLACK_WORK)/$$name.log 2>&1 \
+			&& grep "^pin slacks:" $(PIN_SLACK_WORK)/$$name.log \
+			|| { tail -5 $(PIN_SLACK_WORK)/$$name.log; echo "FAIL pin slacks: $$name did not finish"; exit 1; }; \
+	done; done
+	$(PYTHON) flow/pin_slacks.py --grades 800 889 --run $(PIN_SLACK_RUN) --parasitics "$(PIN_SLACK_PARASITICS)" \
+		--output $(PIN_SLACK_DOC) $(PIN_SLACK_RESULTS)
+
 # fixed signal pin places, from the abstract of the release whose pins are kept
 PIN_PLACES_COMMIT ?= 68a373e
 pin-places:
