@@ -111,6 +111,17 @@ Pins
 
 .. include:: pins.rst
 
+Pin slacks
+~~~~~~~~~~
+
+The slack at every signal pin in ``func``, setup at SS and hold at FF at both
+grades, is given in the document Crinoline-LTM pin slacks. It is made from the
+parasitics of each grade's sign-off with ``make pin-slacks``, with
+``PIN_SLACK_RUN`` set to the run. Each figure there is the margin that the
+block keeps at the pin beyond the budgets and bounds of its grade's
+constraints, taken over every path that starts at an input or ends at an
+output, and a bus is given by its worst bit.
+
 Supply
 ------
 
