@@ -83,6 +83,7 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) hold-causes || status=1; \
 	$(MAKE) eco-compare || status=1; \
+	$(MAKE) pin-slacks PIN_SLACK_RUN=signoff PIN_SLACK_DOC=$(abspath $(BUILD_DIR))/reports/pin_slacks.rst || status=1; \
 	$(MAKE) liberty-check || status=1; \
 	$(MAKE) scan-shift SCAN_DESIGN=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) known-outputs || status=1; \
