@@ -68,7 +68,7 @@ SCAN_ENABLE_CHECK = SCAN_ENABLE_SDC=constraints/$(SCAN_ENABLE_MODE).sdc SCAN_ENA
 SCAN_ENABLE_FAULT_CELL = scan_enable_fault
 SCAN_ENABLE_FAULT_ODB = $(CHECKS_DIR)/scan_enable_fault.odb
 
-.PHONY: own-checks own-checks-placed clock-measure clock-table clock-table-doc pin-table pin-places timing-groups power-split slvt-share outline-check \
+.PHONY: own-checks own-checks-placed clock-measure clock-power clock-table clock-table-doc pin-table pin-places timing-groups power-split slvt-share outline-check \
 	hold-buffers hold-causes scan-enable-check scan-enable-check-fault
 
 own-checks: outline-check slvt-share clock-tables scan-enable-check gate-enable-proof curve-kept-proof
@@ -134,6 +134,23 @@ clock-table-routed:
 	cp $(ROUTED_SPEF_DIR)/SS.spef $(ROUTED_SPEF_DIR)/FF.spef
 	$(MAKE) --no-print-directory clock-table CLOCK_SPEF_DIR=$(ROUTED_SPEF_DIR) \
 		CLOCK_WORK=$(CHECKS_DIR)/clock_table_routed CLOCK_REPORT=$(REPORTS)/clock_table_routed.rst
+
+# Clock-tree power of the routed layout at TT, in func with propagated
+# clocks, on the same extraction as clock-table-routed. The Clock group of
+# the timer's report takes the tree buffers, the clock gates and the clock
+# nets they drive.
+CLOCK_POWER_DIR ?= $(CHECKS_DIR)/clock_power
+CLOCK_POWER_REPORT ?= $(REPORTS)/clock_power.rpt
+clock-power:
+	rm -rf $(CLOCK_POWER_DIR) && mkdir -p $(CLOCK_POWER_DIR) $(dir $(CLOCK_POWER_REPORT))
+	LAYOUT_DESIGN=$(CHECK_DEF) EXTRACT_SPEF=$(CLOCK_POWER_DIR)/routed.spef \
+		$(OPEN_LAYOUT_CMD) flow/extract.tcl > $(CLOCK_POWER_DIR)/extract.log 2>&1 \
+		|| { tail -5 $(CLOCK_POWER_DIR)/extract.log; echo "FAIL clock power: extraction"; exit 1; }
+	LAYOUT_DESIGN=$(CHECK_DEF) LAYOUT_SDC=constraints/func.sdc POWER_SPEF=$(CLOCK_POWER_DIR)/routed.spef \
+		POWER_WORK=$(CLOCK_POWER_DIR) POWER_REPORT=$(abspath $(CLOCK_POWER_REPORT)) \
+		$(OPEN_LAYOUT_CMD) flow/clock_power.tcl > $(CLOCK_POWER_DIR)/clock_power.log 2>&1; status=$$?; \
+		grep -E "^(clock power|FAIL)|Error" $(CLOCK_POWER_DIR)/clock_power.log; \
+		[ $$status -eq 0 ] && grep -q "^clock power:" $(CLOCK_POWER_DIR)/clock_power.log
 
 # before routing: the placed design with ideal clocks
 own-checks-placed: CHECK_DEF = $(BUILD_DIR)/placed.def
