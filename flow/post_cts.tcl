@@ -214,8 +214,8 @@ estimate_parasitics -placement
 # macro clock gates onto the register tree
 # Each memory gets a buffer of its own beside the nearest leaf buffer, which
 # drives the long way to the clock gates at its pins, so that the way loads no
-# branch of the tree. It is fed from the net above that leaf, or from a level
-# higher where the memory would otherwise be clocked late.
+# branch of the tree. It is fed from the net above that leaf here, and its tap
+# is chosen once the trunks are sized (macro feed taps below).
 set macros {}
 foreach entry $::macro_clock_pins {
     lassign $entry macro pin gate driver
@@ -265,21 +265,6 @@ dict for {key gates} $macros {
 
 detailed_placement
 estimate_parasitics -placement
-foreach entry $feeds {
-    lassign $entry macro pin at_leaf nearest
-    set macro_pin [get_pins [string map {\\ {}} $macro]/$pin]
-    set clock [get_name [lindex [get_property $macro_pin clocks] 0]]
-    set late [expr {[arrival $macro_pin] - [mean_arrival $clock]}]
-    set parent [[[$nearest findITerm A] getNet] getFirstOutput]
-    if {$late > 15.0 && $parent ne "NULL" && [is_buffer [$parent getInst]]} {
-        set input [$block findInst $at_leaf]
-        [$input findITerm A] disconnect
-        [$input findITerm A] connect [[[$parent getInst] findITerm A] getNet]
-        estimate_parasitics -placement
-    }
-    puts [format "clock tree: %s at %.1f ps, %.1f ps from the mean of %s" $macro [arrival $macro_pin] \
-        [expr {[arrival $macro_pin] - [mean_arrival $clock]}] $clock]
-}
 
 # trunk rule on clock nets that reach no register
 set trunks 0
@@ -311,18 +296,21 @@ puts "clock tree: $trunks trunk nets on the double rule"
 detailed_placement
 estimate_parasitics -placement
 
-# A trunk net whose driver is already the largest buffer is split. Its loads
-# fall into two groups at the widest gap between them along the die, and a
-# copy of the driver, fed from the same net, drives the group whose centre
-# lies farther from the driver, from that centre; the copy is one size
-# smaller, since its input hangs at the end of a long wire on the net above
-# and the largest buffer overloaded that net. A net with one group gets a
-# repeater halfway to it instead. Nets are split in the first round only. In run signoff_5 one clk_core trunk net
-# reached from 59 to 270 um across the die, and its five western ends came
-# out at 76.3 to 80.2 ps of slew at SS; the pclk net to its only leaf
-# buffer, 132 um away, at 75.8 ps. Only the trunks of clk_core and pclk are
-# split: those of the divided clocks stayed within the aim, and each split
-# moves the arrivals below it (run hold_3).
+# A trunk net of clk_core or pclk over the aim is split where its driver is
+# already the tree builder's largest buffer (BUFx16f) or its loads span more
+# than 150 um along the die, since a larger driver does little for the long
+# wire. Its loads are cut in two along the die where the wider group spans
+# least, and a copy of the driver, fed from the same net, drives the group
+# whose centre lies farther from the driver, from that centre. The driver
+# moves halfway towards the centre of the group it keeps; moved all the way,
+# it put both long ways on the net above. A net with one group gets a
+# repeater halfway to it instead. Nets are split in the first round of each
+# pass only. The divided clocks' trunks are sized instead: their split moved
+# those domains (core to quarter 114 hold buffers, run hold_3e).
+# The copy takes no buffer in front of it. Release 1.6 cut a clk_core trunk
+# at its widest gap, which left three memory feeds alone behind the copy and
+# a BUFx2, and those curve banks came out 9 to 14 ps after the mean at FF,
+# while the ends left on the net above reached 100 ps at SS (run tree_1).
 set ::trunk_splits 0
 proc split_trunk {net} {
     set block [ord::get_db_block]
@@ -336,16 +324,6 @@ proc split_trunk {net} {
         lappend loads [list $x $y $iterm]
     }
     set loads [lsort -integer -index 0 $loads]
-    # the widest gap along x
-    set cut 0
-    set widest 0
-    for {set i 1} {$i < [llength $loads]} {incr i} {
-        set gap [expr {[lindex $loads $i 0] - [lindex $loads [expr {$i - 1}] 0]}]
-        if {$gap > $widest} {
-            set widest $gap
-            set cut $i
-        }
-    }
     proc centre {group} {
         set sx 0
         set sy 0
@@ -355,10 +333,23 @@ proc split_trunk {net} {
         }
         list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
     }
+
+    # the cut with the least span of the wider group
+    set cut 0
+    set least 1e12
+    for {set i 1} {$i < [llength $loads]} {incr i} {
+        set west [expr {[lindex $loads $i-1 0] - [lindex $loads 0 0]}]
+        set east [expr {[lindex $loads end 0] - [lindex $loads $i 0]}]
+        if {max($west, $east) < $least} {
+            set least [expr {max($west, $east)}]
+            set cut $i
+        }
+    }
     set name clkbuf_split_$::trunk_splits
     set copy_name clknet_split_$::trunk_splits
     incr ::trunk_splits
-    if {[llength $loads] < 2 || $widest < 20 * $dbu} {
+    set span [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]
+    if {[llength $loads] < 2 || $span - $least < 20 * $dbu} {
         lassign [centre $loads] cx cy
         set x [expr {($dx + $cx) / 2.0 / $dbu}]
         set y [expr {($dy + $cy) / 2.0 / $dbu}]
@@ -371,17 +362,21 @@ proc split_trunk {net} {
     }
     set groups [list [lrange $loads 0 [expr {$cut - 1}]] [lrange $loads $cut end]]
     set far ""
+    set near ""
     set far_distance -1
     foreach group $groups {
         lassign [centre $group] cx cy
         set d [expr {abs($cx - $dx) + abs($cy - $dy)}]
         if {$d > $far_distance} {
+            if {$far ne ""} { set near $far }
             set far $group
             set far_distance $d
+        } else {
+            set near $group
         }
     }
     lassign [centre $far] cx cy
-    set copy [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
     set copy_net [odb::dbNet_create $block $copy_name]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
@@ -394,22 +389,19 @@ proc split_trunk {net} {
     $copy setLocation $cx $cy
     $copy setPlacementStatus PLACED
     assign_ndr -ndr clock_trunk -net $copy_name
-    # The copy's input hangs at the end of a long wire on the net above,
-    # which slowed that net's driver and so every branch behind it by about
-    # 10 ps at FF, while the far group lost its long wire and came out 3.5 ps
-    # earlier (run hold_3). A buffer in front of the copy gives the far
-    # group its share of that delay back.
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $name/A] \
-        -buffer_name clkbalance_$name -net_name clkbalance_$name
-    puts "clock tree: trunk [$net getName] split, $name drives [llength $far] of its [llength $loads] loads"
+    lassign [centre $near] nx ny
+    $driver setLocation [expr {($dx + $nx) / 2}] [expr {($dy + $ny) / 2}]
+    puts [format "clock tree: trunk %s split, %s drives %d of its %d loads, the groups span %.1f and %.1f um" \
+        [$net getName] $name [llength $far] [llength $loads] \
+        [expr {double([lindex $near end 0] - [lindex $near 0 0]) / $dbu}] \
+        [expr {double([lindex $far end 0] - [lindex $far 0 0]) / $dbu}]]
     return $copy_net
 }
 
-# The split takes the trunks over 60 ps at this estimate, and a trunk to a
-# single load more than 100 um from its driver: the pclk net to its leaf
-# buffer came out at 71.7 ps with the router's extraction where this
-# estimate gave less than 60 (run hold_3). The memory feeds hung on the
-# tree above are left as they are.
+# The split takes the trunks over the slew aim below, and a trunk to a single
+# load more than 100 um from its driver: the pclk net to its leaf buffer came
+# out at 71.7 ps with the router's extraction where this estimate gave less
+# than 60 (run hold_3).
 proc long_single_load {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -420,6 +412,22 @@ proc long_single_load {net} {
     lassign [[lindex $loads 0] getLocation] x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     expr {abs($x - $dx) + abs($y - $dy) > 100 * $dbu}
+}
+
+# A copy fed from a root mux would load the mux itself.
+proc fed_by_buffer {inst} {
+    set source [[[$inst findITerm A] getNet] getFirstOutput]
+    expr {$source ne "NULL" && [is_buffer [$source getInst]]}
+}
+
+# the extent of a net's loads along the die, in um
+proc load_span {net} {
+    set xs {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend xs [lindex [[$iterm getInst] getLocation] 0] }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}
 }
 
 # trunk nets of clk_core and pclk, from their root muxes through buffers
@@ -434,43 +442,148 @@ foreach root [dict values $::clock_roots] {
 
 # trunk slew
 # The memory feeds load the trunk nets they hang on, and the tree builder
-# sized those drivers without them. A trunk driver whose ends see more than
-# 60 ps at this estimate, 10 ps under the tree's aim because the routed wires
-# come out slower, is made one size larger.
+# sized those drivers without them. Any other trunk driver whose ends see
+# more than the aim of 70 ps at this estimate is made one size larger, up to
+# BUFx24. On the layout of run tree_1, the routed slew at SS with the
+# sign-off's extraction came out 1.7 to 15.4 ps under this estimate at the
+# 44 buffer inputs estimated over 50 ps, and from 7.5 ps under to 6.6 ps over
+# it at the 37 clock gate pins, the most at the gates of the zone-set
+# registers. A gate pin is therefore judged at its estimate plus 7 ps. Each
+# of the 22 ends over the aim in that run was estimated at 69.2 ps or more,
+# and the 14 gate pins among them at 76.2 ps or more by this measure.
+set trunk_slew_aim 70.0
+set gate_pin_allowance 7.0
 set larger {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set split_done {}
-for {set round 1} {$round <= 3} {incr round} {
-    set upsized 0
-    foreach net $trunk_nets {
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc worst_end {net allowance} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {[is_gate [$iterm getInst]]} { set slew [expr {$slew + $allowance}] }
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+proc size_trunks {splits} {
+    upvar 1 trunk_nets trunk_nets split_trunks split_trunks split_done split_done larger larger \
+        trunk_slew_aim trunk_slew_aim gate_pin_allowance gate_pin_allowance
+    for {set round 1} {$round <= 3} {incr round} {
+        set changed 0
+        foreach net $trunk_nets {
+            set worst [worst_end $net $gate_pin_allowance]
+            set driver [[$net getFirstOutput] getInst]
+            set master [[$driver getMaster] getName]
+            if {$splits && $round == 1 && [dict exists $split_trunks $net] && ![dict exists $split_done $net]
+                    && ([long_single_load $net] || ($worst > $trunk_slew_aim
+                    && ($master in {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} || [load_span $net] > 150.0)
+                    && [fed_by_buffer $driver]))} {
+                puts [format "clock tree: trunk %s at %.1f ps, driven by %s" [$net getName] $worst $master]
+                set new_net [split_trunk $net]
+                dict set split_done $net 1
+                dict set split_done $new_net 1
+                lappend trunk_nets $new_net
+                incr changed
+            } elseif {$worst > $trunk_slew_aim && [dict exists $larger $master]} {
+                puts [format "clock tree: trunk %s at %.1f ps, %s made %s" [$net getName] $worst $master [dict get $larger $master]]
+                $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+                incr changed
+            }
         }
-        set driver [[$net getFirstOutput] getInst]
-        set master [[$driver getMaster] getName]
-        if {$round == 1 && [dict exists $split_trunks $net] && ![dict exists $split_done $net]
-                && ([long_single_load $net] || ($worst > 60.0 && ![dict exists $larger $master]))} {
-            puts [format "clock tree: trunk %s at %.1f ps, driven by %s" [$net getName] $worst $master]
-            set new_net [split_trunk $net]
-            dict set split_done $net 1
-            dict set split_done $new_net 1
-            lappend trunk_nets $new_net
-            incr upsized
-        } elseif {$worst > 60.0 && [dict exists $larger $master]} {
-            $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
-            incr upsized
+        puts "clock tree: round $round, $changed trunk drivers made larger or split"
+        if {!$changed} break
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    set worst 0.0
+    set at ""
+    foreach net $trunk_nets {
+        set slew [worst_end $net $gate_pin_allowance]
+        if {$slew > $worst} {
+            set worst $slew
+            set at [$net getName]
         }
     }
-    puts "clock tree: round $round, $upsized trunk drivers made larger or split"
-    if {!$upsized} break
+    puts [format "clock tree: worst trunk end %.1f ps on %s, gate pins with their allowance" $worst $at]
+}
+set split_done {}
+set core_before [mean_arrival clk_core]
+size_trunks 1
+
+# macro feed taps
+# Each feed is tapped where its memory comes nearest to feed_aim from the
+# mean of its domain at this estimate: on the net above its leaf, or a level
+# higher. In release 1.5 the memories sat 2 to 21 ps ahead of their domain's
+# mean at SS. A later tap is never taken, because the macro inputs need hold
+# against the macro clock.
+set feed_aim -10.0
+set retapped 0
+foreach entry $feeds {
+    lassign $entry macro pin at_leaf nearest
+    set macro_pin [get_pins [string map {\\ {}} $macro]/$pin]
+    set clock [get_name [lindex [get_property $macro_pin clocks] 0]]
+    set offset [expr {[arrival $macro_pin] - [mean_arrival $clock]}]
+    set input [[$block findInst $at_leaf] findITerm A]
+    set tap [$input getNet]
+    set parent [$tap getFirstOutput]
+    if {$parent ne "NULL" && [is_buffer [$parent getInst]]} {
+        $input disconnect
+        $input connect [[[$parent getInst] findITerm A] getNet]
+        estimate_parasitics -placement
+        set higher [expr {[arrival $macro_pin] - [mean_arrival $clock]}]
+        if {abs($higher - $feed_aim) < abs($offset - $feed_aim)} {
+            puts [format "clock tree: %s tapped a level higher, %.1f ps from the mean on the net above its leaf" $macro $offset]
+            set offset $higher
+            incr retapped
+        } else {
+            $input disconnect
+            $input connect $tap
+            estimate_parasitics -placement
+        }
+    }
+    puts [format "clock tree: %s at %.1f ps, %.1f ps from the mean of %s" $macro [arrival $macro_pin] $offset $clock]
+}
+# The feeds moved a level higher load the nets above, which may now need a
+# split of their own.
+if {$retapped} { size_trunks 1 }
+detailed_placement
+estimate_parasitics -placement
+
+# clk_core root delay
+# The split trunks and larger drivers bring the clk_core registers earlier
+# than the tree builder balanced them against the divided clocks, and the
+# crossing step would then delay the registers of every core to quarter pair
+# one by one (39 in the tree step of run tree_2b). Delay buffers in front
+# of the clk_core tree's top buffer give back the mean arrival it had before
+# the trunk step.
+set core_top ""
+foreach iterm [[output_net [dict get $::clock_roots clk_core]] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_buffer $inst]} continue
+    set gated 0
+    foreach buffer [concat [list $inst] [tree_buffers $inst]] {
+        foreach load [[output_net $buffer] getITerms] {
+            if {[$load isInputSignal] && [string match u_clk_rst/u_gate_* [string map {\\ {}} [[$load getInst] getName]]]} {
+                set gated 1
+            }
+        }
+    }
+    if {!$gated} { set core_top $inst }
+}
+if {$core_top eq ""} { utl::error FLW 531 "no clk_core buffer below the root mux" }
+lassign [$core_top getLocation] x y
+set core_delays 0
+while {[mean_arrival clk_core] < $core_before - 5.0 && $core_delays < 3} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [string map {\\ {}} [$core_top getName]]/A] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkdelay_core_$core_delays -net_name clkdelay_core_$core_delays
+    incr core_delays
     detailed_placement
     estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
+puts [format "clock tree: %d buffers above %s, clk_core mean arrival %.1f ps against %.1f ps before the trunk step" \
+    $core_delays [$core_top getName] [mean_arrival clk_core] $core_before]
 
 # light-source codes
 # The codes and ls_strobe leave clk_quarter registers and ls_clk a clk_core
