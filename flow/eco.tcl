@@ -44,15 +44,19 @@ read_sdc $::env(ECO_SDC)
 
 # hold classes whose ECO figure lies above the sign-off's
 # The router's timer gives the clk_core root multiplexer a faster late slew
-# than the sign-off's timer, so captures at clk_core and ls_clk under a
-# divided-clock launch, and macro pins, read up to 0.6 and 0.95 ps better in
-# the ECO than in the sign-off (run eco_signoff_1). Those classes get that
-# much more hold uncertainty in the hold and check rounds.
+# than the sign-off's timer. Crossings among the synchronous clocks, macro
+# pins and the pixel inputs, whose launch and capture part at or near that
+# multiplexer, read up to 0.6, 0.95 and 1.15 ps better in the ECO than in the
+# sign-off (run eco_signoff_1, and the release's run record). Those classes
+# get that much more hold uncertainty in the hold and check rounds.
+proc clock_pins_of {cells} {
+    get_pins -of_objects $cells -filter "is_clock == 1"
+}
 if {$::env(ECO_REPAIR) in {hold check}} {
     set macro_clock_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
-        foreach pin [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "is_clock == 1"] {
+        foreach pin [clock_pins_of [get_cells [string map {\\ {}} [$inst getName]]]] {
             lappend macro_clock_pins $pin
         }
     }
@@ -60,9 +64,38 @@ if {$::env(ECO_REPAIR) in {hold check}} {
     set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
     puts "eco: [llength $macro_clock_pins] macro clock pins at $::env(ECO_MACRO_HOLD_UNCERTAINTY) ps of hold uncertainty"
     if {$mode eq "func"} {
-        set_clock_uncertainty -hold $::env(ECO_CROSSING_HOLD_UNCERTAINTY) \
-            -from [get_clocks {clk_half clk_quarter}] -to [get_clocks {clk_core ls_clk}]
-        puts "eco: divided clocks into clk_core and ls_clk at $::env(ECO_CROSSING_HOLD_UNCERTAINTY) ps of hold uncertainty"
+        set synchronous {clk_core clk_half clk_quarter}
+        foreach launch $synchronous {
+            foreach capture [concat $synchronous ls_clk] {
+                if {$launch eq $capture} continue
+                set_clock_uncertainty -hold $::env(ECO_CROSSING_HOLD_UNCERTAINTY) \
+                    -from [get_clocks $launch] -to [get_clocks $capture]
+            }
+        }
+        puts "eco: crossings among the synchronous clocks at $::env(ECO_CROSSING_HOLD_UNCERTAINTY) ps of hold uncertainty"
+        set port_registers {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {![string match pix_in_* [$bterm getName]]} continue
+            set nets [list [$bterm getNet]]
+            while {[llength $nets]} {
+                set nets [lassign $nets net]
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[regexp {^(BUF|INV|HB)} $master]} {
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                        }
+                    } elseif {[[$inst getMaster] isSequential]} {
+                        lappend port_registers [get_cells [string map {\\ {}} [$inst getName]]]
+                    }
+                }
+            }
+        }
+        set port_clock_pins [clock_pins_of $port_registers]
+        set_clock_uncertainty -hold $::env(ECO_PORT_HOLD_UNCERTAINTY) $port_clock_pins
+        puts "eco: [llength $port_clock_pins] registers behind the pixel inputs at $::env(ECO_PORT_HOLD_UNCERTAINTY) ps of hold uncertainty"
     }
 }
 

@@ -94,22 +94,24 @@ ECO_WORK = $(abspath $(BUILD_DIR))/eco
 # margins of the ECO's own repair: hold in ps, slew and capacitance in
 # percent of their limits. Hold is the aim at FF (+3 ps) and, per class, the
 # difference between the ECO's figure and the sign-off's at the worst FF ends
-# of either mode, rounded up to 0.1 ps (run eco_signoff_1): 0.1 ps for most
-# ends, 0.7 ps where a divided clock launches into clk_core or ls_clk, and
-# 1.0 ps at macro inputs. The last two go on as hold uncertainty above the
-# constraints' 8 ps; setup keeps the constraints' 27 ps.
+# of either mode, rounded up to 0.1 ps (run eco_signoff_1 and the release's
+# run record): 0.1 ps for most ends, 0.7 ps at crossings among the
+# synchronous clocks, 1.0 ps at macro inputs and 1.2 ps behind the pixel
+# inputs. The last three go on as hold uncertainty above the constraints'
+# 8 ps; setup keeps the constraints' 27 ps.
 ECO_HOLD_MARGIN ?= 3.1
 ECO_DESIGN_MARGIN ?= 10
 ECO_MACRO_SETUP_UNCERTAINTY ?= 27
 ECO_MACRO_HOLD_UNCERTAINTY ?= 8.9
 ECO_CROSSING_HOLD_UNCERTAINTY ?= 8.6
+ECO_PORT_HOLD_UNCERTAINTY ?= 9.1
 # the extraction runs in OpenROAD, as the sign-off's does
 ECO_EXTRACT_CMD = $(OPEN_LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 
 ECO_ENV = ECO_REPORT=$(REPORTS)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	ECO_MACRO_SETUP_UNCERTAINTY=$(ECO_MACRO_SETUP_UNCERTAINTY) ECO_MACRO_HOLD_UNCERTAINTY=$(ECO_MACRO_HOLD_UNCERTAINTY) \
-	ECO_CROSSING_HOLD_UNCERTAINTY=$(ECO_CROSSING_HOLD_UNCERTAINTY) EXTRACT_CMD="$(ECO_EXTRACT_CMD)"
+	ECO_CROSSING_HOLD_UNCERTAINTY=$(ECO_CROSSING_HOLD_UNCERTAINTY) ECO_PORT_HOLD_UNCERTAINTY=$(ECO_PORT_HOLD_UNCERTAINTY) EXTRACT_CMD="$(ECO_EXTRACT_CMD)"
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/flow.mk flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl \
 		flow/liberty.tcl flow/setrc.tcl constraints/func.sdc constraints/shift.sdc
