@@ -171,7 +171,69 @@ foreach inst [$block getInsts] {
     }
 }
 
+# unit gate above a leaf, through tree buffers, and the net at its clock
+# input; the divider gates in u_clk_rst are roots of the trees, not unit gates
+set gate_of_leaf {}
+proc leaf_gate {net} {
+    global gate_of_leaf
+    if {[dict exists $gate_of_leaf $net]} { return [dict get $gate_of_leaf $net] }
+    set found [list "" ""]
+    set walk $net
+    while {1} {
+        set driver [$walk getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            if {![string match u_clk_rst/u_gate_* [plain $inst]]} {
+                set found [list [plain $inst] [[[$inst findITerm CLK] getNet] getName]]
+            }
+            break
+        }
+        if {![regexp {^BUF} $master]} break
+        set walk [[$inst findITerm A] getNet]
+    }
+    dict set gate_of_leaf $net $found
+    return $found
+}
+
+# the clock path that launch and capture share, as grouped in run hold_3
+set link_groups {
+    "within one leaf"
+    "leaves under one unit gate"
+    "gates on one clock net"
+    "gates on different clock nets"
+    "gated and plain leaf"
+    "plain leaves"
+}
+proc link_group {launch capture} {
+    set launch_leaf [[$launch findITerm CLK] getNet]
+    set capture_leaf [[$capture findITerm CLK] getNet]
+    if {$launch_leaf eq $capture_leaf} { return "within one leaf" }
+    lassign [leaf_gate $launch_leaf] launch_gate launch_parent
+    lassign [leaf_gate $capture_leaf] capture_gate capture_parent
+    if {$launch_gate ne "" && $capture_gate ne ""} {
+        if {$launch_gate eq $capture_gate} { return "leaves under one unit gate" }
+        if {$launch_parent eq $capture_parent} { return "gates on one clock net" }
+        return "gates on different clock nets"
+    }
+    if {$launch_gate ne "" || $capture_gate ne ""} { return "gated and plain leaf" }
+    return "plain leaves"
+}
+
+set link_causes {
+    "one leaf"
+    "opening flop"
+    "ordered early beyond the tolerance"
+    "within the tolerance"
+    "arrivals: estimate not early"
+}
+proc tally {counts key} {
+    expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}
+}
+
 set causes {}
+set end_groups {}
 set rows {}
 foreach entry $si_ends {
     lassign $entry pin_name buffers
@@ -224,6 +286,7 @@ foreach entry $si_ends {
         }
     }
     dict incr causes $cause
+    if {$est_launch ne ""} { dict incr end_groups [list [link_group $launch $capture] $cause] }
     set routed_lead [expr {$launch_late - $capture_late}]
     if {$est_launch eq ""} {
         set routed_text [expr {[string match DLL* $launch_master] ? [format %.1f $routed_lead] : "-"}]
@@ -239,6 +302,13 @@ dict for {cause count} $causes {
     puts $report [format "  %-48s %6d" $cause $count]
 }
 puts $report ""
+puts $report "  flop-to-flop SI ends by the clock path that launch and capture share, and cause"
+puts $report [format "  %-32s %5s %7s %7s %7s %9s %5s" link leaf opening beyond within "not early" all]
+foreach group $link_groups {
+    set values [lmap cause $link_causes { tally $end_groups [list $group $cause] }]
+    puts $report [format "  %-32s %5d %7d %7d %7d %9d %5d" $group {*}$values [tcl::mathop::+ {*}$values]]
+}
+puts $report ""
 puts $report "  lead = launch clock arrival minus capture clock arrival; order = the order step's"
 puts $report "  estimate (slow corner, placement parasitics), routed = this layout at FF"
 puts $report [format "  %-50s %-50s %8s %8s %6s %3s  %s" capture launch "order" routed slack buf cause]
@@ -249,6 +319,8 @@ puts $report ""
 set links 0
 set failing 0
 set by_bucket {}
+set by_group {}
+set lead_errors {}
 foreach inst [$block getInsts] {
     set si [$inst findITerm SI]
     if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
@@ -266,12 +338,49 @@ foreach inst [$block getInsts] {
         incr failing
         dict incr by_bucket [list $bucket under]
     }
+
+    # by shared clock path and cause
+    set group [link_group $launch $inst]
+    if {[dict get $order_net $launch_name] eq [dict get $order_net $capture_name]} {
+        set cause "one leaf"
+    } elseif {[dict exists $openings $launch_name]} {
+        set cause "opening flop"
+    } elseif {$est_lead < -$tolerance} {
+        set cause "ordered early beyond the tolerance"
+    } elseif {$est_lead < 0} {
+        set cause "within the tolerance"
+    } else {
+        set cause "arrivals: estimate not early"
+    }
+    set routed_lead [expr {[late [get_pins $launch_name/CLK]] - [late [get_pins $capture_name/CLK]]}]
+    dict lappend lead_errors $group [expr {$routed_lead - $est_lead}]
+    dict incr by_group [list $group total]
+    if {$slack < $margin} {
+        dict incr by_group [list $group under]
+        dict incr by_group [list $group $cause]
+    }
 }
 puts $report "flop-to-flop links in all chains: $links, $failing under the margin at FF"
 foreach bucket {"order lead >= 0" "order lead -5 to 0" "order lead < -5"} {
     set total [expr {[dict exists $by_bucket [list $bucket total]] ? [dict get $by_bucket [list $bucket total]] : 0}]
     set under [expr {[dict exists $by_bucket [list $bucket under]] ? [dict get $by_bucket [list $bucket under]] : 0}]
     puts $report [format "  %-22s %6d links, %5d under the margin" $bucket $total $under]
+}
+puts $report ""
+puts $report "flop-to-flop links by the clock path that launch and capture share: routed lead"
+puts $report "minus the order step's lead (mean and standard deviation, ps), and the links under"
+puts $report "the margin by cause in the order step"
+puts $report [format "  %-32s %6s %6s %5s %6s %5s %7s %7s %7s %9s" link links error sd under leaf opening beyond within "not early"]
+foreach group $link_groups {
+    lassign [stats [expr {[dict exists $lead_errors $group] ? [dict get $lead_errors $group] : {}}]] n low mean high
+    set deviation 0.0
+    if {$n} {
+        set sum 0.0
+        foreach value [dict get $lead_errors $group] { set sum [expr {$sum + ($value - $mean) ** 2}] }
+        set deviation [expr {sqrt($sum / $n)}]
+    }
+    puts $report [format "  %-32s %6d %6.1f %5.1f %6d %5d %7d %7d %7d %9d" $group [tally $by_group [list $group total]] \
+        $mean $deviation [tally $by_group [list $group under]] {*}[lmap cause $link_causes { tally $by_group [list $group $cause] }]]
 }
 puts $report ""
 
