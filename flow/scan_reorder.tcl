@@ -1,15 +1,17 @@
 # Scan chains are stitched after global placement, before the clock trees
 # exist. Here, with the trees built, each domain segment of each chain is
-# ordered by leaf: the flops under one leaf buffer follow each other, and the
-# leaves follow each other from the latest clock arrival to the earliest, so
-# that a link launches from a flop clocked no earlier than the one that
-# captures it. Lockup latches, segment lengths and the chain balance stay.
+# ordered by branch of the tree: the flops behind one unit clock gate, or
+# under one leaf buffer without a gate, follow each other, and the branches
+# follow each other from the latest mean clock arrival to the earliest, so
+# that a link between branches launches from a flop clocked no earlier than
+# the one that captures it. Lockup latches, segment lengths and the chain
+# balance stay.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Leaves under one unit clock gate whose mean arrivals lie this close count
-# as equally late, and the nearest of them is taken next. Across gates and
+# Leaves without a unit gate whose mean arrivals lie this close count as
+# equally late, and the nearest of them is taken next. Across gates and
 # across groups no tolerance applies: on the layout of run signoff_5, links
 # between branches of different unit gates whose estimated leads lay within
 # the old 5 ps tolerance were the largest share of the links that needed
@@ -20,8 +22,8 @@ set leaf_tolerance 5.0
 # input. A link between gated branches whose gates hang on different nets
 # shares less of the clock path, and the derate on the rest cost such links
 # about 2 ps more hold slack than links within a group (run hold_3), so
-# each group's leaves follow each other. Leaves without a unit gate form one
-# group, among which the 5 ps tolerance stays.
+# each group's branches follow each other. Leaves without a unit gate form
+# one group, among which the 5 ps tolerance stays.
 proc reorder_driver_inst {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "NULL" }
@@ -112,6 +114,35 @@ proc clock_arrival {inst} {
 
 proc plain {inst} { string map {\\ {}} [$inst getName] }
 
+# units by the arrival at their first flop (capture) or last flop (launch)
+proc earliest_unit {units} {
+    set best ""
+    foreach unit $units {
+        if {$best eq "" || [clock_arrival [lindex $unit 0]] < [clock_arrival [lindex $best 0]]} { set best $unit }
+    }
+    return $best
+}
+
+proc latest_unit {units} {
+    set best ""
+    foreach unit $units {
+        if {$best eq "" || [clock_arrival [lindex $unit end]] > [clock_arrival [lindex $best end]]} { set best $unit }
+    }
+    return $best
+}
+
+proc earliest_arrival {units} {
+    clock_arrival [lindex [earliest_unit $units] 0]
+}
+
+proc latest_branch {branches arrivals} {
+    set best ""
+    foreach branch $branches {
+        if {$best eq "" || [dict get $arrivals $branch] > [dict get $arrivals $best]} { set best $branch }
+    }
+    return $best
+}
+
 # chains as found: segments of flops between the scan input, the lockups and
 # the scan output
 set chains {}
@@ -194,12 +225,6 @@ foreach chain $chains {
             set first [lindex $unit 0]
             dict lappend leaves [[$first findITerm CLK] getNet] $unit
         }
-        set leaf_arrival {}
-        dict for {leaf members} $leaves {
-            set sum 0.0
-            foreach unit $members { set sum [expr {$sum + [clock_arrival [lindex $unit 0]]}] }
-            dict set leaf_arrival $leaf [expr {$sum / [llength $members]}]
-        }
 
         # The segment opens with the flop nearest its source, so that no long
         # wire hangs on the scan input buffer or a lockup. A lockup moves to
@@ -233,41 +258,54 @@ foreach chain $chains {
                 dict set leaves $leaf $members
             } else {
                 dict unset leaves $leaf
-                dict unset leaf_arrival $leaf
             }
             lappend order $unit
             set here [inst_point [lindex $unit end]]
         }
 
-        # groups from late to early by their latest leaf, and within a group
-        # the leaves from late to early; among leaves of the current unit
-        # gate, the nearest of the equally late ones
-        set leaf_of_group {}
-        set gate_of_leaf {}
+        # A branch is the leaves behind one unit gate, or a leaf without one.
+        # Links within a branch share the gate and keep at least 11 ps of hold
+        # slack at FF whatever their lead, so only the link between two
+        # branches needs the launch to be late: each branch is entered at its
+        # earliest unit and left at its latest (run scan_3).
+        set branches {}
+        set group_of_branch {}
         dict for {leaf members} $leaves {
             lassign [leaf_group $leaf] gate group
-            dict lappend leaf_of_group $group $leaf
-            dict set gate_of_leaf $leaf $gate
+            set branch [expr {$gate ne "" ? $gate : $leaf}]
+            foreach unit $members { dict lappend branches $branch $unit }
+            dict set group_of_branch $branch $group
         }
+        set branch_arrival {}
+        set branches_of_group {}
+        dict for {branch members} $branches {
+            set sum 0.0
+            foreach unit $members { set sum [expr {$sum + [clock_arrival [lindex $unit 0]]}] }
+            dict set branch_arrival $branch [expr {$sum / [llength $members]}]
+            dict lappend branches_of_group [dict get $group_of_branch $branch] $branch
+        }
+
+        # groups from late to early by their latest branch, and within a group
+        # the branches from late to early; among leaves without a unit gate,
+        # the nearest of the equally late ones
         set group ""
-        set current_gate ""
-        set current_arrival ""
-        while {[dict size $leaves]} {
-            # the group's remaining leaves, or the latest group's
+        set exit_arrival ""
+        while {[dict size $branches]} {
             set pool {}
-            if {$group ne "" && [dict exists $leaf_of_group $group]} {
-                set pool [dict get $leaf_of_group $group]
+            if {$group ne "" && [dict exists $branches_of_group $group]} {
+                set pool [dict get $branches_of_group $group]
             }
             if {![llength $pool]} {
-                # the latest group that opens no later than the leaf just
-                # taken, or else the latest group
+                # the latest group whose first unit is no later than the unit
+                # just taken, or else the latest group
                 set best_group ""
                 set best_latest 0
                 set best_fits 0
-                dict for {candidate group_leaves} $leaf_of_group {
-                    if {![llength $group_leaves]} continue
-                    set latest [tcl::mathfunc::max {*}[lmap leaf $group_leaves { dict get $leaf_arrival $leaf }]]
-                    set fits [expr {$current_arrival ne "" && $latest <= $current_arrival}]
+                dict for {candidate group_branches} $branches_of_group {
+                    if {![llength $group_branches]} continue
+                    set latest [tcl::mathfunc::max {*}[lmap branch $group_branches { dict get $branch_arrival $branch }]]
+                    set entry [earliest_arrival [dict get $branches [latest_branch $group_branches $branch_arrival]]]
+                    set fits [expr {$exit_arrival ne "" && $entry <= $exit_arrival}]
                     if {$best_group eq "" || ($fits && !$best_fits) || ($fits == $best_fits && $latest > $best_latest)} {
                         set best_group $candidate
                         set best_latest $latest
@@ -275,34 +313,37 @@ foreach chain $chains {
                     }
                 }
                 set group $best_group
-                set pool [dict get $leaf_of_group $group]
+                set pool [dict get $branches_of_group $group]
             }
-            set latest [tcl::mathfunc::max {*}[lmap leaf $pool { dict get $leaf_arrival $leaf }]]
-            set best ""
-            set best_distance 0
-            foreach leaf $pool {
-                set arrival [dict get $leaf_arrival $leaf]
-                if {$arrival < $latest} {
-                    # equally late only under the current unit gate, or
-                    # among leaves without one
-                    set gate [dict get $gate_of_leaf $leaf]
-                    if {$gate ne $current_gate || $arrival < $latest - $leaf_tolerance} continue
-                }
-                foreach unit [dict get $leaves $leaf] {
-                    set d [point_distance $here [inst_point [lindex $unit 0]]]
-                    if {$best eq "" || $d < $best_distance} {
-                        set best $leaf
+            set best [latest_branch $pool $branch_arrival]
+            if {$group eq ""} {
+                set latest [dict get $branch_arrival $best]
+                set best_distance -1
+                foreach branch $pool {
+                    if {[dict get $branch_arrival $branch] < $latest - $leaf_tolerance} continue
+                    set entry [earliest_unit [dict get $branches $branch]]
+                    set d [point_distance $here [inst_point [lindex $entry 0]]]
+                    if {$best_distance < 0 || $d < $best_distance} {
+                        set best $branch
                         set best_distance $d
                     }
                 }
             }
-            set remaining [dict get $leaves $best]
-            set current_arrival [dict get $leaf_arrival $best]
-            dict unset leaves $best
-            dict unset leaf_arrival $best
+            set remaining [dict get $branches $best]
+            dict unset branches $best
             set position [lsearch -exact $pool $best]
-            dict set leaf_of_group $group [lreplace $pool $position $position]
-            set current_gate [dict get $gate_of_leaf $best]
+            dict set branches_of_group $group [lreplace $pool $position $position]
+
+            # earliest unit first, latest last, the nearest in between
+            set entry [earliest_unit $remaining]
+            set remaining [lreplace $remaining [lsearch -exact $remaining $entry] [lsearch -exact $remaining $entry]]
+            set exit ""
+            if {[llength $remaining]} {
+                set exit [latest_unit $remaining]
+                set remaining [lreplace $remaining [lsearch -exact $remaining $exit] [lsearch -exact $remaining $exit]]
+            }
+            lappend order $entry
+            set here [inst_point [lindex $entry end]]
             while {[llength $remaining]} {
                 set pick 0
                 set pick_distance -1
@@ -320,6 +361,11 @@ foreach chain $chains {
                 lappend order $unit
                 set here [inst_point [lindex $unit end]]
             }
+            if {$exit ne ""} {
+                lappend order $exit
+                set here [inst_point [lindex $exit end]]
+            }
+            set exit_arrival [clock_arrival [lindex $order end end]]
         }
 
         # A first synchronizer stage must not take its SI from a port or a
