@@ -123,9 +123,16 @@ puts $report ""
 # the order step's arrivals
 set order_arrival {}
 set order_net {}
+# listings before run scan_4 name no scene: those are late arrivals at the
+# slow corner
+set order_basis "slow corner, placement parasitics"
 set handle [open $::env(CAUSES_ORDER)]
 while {[gets $handle line] >= 0} {
-    if {[string match #* $line] || $line eq ""} continue
+    if {[string match #* $line]} {
+        regexp {\(([^)]*)\)\s*$} $line -> order_basis
+        continue
+    }
+    if {$line eq ""} continue
     lassign [split $line \t] name net arrival
     dict set order_arrival $name $arrival
     dict set order_net $name $net
@@ -310,7 +317,7 @@ foreach group $link_groups {
 }
 puts $report ""
 puts $report "  lead = launch clock arrival minus capture clock arrival; order = the order step's"
-puts $report "  estimate (slow corner, placement parasitics), routed = this layout at FF"
+puts $report "  estimate ($order_basis), routed = this layout at FF"
 puts $report [format "  %-50s %-50s %8s %8s %6s %3s  %s" capture launch "order" routed slack buf cause]
 foreach row $rows { puts $report $row }
 puts $report ""

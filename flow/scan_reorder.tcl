@@ -103,9 +103,29 @@ proc point_distance {a b} {
 }
 
 # clock arrivals at the register clock pins, by instance name
+# Hold is checked at FF, so the order goes by the late arrival of the fast
+# scene, which this session holds beside the slow one. The slow arrivals
+# missed offsets of up to 3 ps per unit gate against the gate's neighbours
+# at FF, where a path holds more wire or fewer cells than theirs (run scan_4).
+set order_scene fast
+proc scene_arrival {pin scene} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 3 $pin
+    set text [sta::redirect_string_end]
+    set latest ""
+    foreach line [split $text \n] {
+        if {[regexp {\^\)\s+r\s+[-0-9.]+:([-0-9.]+)} $line -> late] && ($latest eq "" || $late > $latest)} {
+            set latest $late
+        }
+    }
+    return $latest
+}
+
 set ::register_arrival {}
 foreach pin [all_registers -clock_pins] {
-    dict set ::register_arrival [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
+    set arrival [scene_arrival $pin $order_scene]
+    if {$arrival eq ""} { set arrival [get_property $pin arrival_max_rise] }
+    dict set ::register_arrival [get_full_name [get_cells -of_objects $pin]] $arrival
 }
 
 proc clock_arrival {inst} {
@@ -462,7 +482,7 @@ puts "scan reorder: $removed repair buffers without loads removed"
 # layout (flow/hold_causes.tcl)
 if {[info exists ::env(REPORTS_DIR)]} {
     set handle [open $::env(REPORTS_DIR)/scan_order_arrivals.tsv w]
-    puts $handle "# register\tclock net\tarrival, ps, as the chain order step saw it"
+    puts $handle "# register\tclock net\tarrival, ps, as the chain order step saw it (late, $order_scene scene, placement parasitics)"
     foreach chain $reordered {
         foreach segment [lindex $chain 1] {
             foreach unit [lindex $segment 1] {
