@@ -246,9 +246,7 @@ foreach chain $chains {
             dict lappend leaves [[$first findITerm CLK] getNet] $unit
         }
 
-        # The segment opens with the flop nearest its source, so that no long
-        # wire hangs on the scan input buffer or a lockup. A lockup moves to
-        # the new last flop of the segment before it.
+        # A lockup moves to the new last flop of the segment before it.
         set lockup [lindex $segment 2]
         if {$lockup ne ""} {
             $lockup setLocation {*}$last_point
@@ -258,30 +256,6 @@ foreach chain $chains {
             set here [source_point $net]
         }
         set order {}
-        set opening ""
-        set opening_distance 0
-        dict for {leaf members} $leaves {
-            foreach unit $members {
-                if {[llength $unit] != 1} continue
-                set d [point_distance $here [inst_point [lindex $unit 0]]]
-                if {$opening eq "" || $d < $opening_distance} {
-                    set opening [list $leaf $unit]
-                    set opening_distance $d
-                }
-            }
-        }
-        if {$opening ne ""} {
-            lassign $opening leaf unit
-            set members [dict get $leaves $leaf]
-            set members [lreplace $members [lsearch -exact $members $unit] [lsearch -exact $members $unit]]
-            if {[llength $members]} {
-                dict set leaves $leaf $members
-            } else {
-                dict unset leaves $leaf
-            }
-            lappend order $unit
-            set here [inst_point [lindex $unit end]]
-        }
 
         # A branch is the leaves behind one unit gate, or a leaf without one.
         # Links within a branch share the gate and keep at least 11 ps of hold
@@ -355,7 +329,23 @@ foreach chain $chains {
             dict set branches_of_group $group [lreplace $pool $position $position]
 
             # earliest unit first, latest last, the nearest in between
+            # The segment opens with the first branch's flop nearest the
+            # source, so that no long wire hangs on the scan input buffer or
+            # a lockup, and the link out of it stays within the branch. An
+            # opening flop from another branch was launched up to 16 ps
+            # before the next one (run scan_3).
             set entry [earliest_unit $remaining]
+            if {![llength $order]} {
+                set opening_distance -1
+                foreach unit $remaining {
+                    if {[llength $unit] != 1} continue
+                    set d [point_distance $here [inst_point [lindex $unit 0]]]
+                    if {$opening_distance < 0 || $d < $opening_distance} {
+                        set entry $unit
+                        set opening_distance $d
+                    }
+                }
+            }
             set remaining [lreplace $remaining [lsearch -exact $remaining $entry] [lsearch -exact $remaining $entry]]
             set exit ""
             if {[llength $remaining]} {
