@@ -163,6 +163,37 @@ proc latest_branch {branches arrivals} {
     return $best
 }
 
+# A branch's path keeps its first and last unit, and two-opt moves shorten
+# the rest: the nearest-neighbour path to a fixed last unit ended with a long
+# jump back, and chain wire grew from 30.5 to 36.2 mm (run scan_3).
+proc shorten_path {units} {
+    set count [llength $units]
+    if {$count < 4} { return $units }
+    set points [lmap unit $units { inst_point [lindex $unit 0] }]
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set improved 0
+        for {set i 1} {$i < $count - 2} {incr i} {
+            lassign [lindex $points [expr {$i - 1}]] ax ay
+            lassign [lindex $points $i] bx by
+            set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+            for {set j [expr {$i + 1}]} {$j < $count - 1} {incr j} {
+                lassign [lindex $points $j] cx cy
+                lassign [lindex $points [expr {$j + 1}]] dx dy
+                set gain [expr {$ab + abs($cx - $dx) + abs($cy - $dy) - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $dx) - abs($by - $dy)}]
+                if {$gain > 0} {
+                    set units [lreplace $units $i $j {*}[lreverse [lrange $units $i $j]]]
+                    set points [lreplace $points $i $j {*}[lreverse [lrange $points $i $j]]]
+                    lassign [lindex $points $i] bx by
+                    set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+                    set improved 1
+                }
+            }
+        }
+        if {!$improved} break
+    }
+    return $units
+}
+
 # chains as found: segments of flops between the scan input, the lockups and
 # the scan output
 set chains {}
@@ -352,7 +383,7 @@ foreach chain $chains {
                 set exit [latest_unit $remaining]
                 set remaining [lreplace $remaining [lsearch -exact $remaining $exit] [lsearch -exact $remaining $exit]]
             }
-            lappend order $entry
+            set path [list $entry]
             set here [inst_point [lindex $entry end]]
             while {[llength $remaining]} {
                 set pick 0
@@ -368,13 +399,12 @@ foreach chain $chains {
                 }
                 set unit [lindex $remaining $pick]
                 set remaining [lreplace $remaining $pick $pick]
-                lappend order $unit
+                lappend path $unit
                 set here [inst_point [lindex $unit end]]
             }
-            if {$exit ne ""} {
-                lappend order $exit
-                set here [inst_point [lindex $exit end]]
-            }
+            if {$exit ne ""} { lappend path $exit }
+            lappend order {*}[shorten_path $path]
+            set here [inst_point [lindex $order end end]]
             set exit_arrival [clock_arrival [lindex $order end end]]
         }
 
