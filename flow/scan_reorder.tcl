@@ -354,10 +354,30 @@ foreach chain $chains {
                     }
                 }
             }
+
+            # A branch of another group that follows the unit just taken
+            # early enough now, but would not follow the chosen branch, is
+            # taken first. Left to the end of the segment, such a branch was
+            # entered up to 17 ps late (run scan_6).
+            if {$exit_arrival ne ""} {
+                set chosen_exit [clock_arrival [lindex [latest_unit [dict get $branches $best]] end]]
+                set urgent ""
+                dict for {branch members} $branches {
+                    set entry [earliest_arrival $members]
+                    if {$entry > $exit_arrival || $entry <= $chosen_exit} continue
+                    if {$urgent eq "" || [dict get $branch_arrival $branch] > [dict get $branch_arrival $urgent]} {
+                        set urgent $branch
+                    }
+                }
+                if {$urgent ne ""} { set best $urgent }
+            }
+
             set remaining [dict get $branches $best]
             dict unset branches $best
-            set position [lsearch -exact $pool $best]
-            dict set branches_of_group $group [lreplace $pool $position $position]
+            set taken_group [dict get $group_of_branch $best]
+            set group_pool [dict get $branches_of_group $taken_group]
+            set position [lsearch -exact $group_pool $best]
+            dict set branches_of_group $taken_group [lreplace $group_pool $position $position]
 
             # earliest unit first, latest last, the nearest in between
             # The segment opens with the first branch's flop nearest the
