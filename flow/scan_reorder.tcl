@@ -289,10 +289,10 @@ foreach chain $chains {
         set order {}
 
         # A branch is the leaves behind one unit gate, or a leaf without one.
-        # Links within a branch share the gate and keep at least 11 ps of hold
-        # slack at FF whatever their lead, so only the link between two
-        # branches needs the launch to be late: each branch is entered at its
-        # earliest unit and left at its latest (run scan_3).
+        # Links within a branch share the gate and kept 8.6 ps or more of
+        # hold slack at FF with estimated leads down to -6.5 ps (run scan_8),
+        # so only the link between two branches needs the launch to be late:
+        # each branch is entered at its earliest unit and left at its latest.
         set branches {}
         set group_of_branch {}
         dict for {leaf members} $leaves {
