@@ -56,22 +56,29 @@ first ordered by nearest neighbour, starting with the flop nearest the chain's
 ``scan_in`` pin.
 
 Once the clock trees stand, each part is ordered again by the tree
-(``flow/scan_reorder.tcl``, from the clock-tree hook). The flops under one
-leaf buffer follow each other by nearest neighbour, and the leaves follow
-each other from the latest clock arrival to the earliest, so that a link
-launches from a flop clocked no earlier than the one that captures it. The
-leaves behind a unit clock gate are grouped by the net at the gate's clock
-input, because a link between gates on different nets shares less of the
-clock path and lost about 2 ps more of its hold slack to the derates. Each
-group's leaves follow each other, and the next group is the latest one that
-opens no later than the leaf just taken. Among the leaves of one gate, and
-among the leaves without a gate, those whose mean arrivals lie within 5 ps
-count as equally late, and the nearest of them comes next; across gates no
-such tolerance applies. Each part opens with the flop nearest its scan input buffer
-or lockup latch, and the lockup latch and the scan output buffer move beside
-the new last flop of the part before them. Chain lengths, lockup latches and
-the balance of the chains stay as stitched. Repair buffers left without a
-load by the new order are removed.
+(``flow/scan_reorder.tcl``, from the clock-tree hook). The order goes by the
+late clock arrival of the fast scene with placement parasitics, because
+hold is checked at FF. A branch is the set of flops behind one unit clock
+gate, or under one leaf buffer without a gate. A link within a branch shares
+the gate and kept 8.6 ps or more of hold slack at FF with estimated leads
+down to -6.5 ps, so only the link from one branch to the next needs a late
+launch. The branches
+follow each other from the latest mean arrival to the earliest, each entered
+at its earliest flop and left at its latest, with the path in between found
+by nearest neighbour and shortened by two-opt moves. The branches behind a
+unit gate are grouped by the net at the gate's clock input, because a link
+between gates on different nets shares less of the clock path and lost about
+2 ps more of its hold slack to the derates. Each group's branches follow each
+other, and the next group is the latest one whose first flop is no later
+than the flop just taken. A branch of another group that can follow the
+flop just taken, but could not follow the next branch of the current group,
+is taken first. Among the leaves without a gate, those whose mean arrivals
+lie within 5 ps count as equally late, and the nearest comes next. Each part
+opens with the first branch's flop nearest its scan input buffer or lockup
+latch, and the lockup latch and the scan output buffer move beside the new
+last flop of the part before them. Chain lengths, lockup latches and the
+balance of the chains stay as stitched. Repair buffers left without a load
+by the new order are removed.
 
 The layout of this revision has the chains below, as written to
 ``reports/scan_chains.rpt`` by the stitching step. The wire length is the
