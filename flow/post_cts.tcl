@@ -453,7 +453,7 @@ foreach root [dict values $::clock_roots] {
 # and the 14 gate pins among them at 76.2 ps or more by this measure.
 set trunk_slew_aim 70.0
 set gate_pin_allowance 7.0
-set larger {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+set larger {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 proc worst_end {net allowance} {
     set worst 0.0
@@ -509,6 +509,11 @@ proc size_trunks {splits} {
 }
 set split_done {}
 set core_before [mean_arrival clk_core]
+set built_masters {}
+foreach net $trunk_nets {
+    set driver [[$net getFirstOutput] getInst]
+    dict set built_masters [$driver getName] [[$driver getMaster] getName]
+}
 size_trunks 1
 
 # macro feed taps
@@ -547,6 +552,103 @@ foreach entry $feeds {
 # The feeds moved a level higher load the nets above, which may now need a
 # split of their own.
 if {$retapped} { size_trunks 1 }
+detailed_placement
+estimate_parasitics -placement
+
+# macro feed sizes
+# A feed drives the clock gates at its memory, and a BUFx12f on a curve
+# bank's feed spent 3.1 uW of internal power at TT (run tree_3). Each
+# clk_core feed takes the smallest buffer whose gate pins stay within the
+# trunk aim with their allowance. The taps above are chosen with the BUFx12f,
+# so the smaller feed can only bring its memory later. The clk_half feeds
+# keep the BUFx12f: their memories are clocked only 2 to 6 ps ahead of the
+# registers that launch their inputs, and with smaller feeds the macro input
+# hold buffers rose from 13 to 65 (run tree_4).
+set feed_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set unsized {}
+foreach entry $feeds {
+    lassign $entry macro pin at_leaf
+    set macro_pin [get_pins [string map {\\ {}} $macro]/$pin]
+    if {[get_name [lindex [get_property $macro_pin clocks] 0]] eq "clk_core"} {
+        lappend unsized [$block findInst $at_leaf]
+    }
+}
+foreach size $feed_sizes {
+    set tried {}
+    foreach feed $unsized {
+        lappend tried $feed [[$feed getMaster] getName]
+        $feed swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    set unsized {}
+    foreach {feed master} $tried {
+        set slew [worst_end [output_net $feed] $gate_pin_allowance]
+        if {$slew > $trunk_slew_aim} {
+            $feed swapMaster [[ord::get_db] findMaster $master]
+            lappend unsized $feed
+        } else {
+            puts [format "clock tree: feed %s made %s, gate pins at %.1f ps with their allowance" [$feed getName] $size $slew]
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# trunk drivers given back
+# A driver made larger above may no longer need its size once the split
+# copies, the taps and the smaller feeds are in place: the copy
+# clkbuf_split_2 kept the BUFx16f of its driver for three loads at 13.9 ps
+# (run tree_3). Every trunk driver above the size the tree builder gave it
+# (BUFx6f for a copy or repeater) steps down one size at a time while its
+# ends stay within give_back_aim, so the branch below moves little. Given
+# back up to the aim itself, the clk_core top net and the clk_half net above
+# the u_hist and u_zone memories went to 64 and 68 ps, and the hold buffers
+# rose from 165 to 217 (run tree_4). A step is undone if any other trunk end
+# goes over the aim, because a slower input slew reaches the nets below: the
+# BUFx24 of the u_icg1 gates went from 69.9 to 77.2 ps when the drivers
+# above it were given back together in that run.
+set give_back_aim 60.0
+proc trunks_over_aim {} {
+    upvar 1 trunk_nets trunk_nets gate_pin_allowance allowance trunk_slew_aim aim
+    set over {}
+    foreach net [lsort -unique $trunk_nets] {
+        if {[worst_end $net $allowance] > $aim} { lappend over [$net getName] }
+    }
+    return $over
+}
+set ladder {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set over [trunks_over_aim]
+set given_back 1
+while {$given_back} {
+    set given_back 0
+    foreach net [lsort -unique $trunk_nets] {
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        set floor BUFx6f_ASAP7_75t_L
+        if {[dict exists $built_masters [$driver getName]]} { set floor [dict get $built_masters [$driver getName]] }
+        set index [lsearch $ladder $master]
+        if {$index <= 0 || $index <= [lsearch $ladder $floor]} continue
+        $driver swapMaster [[ord::get_db] findMaster [lindex $ladder $index-1]]
+        estimate_parasitics -placement
+        set slew [worst_end $net $gate_pin_allowance]
+        set now [trunks_over_aim]
+        set new_over 0
+        foreach name $now {
+            if {$name ni $over} { incr new_over }
+        }
+        if {$slew > $give_back_aim || $new_over} {
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            puts [format "clock tree: trunk %s kept at %s, %.1f ps on its own ends and %d other nets over the aim as %s" \
+                [$net getName] $master $slew $new_over [lindex $ladder $index-1]]
+        } else {
+            puts [format "clock tree: trunk %s at %.1f ps, %s made %s" [$net getName] $slew $master [lindex $ladder $index-1]]
+            set over $now
+            incr given_back
+        }
+    }
+}
+size_trunks 0
 detailed_placement
 estimate_parasitics -placement
 
