@@ -52,8 +52,10 @@ move_to $pclk_mux [expr {$centre_x - $offset * $step}] $centre_y
 # port feeds
 # One strong buffer beside each clock port drives the way to its root mux,
 # where the tree builder would put levels of its own. It is kept out of the
-# tree.
-foreach {port cell} {clk_core BUFx16f_ASAP7_75t_L pclk BUFx12f_ASAP7_75t_L scan_clk BUFx12f_ASAP7_75t_L} {
+# tree. The clk_core feed drives the root mux alone, about 47 um away. As a
+# BUFx16f it spent 13.7 uW at TT, and a BUFx6f in its place on the same wires
+# took 8.0 uW with 16.2 ps of slew at the mux against 12.6 ps (run tree_4).
+foreach {port cell} {clk_core BUFx6f_ASAP7_75t_L pclk BUFx12f_ASAP7_75t_L scan_clk BUFx12f_ASAP7_75t_L} {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
     set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
