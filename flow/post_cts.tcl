@@ -557,7 +557,7 @@ estimate_parasitics -placement
 
 # macro feed sizes
 # A feed drives the clock gates at its memory, and a BUFx12f on a curve
-# bank's feed spent 3.1 uW of internal power at TT (run tree_3). Each
+# bank's feed spent 3.1 uW of internal power at TT (run int1). Each
 # clk_core feed takes the smallest buffer whose gate pins stay within the
 # trunk aim with their allowance. The taps above are chosen with the BUFx12f,
 # so the smaller feed can only bring its memory later. The clk_half feeds
@@ -598,7 +598,7 @@ estimate_parasitics -placement
 # A driver made larger above may no longer need its size once the split
 # copies, the taps and the smaller feeds are in place: the copy
 # clkbuf_split_2 kept the BUFx16f of its driver for three loads at 13.9 ps
-# (run tree_3). Every trunk driver above the size the tree builder gave it
+# (run int1). Every trunk driver above the size the tree builder gave it
 # (BUFx6f for a copy or repeater) steps down one size at a time while its
 # ends stay within give_back_aim, so the branch below moves little. Given
 # back up to the aim itself, the clk_core top net and the clk_half net above
