@@ -82,24 +82,24 @@ same as that of run tree_1.
 
 Memory clock pins against their domain's mean, ps:
 
-==============================  ============  ============  ============
-Pin                             1.5 SS / FF   1.6 SS / FF   tree_3 SS / FF
-==============================  ============  ============  ============
-u_curve/u_bank0_0 clk           -1.6 / +4.6   -15.1 / -3.5  -10.2 / +1.0
-u_curve/u_bank0_1 clk           -2.0 / +4.0   -16.3 / -4.6  -11.7 / -0.3
-u_curve/u_bank1_0 clk           -15.2 / -7.5  -11.2 / -2.1  -18.7 / -9.2
-u_curve/u_bank1_1 clk           -19.2 / -11.0 -13.3 / -3.8  -20.4 / -10.7
-u_curve/u_bank2_0 clk           -20.5 / -12.6 -15.1 / -5.9  -21.3 / -12.0
-u_curve/u_bank2_1 clk           -16.7 / -9.8  +7.5 / +9.3   -16.9 / -3.9
-u_curve/u_bank3_0 clk           -8.7 / -2.4   +9.3 / +10.9  -15.2 / -2.2
-u_curve/u_bank3_1 clk           -5.0 / +0.7   +13.0 / +13.9 -11.9 / +0.5
-u_hist/u_mem_even rclk          -8.9 / -4.0   -25.8 / -15.6 -27.0 / -17.0
-u_hist/u_mem_odd rclk           -11.1 / -6.1  -30.4 / -19.9 -31.6 / -21.3
-u_zone/u_mem_even clk           -11.6 / -5.9  -29.9 / -19.1 -31.1 / -20.5
-u_zone/u_mem_odd clk            -6.4 / +0.1   +8.9 / +2.2   +6.7 / -0.1
-u_hist/u_mem_even wclk          -9.3 / -4.4   -26.3 / -16.0 -27.5 / -17.5
-u_hist/u_mem_odd wclk           -10.6 / -5.6  -29.9 / -19.4 -31.1 / -20.8
-==============================  ============  ============  ============
+==============================  ==============  ==============  ==============
+Pin                             1.5 SS / FF     1.6 SS / FF     tree_3 SS / FF
+==============================  ==============  ==============  ==============
+u_curve/u_bank0_0 clk           -1.6 / +4.6     -15.1 / -3.5    -10.2 / +1.0
+u_curve/u_bank0_1 clk           -2.0 / +4.0     -16.3 / -4.6    -11.7 / -0.3
+u_curve/u_bank1_0 clk           -15.2 / -7.5    -11.2 / -2.1    -18.7 / -9.2
+u_curve/u_bank1_1 clk           -19.2 / -11.0   -13.3 / -3.8    -20.4 / -10.7
+u_curve/u_bank2_0 clk           -20.5 / -12.6   -15.1 / -5.9    -21.3 / -12.0
+u_curve/u_bank2_1 clk           -16.7 / -9.8    +7.5 / +9.3     -16.9 / -3.9
+u_curve/u_bank3_0 clk           -8.7 / -2.4     +9.3 / +10.9    -15.2 / -2.2
+u_curve/u_bank3_1 clk           -5.0 / +0.7     +13.0 / +13.9   -11.9 / +0.5
+u_hist/u_mem_even rclk          -8.9 / -4.0     -25.8 / -15.6   -27.0 / -17.0
+u_hist/u_mem_odd rclk           -11.1 / -6.1    -30.4 / -19.9   -31.6 / -21.3
+u_zone/u_mem_even clk           -11.6 / -5.9    -29.9 / -19.1   -31.1 / -20.5
+u_zone/u_mem_odd clk            -6.4 / +0.1     +8.9 / +2.2     +6.7 / -0.1
+u_hist/u_mem_even wclk          -9.3 / -4.4     -26.3 / -16.0   -27.5 / -17.5
+u_hist/u_mem_odd wclk           -10.6 / -5.6    -29.9 / -19.4   -31.1 / -20.8
+==============================  ==============  ==============  ==============
 
 Hold buffers of the ECO stage (``make hold-buffers``):
 
@@ -243,20 +243,20 @@ Memory clock pins against their domain's mean, ps:
 ======================  =============  ==============  ==============  ==============
 Pin                     int1 SS / FF   tree_4 SS / FF  tree_5 SS / FF  tree_6 SS / FF
 ======================  =============  ==============  ==============  ==============
-u_curve/u_bank0_0/clk   -10.2 / 1.0    1.6 / 4.9       0.7 / 4.2       1.7 / 4.7
-u_curve/u_bank0_1/clk   -11.7 / -0.3   17.0 / 12.7     14.7 / 11.2     16.9 / 12.4
-u_curve/u_bank1_0/clk   -18.7 / -9.2   -18.8 / -10.8   -24.7 / -14.7   -17.9 / -9.7
-u_curve/u_bank1_1/clk   -20.4 / -10.7  -4.3 / -3.7     -10.5 / -7.6    -3.9 / -3.3
-u_curve/u_bank2_0/clk   -21.3 / -12.0  -4.3 / -4.3     -10.8 / -8.3    -4.7 / -4.2
-u_curve/u_bank2_1/clk   -16.9 / -3.9   -14.9 / -5.6    -5.6 / -1.9     -16.1 / -6.6
-u_curve/u_bank3_0/clk   -15.2 / -2.2   -12.6 / -3.6    -3.4 / 0.2      -13.3 / -4.3
-u_curve/u_bank3_1/clk   -11.9 / 0.5    -3.9 / 3.0      5.9 / 7.0       -4.4 / 2.5
-u_hist/u_mem_even/rclk  -27.0 / -17.0  5.4 / -1.6      -26.5 / -16.5   -27.8 / -17.7
-u_hist/u_mem_odd/rclk   -31.6 / -21.3  1.4 / -5.5      -29.7 / -19.5   -32.3 / -22.0
-u_zone/u_mem_even/clk   -31.1 / -20.5  0.2 / -5.8      -29.3 / -18.7   -31.8 / -21.2
-u_zone/u_mem_odd/clk    6.7 / -0.1     21.4 / 7.8      8.7 / 1.4       6.8 / -0.3
-u_hist/u_mem_even/wclk  -27.5 / -17.5  5.0 / -2.0      -26.9 / -16.9   -28.2 / -18.2
-u_hist/u_mem_odd/wclk   -31.1 / -20.8  1.1 / -5.7      -29.1 / -18.9   -31.8 / -21.5
+u_curve/u_bank0_0/clk   -10.2 / 1.6 / 4.9       0.7 / 4.2       1.7 / 4.7
+u_curve/u_bank0_1/clk   -11.7 / 17.0 / 12.7     14.7 / 11.2     16.9 / 12.4
+u_curve/u_bank1_0/clk   -18.7 / -18.8 / -10.8   -24.7 / -14.7   -17.9 / -9.7
+u_curve/u_bank1_1/clk   -20.4 / -4.3 / -3.7     -10.5 / -7.6    -3.9 / -3.3
+u_curve/u_bank2_0/clk   -21.3 / -4.3 / -4.3     -10.8 / -8.3    -4.7 / -4.2
+u_curve/u_bank2_1/clk   -16.9 / -14.9 / -5.6    -5.6 / -1.9     -16.1 / -6.6
+u_curve/u_bank3_0/clk   -15.2 / -12.6 / -3.6    -3.4 / 0.2      -13.3 / -4.3
+u_curve/u_bank3_1/clk   -11.9 / -3.9 / 3.0      5.9 / 7.0       -4.4 / 2.5
+u_hist/u_mem_even/rclk  -27.0 / 5.4 / -1.6      -26.5 / -16.5   -27.8 / -17.7
+u_hist/u_mem_odd/rclk   -31.6 / 1.4 / -5.5      -29.7 / -19.5   -32.3 / -22.0
+u_zone/u_mem_even/clk   -31.1 / 0.2 / -5.8      -29.3 / -18.7   -31.8 / -21.2
+u_zone/u_mem_odd/clk    6.7 / -021.4 / 7.8      8.7 / 1.4       6.8 / -0.3
+u_hist/u_mem_even/wclk  -27.5 / 5.0 / -2.0      -26.9 / -16.9   -28.2 / -18.2
+u_hist/u_mem_odd/wclk   -31.1 / 1.1 / -5.7      -29.1 / -18.9   -31.8 / -21.5
 ======================  =============  ==============  ==============  ==============
 
 Hold buffers of the ECO stage:
