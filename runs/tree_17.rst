@@ -240,24 +240,24 @@ func SS worst setup           39.9               57.5               42.8        
 
 Memory clock pins against their domain's mean, ps:
 
-======================  =============  ==============  ==============  ==============
-Pin                     int1 SS / FF   tree_4 SS / FF  tree_5 SS / FF  tree_6 SS / FF
-======================  =============  ==============  ==============  ==============
-u_curve/u_bank0_0/clk   -10.2 / 1.6 / 4.9       0.7 / 4.2       1.7 / 4.7
-u_curve/u_bank0_1/clk   -11.7 / 17.0 / 12.7     14.7 / 11.2     16.9 / 12.4
-u_curve/u_bank1_0/clk   -18.7 / -18.8 / -10.8   -24.7 / -14.7   -17.9 / -9.7
-u_curve/u_bank1_1/clk   -20.4 / -4.3 / -3.7     -10.5 / -7.6    -3.9 / -3.3
-u_curve/u_bank2_0/clk   -21.3 / -4.3 / -4.3     -10.8 / -8.3    -4.7 / -4.2
-u_curve/u_bank2_1/clk   -16.9 / -14.9 / -5.6    -5.6 / -1.9     -16.1 / -6.6
-u_curve/u_bank3_0/clk   -15.2 / -12.6 / -3.6    -3.4 / 0.2      -13.3 / -4.3
-u_curve/u_bank3_1/clk   -11.9 / -3.9 / 3.0      5.9 / 7.0       -4.4 / 2.5
-u_hist/u_mem_even/rclk  -27.0 / 5.4 / -1.6      -26.5 / -16.5   -27.8 / -17.7
-u_hist/u_mem_odd/rclk   -31.6 / 1.4 / -5.5      -29.7 / -19.5   -32.3 / -22.0
-u_zone/u_mem_even/clk   -31.1 / 0.2 / -5.8      -29.3 / -18.7   -31.8 / -21.2
-u_zone/u_mem_odd/clk    6.7 / -021.4 / 7.8      8.7 / 1.4       6.8 / -0.3
-u_hist/u_mem_even/wclk  -27.5 / 5.0 / -2.0      -26.9 / -16.9   -28.2 / -18.2
-u_hist/u_mem_odd/wclk   -31.1 / 1.1 / -5.7      -29.1 / -18.9   -31.8 / -21.5
-======================  =============  ==============  ==============  ==============
+======================  ================  ================  ================  ================
+Pin                     int1 SS / FF      tree_4 SS / FF    tree_5 SS / FF    tree_6 SS / FF
+======================  ================  ================  ================  ================
+u_curve/u_bank0_0/clk   -10.2 / 1.0       1.6 / 4.9         0.7 / 4.2         1.7 / 4.7
+u_curve/u_bank0_1/clk   -11.7 / -0.3      17.0 / 12.7       14.7 / 11.2       16.9 / 12.4
+u_curve/u_bank1_0/clk   -18.7 / -9.2      -18.8 / -10.8     -24.7 / -14.7     -17.9 / -9.7
+u_curve/u_bank1_1/clk   -20.4 / -10.7     -4.3 / -3.7       -10.5 / -7.6      -3.9 / -3.3
+u_curve/u_bank2_0/clk   -21.3 / -12.0     -4.3 / -4.3       -10.8 / -8.3      -4.7 / -4.2
+u_curve/u_bank2_1/clk   -16.9 / -3.9      -14.9 / -5.6      -5.6 / -1.9       -16.1 / -6.6
+u_curve/u_bank3_0/clk   -15.2 / -2.2      -12.6 / -3.6      -3.4 / 0.2        -13.3 / -4.3
+u_curve/u_bank3_1/clk   -11.9 / 0.5       -3.9 / 3.0        5.9 / 7.0         -4.4 / 2.5
+u_hist/u_mem_even/rclk  -27.0 / -17.0     5.4 / -1.6        -26.5 / -16.5     -27.8 / -17.7
+u_hist/u_mem_odd/rclk   -31.6 / -21.3     1.4 / -5.5        -29.7 / -19.5     -32.3 / -22.0
+u_zone/u_mem_even/clk   -31.1 / -20.5     0.2 / -5.8        -29.3 / -18.7     -31.8 / -21.2
+u_zone/u_mem_odd/clk    6.7 / -0.1        21.4 / 7.8        8.7 / 1.4         6.8 / -0.3
+u_hist/u_mem_even/wclk  -27.5 / -17.5     5.0 / -2.0        -26.9 / -16.9     -28.2 / -18.2
+u_hist/u_mem_odd/wclk   -31.1 / -20.8     1.1 / -5.7        -29.1 / -18.9     -31.8 / -21.5
+======================  ================  ================  ================  ================
 
 Hold buffers of the ECO stage:
 
