@@ -47,10 +47,36 @@ read_sdc $::env(ECO_SDC)
 # than the sign-off's timer. Crossings among the synchronous clocks, macro
 # pins and the pixel inputs, whose launch and capture part at or near that
 # multiplexer, read up to 0.6, 0.95 and 1.15 ps better in the ECO than in the
-# sign-off (run eco_signoff_1, and the release's run record). Those classes
-# get that much more hold uncertainty in the hold and check rounds.
+# sign-off, and the scan inputs in shift 1.6 ps (run eco_signoff_1, and the
+# release's run record). Those classes get that much more hold uncertainty in
+# the hold and check rounds.
 proc clock_pins_of {cells} {
     get_pins -of_objects $cells -filter "is_clock == 1"
+}
+# registers that the ports matching pattern reach through buffers, inverters
+# and hold cells
+proc port_registers {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV|HB)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                    }
+                } elseif {[[$inst getMaster] isSequential]} {
+                    lappend found [get_cells [string map {\\ {}} [$inst getName]]]
+                }
+            }
+        }
+    }
+    return $found
 }
 if {$::env(ECO_REPAIR) in {hold check}} {
     set macro_clock_pins {}
@@ -73,29 +99,13 @@ if {$::env(ECO_REPAIR) in {hold check}} {
             }
         }
         puts "eco: crossings among the synchronous clocks at $::env(ECO_CROSSING_HOLD_UNCERTAINTY) ps of hold uncertainty"
-        set port_registers {}
-        foreach bterm [[ord::get_db_block] getBTerms] {
-            if {![string match pix_in_* [$bterm getName]]} continue
-            set nets [list [$bterm getNet]]
-            while {[llength $nets]} {
-                set nets [lassign $nets net]
-                foreach iterm [$net getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    set inst [$iterm getInst]
-                    set master [[$inst getMaster] getName]
-                    if {[regexp {^(BUF|INV|HB)} $master]} {
-                        foreach output [$inst getITerms] {
-                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-                        }
-                    } elseif {[[$inst getMaster] isSequential]} {
-                        lappend port_registers [get_cells [string map {\\ {}} [$inst getName]]]
-                    }
-                }
-            }
-        }
-        set port_clock_pins [clock_pins_of $port_registers]
+        set port_clock_pins [clock_pins_of [port_registers pix_in_*]]
         set_clock_uncertainty -hold $::env(ECO_PORT_HOLD_UNCERTAINTY) $port_clock_pins
         puts "eco: [llength $port_clock_pins] registers behind the pixel inputs at $::env(ECO_PORT_HOLD_UNCERTAINTY) ps of hold uncertainty"
+    } else {
+        set port_clock_pins [clock_pins_of [port_registers scan_in*]]
+        set_clock_uncertainty -hold $::env(ECO_SCAN_PORT_HOLD_UNCERTAINTY) $port_clock_pins
+        puts "eco: [llength $port_clock_pins] registers behind the scan inputs at $::env(ECO_SCAN_PORT_HOLD_UNCERTAINTY) ps of hold uncertainty"
     }
 }
 

@@ -96,22 +96,24 @@ ECO_WORK = $(abspath $(BUILD_DIR))/eco
 # difference between the ECO's figure and the sign-off's at the worst FF ends
 # of either mode, rounded up to 0.1 ps (run eco_signoff_1 and the release's
 # run record): 0.1 ps for most ends, 0.7 ps at crossings among the
-# synchronous clocks, 1.0 ps at macro inputs and 1.2 ps behind the pixel
-# inputs. The last three go on as hold uncertainty above the constraints'
-# 8 ps; setup keeps the constraints' 27 ps.
+# synchronous clocks, 1.0 ps at macro inputs, 1.2 ps behind the pixel inputs
+# and 1.7 ps behind the scan inputs in shift. The last four go on as hold
+# uncertainty above the constraints' 8 ps; setup keeps the constraints' 27 ps.
 ECO_HOLD_MARGIN ?= 3.1
 ECO_DESIGN_MARGIN ?= 10
 ECO_MACRO_SETUP_UNCERTAINTY ?= 27
 ECO_MACRO_HOLD_UNCERTAINTY ?= 8.9
 ECO_CROSSING_HOLD_UNCERTAINTY ?= 8.6
 ECO_PORT_HOLD_UNCERTAINTY ?= 9.1
+ECO_SCAN_PORT_HOLD_UNCERTAINTY ?= 9.6
 # the extraction runs in OpenROAD, as the sign-off's does
 ECO_EXTRACT_CMD = $(OPEN_LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 
 ECO_ENV = ECO_REPORT=$(REPORTS)/eco.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	ECO_MACRO_SETUP_UNCERTAINTY=$(ECO_MACRO_SETUP_UNCERTAINTY) ECO_MACRO_HOLD_UNCERTAINTY=$(ECO_MACRO_HOLD_UNCERTAINTY) \
-	ECO_CROSSING_HOLD_UNCERTAINTY=$(ECO_CROSSING_HOLD_UNCERTAINTY) ECO_PORT_HOLD_UNCERTAINTY=$(ECO_PORT_HOLD_UNCERTAINTY) EXTRACT_CMD="$(ECO_EXTRACT_CMD)"
+	ECO_CROSSING_HOLD_UNCERTAINTY=$(ECO_CROSSING_HOLD_UNCERTAINTY) ECO_PORT_HOLD_UNCERTAINTY=$(ECO_PORT_HOLD_UNCERTAINTY) \
+	ECO_SCAN_PORT_HOLD_UNCERTAINTY=$(ECO_SCAN_PORT_HOLD_UNCERTAINTY) EXTRACT_CMD="$(ECO_EXTRACT_CMD)"
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/flow.mk flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl \
 		flow/liberty.tcl flow/setrc.tcl constraints/func.sdc constraints/shift.sdc
@@ -157,8 +159,8 @@ final: route
 # sign-off's frozen check.
 METAL_NAME ?=
 METAL_PATCH ?=
-# the final DEF of release 1.6 (run grade_3)
-METAL_BASE_SHA256 ?= 88919a6320f4c475849255fb5b0f6ab49d3ae29b7522dfd1d3100585a5aba4af
+# the final DEF of release 1.7 (run hold_17)
+METAL_BASE_SHA256 ?= d2ccb24ba5583ac9b3fc6decff72542883ccd849a5e3a8d2f9e4092174ab03cc
 METAL_BUILD = build/eco/$(METAL_NAME)/layout
 
 .PHONY: eco-metal eco-metal-finish
