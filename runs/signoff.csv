@@ -2,20 +2,20 @@ name,figure,value
 ltm,bench_latency_cycles,16
 ltm,bench_pixels_per_cycle,1
 ltm,bench_solve_quarter_cycles,1209
-ltm,cell_area_um2,5678.87
+ltm,cell_area_um2,5672.48
 ltm,core_area_um2,36953.6
 ltm,die_area_um2,38001.6
 ltm,excepted_endpoints,10393
 ltm,exceptions,23
-ltm,hold_slack_ns,0.002567
+ltm,hold_slack_ns,0.003355
 ltm,max_delays_ns,5.889
 ltm,period_ns,0.889
 ltm,pixel_rate_gpps,1.12486
-ltm,power_mw,47.7614
-ltm,setup_slack_ns,0.150688
+ltm,power_mw,47.7398
+ltm,setup_slack_ns,0.148476
 ltm,synth_cells,27274
 ltm,timed_endpoints,40509
-ltm,wire_length_um,365243
+ltm,wire_length_um,369387
 ltm-slew_rise,bench_latency_cycles,16
 ltm-slew_rise,bench_pixels_per_cycle,1
 ltm-slew_rise,bench_solve_quarter_cycles,1209
@@ -36,17 +36,17 @@ ltm-slew_rise,wire_length_um,366918
 ltm_1250,bench_latency_cycles,16
 ltm_1250,bench_pixels_per_cycle,1
 ltm_1250,bench_solve_quarter_cycles,1209
-ltm_1250,cell_area_um2,5678.87
+ltm_1250,cell_area_um2,5672.48
 ltm_1250,core_area_um2,36953.6
 ltm_1250,die_area_um2,38001.6
 ltm_1250,excepted_endpoints,10393
 ltm_1250,exceptions,23
-ltm_1250,hold_slack_ns,0.002567
+ltm_1250,hold_slack_ns,0.003355
 ltm_1250,max_delays_ns,5.8
 ltm_1250,period_ns,0.8
 ltm_1250,pixel_rate_gpps,1.25
-ltm_1250,power_mw,52.948
-ltm_1250,setup_slack_ns,0.061689
+ltm_1250,power_mw,52.924
+ltm_1250,setup_slack_ns,0.059476
 ltm_1250,synth_cells,27274
 ltm_1250,timed_endpoints,40509
-ltm_1250,wire_length_um,365243
+ltm_1250,wire_length_um,369387
