@@ -897,7 +897,14 @@ and their outcomes:
        worse than release 1.6's and the macro lead is stated.
      - Clock table macro-pin rows and skew at both grades; macro-input
        class count.
-     - open
+     - done in part (run hold_17): the curve banks came back from 7.5 to
+       13.0 ps late to between 12.2 ps ahead and 16.5 ps late at SS, and the
+       macro-input class holds 18 buffers, as in release 1.5. The
+       ``u_hist`` and ``u_zone/u_mem_even`` pins stay 25.7 to 28.6 ps ahead
+       at SS: shrinking their feeds brought them within 5.4 ps of the mean
+       and took the macro-input class from 13 to 65 buffers (run tree_4), so
+       they stay (DR25). ``clk_half`` skew is 49.6 ps with those pins and
+       46.05 ps over the registers alone (release 1.6: 46.07 ps).
    * - DR37
      - The buffer count and the hold aim conflict: release 1.5's 169
        buffers came with +3.4 and +3.7 ps at FF, no layout since 1.1
@@ -911,7 +918,11 @@ and their outcomes:
        listed by class with its cause.
      - Hold-buffer class table before and after; dry-run counts in the
        run record.
-     - open
+     - done (run hold_17): the dry run at the new margins on release 1.6's
+       tree gave 181 buffers (run eco_signoff_1); the layout took 136, with
+       the func-round scan links at 1 and hold at FF +3.4 ps in both modes.
+       Classes over release 1.5's count are listed with their causes in the
+       run record.
    * - DR38
      - The scan-order fix was to be tuned before the tree fix, though 14 of
        the 22 trunk ends over the aim are the ``u_zone/g_col[even].u_icg1``
@@ -927,7 +938,12 @@ and their outcomes:
        split. The tree step's trunk check is set from routed figures.
      - Trunk rows of the clock table; scan-link class by cause on the new
        tree.
-     - open
+     - done (runs tree_17, scan_order_17 and hold_17): no trunk end over
+       the 70 ps aim at SS (worst 68.5 ps), the tree step's trunk check set
+       from routed slews, divided-clock trunks sized only, and the order step
+       fixed at the boundaries between gates on one clock net, which the
+       grouping showed to be the cause: func-round scan-link buffers 134 to
+       1.
    * - DR39
      - The ECO times func FF only in its first round. Later shift rounds
        add cells and reroute neighbours, and nothing times func FF again
@@ -941,7 +957,11 @@ and their outcomes:
        ends, and the difference is measured again on the release 1.7
        layout before the margin is set.
      - Run record: the ECO against the sign-off per end, both modes.
-     - open
+     - done (runs eco_signoff_1 and hold_17): the cause was the router's own
+       extraction, 4.9 ps optimistic at the worst func FF end. The ECO now
+       extracts as the sign-off does, check rounds at FF follow the repair
+       rounds, and the margin is set per class from the remaining timer
+       difference, measured again on the release 1.7 layout.
    * - DR40
      - "Power no higher than release 1.6's" rests on the tree, not on the
        buffers: 182 added buffers moved other logic only from 1.409 to
@@ -952,4 +972,6 @@ and their outcomes:
        allowance), the clock-tree group no higher than release 1.6's, and
        each tree change judged by that group.
      - Power split of both sign-off runs.
-     - open
+     - done (run hold_17): 52.924 mW at 1.25 GHz and 47.740 mW at 1.125 GHz
+       against 52.948 and 47.761 mW; clock tree and gates 1.916 and
+       1.727 mW against 1.959 and 1.765 mW.
