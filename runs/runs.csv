@@ -55,3 +55,7 @@ grade_3,2026-12-26,3af1091,release 1.6 layout; sign-off of both configurations w
 eco_trial_2,2026-12-26,3af1091 + trial configuration,metal-only trial on the release 1.6 layout,61.7,0.0,2.6,,0,,15 checks passed (partial run); frozen 0 0 0 0 and 3 nets routed again; no clock net
 release_9,2026-12-26,04ed719,make signoff and both configurations with --release from a clean checkout,61.7,0.0,2.6,0,0,5678.9,make signoff 55 min exit 0: ltm_1250 SIGNOFF PASS 30 and ltm SIGNOFF PASS 30; --release PASS for both (23.0 and 22.0 min); DEF equal to grade_3; own scripts clean
 checks_1,2026-12-26,ab32ba1 + working tree,Liberty check and gate shares at both grades on the current flow's layout,,,,,,,Liberty check pass at 800 and 889 ps (-0.9 ps SS and -0.8 ps FF at both); bad models pass with the router's writer and fail with OpenROAD's on 1076 figures a grade; macro views 5.790 mW at 4K120 at both grades and 3.475 and 3.689 mW on the workload
+eco_signoff_1,2026-12-27,ab32ba1,ECO hold figures against the sign-off's on release 1.6's layout; dry runs of the fixed ECO on release 1.6's tree,,,3.3,,,,router's extraction 4.9 ps optimistic at the worst func FF end; fixed ECO within -0.06 to +0.95 ps; dry run at the per-class margins 181 hold buffers
+tree_17,2026-12-27,b90d8ca and 75bfb9d,tree step: trunk sizing and splits from routed slews and memory feed taps; clock power given back,,,4.1,,,,no trunk end over 70 ps; clock power 0.8703 mW at TT (release 1.6 0.8864)
+scan_order_17,2026-12-27,9a83b31 to 6aadeac,chain order step by branch with entry and exit flops by the fast corner's arrivals,,,4.2,,,,func-round scan-link buffers 53 to 8 on release 1.6's tree
+hold_17,2026-12-27,b2ced16,release 1.7 layout; sign-off of both configurations with --record,59.5,0.0,3.4,0,0,5672.5,ltm_1250 SIGNOFF PASS 29 (52.924 mW); ltm SIGNOFF PASS 29 (+148.5 ps at 889 ps; 47.740 mW); 136 hold buffers; no trunk end over 70 ps; own scripts clean
