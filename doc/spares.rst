@@ -145,7 +145,9 @@ release 1.5 (change ``slew_rise``). Release 1.6 carries the step in the RTL
 and lays the block out again, so on its layout every spare is free (run
 grade_3: 50 groups, 718 spares, none in use, the farthest standard cell
 23.3 um from its nearest group, 11 groups within 40 um of the slew-filter
-registers with 30 inverters, 34 NAND2 and 62 NOR2). The rest of this
+registers with 30 inverters, 34 NAND2 and 62 NOR2). The layout of release
+1.7 gives the same figures (run hold_17, with
+``u_apply/bottom_low_s9[8]`` as the farthest cell, 23.3 um from group g26). The rest of this
 section describes release 1.5's layout (commit 1f134ec). A positive difference *t* - *cur*
 smaller than 2^\ ``SLEW_SHIFT`` gave a step of 0 up to release 1.4, so a
 rising current stopped up to 2^\ ``SLEW_SHIFT`` - 1 codes short of its
