@@ -14,14 +14,14 @@ VIEWS_DIR=views/NAME`` commits them, and the change's sign-off configuration
 compares those. The build is deterministic: two builds of the same layout
 give files that are equal byte for byte.
 
-The layout of release 1.6 (run grade_3) serves two grades, the speed grade
+The layout of release 1.7 (run hold_17) serves two grades, the speed grade
 with ``clk_core`` at 1.25 GHz (800 ps) and the block's own grade at
 1.125 GHz (889 ps). The constraints are written once for each grade, while
 the GDS, the netlists, the parasitics, the abstract and the timing models are
 one set for both. The sign-off's ``[[rebuilt]]`` check passed under both
 configurations (``signoff/ltm_1250.toml`` and ``signoff/ltm.toml``) against
-the same committed views. The views of release 1.5 stay with its commit,
-1f134ec.
+the same committed views. The views of release 1.6 stay with its commit,
+04ed719, and those of release 1.5 with 1f134ec.
 
 Files
 -----
@@ -83,12 +83,12 @@ Parasitics
 The parasitics are extracted by OpenROAD's extractor from the final DEF, with
 the platform's rules and with the via resistances of the platform's RC
 settings, which the technology LEF lacks. This is the extraction that the
-sign-off command runs, and on the grade_3 layout the file equals the
+sign-off command runs, and on the hold_17 layout the file equals the
 ``SS.spef`` of both sign-offs but for its date line, which is left empty.
 ASAP7 has one rule set, so the SS and FF files are one extraction under two
 names. The router's own extraction with the same rules gave 7% more
 capacitance in total on the signoff_3 layout and was not used. That
-comparison was not made again on grade_3.
+comparison was not made again on grade_3 or hold_17.
 
 Constraints
 -----------
@@ -115,7 +115,7 @@ constraints take the parameter and no period is given. The exceptions of
 the shift files also contain the false path for hold to the D pins of the
 scan flops, which load SI while ``scan_en`` is 1.
 
-Reference pins of the grade_3 layout, the same in the files of both grades:
+Reference pins of the hold_17 layout, the same in the files of both grades:
 
 .. list-table::
    :header-rows: 1
@@ -125,21 +125,23 @@ Reference pins of the grade_3 layout, the same in the files of both grades:
      - Mean latency SS (ps)
      - Mean latency FF (ps)
    * - clk_core
-     - ``u_regs/snap_code_b[11]$_DFF_P_/CLK``
-     - 279.0
-     - 168.4
+     - ``u_curve/rd_data3[131]$_DFF_P_/CLK``
+     - 280.4
+     - 163.6
    * - pclk
      - ``u_clk_rst/u_sync_rst_pclk/u_stage2/CLK``
-     - 314.1
-     - 200.9
+     - 319.9
+     - 202.4
    * - scan_clk (shift)
-     - ``u_zone/g_col[11].set1[9]$_DFF_P_/CLK``
-     - 323.9
-     - 203.7
+     - ``u_zone/g_col[7].set0[6]$_DFF_P_/CLK``
+     - 325.0
+     - 202.3
 
-Read by OpenSTA with ``ltm.v`` and the hand-off SPEF, the files give the
-worst slacks below on the grade_3 layout. The two shift files give the same
-figures.
+The sign-off command reported the worst slacks below for the hold_17 layout
+at each grade. The two shift files share one row. Reading the
+hand-off files with ``ltm.v`` and the hand-off SPEF in OpenSTA was not
+repeated on hold_17. On the grade_3 layout that reading gave the sign-off's
+figures in every column but the hold slack of shift at SS (see below).
 
 .. list-table::
    :header-rows: 1
@@ -150,35 +152,38 @@ figures.
      - Setup FF (ps)
      - Hold FF (ps)
    * - ``ltm_func_800.sdc``
-     - +61.7
-     - +22.8
-     - +253.5
-     - +2.6
+     - +59.5
+     - +15.4
+     - +234.6
+     - +3.4
    * - ``ltm_func_889.sdc``
-     - +150.7
-     - +22.8
-     - +298.0
-     - +2.6
+     - +148.5
+     - +15.4
+     - +279.1
+     - +3.4
    * - ``ltm_shift_800.sdc``, ``ltm_shift_889.sdc``
-     - +2191.4
-     - +13.7
-     - +2295.8
-     - +7.3
+     - +2188.7
+     - +13.2
+     - +2291.6
+     - +3.4
 
-These are the worst slacks that the sign-off command reported for grade_3 at
-each grade, except the hold slack of shift at SS, which the sign-off put at
-+15.8 ps on the same path from ``scan_in[6]``. The sign-off resolves the
-reference pin at each corner on its own (``u_curve/rd_data1[113]$_DFF_P_/CLK``
-for shift at SS), while the hand-off takes one pin for SS and FF together.
+The sign-off resolves the reference pin at each corner on its own, while the
+hand-off takes one pin for SS and FF together. On the hold_17 layout the
+sign-off took ``u_zone/g_col[7].set0[10]$_DFF_P_/CLK`` for shift at SS and
+``u_zone/g_col[29].set0[20]$_DFF_P_/CLK`` at FF, and its worst hold of shift
+at SS is on the path from ``scan_in[15]``. On the grade_3 layout the hand-off
+files gave +13.7 ps for the hold of shift at SS, against the sign-off's
++15.8 ps on the same path from ``scan_in[6]``.
 
 Note that timers differ on a budget against a reference pin at an output. The
 router's timer captures setup at the pin's early arrival and hold at its late
 one, and credits the clock path that the pin shares with the launch register.
 OpenSTA takes the late arrival for setup and the early one for hold. On
 ``pix_out_r[0]`` at SS on the grade_3 layout, with ``ltm_func_800.sdc``, the
-router's timer gives 261.5 ps of setup and 77.9 ps of hold slack, and OpenSTA
-286.6 and 103.0 ps. With ``ltm_func_889.sdc`` OpenSTA gives 375.6 ps of
-setup slack and the same hold slack.
+router's timer gave 261.5 ps of setup and 77.9 ps of hold slack, and OpenSTA
+286.6 and 103.0 ps. With ``ltm_func_889.sdc`` OpenSTA gave 375.6 ps of
+setup slack and the same hold slack. This comparison was not measured on
+hold_17.
 
 Abstract
 --------
@@ -198,7 +203,7 @@ final DEF with the cell and macro LEF views:
   and nothing is obstructed on other layers.
 
 ``make handoff`` fails and removes ``ltm.lef`` if any of these fails. On the
-grade_3 layout every item passed:
+hold_17 layout every item passed:
 
 .. list-table::
    :header-rows: 1
@@ -208,16 +213,16 @@ grade_3 layout every item passed:
      - Obstructed (% of die)
      - Metal outside
    * - M1, M2
-     - 48.1, 45.7
+     - 48.1, 45.6
      - 91.1, 92.4
      - none
    * - M3, M4
-     - 41.3, 43.5
-     - 69.2, 77.2
+     - 41.3, 43.6
+     - 69.2, 77.6
      - none
    * - M5, M6, M7
-     - 8.4, 20.6, 6.0
-     - 32.1, 69.4, 19.4
+     - 8.5, 20.7, 6.0
+     - 32.9, 71.0, 20.7
      - none
    * - M8
      - 15.6
@@ -314,15 +319,15 @@ register and a reference pin share part of the block's clock tree, and flat
 timing credits the early and late difference of that part, which no model of
 the block carries. On the grade_3 layout, with ``ltm_func_800.sdc`` and the
 router's timer, that credit reached 42.7 ps at SS and 25.5 ps at FF
-(``apb_prdata`` hold), and 22.4 ps at SS on ``pix_out``. Without it,
-``apb_prdata`` has +17.2 ps of hold slack at FF on the flat side and on the
-model side.
+(``apb_prdata`` hold), and 22.4 ps at SS on ``pix_out``. The credit was not
+measured on hold_17. Without it, ``apb_prdata`` has +17.3 ps of hold slack
+at FF on the flat side and on the model side of the hold_17 layout.
 
 Ports that neither side times are listed in the report: ``apb_paddr[0]``,
 ``apb_paddr[1]`` and ``apb_pprot``, which nothing reads, the clock ports, and
 the scan ports, held by case analysis in func.
 
-Results on the grade_3 layout at the speed grade, worst flat figure of each
+Results on the hold_17 layout at the speed grade, worst flat figure of each
 group and the largest difference (model less flat) in ps:
 
 .. list-table::
@@ -337,110 +342,112 @@ group and the largest difference (model less flat) in ps:
      - Difference
    * - ``pix_in_*``
      - SS
-     - 262.8
+     - 261.1
      - -0.2
-     - 27.9
+     - 15.7
      - +0.1
    * - ``pix_out_*``
      - SS
-     - 205.0
-     - -0.4
-     - 51.8
-     - -0.2
+     - 225.1
+     - -0.5
+     - 34.6
+     - -0.3
    * - APB inputs
      - SS
-     - 3925.7
-     - -0.5
-     - 27.9
-     - +0.3
+     - 3925.1
+     - -0.6
+     - 26.5
+     - +0.4
    * - APB outputs
      - SS
-     - 4425.5
+     - 4424.7
      - -0.7
-     - 49.1
+     - 48.8
      - -0.2
    * - ``rst_n``, ``presetn``
      - SS
-     - 701.2
+     - 714.2
      - 0.0
-     -
-     -
+     - -
+     - -
    * - ``ls_clk`` (arrival)
      - SS
-     - 422.6
-     - +0.4
-     - 360.1
-     - -0.1
+     - 432.6
+     - +0.5
+     - 360.0
+     - -0.2
    * - ``ls_strobe``, ``ls_code_*`` (arrival)
      - SS
-     - 623.7
-     - +0.6
-     - 450.2
-     - -0.6
+     - 610.6
+     - +0.7
+     - 446.6
+     - -0.5
    * - ``scan_out*`` (arrival)
      - SS
-     - 664.9
-     - -0.7
-     - 360.6
-     - -0.9
+     - 644.9
+     - +0.3
+     - 361.6
+     - -0.4
    * - ``pix_in_*``
      - FF
-     - 349.1
+     - 353.2
      - -0.2
-     - 9.0
-     - -0.1
+     - 7.5
+     - +0.2
    * - ``pix_out_*``
      - FF
-     - 308.3
-     - -0.4
-     - 21.4
-     - -0.2
+     - 324.4
+     - -0.3
+     - 9.6
+     - +0.1
    * - APB inputs
      - FF
-     - 4275.0
-     - -0.5
-     - 6.1
-     - +0.3
+     - 4274.3
+     - -0.6
+     - 5.4
+     - +0.4
    * - APB outputs
      - FF
-     - 4552.8
-     - -0.4
-     - 17.2
+     - 4552.5
+     - -0.3
+     - 17.3
      - +0.1
    * - ``rst_n``, ``presetn``
      - FF
-     - 635.5
+     - 641.2
      - 0.0
-     -
-     -
+     - -
+     - -
    * - ``ls_clk`` (arrival)
      - FF
-     - 252.7
-     - +0.4
-     - 208.0
+     - 244.9
+     - +0.3
+     - 211.6
      - 0.0
    * - ``ls_strobe``, ``ls_code_*`` (arrival)
      - FF
-     - 337.0
+     - 326.2
      - +0.4
-     - 257.4
-     - -0.3
+     - 251.5
+     - -0.2
    * - ``scan_out*`` (arrival)
      - FF
-     - 391.1
-     - -0.7
-     - 209.7
-     - -0.8
+     - 388.2
+     - +0.1
+     - 209.1
+     - -0.2
 
-The largest difference was -0.9 ps at SS and -0.8 ps at FF, both on the early
-falling arrival of ``scan_out[2]``, so the check passed. OpenSTA, timing the
-same top with the same models, gave the same figures.
+The largest difference was -0.7 ps at SS, on the setup slack of
+``apb_prdata[15]``, and -0.6 ps at FF, on that of ``apb_pwdata[10]``, so the
+check passed. On the grade_3 layout OpenSTA, timing the same top with the
+same models, gave the same figures. That comparison was not made on
+hold_17.
 
 Both grades
 ~~~~~~~~~~~
 
-On the layout of run checks_1 the check passed at both grades with the same
-largest differences:
+On the hold_17 layout the check passed at both grades with the same largest
+differences:
 
 .. list-table::
    :header-rows: 1
@@ -449,13 +456,16 @@ largest differences:
      - Largest difference SS (ps)
      - Largest difference FF (ps)
    * - ``ltm_func_800.sdc``
-     - -0.9
-     - -0.8
+     - -0.7
+     - -0.6
    * - ``ltm_func_889.sdc``
-     - -0.9
-     - -0.8
+     - -0.7
+     - -0.6
 
-Both are on the early falling arrival of ``scan_out[2]``. From 800 to 889 ps
+Both grades have them on the same figures, the setup slack of
+``apb_prdata[15]`` at SS and of ``apb_pwdata[10]`` at FF. Run checks_1 had
+found the same at both grades on its layout (-0.9 ps at SS and -0.8 ps at
+FF, on the early falling arrival of ``scan_out[2]``). From 800 to 889 ps
 the setup slack of the ports timed against ``clk_core`` grew by 89.0 ps on
 both sides, as did that of ``rst_n`` and ``presetn``, whose bound is one core
 period. The APB ports, every hold slack and every arrival stayed the same on
@@ -509,11 +519,11 @@ Timing by path group
 --------------------
 
 The worst slacks under `Constraints`_ are split below by path group, as the
-sign-off of run grade_3 at the speed grade reported them. That timing reads
+sign-off of run hold_17 at the block's grade reported them. That timing reads
 the constraints of ``constraints/`` with the grade's period and resolves each
-reference pin at its own corner. At the block's grade every hold figure and
-the whole shift table are the same, and the setup slack of func is larger in
-every group but ``pclk`` (``clk_core`` +150.7 ps at SS).
+reference pin at its own corner. At the speed grade every hold figure and the
+whole shift table are the same, and the setup slack of func is smaller in
+every group but ``pclk`` (``clk_core`` +59.5 ps at SS).
 
 .. include:: timing_groups.rst
 
@@ -521,8 +531,8 @@ Run times
 ---------
 
 By the times of the files that it wrote, ``make handoff`` took about 100 s on
-the grade_3 layout with 8 threads. The extraction took about 20 s, the
-abstract check 39 s and each timing model's run about 6 s. ``make
-liberty-check`` took 4 s with 4 threads at the speed grade alone, and 8 s at
-both grades on the layout of run checks_1. With OpenROAD writing the models
+the hold_17 layout with 8 threads. The extraction took about 20 s, the
+abstract check 38 s and each timing model's run about 6 s. ``make
+liberty-check`` took about 8 s at both grades on the hold_17 layout, as on
+the layout of run checks_1. With OpenROAD writing the models
 the check took 107 s at both grades on that layout.
