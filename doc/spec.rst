@@ -660,38 +660,58 @@ clock gates (214 nets in run signoff_8), are routed on a non-default rule
 ``clock_trunk`` of double spacing at the layer's least width. The kit's width
 tables on M2 to M7 hold no double width (M2 steps from 0.018 to 0.09 um), and
 the router kept double-width wires at the least width, so the rule widens the
-spacing alone. The tree builder aims at 70 ps of slew at SS. The memory clock
-feeds hang on trunk nets after the tree is built, so the tree step then makes
-each trunk driver whose ends exceed 60 ps at the placement estimate one size
-larger. A ``clk_core`` or ``pclk`` trunk whose driver is already the
-largest buffer is split at the widest gap between its loads, the far group
-driven by a copy of the driver behind a ``BUFx2`` that keeps its branches'
-latency, and a trunk to a single load more than 100 um away is repeated
-halfway. In run signoff_8 all 614 trunk ends are within the aim, and the
-worst reads 55.2 ps at SS at ``clkbuf_u_curve_u_bank1_0_u_macro_leaf4444/A``
-(in run signoff_5, 6 ends were over the aim and the worst read 80.2 ps). The
+spacing alone. The tree builder aims at 70 ps of slew at SS. Once the tree
+stands, the tree step judges each trunk end against that aim at the placement
+estimate, with 7 ps added at a clock gate pin. Against the routed slews of run
+tree_1 the estimate was high at the buffer inputs and up to 6.6 ps low at the
+gate pins. A trunk over the aim gets a driver one size larger, up to
+``BUFx24``. A ``clk_core`` or ``pclk`` trunk whose driver is already a
+``BUFx16f`` or larger, or whose loads span more than 150 um, is split instead.
+Its loads are cut in two where the wider group spans least, and a copy of the
+driver, fed from the same net, drives the far group. A trunk to a single load
+more than 100 um away is repeated halfway. The divided clocks' trunks are only
+sized, because a split there moved those domains against each other (run
+hold_3). The memory clock feeds are tapped after the trunks, on the net above
+their leaf or one level higher, whichever brings the memory nearer to 10 ps
+ahead of its domain's mean. The ``clk_core`` feeds are then sized down to the
+smallest buffer whose gate pins stay within the aim, and each trunk driver
+above the size that the tree builder gave it steps down while its own ends
+stay within 60 ps and no other trunk end goes over the aim. Delay buffers at
+the ``clk_core`` root give back the mean arrival that the tree had before
+these changes. In run hold_17 all 633 trunk ends are within the aim, and the
+worst reads 68.5 ps at SS at the clock input of ``u_zone/g_col[18].u_icg1``
+(in run grade_3, 22 ends were over the aim and the worst read 100.4 ps). The
 constraints set no clock slew limit, and the sign-off's slew check passes on
-every clock pin.
-The clock table lists the trunks and their ends.
+every clock pin. The clock table lists the trunks and their ends.
 
-Hold is repaired on the routed layout, in the ECO stage of the flow, one
-mode and corner at a time with extracted parasitics, rather than after the
-tree: the measured change of hold slack from the tree to the routed layout
-and the fast-corner latencies of the divided clocks in a two-corner session
-made earlier repair insert far more buffers than the sign-off needs. The
-rounds repair hold at FF and then at SS in both modes, to a margin of 5 ps,
-and buffer only the ends that miss it. They read the extracted parasitics
-before the constraints, so the port budgets count from the same register as
-in the sign-off, and they judge the macro clock pins with 4 ps more hold
-uncertainty than the constraints, because the router's extraction gives some
-long macro clock feeds less delay than the sign-off's. A hold buffer is a cell that a hold
-round adds (``flow/hold_buffers.tcl`` counts them by class into
+Hold is repaired on the routed layout, in the ECO stage of the flow, one mode
+and corner at a time with extracted parasitics, rather than after the tree:
+the measured change of hold slack from the tree to the routed layout and the
+fast-corner latencies of the divided clocks in a two-corner session made
+earlier repair insert far more buffers than the sign-off needs. Each round
+writes the routed layout as DEF and extracts it in OpenROAD as the sign-off
+does, because the router's own extraction put the worst hold end 4.9 ps above
+the sign-off's (run eco_signoff_1). The rounds repair hold at FF and then at
+SS in both modes, buffer only the ends that miss the margin, and then repair
+setup at SS. Check rounds at FF in both modes follow, because the later rounds
+add cells and reroute next to ends that were already repaired. A check round
+that finds an end under the margin repairs it, and the checks run again, up to
+three passes, after which the stage fails. The rounds read the extracted
+parasitics before the constraints, so the port budgets count from the same
+register as in the sign-off. The hold margin is 3.1 ps, and the classes in
+which the ECO reads more hold slack than the sign-off get more hold
+uncertainty than the constraints' 8 ps: 0.6 ps at crossings among the
+synchronous clocks, 0.9 ps at the macro clock pins, 1.1 ps at the registers
+behind the pixel inputs and 1.6 ps at those behind the scan inputs in shift
+(run hold_17). A hold buffer is a cell that a hold round adds
+(``flow/hold_buffers.tcl`` counts them by class into
 ``reports/hold_buffers.rpt``). In shift the hold checks on the D pins of the
 scan flops whose SE comes from ``scan_en`` are cut, because those flops load
 SI there; ``make scan-enable-check`` proves the set on the final layout. The
-scan chains are ordered by clock leaf once the tree stands, as the scan
-document describes, with the leaves behind unit gates grouped by the net
-above their gate.
+scan chains are ordered by branch once the tree stands (Crinoline-LTM scan,
+section Chains). The flops behind one unit gate follow each other, and each
+branch is entered at its earliest flop and left at its latest, by the late
+clock arrivals of the fast corner, at which hold is checked.
 
 The tree step also sets three planned offsets, each against a zero-cycle
 hold check that it would otherwise leave to hold buffers. The solver's
@@ -720,6 +740,8 @@ record, passes the locked testbench, and keeps the mutant and coverage bars
 of release 1.5. The latency stays 16 core cycles at both grades, so a
 retime moves logic within the existing stages. Release 1.6 closed at
 800 ps with no RTL change beyond the fold (runs grade_1 to grade_3).
+Release 1.7 laid the speed grade out again with no RTL change (run
+hold_17).
 
 Metal-only changes
 ------------------
