@@ -519,11 +519,11 @@ Timing by path group
 --------------------
 
 The worst slacks under `Constraints`_ are split below by path group, as the
-sign-off of run hold_17 at the block's grade reported them. That timing reads
+sign-off of run hold_17 at the speed grade reported them. That timing reads
 the constraints of ``constraints/`` with the grade's period and resolves each
-reference pin at its own corner. At the speed grade every hold figure and the
-whole shift table are the same, and the setup slack of func is smaller in
-every group but ``pclk`` (``clk_core`` +59.5 ps at SS).
+reference pin at its own corner. At the block's grade every hold figure and
+the whole shift table are the same, and the setup slack of func is larger in
+every group but ``pclk`` (``clk_core`` +148.5 ps at SS).
 
 .. include:: timing_groups.rst
 

@@ -758,7 +758,8 @@ patches (RTL, test and metal) applied to a copy of the sources, with its own
 sign-off configuration whose ``[frozen]`` table kept the base layers, pins
 and outline; commit 1f134ec holds that form. Release 1.6 folded the change
 into the main sources and laid the block out again, so its base is the new
-layout.
+layout. Release 1.7 laid the same netlist out again, and its final DEF is
+now the base (runs hold_17 and eco_trial_3).
 
 Release 1.5 makes the first such change, ``slew_rise``: the slew filter's
 rising step of 1 (interface specification, section Solver, step 3). The
