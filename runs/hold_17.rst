@@ -261,6 +261,9 @@ chains), four-state and divider phase simulations, the spare mapping
 simulation, and the spare check (50 groups, 718 spares, none in use, clean)
 with its four fault copies, each failing on the finding put in.
 
+The hold-buffer table, the hold-cause report and the two ECO comparisons of
+this layout are kept beside this record (folder ``runs/hold_17``).
+
 Not done: the quarter-to-core and light-source classes were not recovered
 (the snapshot gate's tap and the ``ls_clk`` output gate were not changed);
 the ``clk_half`` memory pins were not lifted; the timers' difference at the
