@@ -60,3 +60,4 @@ tree_17,2026-12-27,b90d8ca and 75bfb9d,tree step: trunk sizing and splits from r
 scan_order_17,2026-12-27,9a83b31 to 6aadeac,chain order step by branch with entry and exit flops by the fast corner's arrivals,,,4.2,,,,func-round scan-link buffers 53 to 8 on release 1.6's tree
 hold_17,2026-12-27,b2ced16,release 1.7 layout; sign-off of both configurations with --record,59.5,0.0,3.4,0,0,5672.5,ltm_1250 SIGNOFF PASS 29 (52.924 mW); ltm SIGNOFF PASS 29 (+148.5 ps at 889 ps; 47.740 mW); 136 hold buffers; no trunk end over 70 ps; own scripts clean
 eco_trial_3,2026-12-27,b2ced16 + trial configuration,metal-only trial on the release 1.7 layout,59.5,0.0,3.4,,0,,15 checks passed (partial run); frozen 0 0 0 0 and 3 nets routed again; no clock net
+release_10,2026-12-27,565db9e,make signoff and both configurations with --release from a clean checkout,59.5,0.0,3.4,0,0,5672.5,make signoff 73 min exit 0: ltm_1250 SIGNOFF PASS 30 and ltm SIGNOFF PASS 30; --release PASS for both; DEF equal to hold_17; own scripts clean
