@@ -2,12 +2,28 @@ set design_file $::env(LAYOUT_DESIGN)
 set sdc_file ""
 source [file dirname [info script]]/load.tcl
 
+# The layout configuration that the macro script reads: flow/config.mk for
+# the block, or the derivative's, which includes it and then sets its own
+# values. An included file is read where its include line stands, so a later
+# setting wins, as in make. Lines continued with a backslash are joined.
 set settings {}
-set handle [open $::env(LAYOUT_CONFIG)]
-foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+proc read_config {path} {
+    set handle [open $path]
+    set text [string map [list "\\\n" " "] [read $handle]]
+    close $handle
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*include\s+.*?([\w.]+\.mk)\s*$} $line -> included]} {
+            read_config [file join [file dirname $path] $included]
+        } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set ::settings $name [regsub -all {\s+} $value " "]
+        }
+    }
 }
-close $handle
+read_config $::env(LAYOUT_CONFIG)
+foreach name {OUTLINE_RATIO UTILIZATION_BAND CURVE_GROUPS CURVE_ORIENTS CURVE_CHANNEL_UM CURVE_GROUP_GAP_UM STATS_MACROS PIN_SPANS
+        MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PLACE_HALO MAX_ROUTING_LAYER UNSCANNED_REGISTERS} {
+    if {![dict exists $settings $name]} { puts "FAIL $::env(LAYOUT_CONFIG) does not set $name"; exit 1 }
+}
 
 set failures {}
 proc fail {text} { lappend ::failures $text }
@@ -20,11 +36,14 @@ set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
-# outline 4:1
+# outline at the configured ratio within 1%
 set ratio [expr {$die_width / $die_height}]
-if {abs($ratio - 4.0) > 0.05} { fail [format "outline %.1f x %.1f um is %.3f:1, not 4:1" $die_width $die_height $ratio] }
+set expected_ratio [dict get $settings OUTLINE_RATIO]
+if {abs($ratio / $expected_ratio - 1.0) > 0.01} {
+    fail [format "outline %.1f x %.1f um is %.3f:1, not %s:1 within 1%%" $die_width $die_height $ratio $expected_ratio]
+}
 
-# utilization near 54%
+# utilization within the band
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -32,7 +51,10 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
-if {abs($utilization - 54.0) > 3.0} { fail [format "utilization %.1f%%, not near 54%%" $utilization] }
+lassign [dict get $settings UTILIZATION_BAND] band_low band_high
+if {$utilization < $band_low || $utilization > $band_high} {
+    fail [format "utilization %.1f%%, not within %s to %s%%" $utilization $band_low $band_high]
+}
 
 # halos of at most 2 um
 foreach name {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
@@ -74,7 +96,10 @@ foreach inst $blocks {
     }
 }
 
-# curve banks: one row on the south core edge, R180 west of MX across the channel
+# curve banks: two groups of four, each flush with its configured edge, every
+# bank's west and east macro in the orientations configured for that edge,
+# the channel between them as configured, and the two groups at least
+# CURVE_GROUP_GAP_UM apart (a column along the edge or a band across it)
 set curves {}
 set others {}
 foreach inst [$block getInsts] {
@@ -88,27 +113,71 @@ foreach inst [$block getInsts] {
 set curves [lsort -dictionary -index 0 $curves]
 if {[llength $curves] != 8} { fail "[llength $curves] curve macros, not 8" }
 set channel [dict get $settings CURVE_CHANNEL_UM]
-foreach {west east} $curves {
-    lassign $west west_name west_inst
-    lassign $east east_name east_inst
-    if {[$west_inst getOrient] ne "R180"} { fail "$west_name is [$west_inst getOrient], not R180" }
-    if {[$east_inst getOrient] ne "MX"} { fail "$east_name is [$east_inst getOrient], not MX" }
-    set gap [um [expr {[[$east_inst getBBox] xMin] - [[$west_inst getBBox] xMax]}]]
-    if {abs($gap - $channel) > 1.0} { fail [format "channel of %s is %.2f um, not %s" $west_name $gap $channel] }
+set edge_orients {}
+foreach entry [dict get $settings CURVE_ORIENTS] {
+    lassign [split $entry :] edge west_orient east_orient
+    dict set edge_orients $edge [list $west_orient $east_orient]
 }
-foreach entry $curves {
-    lassign $entry name inst
-    if {[[$inst getBBox] yMin] != [$core yMin]} { fail "$name is not flush with the south core edge" }
+set groups [dict get $settings CURVE_GROUPS]
+if {[llength $groups] != 2} { fail "CURVE_GROUPS names [llength $groups] groups, not 2" }
+set group_boxes {}
+foreach group $groups members [list [lrange $curves 0 3] [lrange $curves 4 7]] {
+    set edge [lindex [split $group :] 0]
+    if {![dict exists $edge_orients $edge]} { fail "CURVE_ORIENTS has no entry for the $edge edge"; continue }
+    lassign [dict get $edge_orients $edge] west_orient east_orient
+    foreach {west east} $members {
+        lassign $west west_name west_inst
+        lassign $east east_name east_inst
+        if {[$west_inst getOrient] ne $west_orient} { fail "$west_name is [$west_inst getOrient], not $west_orient" }
+        if {[$east_inst getOrient] ne $east_orient} { fail "$east_name is [$east_inst getOrient], not $east_orient" }
+        set gap [um [expr {[[$east_inst getBBox] xMin] - [[$west_inst getBBox] xMax]}]]
+        if {abs($gap - $channel) > 1.0} { fail [format "channel of %s is %.2f um, not %s" $west_name $gap $channel] }
+    }
+    set box {}
+    foreach entry $members {
+        lassign $entry name inst
+        set bbox [$inst getBBox]
+        switch $edge {
+            south { if {[$bbox yMin] != [$core yMin]} { fail "$name is not flush with the south core edge" } }
+            north {
+                # within half a micron of the edge, where placement snaps it
+                set below [um [expr {[$core yMax] - [$bbox yMax]}]]
+                if {$below < 0 || $below > 0.5} { fail "$name is not flush with the north core edge" }
+            }
+            default { fail "curve group edge $edge is neither south nor north" }
+        }
+        if {$box eq {}} {
+            set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        } else {
+            lassign $box x1 y1 x2 y2
+            set box [list [expr {min($x1, [$bbox xMin])}] [expr {min($y1, [$bbox yMin])}] \
+                [expr {max($x2, [$bbox xMax])}] [expr {max($y2, [$bbox yMax])}]]
+        }
+    }
+    lappend group_boxes $box
 }
-if {[llength $curves] == 8} {
-    set column [um [expr {[[[lindex $curves 4 1] getBBox] xMin] - [[[lindex $curves 3 1] getBBox] xMax]}]]
-    if {$column < 20.0} { fail [format "capture column %.1f um, under 20 um" $column] }
+if {[llength $group_boxes] == 2} {
+    lassign [lindex $group_boxes 0] ax1 ay1 ax2 ay2
+    lassign [lindex $group_boxes 1] bx1 by1 bx2 by2
+    set across [um [expr {max($bx1 - $ax2, $ax1 - $bx2)}]]
+    set along [um [expr {max($by1 - $ay2, $ay1 - $by2)}]]
+    set space [expr {max($across, $along)}]
+    if {$space < [dict get $settings CURVE_GROUP_GAP_UM]} {
+        fail [format "the curve groups stand %.1f um apart, under %s um" $space [dict get $settings CURVE_GROUP_GAP_UM]]
+    }
 }
 
-# histogram and grid macros in the north band, pins facing east
+# histogram and grid macros in the configured half of the core, turned as configured
+lassign [dict get $settings STATS_MACROS] stats_edge stats_start stats_gap stats_orient
 foreach inst $others {
-    if {[[$inst getBBox] yMin] < [$core yMin] + 0.5 * [$core dy]} { fail "[$inst getName] is not in the north band" }
-    if {[$inst getOrient] ne "MY"} { fail "[$inst getName] is [$inst getOrient], not MY" }
+    set bbox [$inst getBBox]
+    switch $stats_edge {
+        north { set in_band [expr {[$bbox yMin] >= [$core yMin] + 0.5 * [$core dy]}] }
+        south { set in_band [expr {[$bbox yMax] <= [$core yMin] + 0.5 * [$core dy]}] }
+        default { set in_band 0 }
+    }
+    if {!$in_band} { fail "[$inst getName] is not in the $stats_edge band" }
+    if {[$inst getOrient] ne $stats_orient} { fail "[$inst getName] is [$inst getOrient], not $stats_orient" }
 }
 
 # soft blockages over the four channels
@@ -119,12 +188,7 @@ foreach blockage [$block getBlockages] {
 if {$soft < 4} { fail "$soft soft placement blockages, not 4 or more" }
 
 # pins by group and edge
-set pin_rules {
-    {pix_in_* top 0.3 0.7} {clk_core top 0.3 0.7} {rst_n top 0.3 0.7}
-    {pix_out_* bottom 0.3 0.7}
-    {apb_* left 0 1} {pclk left 0 1} {presetn left 0 1} {ls_* left 0 1}
-    {scan_* right 0 1}
-}
+set pin_rules [lmap entry [dict get $settings PIN_SPANS] { split $entry : }]
 set max_layer [[[ord::get_db_tech] findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel]
 foreach bterm [$block getBTerms] {
     set name [string map {\\ {}} [$bterm getName]]

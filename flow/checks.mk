@@ -244,7 +244,7 @@ slvt-share:
 # runs in the router's session, as floorplan-check does.
 outline-check:
 	mkdir -p $(CHECKS_DIR)
-	LAYOUT_DESIGN=$(CHECK_DEF) LAYOUT_CONFIG=flow/config.mk $(LAYOUT_CMD) flow/check_floorplan.tcl \
+	LAYOUT_DESIGN=$(CHECK_DEF) LAYOUT_CONFIG=$(LAYOUT_CONFIG) $(LAYOUT_CMD) flow/check_floorplan.tcl \
 		> $(CHECKS_DIR)/outline.log 2>&1; status=$$?; \
 		grep -E "^(outline|FAIL|floorplan check)|Error" $(CHECKS_DIR)/outline.log; exit $$status
 

@@ -28,8 +28,20 @@ export LAYER_PARASITICS_FILE = $(LTM_FLOW)/setrc.tcl
 # run place_3); the height is a whole number of rows, the width of M1 tracks
 export DIE_AREA ?= 0 0 389.88 97.47
 export CORE_AREA ?= 1.08 1.08 388.80 96.39
+# what the floorplan check holds the outline to: die width over height
+# (within 1%), and the utilization band in percent
+export OUTLINE_RATIO ?= 4
+export UTILIZATION_BAND ?= 51 57
 export POST_FLOORPLAN_TCL = $(LTM_FLOW)/scan_swap.tcl
-export IO_CONSTRAINTS = $(LTM_FLOW)/pins.tcl
+# signal pins: the fixed places of flow/pins.tcl, or with PIN_PLACES empty
+# the pin placer within each interface's span (flow/pin_regions.tcl)
+export PIN_PLACES ?= $(LTM_FLOW)/pin_places.tcl
+export IO_CONSTRAINTS ?= $(LTM_FLOW)/pins.tcl
+# pin spans by interface: port pattern, die edge, and the span along the edge
+# as fractions of its length (the floorplan check reads them too); the first
+# pattern that a port matches counts
+export PIN_SPANS ?= pix_in_*:top:0.3:0.7 clk_core:top:0.3:0.7 rst_n:top:0.3:0.7 pix_out_*:bottom:0.3:0.7 \
+	apb_*:left:0:1 pclk:left:0:1 presetn:left:0:1 ls_*:left:0:1 scan_*:right:0:1
 # divider counter, reset sequencer and reset synchronizers stay off the chains,
 # and so do the spare flops, whose clocks are tied
 export UNSCANNED_REGISTERS = u_clk_rst/core_phase* u_clk_rst/quarter_seen* u_clk_rst/domain_reset* u_clk_rst/u_sync_* spare_*_dff*
@@ -39,14 +51,23 @@ export MACRO_PLACEMENT_TCL = $(LTM_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export CURVE_CHANNEL_UM = 18
+# The arrangement (flow/macros.tcl, and the floorplan check): the curve
+# groups' edges and places along them, the banks' orientations by edge, the
+# channel in each bank, the least space between the two groups (the block's
+# capture column between curves 3 and 4), and the statistics macros' edge,
+# start as a fraction of the core width, gap in um and orientation.
+export CURVE_GROUPS ?= south:west south:east
+export CURVE_ORIENTS ?= south:R180:MX north:MY:R0
+export CURVE_CHANNEL_UM ?= 18
+export CURVE_GROUP_GAP_UM ?= 20
+export STATS_MACROS ?= north 0.22 12 MY
 
 # power grid
 export PDN_TCL = $(LTM_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY ?= 0.50
-export PRE_IO_PLACEMENT_TCL = $(LTM_FLOW)/pins.tcl
+export PRE_IO_PLACEMENT_TCL ?= $(LTM_FLOW)/pins.tcl
 export TNS_END_PERCENT = 100
 # scan stitch and spare groups after global placement
 export POST_GLOBAL_PLACE_TCL = $(LTM_FLOW)/global_place_hook.tcl

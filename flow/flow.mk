@@ -1,6 +1,18 @@
 include tools/tools.mk
 
+# The layout that a call builds: the block (LAYOUT=block, the default), or
+# the derivative in the 2:1 outline (LAYOUT=2x1), whose settings stand in
+# flow/layout_2x1.mk and its flow configuration in flow/config_2x1.mk. Each
+# layout has its own build, sign-off output and view folders.
+LAYOUT ?= block
+ifeq ($(LAYOUT),2x1)
+include flow/layout_2x1.mk
+else ifneq ($(LAYOUT),block)
+$(error LAYOUT is $(LAYOUT), neither block nor 2x1)
+endif
+
 BUILD_DIR ?= build/ltm
+LAYOUT_CONFIG ?= flow/config.mk
 # The core period in ps that the layout is constrained at: the speed grade's.
 # It is the constraints' one parameter; the block's grade (889) is judged on
 # the same layout by its own sign-off configuration and clock table.
@@ -8,7 +20,10 @@ export CORE_PERIOD_PS ?= 800
 ZONE_COLS ?= 32
 NUM_CORES ?= 8
 
-SYNTH_DIR = $(BUILD_DIR)/synth
+# Synthesis is the block's at the speed grade's period, whichever layout
+# takes its netlist.
+SYNTH_PERIOD_PS = 800
+SYNTH_DIR ?= $(BUILD_DIR)/synth
 EQUIV_DIR = $(BUILD_DIR)/equiv
 RESULTS = $(abspath $(BUILD_DIR))/results
 REPORTS = $(abspath $(BUILD_DIR))/reports
@@ -22,7 +37,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 # The synthesized netlist is copied in as the flow's own, and -o keeps the
 # flow from making it again on every call.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) \
 	WORK_HOME=$(abspath $(BUILD_DIR)) \
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) LOG_DIR=$(LOGS) OBJECTS_DIR=$(OBJECTS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR))/ltm.v \
@@ -32,12 +47,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES = $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: synth floorplan place cts route final flow-ci floorplan-check picture picture-routed equiv clean-layout
+.PHONY: synth floorplan place cts grt route final flow-ci floorplan-check picture picture-routed equiv clean-layout
 
 # synthesis
 $(SYNTH_DIR)/ltm.v: $(RTL_FILES) rtl/files.f constraints/func.sdc tools/synth.tcl flow/flow.mk
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_CMD) $(SYNTH_DIR) $(ZONE_COLS) rtl/files.f constraints/func.sdc > $(SYNTH_DIR).log 2>&1 || (tail -20 $(SYNTH_DIR).log; exit 1)
+	CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH_CMD) $(SYNTH_DIR) $(ZONE_COLS) rtl/files.f constraints/func.sdc > $(SYNTH_DIR).log 2>&1 || (tail -20 $(SYNTH_DIR).log; exit 1)
 	@$(SYNTH_SUMMARY) $(SYNTH_DIR).log
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/ltm.v
@@ -51,7 +66,7 @@ synth: $(RESULTS)/1_2_yosys.v
 
 # The flow does not follow its hooks, so a change of a hook or setting
 # starts the layout again from the floorplan.
-$(RESULTS)/settings.stamp: $(wildcard flow/*.tcl) flow/config.mk flow/flow.mk constraints/func.sdc
+$(RESULTS)/settings.stamp: $(wildcard flow/*.tcl) flow/config.mk $(LAYOUT_CONFIG) $(wildcard flow/layout_*.mk) flow/flow.mk constraints/func.sdc
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/2_1_floorplan.odb
 	touch $@
@@ -69,6 +84,10 @@ place: floorplan
 # clock trees with timing repair
 cts: place
 	$(ORFS) cts
+
+# global route alone, where a trial layout is judged before detailed routing
+grt: cts
+	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 # global route with repair, detailed route and fill cells, then the ECO stage
 route: cts
@@ -190,7 +209,7 @@ flow-ci: floorplan
 
 # floorplan and scan targets on the placed design
 floorplan-check:
-	LAYOUT_DESIGN=$(RESULTS)/3_place.odb LAYOUT_CONFIG=flow/config.mk $(LAYOUT_CMD) flow/check_floorplan.tcl
+	LAYOUT_DESIGN=$(RESULTS)/3_place.odb LAYOUT_CONFIG=$(LAYOUT_CONFIG) $(LAYOUT_CMD) flow/check_floorplan.tcl
 	LAYOUT_DESIGN=$(RESULTS)/3_place.odb $(LAYOUT_CMD) flow/check_scan.tcl
 
 picture:

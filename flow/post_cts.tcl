@@ -673,7 +673,24 @@ foreach iterm [[output_net [dict get $::clock_roots clk_core]] getITerms] {
     }
     if {!$gated} { set core_top $inst }
 }
-if {$core_top eq ""} { utl::error FLW 531 "no clk_core buffer below the root mux" }
+if {$core_top eq ""} {
+    foreach iterm [[output_net [dict get $::clock_roots clk_core]] getITerms] {
+        if {[$iterm isInputSignal]} {
+            puts "clock tree: root mux load [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+            if {[is_buffer [$iterm getInst]]} {
+                foreach buffer [concat [list [$iterm getInst]] [tree_buffers [$iterm getInst]]] {
+                    foreach load [[output_net $buffer] getITerms] {
+                        if {[$load isInputSignal] && ![is_buffer [$load getInst]]} {
+                            set name [string map {\\ {}} [[$load getInst] getName]]
+                            if {[string match u_clk_rst/* $name]} { puts "clock tree:   [$buffer getName] drives $name" }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    utl::error FLW 531 "no clk_core buffer below the root mux"
+}
 lassign [$core_top getLocation] x y
 set core_delays 0
 while {[mean_arrival clk_core] < $core_before - 5.0 && $core_delays < 3} {
