@@ -93,6 +93,24 @@ signoff:
 	$(MAKE) spares-check-fault || status=1; \
 	exit $$status
 
+# The derivative in the 2:1 outline: the block's synthesis, then the layout
+# with LAYOUT=2x1 in its own folders (flow/layout_2x1.mk)
+LAYOUT_2X1 = $(MAKE) --no-print-directory LAYOUT=2x1
+.PHONY: place-2x1 floorplan-check-2x1 signoff-early-2x1 netlist-check
+place-2x1: $(SYNTH_DIR)/ltm.v
+	$(LAYOUT_2X1) place
+floorplan-check-2x1:
+	$(LAYOUT_2X1) floorplan-check
+signoff-early-2x1:
+	$(SIGNOFF) run signoff/ltm_2x1.toml --early build/ltm_2x1/placed.def -j $(SIGNOFF_CORES) --out build/signoff/early_2x1
+
+# the derivative's netlist is the block's synthesized netlist
+netlist-check:
+	@block=$$(sha256sum < build/ltm/results/1_2_yosys.v | cut -d' ' -f1); \
+	derivative=$$(sha256sum < build/ltm_2x1/results/1_2_yosys.v | cut -d' ' -f1); \
+	echo "netlist check: block $$block, derivative $$derivative"; \
+	[ "$$block" = "$$derivative" ] || { echo "FAIL netlist check: the derivative's netlist is not the block's"; exit 1; }
+
 # requirement 11: divided clocks in phase after reset and after shift
 divider-phase:
 	$(SIM_RUN) $(SIM_MODELS) -f rtl/files.f tests/divider_phase_tb.sv --top divider_phase_tb

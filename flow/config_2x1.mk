@@ -1,0 +1,29 @@
+# The derivative: the block's netlist laid out again in a 2:1 outline at the
+# block's grade (flow/layout_2x1.mk). Every setting is the block's
+# (flow/config.mk) but those set below.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# outline 2:1 at 54% of the block's measured placed area with macros
+# (20,140 um2: 54.5% of the block's core at placement, release 1.7), so the
+# core is about 37,300 um2. The core is 504 rows high and 5,080 sites wide,
+# and the die 276.48 x 138.24 um (38,220 um2).
+export DIE_AREA = 0 0 276.48 138.24
+export CORE_AREA = 1.08 1.08 275.40 137.16
+export OUTLINE_RATIO = 2
+
+# arrangement: the curve groups face a middle band from the south and north
+# edges, one above the other at the east end, and the statistics macros
+# stand beside the north group at the west end
+export CURVE_GROUPS = south:east north:east
+export STATS_MACROS = north 0.035 12 MY
+
+# pins: found by the pin placer within each interface's span (trial)
+export PIN_PLACES =
+export IO_CONSTRAINTS = $(LTM_FLOW)/pin_regions.tcl
+export PRE_IO_PLACEMENT_TCL = $(LTM_FLOW)/pin_regions.tcl
+# Pixel input over the statistics macros at the north-west, clk_core and
+# rst_n at the north centre, pixel output in the free south span at the
+# west, register file and light source on the west edge, test on the east
+# edge within the band between the curve groups.
+export PIN_SPANS = pix_in_*:top:0.05:0.35 clk_core:top:0.45:0.55 rst_n:top:0.45:0.55 pix_out_*:bottom:0.05:0.35 \
+	apb_*:left:0:1 pclk:left:0:1 presetn:left:0:1 ls_*:left:0:1 scan_*:right:0.37:0.63

@@ -1,0 +1,14 @@
+# The derivative in the 2:1 outline (LAYOUT=2x1): the block's synthesized
+# netlist, laid out at the block's grade (clk_core 889 ps) with its flow
+# configuration in flow/config_2x1.mk, in folders of its own.
+BUILD_DIR ?= build/ltm_2x1
+LAYOUT_CONFIG ?= flow/config_2x1.mk
+export CORE_PERIOD_PS ?= 889
+# the block's synthesis, at 800 ps, as the flow exports it
+SYNTH_DIR = build/ltm/synth
+SIGNOFF_CONFIG = signoff/ltm_2x1.toml
+SIGNOFF_OUT ?= $(abspath build/signoff/final_2x1)
+VIEWS_DIR ?= views/ltm_2x1
+# one grade
+HANDOFF_GRADES = 889
+HANDOFF_MODEL_PERIOD = 889
