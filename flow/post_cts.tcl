@@ -64,6 +64,23 @@ proc mean_arrival {clock} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# divider gates on the root net
+# The tree builder can hang a divider gate below the clk_core tree's top
+# buffer, as it did with u_gate_quarter in the derivative's first trials:
+# the divided clock then starts one buffer later, and clk_core has no top
+# buffer of its own for the root delay step below. Each gate is fed by the
+# root mux, where the block's trees have always had them.
+set root_net [output_net [dict get $::clock_roots clk_core]]
+foreach name {u_clk_rst/u_gate_half/u_cell u_clk_rst/u_gate_quarter/u_cell} {
+    set clock_iterm [[$block findInst $name] findITerm CLK]
+    if {[$clock_iterm getNet] ne $root_net} {
+        puts "clock tree: $name moved from [[$clock_iterm getNet] getName] onto the root net"
+        $clock_iterm disconnect
+        $clock_iterm connect $root_net
+        estimate_parasitics -placement
+    }
+}
+
 # light-source clock at its pin
 # ls_clk leaves the clk_core register u_clk_rst/ls_clk_q through an
 # inverter, the AND gate with scan_mode and the core reset, and the port's
