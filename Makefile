@@ -42,21 +42,35 @@ grade-design:
 grade-design-check:
 	$(PYTHON) flow/grade_design.py design.json 0.800 $(GRADE_DESIGN) --check
 
+# the derivative's design file is the block's with its flow configuration
+DERIVATIVE_DESIGN = designs/ltm_2x1.json
+.PHONY: derivative-design derivative-design-check
+derivative-design:
+	$(PYTHON) flow/grade_design.py design.json 0.889 $(DERIVATIVE_DESIGN) --flow-config flow/config_2x1.mk
+derivative-design-check:
+	$(PYTHON) flow/grade_design.py design.json 0.889 $(DERIVATIVE_DESIGN) --flow-config flow/config_2x1.mk --check
+
 # constraints and taps of the placed design, at the speed grade it is laid out for
 signoff-early:
 	$(SIGNOFF) run signoff/ltm_1250.toml --early build/ltm/placed.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# every landing: the speed grade's design file, bench at both grades with
-# mutants and coverage at the speed grade, the flow to placement with its
-# checks, equivalence and scan shift of the placed netlist, the early
-# sign-off, and the spare mapping and spare check on the placed layout
+# every landing: the speed grade's and the derivative's design files, bench
+# at both grades with mutants and coverage at the speed grade, the flow to
+# placement with its checks (the placed DEF against release 1.7's, the
+# floorplan check and its fault run), equivalence and scan shift of the
+# placed netlist, the early sign-off, the spare mapping and spare check on
+# the placed layout, and the derivative placed with its floorplan check,
+# fault run, netlist comparison and early sign-off
 ci:
 	$(MAKE) grade-design-check
+	$(MAKE) derivative-design-check
 	$(SIGNOFF) run signoff/ltm_1250.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_1250
 	$(SIGNOFF) run signoff/ltm.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci
 	$(MAKE) flow-ci
 	$(MAKE) place
+	$(MAKE) block-placed-check
 	$(MAKE) floorplan-check
+	$(MAKE) floorplan-check-fault
 	$(MAKE) equiv
 	$(MAKE) scan-shift
 	$(MAKE) signoff-early
@@ -69,6 +83,11 @@ ci:
 	$(MAKE) spare-map-sim
 	$(MAKE) spares-check SPARES_DEF=$(BUILD_DIR)/placed.def
 	$(MAKE) spares-check-fault SPARES_DEF=$(BUILD_DIR)/placed.def
+	$(MAKE) place-2x1
+	$(MAKE) netlist-check
+	$(MAKE) floorplan-check-2x1
+	$(MAKE) floorplan-check-fault-2x1
+	$(MAKE) signoff-early-2x1
 
 # From a clean checkout to GDS and the hand-off views, then the sign-off
 # command at both grades on the one layout, and the project's own scripts.
@@ -96,11 +115,13 @@ signoff:
 # The derivative in the 2:1 outline: the block's synthesis, then the layout
 # with LAYOUT=2x1 in its own folders (flow/layout_2x1.mk)
 LAYOUT_2X1 = $(MAKE) --no-print-directory LAYOUT=2x1
-.PHONY: place-2x1 floorplan-check-2x1 signoff-early-2x1 netlist-check
+.PHONY: place-2x1 floorplan-check-2x1 floorplan-check-fault-2x1 signoff-early-2x1 netlist-check
 place-2x1: $(SYNTH_DIR)/ltm.v
 	$(LAYOUT_2X1) place
 floorplan-check-2x1:
 	$(LAYOUT_2X1) floorplan-check
+floorplan-check-fault-2x1:
+	$(LAYOUT_2X1) floorplan-check-fault
 signoff-early-2x1:
 	$(SIGNOFF) run signoff/ltm_2x1.toml --early build/ltm_2x1/placed.def -j $(SIGNOFF_CORES) --out build/signoff/early_2x1
 

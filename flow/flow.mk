@@ -168,6 +168,21 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/flow.mk flow/eco.tcl fl
 final: route
 	$(ORFS) finish
 
+# The block's layout is release 1.7's: its placed DEF (every landing) and
+# its final DEF (the sign-off run) are compared with the checksums of that
+# layout, rebuilt from these scripts (run block_18).
+BLOCK_PLACED_SHA256 = cbf235614daae31191a40b5fb0f61addd7076e8c7e69b571aec1b41feb549e52
+BLOCK_FINAL_SHA256 = d2ccb24ba5583ac9b3fc6decff72542883ccd849a5e3a8d2f9e4092174ab03cc
+.PHONY: block-placed-check block-final-check
+block-placed-check:
+	@echo "$(BLOCK_PLACED_SHA256)  build/ltm/placed.def" | sha256sum --check --quiet - \
+		&& echo "block placed check: the placed DEF is release 1.7's ($(BLOCK_PLACED_SHA256))" \
+		|| { echo "FAIL block placed check: build/ltm/placed.def is not release 1.7's placed DEF"; exit 1; }
+block-final-check:
+	@echo "$(BLOCK_FINAL_SHA256)  build/ltm/results/6_final.def" | sha256sum --check --quiet - \
+		&& echo "block final check: the final DEF is release 1.7's ($(BLOCK_FINAL_SHA256))" \
+		|| { echo "FAIL block final check: build/ltm/results/6_final.def is not release 1.7's final DEF"; exit 1; }
+
 # metal-only change on the routed database of the base
 # The patch (METAL_PATCH) names the spare pins and nets to join. The change's
 # layout gets a folder of its own, build/eco/NAME/layout, where the flow's last
@@ -211,6 +226,25 @@ flow-ci: floorplan
 floorplan-check:
 	LAYOUT_DESIGN=$(RESULTS)/3_place.odb LAYOUT_CONFIG=$(LAYOUT_CONFIG) $(LAYOUT_CMD) flow/check_floorplan.tcl
 	LAYOUT_DESIGN=$(RESULTS)/3_place.odb $(LAYOUT_CMD) flow/check_scan.tcl
+
+# The floorplan check on a copy with one curve macro turned half round,
+# which it must fail on that macro's orientation.
+FLOORPLAN_FAULT_MACRO ?= u_curve/u_bank0_0/u_macro
+FLOORPLAN_FAULT_DIR = $(abspath $(BUILD_DIR))/checks/floorplan_fault
+.PHONY: floorplan-check-fault
+floorplan-check-fault:
+	rm -rf $(FLOORPLAN_FAULT_DIR) && mkdir -p $(FLOORPLAN_FAULT_DIR)
+	LAYOUT_DESIGN=$(RESULTS)/3_place.odb FAULT_MACRO=$(FLOORPLAN_FAULT_MACRO) FAULT_DESIGN=$(FLOORPLAN_FAULT_DIR)/turned.odb \
+		$(LAYOUT_CMD) flow/floorplan_fault.tcl > $(FLOORPLAN_FAULT_DIR)/fault.log 2>&1 \
+		|| { tail -5 $(FLOORPLAN_FAULT_DIR)/fault.log; echo "FAIL floorplan fault: no turned copy"; exit 1; }
+	grep "^floorplan fault:" $(FLOORPLAN_FAULT_DIR)/fault.log
+	LAYOUT_DESIGN=$(FLOORPLAN_FAULT_DIR)/turned.odb LAYOUT_CONFIG=$(LAYOUT_CONFIG) $(LAYOUT_CMD) flow/check_floorplan.tcl \
+		> $(FLOORPLAN_FAULT_DIR)/check.log 2>&1; status=$$?; \
+		grep -E "^(FAIL|floorplan check)" $(FLOORPLAN_FAULT_DIR)/check.log; \
+		if [ $$status -eq 0 ]; then echo "FAIL floorplan fault: the check passed the turned macro"; exit 1; fi; \
+		grep -q "^FAIL $(FLOORPLAN_FAULT_MACRO) is [A-Z0-9]*, not " $(FLOORPLAN_FAULT_DIR)/check.log \
+			|| { echo "FAIL floorplan fault: the check failed, but not on the orientation of $(FLOORPLAN_FAULT_MACRO)"; exit 1; }; \
+		echo "floorplan fault: the check fails on the turned $(FLOORPLAN_FAULT_MACRO)"
 
 picture:
 	LAYOUT_DESIGN=$(BUILD_DIR)/placed.def LAYOUT_IMAGE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
