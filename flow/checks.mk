@@ -19,6 +19,10 @@ SIGNOFF_OUT ?= $(dir $(abspath $(BUILD_DIR)))signoff/final
 # the speed grade's sign-off of the same layout
 SIGNOFF_OUT_1250 ?= $(dir $(abspath $(BUILD_DIR)))signoff/final_1250
 CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+# the grades signed off on the layout, in ps of clk_core, and the parasitics
+# that each grade's sign-off extracted: the block both, the derivative 889
+SIGNOFF_GRADES ?= 800 889
+grade_spef = $(if $(filter 800,$(1)),$(SIGNOFF_OUT_1250),$(SIGNOFF_OUT))/parasitics
 CLOCK_SDC_DIR ?= constraints
 CLOCK_IDEAL ?= 0
 CLOCK_CORNERS = SS FF
@@ -76,20 +80,20 @@ own-checks: outline-check slvt-share clock-tables scan-enable-check gate-enable-
 # The clock table at both grades, each on the parasitics of its own sign-off
 # and with its own period: 800 ps (the speed grade) and 889 ps (the block's).
 .PHONY: clock-tables clock-tables-doc
+CLOCK_DOC_800 ?= doc/clock_table.rst
+CLOCK_DOC_889 ?= doc/clock_table_889.rst
+clock_grade_name = $(if $(filter 800,$(1)),the speed grade$(comma) clk_core at 800 ps,the block's grade$(comma) clk_core at 889 ps)
+comma := ,
 clock-tables:
 	status=0; \
-	$(MAKE) --no-print-directory clock-table CORE_PERIOD_PS=800 CLOCK_SPEF_DIR=$(SIGNOFF_OUT_1250)/parasitics \
-		CLOCK_WORK=$(CHECKS_DIR)/clock_table_800 CLOCK_REPORT=$(REPORTS)/clock_table_800.rst || status=1; \
-	$(MAKE) --no-print-directory clock-table CORE_PERIOD_PS=889 CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
-		CLOCK_WORK=$(CHECKS_DIR)/clock_table_889 CLOCK_REPORT=$(REPORTS)/clock_table_889.rst || status=1; \
+	$(foreach grade,$(SIGNOFF_GRADES),$(MAKE) --no-print-directory clock-table CORE_PERIOD_PS=$(grade) \
+		CLOCK_SPEF_DIR=$(call grade_spef,$(grade)) CLOCK_WORK=$(CHECKS_DIR)/clock_table_$(grade) \
+		CLOCK_REPORT=$(REPORTS)/clock_table_$(grade).rst || status=1;) \
 	exit $$status
 clock-tables-doc:
-	$(MAKE) --no-print-directory clock-table-doc CORE_PERIOD_PS=800 CLOCK_SPEF_DIR=$(SIGNOFF_OUT_1250)/parasitics \
-		CLOCK_WORK=$(CHECKS_DIR)/clock_table_800 CLOCK_DOC=doc/clock_table.rst CLOCK_RUN=$(CLOCK_RUN) \
-		CLOCK_GRADE="the speed grade, clk_core at 800 ps"
-	$(MAKE) --no-print-directory clock-table-doc CORE_PERIOD_PS=889 CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
-		CLOCK_WORK=$(CHECKS_DIR)/clock_table_889 CLOCK_DOC=doc/clock_table_889.rst CLOCK_RUN=$(CLOCK_RUN) \
-		CLOCK_GRADE="the block's grade, clk_core at 889 ps"
+	$(foreach grade,$(SIGNOFF_GRADES),$(MAKE) --no-print-directory clock-table-doc CORE_PERIOD_PS=$(grade) \
+		CLOCK_SPEF_DIR=$(call grade_spef,$(grade)) CLOCK_WORK=$(CHECKS_DIR)/clock_table_$(grade) \
+		CLOCK_DOC=$(CLOCK_DOC_$(grade)) CLOCK_RUN=$(CLOCK_RUN) CLOCK_GRADE="$(call clock_grade_name,$(grade))" || exit 1;)
 
 # The ECO's hold figures against the sign-off's at the worst FF hold ends of
 # each mode: the ECO's session (the router's timer on the flow's extraction)
@@ -98,7 +102,7 @@ clock-tables-doc:
 # gives the sign-off's figures.
 ECO_COMPARE_DIR = $(CHECKS_DIR)/eco_compare
 ECO_COMPARE_ENDS ?= 30
-ECO_COMPARE_SPEF ?= $(SIGNOFF_OUT_1250)/parasitics/FF.spef
+ECO_COMPARE_SPEF ?= $(call grade_spef,$(firstword $(SIGNOFF_GRADES)))/FF.spef
 .PHONY: eco-compare
 eco-compare:
 	rm -rf $(ECO_COMPARE_DIR) && mkdir -p $(ECO_COMPARE_DIR)
@@ -192,7 +196,7 @@ PIN_SLACK_WORK = $(CHECKS_DIR)/pin_slacks
 PIN_SLACK_SPEF_800 ?= $(SIGNOFF_OUT_1250)/parasitics
 PIN_SLACK_SPEF_889 ?= $(SIGNOFF_OUT)/parasitics
 PIN_SLACK_PARASITICS ?= that each grade's sign-off extracted
-PIN_SLACK_RESULTS = $(foreach period,800 889,$(foreach corner,SS FF,$(PIN_SLACK_WORK)/func_$(corner)_$(period).tsv))
+PIN_SLACK_RESULTS = $(foreach period,$(SIGNOFF_GRADES),$(foreach corner,SS FF,$(PIN_SLACK_WORK)/func_$(corner)_$(period).tsv))
 ifneq ($(filter pin-slacks,$(MAKECMDGOALS)),)
 ifeq ($(PIN_SLACK_RUN),)
 $(error pin-slacks needs PIN_SLACK_RUN, the run whose pin slacks it writes)
@@ -201,7 +205,7 @@ endif
 .PHONY: pin-slacks
 pin-slacks:
 	rm -rf $(PIN_SLACK_WORK) && mkdir -p $(PIN_SLACK_WORK)
-	for grade in 800:$(abspath $(PIN_SLACK_SPEF_800)) 889:$(abspath $(PIN_SLACK_SPEF_889)); do for corner in SS FF; do \
+	for grade in $(foreach grade,$(SIGNOFF_GRADES),$(grade):$(abspath $(PIN_SLACK_SPEF_$(grade)))); do for corner in SS FF; do \
 		period=$${grade%%:*}; spef=$${grade#*:}/$$corner.spef; \
 		test -f $$spef || { echo "FAIL pin slacks: no $$spef, the sign-off must run first"; exit 1; }; \
 		name=func_$${corner}_$$period; \
@@ -211,7 +215,7 @@ pin-slacks:
 			&& grep "^pin slacks:" $(PIN_SLACK_WORK)/$$name.log \
 			|| { tail -5 $(PIN_SLACK_WORK)/$$name.log; echo "FAIL pin slacks: $$name did not finish"; exit 1; }; \
 	done; done
-	$(PYTHON) flow/pin_slacks.py --grades 800 889 --run $(PIN_SLACK_RUN) --parasitics "$(PIN_SLACK_PARASITICS)" \
+	$(PYTHON) flow/pin_slacks.py --grades $(SIGNOFF_GRADES) --run $(PIN_SLACK_RUN) --parasitics "$(PIN_SLACK_PARASITICS)" \
 		--output $(PIN_SLACK_DOC) $(PIN_SLACK_RESULTS)
 
 # fixed signal pin places, from the abstract of the release whose pins are kept

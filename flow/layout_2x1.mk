@@ -12,3 +12,10 @@ VIEWS_DIR ?= views/ltm_2x1
 # one grade
 HANDOFF_GRADES = 889
 HANDOFF_MODEL_PERIOD = 889
+FLOORPLAN_FAULT_MACRO = u_curve/u_bank2_0/u_macro
+SIGNOFF_GRADES = 889
+# its documents
+CLOCK_DOC_889 = doc/ltm_2x1/clock_table.rst
+PIN_DOC = doc/ltm_2x1/pins.rst
+PIN_SLACK_DOC = doc/ltm_2x1/pin_slacks.rst
+TIMING_DOC = doc/ltm_2x1/timing_groups.rst
