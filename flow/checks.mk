@@ -218,6 +218,16 @@ pin-slacks:
 	$(PYTHON) flow/pin_slacks.py --grades $(SIGNOFF_GRADES) --run $(PIN_SLACK_RUN) --parasitics "$(PIN_SLACK_PARASITICS)" \
 		--output $(PIN_SLACK_DOC) $(PIN_SLACK_RESULTS)
 
+# the derivative's fixed pin places, from the placement on which the pin
+# placer found them within the interface spans (PIN_PLACES_FROM, a placed DEF)
+PIN_PLACES_FROM ?=
+PIN_PLACES_RUN ?=
+.PHONY: pin-places-2x1
+pin-places-2x1:
+	@test -f "$(PIN_PLACES_FROM)" -a -n "$(PIN_PLACES_RUN)" || { echo "pin-places-2x1 needs PIN_PLACES_FROM, a placed DEF, and PIN_PLACES_RUN"; exit 1; }
+	$(PYTHON) flow/pin_places.py --def $(PIN_PLACES_FROM) --output flow/pin_places_2x1.tcl \
+		--source "the placement of run $(PIN_PLACES_RUN), where the pin placer found them within the interface spans"
+
 # fixed signal pin places, from the abstract of the release whose pins are kept
 PIN_PLACES_COMMIT ?= 68a373e
 pin-places:

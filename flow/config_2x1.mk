@@ -11,16 +11,16 @@ export DIE_AREA = 0 0 276.48 138.24
 export CORE_AREA = 1.08 1.08 275.40 137.16
 export OUTLINE_RATIO = 2
 
-# arrangement: the curve groups face a middle band from the south and north
-# edges, one above the other at the east end, and the statistics macros
-# stand beside the north group at the west end
+# arrangement (chosen over the staggered trial, flow/config_2x1_staggered.mk;
+# the specification gives the reasons): the curve groups face a middle band
+# from the south and north edges, one above the other at the east end, and
+# the statistics macros stand beside the north group at the west end
 export CURVE_GROUPS = south:east north:east
 export STATS_MACROS = north 0.035 12 MY
 
-# pins: found by the pin placer within each interface's span (trial)
-export PIN_PLACES =
-export IO_CONSTRAINTS = $(LTM_FLOW)/pin_regions.tcl
-export PRE_IO_PLACEMENT_TCL = $(LTM_FLOW)/pin_regions.tcl
+# pins: found by the pin placer within each interface's span on the
+# placement of run floorplan_2x1_a (flow/pin_regions.tcl), then fixed
+export PIN_PLACES = $(LTM_FLOW)/pin_places_2x1.tcl
 # Pixel input over the statistics macros at the north-west, clk_core and
 # rst_n at the north centre, pixel output in the free south span at the
 # west, register file and light source on the west edge, test on the east

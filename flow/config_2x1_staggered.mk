@@ -4,6 +4,10 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config_2x1.mk
 
 export CURVE_GROUPS = south:west north:east
+# pins found by the pin placer within the spans below
+export PIN_PLACES =
+export IO_CONSTRAINTS = $(LTM_FLOW)/pin_regions.tcl
+export PRE_IO_PLACEMENT_TCL = $(LTM_FLOW)/pin_regions.tcl
 export STATS_MACROS = north 0.035 12 MY
 # Pixel output in the free south span at the east; the register file and
 # light source on the west edge above the south group, test on the east
