@@ -65,15 +65,20 @@ proc mean_arrival {clock} {
 }
 
 # divider gates on the root net
-# The tree builder can hang a divider gate below the clk_core tree's top
-# buffer, as it did with u_gate_quarter in the derivative's first trials:
-# the divided clock then starts one buffer later, and clk_core has no top
-# buffer of its own for the root delay step below. Each gate is fed by the
-# root mux, where the block's trees have always had them.
+# The tree builder can hang a divider gate on a net of the clk_core tree, as
+# it did with u_gate_quarter below the top buffer in the derivative's first
+# trials: the divided clock then starts with clk_core's branch, and clk_core
+# has no top buffer of its own for the root delay step below. Such a gate is
+# fed by the root mux instead. A gate on the root net, or alone behind a
+# buffer of its own on it (the block's u_gate_quarter), stays.
 set root_net [output_net [dict get $::clock_roots clk_core]]
 foreach name {u_clk_rst/u_gate_half/u_cell u_clk_rst/u_gate_quarter/u_cell} {
     set clock_iterm [[$block findInst $name] findITerm CLK]
-    if {[$clock_iterm getNet] ne $root_net} {
+    set shared 0
+    foreach iterm [[$clock_iterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $clock_iterm} { set shared 1 }
+    }
+    if {[$clock_iterm getNet] ne $root_net && $shared} {
         puts "clock tree: $name moved from [[$clock_iterm getNet] getName] onto the root net"
         $clock_iterm disconnect
         $clock_iterm connect $root_net
