@@ -97,6 +97,7 @@ signoff:
 	$(MAKE) final
 	$(MAKE) handoff
 	status=0; \
+	$(MAKE) block-final-check || status=1; \
 	$(SIGNOFF) run signoff/ltm_1250.toml -j 8 --out $(SIGNOFF_OUT_1250) || status=1; \
 	$(SIGNOFF) run signoff/ltm.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -110,6 +111,30 @@ signoff:
 	$(MAKE) spare-map-sim || status=1; \
 	$(MAKE) spares-check || status=1; \
 	$(MAKE) spares-check-fault || status=1; \
+	$(MAKE) signoff-2x1 || status=1; \
+	exit $$status
+
+# The derivative from the block's synthesis to GDS and its hand-off views,
+# its sign-off at the block's grade, and the project's own scripts on it.
+SIGNOFF_OUT_2X1 = $(abspath build/signoff/final_2x1)
+.PHONY: final-2x1 handoff-2x1 signoff-2x1
+final-2x1: $(SYNTH_DIR)/ltm.v
+	$(LAYOUT_2X1) final
+handoff-2x1: final-2x1
+	$(LAYOUT_2X1) handoff
+signoff-2x1: handoff-2x1
+	status=0; \
+	$(MAKE) netlist-check || status=1; \
+	$(SIGNOFF) run signoff/ltm_2x1.toml -j 8 --out $(SIGNOFF_OUT_2X1) || status=1; \
+	$(LAYOUT_2X1) own-checks || status=1; \
+	$(LAYOUT_2X1) hold-causes || status=1; \
+	$(LAYOUT_2X1) eco-compare || status=1; \
+	$(LAYOUT_2X1) pin-slacks PIN_SLACK_RUN=signoff PIN_SLACK_DOC=$(abspath build/ltm_2x1)/reports/pin_slacks.rst || status=1; \
+	$(LAYOUT_2X1) liberty-check || status=1; \
+	$(LAYOUT_2X1) scan-shift SCAN_DESIGN=$(abspath build/ltm_2x1)/results/6_final.odb || status=1; \
+	$(MAKE) spare-map || status=1; \
+	$(LAYOUT_2X1) spares-check || status=1; \
+	$(LAYOUT_2X1) spares-check-fault || status=1; \
 	exit $$status
 
 # The derivative in the 2:1 outline: the block's synthesis, then the layout

@@ -75,7 +75,10 @@ SCAN_ENABLE_FAULT_ODB = $(CHECKS_DIR)/scan_enable_fault.odb
 .PHONY: own-checks own-checks-placed clock-measure clock-power clock-table clock-table-doc pin-table pin-places timing-groups power-split slvt-share outline-check \
 	hold-buffers hold-causes scan-enable-check scan-enable-check-fault
 
-own-checks: outline-check slvt-share clock-tables scan-enable-check gate-enable-proof curve-kept-proof
+# The proofs are of the RTL, which both layouts share, so the block's run
+# serves the derivative.
+OWN_CHECKS ?= outline-check slvt-share clock-tables scan-enable-check gate-enable-proof curve-kept-proof
+own-checks: $(OWN_CHECKS)
 
 # The clock table at both grades, each on the parasitics of its own sign-off
 # and with its own period: 800 ps (the speed grade) and 889 ps (the block's).

@@ -246,12 +246,14 @@ floorplan-check-fault:
 			|| { echo "FAIL floorplan fault: the check failed, but not on the orientation of $(FLOORPLAN_FAULT_MACRO)"; exit 1; }; \
 		echo "floorplan fault: the check fails on the turned $(FLOORPLAN_FAULT_MACRO)"
 
+# the layout pictures' folder: the block's doc/, the derivative's doc/ltm_2x1
+PICTURE_DIR ?= doc
 picture:
-	LAYOUT_DESIGN=$(BUILD_DIR)/placed.def LAYOUT_IMAGE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DESIGN=$(BUILD_DIR)/placed.def LAYOUT_IMAGE=$(PICTURE_DIR)/layout_placed.png QT_QPA_PLATFORM=offscreen \
 		$(OPEN_LAYOUT_CMD) flow/picture.tcl
 
 picture-routed:
-	LAYOUT_DESIGN=$(RESULTS)/6_final.def LAYOUT_IMAGE=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DESIGN=$(RESULTS)/6_final.def LAYOUT_IMAGE=$(PICTURE_DIR)/layout_routed.png QT_QPA_PLATFORM=offscreen \
 		$(OPEN_LAYOUT_CMD) flow/picture_routed.tcl
 
 clean-layout:

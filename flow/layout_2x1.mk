@@ -19,3 +19,8 @@ CLOCK_DOC_889 = doc/ltm_2x1/clock_table.rst
 PIN_DOC = doc/ltm_2x1/pins.rst
 PIN_SLACK_DOC = doc/ltm_2x1/pin_slacks.rst
 TIMING_DOC = doc/ltm_2x1/timing_groups.rst
+# own checks on its layout; the proofs are of the RTL and run with the block
+OWN_CHECKS = outline-check slvt-share clock-tables scan-enable-check
+# the spare mapping is the block's (make spare-map)
+SPARES_MAPPING = $(abspath build/ltm/spares/mapping.tsv)
+PICTURE_DIR = doc/ltm_2x1
