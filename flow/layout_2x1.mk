@@ -24,3 +24,19 @@ OWN_CHECKS = outline-check slvt-share clock-tables scan-enable-check
 # the spare mapping is the block's (make spare-map)
 SPARES_MAPPING = $(abspath build/ltm/spares/mapping.tsv)
 PICTURE_DIR = doc/ltm_2x1
+# the metal-only stage's base: the derivative's final DEF (run signoff_2x1_1)
+METAL_BASE_SHA256 = 32514cae14ad217ed63d7f977bc009be731043441d09b22e1eb1e8d4ae8bf84d
+# ECO hold margin and class uncertainties: measured again on the derivative's
+# first routed layout (run signoff_2x1_1, make LAYOUT=2x1 eco-compare), where
+# the ECO's figure less the sign-off's at the 30 worst FF hold ends was
+# -0.05 to +0.87 ps in func and -0.17 to +0.87 ps in shift: +0.75 to +0.87
+# at the histogram macros' inputs (the block's macro class: 0.9 ps), +0.24
+# at the status crossings (0.6), +0.50 to +0.53 at the light-source outputs,
+# +0.08 behind the pixel inputs (1.1), and -0.17 to +0.05 at the scan links;
+# no end behind the scan inputs among them (1.6). Every class lies within
+# the block's value, so the block's values are the derivative's.
+ECO_HOLD_MARGIN = 3.1
+ECO_MACRO_HOLD_UNCERTAINTY = 8.9
+ECO_CROSSING_HOLD_UNCERTAINTY = 8.6
+ECO_PORT_HOLD_UNCERTAINTY = 9.1
+ECO_SCAN_PORT_HOLD_UNCERTAINTY = 9.6
