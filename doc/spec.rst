@@ -600,6 +600,92 @@ M9 mesh, with the supply pins on M9. The curve macros, at 4.0 mW each, get
 their own straps. Signals use M1 to M7. Static drop must stay within 3% of
 the supply on each rail.
 
+Floorplan of the 2:1 derivative
+-------------------------------
+
+The derivative ``ltm_2x1`` is the block's synthesized netlist laid out again
+for a slot of 2:1 aspect at the same area, at the block's grade only
+(clk_core at 889 ps). Its configuration is ``flow/config_2x1.mk``, which
+takes the block's and sets the outline, the arrangement and the pins; the
+flow's other settings are ``flow/layout_2x1.mk`` (``make LAYOUT=2x1``).
+Pixels enter on the north edge and leave on the south edge, the light-source
+codes, strobe and APB use the west edge, and test the east edge, as in the
+block.
+
+The outline is set from the block's measured placed area, standard cells
+and macros, of 20,140 um2 (54.5% of the block's core at placement, release
+1.7) at 54% utilization: a core of about 37,300 um2. At 2:1 with the core
+1.08 um inside the die, the core is 504 rows (136.08 um) high and 5,080
+sites (274.32 um) wide, and the die 276.48 x 138.24 um (38,220 um2, within
+the 38,500 um2 that the outline may take).
+
+The arrangement was designed again from the data flow. The eight curve
+macros in two groups of four, each with two 18 um channels, take 169 um of
+width, so the block's single south row of 338 um does not fit the 274.32 um
+core; two rows take 93.6 um of its height. Two arrangements were placed,
+given their clock trees and routed globally (runs floorplan_2x1_a and
+floorplan_2x1_b, whose figures the run record gives):
+
+- facing: both groups at the east end, the south group flush with the south
+  edge (R180 and MX, as in the block) and the north group flush with the
+  north edge (MY and R0), so that every read data pin faces one middle band
+  of 42.5 um where the apply pipeline and the curve capture stand; the
+  statistics macros on the north edge at the west end, beside the north
+  group;
+- staggered: the south group at the west end and the north group at the
+  east end, overlapping by 64 um along the band; the statistics macros on
+  the free north span at the west.
+
+The facing arrangement was chosen. Its placed clock estimate reached at most
+317.6 ps on clk_core at SS against 367.6 ps (over the 350 ps limit) for the
+staggered one, it routed with 376 against 416 mm of wire and fewer
+first-route overflows (27,343 against 30,300 tracks), and it kept M4 and M6
+at 20% use against 25%. The curve read had the same slack in both (+547.6
+and +543.8 ps at placement): the read buses run about one macro height into
+the band either way, against up to 170 um along the block's row. The
+staggered arrangement's better apply figure at placement (+59.4 against
++44.8 ps) was slack that both kept.
+
+::
+
+   north edge: pix_in_* at x 36 to 54 um, rst_n and clk_core at x 124 and 140 um
+   +-------------------------------------------------------------------------+
+   | hist   hist   zone   zone      | bank2_0 |ch| bank2_1  bank3_0 |ch| bank3_1|
+   | even   odd    even   odd       |   MY    |  |   R0       MY    |  |   R0   |
+   | (MY, pins east)                 |      read data at the south end          |
+   |                                 +------------------------------------------+
+   |  input stage, statistics,          middle band, 42.5 um: apply pipeline,   | east:
+   |  solver, register file             curve capture, clock root at the die    | scan_*
+   |                                    centre                                  |
+   | west:                           +------------------------------------------+
+   | apb_*, pclk,                    |      read data at the north end          |
+   | presetn, ls_*                   | bank0_0 |ch| bank0_1  bank1_0 |ch| bank1_1|
+   |                                 |  R180   |  |   MX      R180   |  |   MX   |
+   +-------------------------------------------------------------------------+
+   south edge: pix_out_* at x 61 to 86 um           curve groups: x 106.4 to 275.4 um
+
+The layout pictures are ``doc/ltm_2x1/layout_placed.png`` and
+``doc/ltm_2x1/layout_routed.png``.
+
+The pins keep the block's interfaces and edges. The pin placer found them
+within each interface's span (``PIN_SPANS``) on the placement of run
+floorplan_2x1_a, and they are fixed in the derivative's pin table
+(``flow/pin_places_2x1.tcl``, ``doc/ltm_2x1/pins.rst``). The spans keep the
+pins off the edges where a macro row stands flush: pixel input over the
+statistics macros on the north-west, pixel output on the free south span at
+the west, test within the band on the east edge. The power grid is the
+block's (``flow/pdn.tcl``), with the curve macros' own straps over both
+groups. The clock tree, chain order, clock gating, spare groups, ECO and
+metal-only stages are the block's scripts; the clock root and divider stand
+at the die centre, about 69 um from the clk_core pin.
+
+The floorplan check reads the expected ratio (2:1 within 1%), the
+utilization band (51 to 57%), the curve groups' edges, bank orientations and
+channels, the least space between the groups, the statistics macros' band
+and orientation and the pin spans from the same configuration as the macro
+script, and its fault run turns a north-group macro half round, which it
+fails.
+
 Timing budget
 -------------
 

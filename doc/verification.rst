@@ -515,11 +515,22 @@ first three on the placed DEF with ideal clocks.
        ``SLVT_LIMIT_PCT=3``.
    * - Outline (``outline-check``)
      - ``flow/check_floorplan.tcl``
-     - Outline 4:1 within 0.05. Utilization 54% within 3 points (51% to
-       57%).
+     - Outline at the layout configuration's ratio within 1% (4:1 for the
+       block, 2:1 for the derivative). Utilization within the configured
+       band (51% to 57%). The curve groups' edges, bank orientations,
+       channels and spacing, the statistics macros' band and orientation
+       and the pin spans, from the same configuration that the macro script
+       reads.
      - A copy of the placed DEF with the die cut to 90 um high failed at
        4.344:1, and one with the die and every row twice as long failed at
-       8:1 and 26.9%.
+       8:1 and 26.9% (the check of that time, 4:1 within 0.05).
+       ``make floorplan-check-fault`` (and ``floorplan-check-fault-2x1``,
+       both in continuous integration) turns one curve macro half round in
+       a copy of the placed layout; the check failed on the block's
+       u_curve/u_bank0_0/u_macro (R0, not R180; channel; edge; run
+       block_18c) and on the derivative's u_curve/u_bank2_0/u_macro (MX,
+       not MY; channel; edge; group spacing), and the target passes only
+       where the orientation failure is among them.
    * - Scan enable (``scan-enable-check``)
      - ``flow/check_scan_enable.tcl``
      - Every pin of the hold false path in ``shift.sdc`` is the D pin of a
