@@ -3,7 +3,8 @@
 # configuration in flow/config_2x1.mk, in folders of its own.
 BUILD_DIR ?= build/ltm_2x1
 LAYOUT_CONFIG ?= flow/config_2x1.mk
-export CORE_PERIOD_PS ?= 889
+# set, not defaulted: the block's make exports its own 800 to a sub-make
+export CORE_PERIOD_PS = 889
 # the block's synthesis, at 800 ps, as the flow exports it
 SYNTH_DIR = build/ltm/synth
 SIGNOFF_CONFIG = signoff/ltm_2x1.toml
