@@ -27,3 +27,9 @@ export PIN_PLACES = $(LTM_FLOW)/pin_places_2x1.tcl
 # edge within the band between the curve groups.
 export PIN_SPANS = pix_in_*:top:0.05:0.35 clk_core:top:0.45:0.55 rst_n:top:0.45:0.55 pix_out_*:bottom:0.05:0.35 \
 	apb_*:left:0:1 pclk:left:0:1 presetn:left:0:1 ls_*:left:0:1 scan_*:right:0.37:0.63
+
+# clock tree: the delay buffers in front of the solver's curve-write leaves
+# (tree step, curve writes) drive leaves of up to 40 registers spread wider
+# than the block's; as BUFx4 they reached 66.2 ps of clock slew at TT, over
+# the 60 ps limit (run signoff_2x1_1)
+export CLOCK_WRITE_LAG_CELL = BUFx6f_ASAP7_75t_L

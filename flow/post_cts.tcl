@@ -837,8 +837,13 @@ foreach gate_name {u_hist/u_icg_read/u_cell u_zone/u_icg_read/u_cell} {
 # after the latest write register. Their own data inputs can take that
 # delay (33 ps of hold slack at FF, run spares_1). A BUFx2 added 38 ps
 # at SS on a leaf of 22 registers, but its slew of 61 to 63 ps at TT broke
-# the clock slew limit of 60 ps.
+# the clock slew limit of 60 ps. The BUFx4 served leaves of up to 37
+# registers in the block (76.6 ps at SS, 53.4 ps at TT, run hold_17); on the
+# derivative's leaves of 40 more spread registers it gave up to 95.6 ps at SS
+# and 66.2 ps at TT (run signoff_2x1_1), so the derivative's configuration
+# sets a stronger cell (CLOCK_WRITE_LAG_CELL).
 set write_lag 10.0
+set write_lag_cell [expr {[info exists ::env(CLOCK_WRITE_LAG_CELL)] ? $::env(CLOCK_WRITE_LAG_CELL) : "BUFx4_ASAP7_75t_L"}]
 set write_gate [$block findInst u_curve/u_icg_write/u_cell]
 if {$write_gate eq "NULL"} { utl::error FLW 528 "no unit gate u_curve/u_icg_write/u_cell" }
 set write_registers [gate_registers $write_gate]
@@ -862,7 +867,7 @@ dict for {leaf pins} $write_leaves {
     set at $before
     set added 0
     while {$at - $capture_latest < $write_lag && $added < 2} {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+        insert_buffer -buffer_cell $write_lag_cell -load_pins $pins \
             -buffer_name clklag_write_$count -net_name clklag_write_$count
         incr added
         incr count
