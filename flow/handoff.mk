@@ -7,9 +7,10 @@ HANDOFF_MODES = func shift
 # the core periods in ps of the two grades, each with its own constraints:
 # 800 for the speed grade (1.25 GHz), 889 for the block's grade (1.125 GHz).
 # The timing models are written at the speed grade, which the layout is
-# closed at; their arcs do not follow the period.
-HANDOFF_GRADES = 800 889
-HANDOFF_MODEL_PERIOD = 800
+# closed at; their arcs do not follow the period. The derivative sets one
+# grade, 889, for both (flow/layout_2x1.mk).
+HANDOFF_GRADES ?= 800 889
+HANDOFF_MODEL_PERIOD ?= 800
 grade_name = $(if $(filter 800,$(1)),speed grade with clk_core at 1.25 GHz,block's grade with clk_core at 1.125 GHz)
 HANDOFF_CLOCK_PORTS = clk_core pclk scan_clk
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
