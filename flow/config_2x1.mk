@@ -31,5 +31,7 @@ export PIN_SPANS = pix_in_*:top:0.05:0.35 clk_core:top:0.45:0.55 rst_n:top:0.45:
 # clock tree: the delay buffers in front of the solver's curve-write leaves
 # (tree step, curve writes) drive leaves of up to 40 registers spread wider
 # than the block's; as BUFx4 they reached 66.2 ps of clock slew at TT, over
-# the 60 ps limit (run signoff_2x1_1)
+# the 60 ps limit (run signoff_2x1_1). A BUFx6f drives the registers, and
+# up to three BUFx4 in front of it give the lag.
 export CLOCK_WRITE_LAG_CELL = BUFx6f_ASAP7_75t_L
+export CLOCK_WRITE_LAG_MAX = 4

@@ -840,10 +840,16 @@ foreach gate_name {u_hist/u_icg_read/u_cell u_zone/u_icg_read/u_cell} {
 # the clock slew limit of 60 ps. The BUFx4 served leaves of up to 37
 # registers in the block (76.6 ps at SS, 53.4 ps at TT, run hold_17); on the
 # derivative's leaves of 40 more spread registers it gave up to 95.6 ps at SS
-# and 66.2 ps at TT (run signoff_2x1_1), so the derivative's configuration
-# sets a stronger cell (CLOCK_WRITE_LAG_CELL).
+# and 66.2 ps at TT (run signoff_2x1_1). A layout that sets
+# CLOCK_WRITE_LAG_CELL gets that cell at the registers, and each further
+# delay buffer, a BUFx4, goes in front of the first, up to
+# CLOCK_WRITE_LAG_MAX on a leaf: a BUFx6f alone at the pins, two on a leaf,
+# fell 31 ps short of the lag, and the ECO then padded the write paths with
+# over 300 hold buffers (run tree_2x1_2).
 set write_lag 10.0
-set write_lag_cell [expr {[info exists ::env(CLOCK_WRITE_LAG_CELL)] ? $::env(CLOCK_WRITE_LAG_CELL) : "BUFx4_ASAP7_75t_L"}]
+set write_lag_upstream [info exists ::env(CLOCK_WRITE_LAG_CELL)]
+set write_lag_cell [expr {$write_lag_upstream ? $::env(CLOCK_WRITE_LAG_CELL) : "BUFx4_ASAP7_75t_L"}]
+set write_lag_max [expr {[info exists ::env(CLOCK_WRITE_LAG_MAX)] ? $::env(CLOCK_WRITE_LAG_MAX) : 2}]
 set write_gate [$block findInst u_curve/u_icg_write/u_cell]
 if {$write_gate eq "NULL"} { utl::error FLW 528 "no unit gate u_curve/u_icg_write/u_cell" }
 set write_registers [gate_registers $write_gate]
@@ -866,9 +872,16 @@ dict for {leaf pins} $write_leaves {
     set before [tcl::mathfunc::min {*}[lmap pin $pins { arrival [get_pins $pin] }]]
     set at $before
     set added 0
-    while {$at - $capture_latest < $write_lag && $added < 2} {
-        insert_buffer -buffer_cell $write_lag_cell -load_pins $pins \
-            -buffer_name clklag_write_$count -net_name clklag_write_$count
+    set first ""
+    while {$at - $capture_latest < $write_lag && $added < $write_lag_max} {
+        if {$write_lag_upstream && $first ne ""} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $first/A] \
+                -buffer_name clklag_write_$count -net_name clklag_write_$count
+        } else {
+            insert_buffer -buffer_cell $write_lag_cell -load_pins $pins \
+                -buffer_name clklag_write_$count -net_name clklag_write_$count
+            set first clklag_write_$count
+        }
         incr added
         incr count
         detailed_placement
