@@ -878,9 +878,9 @@ dict for {leaf pins} $write_leaves {
             insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $first/A] \
                 -buffer_name clklag_write_$count -net_name clklag_write_$count
         } else {
-            insert_buffer -buffer_cell $write_lag_cell -load_pins $pins \
-                -buffer_name clklag_write_$count -net_name clklag_write_$count
-            set first clklag_write_$count
+            set inserted [insert_buffer -buffer_cell $write_lag_cell -load_pins $pins \
+                -buffer_name clklag_write_$count -net_name clklag_write_$count]
+            set first [get_full_name $inserted]
         }
         incr added
         incr count
