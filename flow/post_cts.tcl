@@ -846,7 +846,7 @@ foreach gate_name {u_hist/u_icg_read/u_cell u_zone/u_icg_read/u_cell} {
 # CLOCK_WRITE_LAG_MAX on a leaf: a BUFx6f alone at the pins, two on a leaf,
 # fell 31 ps short of the lag, and the ECO then padded the write paths with
 # over 300 hold buffers (run tree_2x1_2).
-set write_lag 10.0
+set write_lag [expr {[info exists ::env(CLOCK_WRITE_LAG_PS)] ? $::env(CLOCK_WRITE_LAG_PS) : 10.0}]
 set write_lag_upstream [info exists ::env(CLOCK_WRITE_LAG_CELL)]
 set write_lag_cell [expr {$write_lag_upstream ? $::env(CLOCK_WRITE_LAG_CELL) : "BUFx4_ASAP7_75t_L"}]
 set write_lag_max [expr {[info exists ::env(CLOCK_WRITE_LAG_MAX)] ? $::env(CLOCK_WRITE_LAG_MAX) : 2}]
