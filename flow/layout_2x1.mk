@@ -25,8 +25,8 @@ OWN_CHECKS = outline-check slvt-share clock-tables scan-enable-check
 # the spare mapping is the block's (make spare-map)
 SPARES_MAPPING = $(abspath build/ltm/spares/mapping.tsv)
 PICTURE_DIR = doc/ltm_2x1
-# the metal-only stage's base: the derivative's final DEF (run signoff_2x1_1)
-METAL_BASE_SHA256 = 32514cae14ad217ed63d7f977bc009be731043441d09b22e1eb1e8d4ae8bf84d
+# the metal-only stage's base: the derivative's final DEF (run signoff_2x1_2)
+METAL_BASE_SHA256 = 7153a17df3249d245862650f23f30a542d054feac1a9d2019f48da32812ec2fb
 # ECO hold margin and class uncertainties: measured again on the derivative's
 # first routed layout (run signoff_2x1_1, make LAYOUT=2x1 eco-compare), where
 # the ECO's figure less the sign-off's at the 30 worst FF hold ends was

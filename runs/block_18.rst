@@ -1,5 +1,5 @@
-Block rebuilt from the generalized scripts (runs block_18, block_18b, block_18c)
-===============================================================================
+Block rebuilt from the generalized scripts (runs block_18 to block_18d)
+=======================================================================
 
 The layout scripts now take the outline and the macro arrangement from the
 layout configuration (``flow/config.mk`` for the block). The block was built
@@ -33,6 +33,13 @@ from a clean clone with ``make final NUM_CORES=8`` and compared with release
      - same layout, 6.2 min; floorplan check clean, and its fault run
        (u_curve/u_bank0_0/u_macro turned from R180 to R0) failed three ways
        as it must
+
+   * - block_18d
+     - 24cea0d
+     - ``cbf23561...``
+     - ``d2ccb24b...``
+     - same layout, after the tree step's curve-write settings for the
+       derivative (the block keeps its BUFx4, two a leaf, 10 ps)
 
 The full checksums, which CI (placed) and ``make signoff`` (final) compare:
 
