@@ -37,7 +37,7 @@ export PIN_SPANS = pix_in_*:top:0.05:0.35 clk_core:top:0.45:0.55 rst_n:top:0.45:
 # third BUFx4 took the solver's registers to 315.1 ps at SS routed and
 # clk_quarter's skew to 85.7 ps, over the 80 ps limit (run tree_2x1_3); at
 # 0 ps the skew was 76.9 ps, the clock slew at TT 55.6 ps at most, and the
-# ECO added 148 cells against 143 (run tree_2x1_4).
+# ECO added 148 cells against 147 (run tree_2x1_4).
 export CLOCK_WRITE_LAG_CELL = BUFx6f_ASAP7_75t_L
 export CLOCK_WRITE_LAG_MAX = 4
 export CLOCK_WRITE_LAG_PS = 0

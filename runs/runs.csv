@@ -61,3 +61,13 @@ scan_order_17,2026-12-27,9a83b31 to 6aadeac,chain order step by branch with entr
 hold_17,2026-12-27,b2ced16,release 1.7 layout; sign-off of both configurations with --record,59.5,0.0,3.4,0,0,5672.5,ltm_1250 SIGNOFF PASS 29 (52.924 mW); ltm SIGNOFF PASS 29 (+148.5 ps at 889 ps; 47.740 mW); 136 hold buffers; no trunk end over 70 ps; own scripts clean
 eco_trial_3,2026-12-27,b2ced16 + trial configuration,metal-only trial on the release 1.7 layout,59.5,0.0,3.4,,0,,15 checks passed (partial run); frozen 0 0 0 0 and 3 nets routed again; no clock net
 release_10,2026-12-27,565db9e,make signoff and both configurations with --release from a clean checkout,59.5,0.0,3.4,0,0,5672.5,make signoff 73 min exit 0: ltm_1250 SIGNOFF PASS 30 and ltm SIGNOFF PASS 30; --release PASS for both; DEF equal to hold_17; own scripts clean
+floorplan_2x1_a,2026-12-27,a2e3f66 and bca7e83,derivative trial arrangement: curve groups facing a middle band (chosen),44.8,,,3,,,placement: curve read +547.6 apply +44.8 ps at 889; global route 376 mm and 27343 first-route overflows; placed clk_core max 317.6 ps
+floorplan_2x1_b,2026-12-27,a2e3f66 and bca7e83,derivative trial arrangement: curve groups staggered,59.4,,,1,,,placement: curve read +543.8 apply +59.4 ps at 889; global route 416 mm and 30300 first-route overflows; placed clk_core max 367.6 ps (over 350)
+block_18,2026-12-27,a2e3f66,block rebuilt from the generalized layout scripts,,,,,,,placed DEF cbf23561 and final DEF d2ccb24b: release 1.7's
+block_18b,2026-12-27,6a37324,block rebuilt after the tree step's divider-gate step,,,,,,,final DEF dcf89bcf: missed release 1.7's (the block's quarter gate moved)
+block_18c,2026-12-27,bd41a7e,block rebuilt with the divider-gate step limited to shared nets,,,,,,,final DEF d2ccb24b: release 1.7's; floorplan check clean and its fault run failing as it must
+signoff_2x1_1,2026-12-27,2d0307c,derivative first routed layout and sign-off at 889 ps,64.2,0.0,3.7,0,0,,SIGNOFF FAIL ltm_2x1 28 passed: clocks (clock slew 66.2 ps at TT at 57 pins over 60) and record (no rows yet); ECO within -0.17 to +0.87 ps of sign-off at the 30 worst FF hold ends; 162 hold buffers
+tree_2x1_2,2026-12-27,4c2bc7e,derivative: BUFx6f curve-write delay buffers two a leaf,,,,,,,lag 31 ps short; ECO added 350 cells; not routed further
+tree_2x1_3,2026-12-27,24cea0d,derivative: BUFx6f at the pins and up to three BUFx4 ahead,,,,,,,clk_quarter skew 85.7 ps at SS routed (over 80)
+tree_2x1_4,2026-12-27,24cea0d with the lag aim setting of 1053257 at 0 ps (4 threads),derivative: the same with the lag aim at the write registers,,,,,,,clk_quarter skew 76.9 ps; TT clock slew 55.6 ps at most; ECO added 148 cells
+block_18d,2026-12-27,24cea0d,block rebuilt after the curve-write settings,,,,,,,final DEF d2ccb24b: release 1.7's

@@ -64,7 +64,7 @@ as the sign-off's) and the clock-pin slews at TT on the same parasitics.
      - BUFx6f at the pins and up to three BUFx4 ahead of it, aim 10 ps
        beyond the write registers (18)
      - 336.5 ps
-     - 143
+     - 147
      - clk_quarter skew 85.7 ps at SS, over the 80 ps limit (the solver's
        registers at 315.1 ps)
    * - tree_2x1_4
@@ -75,8 +75,12 @@ as the sign-off's) and the clock-pin slews at TT on the same parasitics.
      - clk_quarter skew 76.9 ps; clock slew at TT 55.6 ps at most, no pin
        over 60 ps; clock table clean
 
-Runs tree_2x1_3 and tree_2x1_4 ran with 4 threads in folders of their own
-(``CLOCK_WRITE_LAG_PS`` 5 gave the same 18 buffers as 10). The derivative's
+Run tree_2x1_3 is the build of commit 24cea0d with 8 threads. Run
+tree_2x1_4 ran with 4 threads in a folder of its own, with
+``CLOCK_WRITE_LAG_PS=0`` in the environment; a run at 5 ps gave the same 18
+buffers as 10 ps. The derivative's layout of run signoff_2x1_2, built again
+with 8 threads at commit 1053257, took the same 17 delay buffers and 148 ECO
+cells. The derivative's
 configuration takes run tree_2x1_4's settings (``CLOCK_WRITE_LAG_CELL``,
 ``CLOCK_WRITE_LAG_MAX`` 4, ``CLOCK_WRITE_LAG_PS`` 0); the block's stay
 (BUFx4, two a leaf, 10 ps), and its rebuild at commit 24cea0d gave release
