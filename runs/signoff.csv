@@ -50,3 +50,20 @@ ltm_1250,setup_slack_ns,0.059476
 ltm_1250,synth_cells,27274
 ltm_1250,timed_endpoints,40509
 ltm_1250,wire_length_um,369387
+ltm_2x1,bench_latency_cycles,16
+ltm_2x1,bench_pixels_per_cycle,1
+ltm_2x1,bench_solve_quarter_cycles,1209
+ltm_2x1,cell_area_um2,5609.04
+ltm_2x1,core_area_um2,37329.5
+ltm_2x1,die_area_um2,38220.6
+ltm_2x1,excepted_endpoints,10393
+ltm_2x1,exceptions,23
+ltm_2x1,hold_slack_ns,0.003188
+ltm_2x1,max_delays_ns,5.889
+ltm_2x1,period_ns,0.889
+ltm_2x1,pixel_rate_gpps,1.12486
+ltm_2x1,power_mw,47.6856
+ltm_2x1,setup_slack_ns,0.063818
+ltm_2x1,synth_cells,27274
+ltm_2x1,timed_endpoints,40509
+ltm_2x1,wire_length_um,305090
