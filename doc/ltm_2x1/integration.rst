@@ -1,0 +1,214 @@
+Crinoline-LTM 2:1 derivative: integration notes
+===============================================
+
+``ltm_2x1`` is the block ``ltm`` laid out again for a slot of 2:1 aspect: the
+same function, RTL and synthesized netlist (SHA-256
+``df8909d1daaf1bd74797f8d99fd5640ac23249f2684afb47282cae9e3efae2db``, the
+block's), the same ports, clocks, modes and constraints, in an outline and
+floorplan of its own. It is qualified at the block's grade only, with
+``clk_core`` at 1.125 GHz (889 ps); its speed grade is not part of this
+release. Everything that the block's integration manual (Crinoline-LTM
+integration) says of clocks, resets, scan, the register interface and the
+light-source outputs holds for the derivative, at the block's grade. These
+notes give what differs: outline, pin places, supply, power, clock table and
+views. Every figure names the run it comes from. Run signoff_2x1_2 is the
+derivative's layout of release 1.8 (final DEF SHA-256
+``7153a17df3249d245862650f23f30a542d054feac1a9d2019f48da32812ec2fb``), signed
+off at 889 ps with ``signoff/ltm_2x1.toml`` and ``--record``.
+
+Outline and abutment
+--------------------
+
+The die is 276.480 x 138.240 um (38,220 um2), an aspect ratio of 2.000:1,
+with the core 1.08 um inside the die on every side. The long edges face north
+and south: the color pipeline abuts the north edge and drives the pixel
+input, and the bit-plane formatter abuts the south edge and takes the pixel
+output. The register interface and the light-source outputs leave on the west
+edge and the test ports on the east edge, as on the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 36 26
+
+   * - Edge
+     - Neighbour
+     - Ports
+     - Span in signoff_2x1_2 (um)
+   * - north
+     - color pipeline
+     - ``pix_in_*``; ``rst_n``, ``clk_core``
+     - x 36.3 to 54.2; x 124.4 and 140.1
+   * - south
+     - bit-plane formatter
+     - ``pix_out_*``
+     - x 60.8 to 86.1
+   * - west
+     - register bus, light-source driver
+     - ``apb_*``, ``pclk``, ``presetn``, ``ls_*``
+     - y 0.8 to 79.1
+   * - east
+     - test access
+     - ``scan_*``
+     - y 51.3 to 87.1
+
+The eight curve macros stand in two groups at the east end, one flush with
+the south core edge and one flush with the north core edge, with a band of
+42.5 um between them; the histogram and zone-grid macros stand on the north
+edge at the west end (specification, section Floorplan of the 2:1
+derivative). Signals are routed on M2 to M7, with M1 for pin access; M8 and
+M9 carry only the supply mesh. What is left free over the block for the
+chip's own routing is given by the derivative's abstract
+(``views/ltm_2x1/ltm.lef``).
+
+Pins
+----
+
+The pins were found by the pin placer within each interface's span on the
+derivative's own placement and then fixed (``flow/pin_places_2x1.tcl``);
+they do not follow the block's pin table.
+
+.. include:: pins.rst
+
+Pin slacks
+~~~~~~~~~~
+
+The slack at every signal pin in ``func``, setup at SS and hold at FF at
+889 ps, is in ``doc/ltm_2x1/pin_slacks.rst`` (run signoff_2x1_2, ``make
+LAYOUT=2x1 pin-slacks``), on the derivative's own hand-off constraints. The
+worst setup slack at a pin is 356.7 ps at ``pix_in_sof`` and the worst hold
+slack 3.9 ps at ``ls_code_b[3]``.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the only supply pins: 13 vertical M9 stripes each,
+1.6 um wide at a pitch of 21.6 um, ending 1.071 um inside the north and south
+die edges (supply table under `Pins`_). The grid has the block's structure:
+standard-cell rails, M5 and M6 straps, an M8 and M9 mesh, and the curve
+macros' own straps over both groups. The chip's grid must connect to every
+stripe.
+
+Run signoff_2x1_2 measured the static drop from the M9 stripes, fed as ideal
+sources, to the cells with the workload at 889 ps and the macro power of the
+limits (4.0, 1.5 and 1.0 mW per curve, histogram and grid macro): 6.59 mV
+(0.94% of 0.7 V) on ``VDD`` and 5.83 mV (0.83%) on ``VSS``, within the 3% a
+rail that the specification allows. The drop in the chip's grid up to the M9
+stripes comes on top.
+
+The same sign-off gives the derivative's power at TT on the workload at
+889 ps, by group of cells (``make LAYOUT=2x1 power-split``), beside the
+block's at the same grade (run hold_17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Derivative (mW)
+     - Block at 889 ps (mW)
+   * - macros, stated by the limits
+     - 37.000
+     - 37.000
+   * - macros, their views
+     - 3.482
+     - 3.482
+   * - flops and latches
+     - 4.092
+     - 4.096
+   * - clock tree and gates
+     - 1.743
+     - 1.727
+   * - other logic
+     - 1.368
+     - 1.435
+   * - spare cells
+     - 0.001
+     - 0.001
+   * - total
+     - 47.686
+     - 47.740
+
+The target is the block's figure plus 0.5 mW, 48.24 mW.
+
+Clocks
+------
+
+The clock ports, the divided clocks, ``ls_clk`` and the constraints are the
+block's, at 889 ps. The clock root and divider stand at the die centre, about
+69 um from the ``clk_core`` pin. The clock table of run signoff_2x1_2
+(``doc/ltm_2x1/clock_table.rst``, ``make LAYOUT=2x1 clock-tables-doc``) gives,
+at SS in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay (ps)
+     - Skew (ps)
+     - Limits (ps)
+   * - ``clk_core``
+     - 225.8 to 292.9
+     - 67.2
+     - 350, 80
+   * - ``clk_half``
+     - 263.7 to 289.0
+     - 25.3
+     - 420, 80
+   * - ``clk_quarter``
+     - 227.4 to 304.3
+     - 76.9
+     - 420, 80
+   * - ``pclk``
+     - 299.9 to 315.5
+     - 15.6
+     - none
+
+Crossings among the synchronous clocks lie within -43.5 and +39.6 ps at SS,
+no clock trunk end is over the tree's slew aim of 70 ps (worst 56.5 ps), and
+the macro clock pins lie within -9.5 and +20.4 ps of their domain's mean at
+SS. The clock-pin slew at TT is at most 60 ps, which the sign-off's
+``clocks`` check holds.
+
+Views
+-----
+
+``make LAYOUT=2x1 handoff`` builds the derivative's views into
+``build/ltm_2x1/handoff``, and ``make LAYOUT=2x1 views`` copies the abstract
+and the Liberty models to ``views/ltm_2x1``. They are the derivative's own,
+written from its layout at 889 ps; the block's views and constraints do not
+serve it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Contents
+   * - GDS
+     - merged layout of the routed derivative with the kit's cells
+   * - Verilog netlists
+     - the routed derivative
+   * - SPEF
+     - parasitics at SS and FF, by the sign-off's extraction
+   * - SDC
+     - ``ltm_func_889.sdc`` and ``ltm_shift_889.sdc``: the block's
+       constraints at 889 ps, with each port budget's reference register the
+       one nearest the mean arrival of the derivative's own tree
+   * - LEF abstract
+     - outline, pins and routing obstructions
+   * - Liberty timing models
+     - the derivative at SS and FF, each for ``func`` and ``shift``, at
+       889 ps, written one corner a session
+
+The Liberty check (``make LAYOUT=2x1 liberty-check``, run signoff_2x1_2)
+timed every port through the models in a top and flat with the derivative's
+hand-off constraints at 889 ps: the largest difference was +0.7 ps at SS and
+at FF, within its 5 ps limit.
+
+Known limits
+------------
+
+The derivative is qualified at 1.125 GHz only. Its macros have a typical view
+only, so its timing figures and models are estimates, as the block's are; the
+drop figures assume ideal sources at every M9 stripe; and only functional
+mode and shift are constrained, as on the block (Crinoline-LTM integration,
+section Known limits).
