@@ -975,3 +975,108 @@ and their outcomes:
      - done (run hold_17): 52.924 mW at 1.25 GHz and 47.740 mW at 1.125 GHz
        against 52.948 and 47.761 mW; clock tree and gates 1.916 and
        1.727 mW against 1.959 and 1.765 mW.
+
+Review of the release 1.8 plan
+------------------------------
+
+The plan for release 1.8, a derivative that lays the block's netlist out
+again in a 2:1 outline at the block's grade, was reviewed against the
+project's scripts, lock and hand-off rules. The plan's own figures were
+checked against the macro LEFs and the release 1.7 records and held (169 um
+a curve group, 93.6 of 135.7 um of core height, 206 against 244 um to the
+farthest corner). The findings and their outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - DR41
+     - The floorplan check fixes the block's arrangement: curve macros
+       flush with the south core edge in R180/MX pairs, a capture column
+       of at least 20 um between curves 3 and 4, every other macro north
+       and MY, ratio 4:1 within 0.05. A facing arrangement fails it four
+       ways, or the check is cut down until it holds no orientation; 0.05
+       is 2.5% at 2:1.
+     - serious
+     - The check reads the expected ratio (within 1%), edges,
+       orientations, channels, band and pin spans from the configuration
+       that the macro script reads, and still fails a misplaced or
+       misturned macro in either layout. CI places the derivative and runs
+       the check and the early sign-off on it.
+     - The check's fault run on a misturned macro in each layout; CI log.
+     - done: the check reads the layout configuration (``OUTLINE_RATIO``,
+       ``UTILIZATION_BAND``, ``CURVE_GROUPS``, ``CURVE_ORIENTS``,
+       ``CURVE_CHANNEL_UM``, ``CURVE_GROUP_GAP_UM``, ``STATS_MACROS``,
+       ``PIN_SPANS``). ``make floorplan-check-fault`` failed on the block's
+       turned u_curve/u_bank0_0/u_macro three ways (run block_18c) and
+       ``floorplan-check-fault-2x1`` on the derivative's turned
+       u_curve/u_bank2_0/u_macro four ways; both are in CI with the
+       derivative's placement, floorplan check and early sign-off (CI on
+       962a1a9 passed in 1,015 s).
+   * - DR42
+     - Closing the derivative in shared scripts moves the block's final
+       DEF, and nothing before the release run would show it, since CI
+       stops at placement.
+     - serious
+     - Every setting the derivative changes is a variable of its
+       configuration and the block's values stay; the block's margins are
+       measured again on the derivative before use. CI compares the
+       block's placed DEF with the checksum recorded after the
+       generalization; ``make signoff`` fails where the block's final DEF
+       differs from release 1.7's.
+     - Placed-DEF checksum in CI; release run's final DEF SHA-256.
+     - done: the derivative's settings are ``flow/config_2x1.mk`` and
+       ``flow/layout_2x1.mk`` (curve-write delay buffers, ECO margins,
+       grades, folders). The block rebuilt to release 1.7's placed and
+       final DEF after the generalization and after each shared-script
+       change (runs block_18, block_18c, block_18d); run block_18b showed
+       the final-DEF comparison failing on a change that moved the
+       block's quarter gate. ``make block-placed-check`` runs in CI and
+       ``make block-final-check`` in ``make signoff``. The ECO margins were
+       measured again on the derivative (run signoff_2x1_1: -0.17 to
+       +0.87 ps) and kept.
+   * - DR43
+     - The lock holds ``signoff/ltm_2x1.limits.toml``, which main lacked,
+       so the lock check failed on every landing until it was copied.
+     - serious
+     - The first landing of release 1.8 copies the lock.
+     - CI on that commit, ``signoff lock`` passing.
+     - done: commit e6c2a4d copied the lock and nothing else (LOCK PASS);
+       CI runs the lock check in its sign-off runs.
+   * - DR44
+     - The derivative's period was not stated: synthesized again at
+       889 ps it has another netlist, and laid out at 800 ps it is closed
+       at a grade it does not ship.
+     - serious
+     - The derivative takes the block's synthesized netlist (SHA-256
+       compared) and its layout stages are constrained at 889 ps; setup at
+       SS at least 0 at 889 ps with the aim +20 ps.
+     - Netlist checksums; the derivative's sign-off at 889 ps.
+     - done: ``make netlist-check`` compares the two netlists
+       (``df8909d1...`` both). A clean clone first laid the derivative out
+       at 800 ps through ``make place-2x1``, since the block's make
+       exported its own period to the sub-make; the derivative now sets
+       889 ps (commit 546faa8).
+   * - DR45
+     - The block's hand-off SDCs replace each mean-arrival reference with
+       the register nearest the block's own tree's mean, so on the
+       derivative's tree the port budgets would shift and its Liberty
+       check would read the wrong reference.
+     - serious
+     - The derivative's hand-off SDCs are written from its own layout at
+       889 ps; its Liberty check and pin slacks use them.
+     - The derivative's Liberty check and pin-slack report.
+     - done: ``make LAYOUT=2x1 handoff`` resolves the references on the
+       derivative's layout and writes ``ltm_func_889.sdc`` and
+       ``ltm_shift_889.sdc``, and the models at 889 ps. The hand-off
+       grades had first stayed the block's (models at 800 ps), found by
+       the Liberty check's report and fixed (commit 82ade49). On run
+       signoff_2x1_2 the Liberty check with these constraints passed
+       (largest difference +0.7 ps at SS and FF), and the pin slacks at
+       889 ps give 356.7 ps of setup and 3.9 ps of hold at the worst pins.
