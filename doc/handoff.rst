@@ -23,6 +23,18 @@ configurations (``signoff/ltm_1250.toml`` and ``signoff/ltm.toml``) against
 the same committed views. The views of release 1.6 stay with its commit,
 04ed719, and those of release 1.5 with 1f134ec.
 
+The 2:1 derivative of release 1.8 has a hand-off set of its own, built by
+the same rules with ``make LAYOUT=2x1 handoff`` into
+``build/ltm_2x1/handoff`` from its own final database (run signoff_2x1_2),
+at its one grade, 889 ps: ``ltm_func_889.sdc`` and ``ltm_shift_889.sdc``
+with every reference register found on its own tree, and the timing models
+written from those at 889 ps, one corner a session. ``make LAYOUT=2x1
+views`` commits the abstract and models into ``views/ltm_2x1/``, which
+``signoff/ltm_2x1.toml`` compares (``[[rebuilt]]`` passed in run
+signoff_2x1_2). ``make LAYOUT=2x1 liberty-check`` runs the Liberty check
+below with those constraints. The block's constraints and views do not serve
+the derivative (Crinoline-LTM 2:1 derivative: integration notes).
+
 Files
 -----
 

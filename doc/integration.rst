@@ -15,6 +15,11 @@ tables below are made again on the final run with ``make pin-table`` and
 ``make clock-tables-doc`` (with ``PIN_RUN`` and ``CLOCK_RUN`` set to that
 run).
 
+The 2:1 derivative of release 1.8, the same netlist in another outline at
+the block's grade only, has notes of its own (Crinoline-LTM 2:1 derivative:
+integration notes); what this manual says of clocks, resets and scan holds
+for it too.
+
 Grades
 ------
 
