@@ -179,10 +179,11 @@ release 1.7 counts.
      - 148
      - 136
 
-The quarter-to-half class (15, all into ``u_hist`` and ``u_zone``) is new
-against the block: the statistics macros' clock pins no longer lead the
-``clk_half`` mean, so the registers behind them come later against the
-solver's quarter registers. The ``other`` class is mostly scan flop data
+The quarter-to-half class (15) holds the solver's read addresses into
+``u_hist/read_addr`` and ``u_zone/zone_addr`` (and ``zone_odd``), the same
+ends as release 1.5's 16; the block has had none since release 1.6. The
+clock arrivals of the solver's launch registers against these ``clk_half``
+captures were not traced. The ``other`` class is mostly scan flop data
 inputs (48).
 
 ECO against the sign-off
