@@ -181,10 +181,14 @@ release 1.7 counts.
 
 The quarter-to-half class (15) holds the solver's read addresses into
 ``u_hist/read_addr`` and ``u_zone/zone_addr`` (and ``zone_odd``), the same
-ends as release 1.5's 16; the block has had none since release 1.6. The
-clock arrivals of the solver's launch registers against these ``clk_half``
-captures were not traced. The ``other`` class is mostly scan flop data
-inputs (48).
+ends as release 1.5's 16; the block has had none since release 1.6. At FF
+with propagated clocks on the sign-off's parasitics, the capture
+``u_hist/read_addr[2]`` is clocked at 146.7 ps and its launch
+``u_solver/hist_rd_addr[2]`` at 127.4 ps, 19.2 ps earlier
+(``u_zone/zone_addr[1]``: 145.5 against 126.3 ps); in the block the same
+pairs stand within 1.5 ps (136.3 against 136.8 ps, 142.3 against
+143.8 ps). The tree was not balanced further for this class. The ``other``
+class is mostly scan flop data inputs (48).
 
 ECO against the sign-off
 ------------------------
