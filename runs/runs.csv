@@ -73,3 +73,4 @@ tree_2x1_4,2026-12-27,24cea0d with the lag aim setting of 1053257 at 0 ps (4 thr
 block_18d,2026-12-27,24cea0d,block rebuilt after the curve-write settings,,,,,,,final DEF d2ccb24b: release 1.7's
 signoff_2x1_2,2026-12-27,1053257 (rebuilt equal at ba407c9),derivative layout of release 1.8; sign-off with --record at 889 ps,63.8,0.0,3.2,0,0,5609.0,ltm_2x1 SIGNOFF PASS 29 (47.686 mW); 148 hold buffers; clk_quarter skew 76.9 ps; no trunk end over 70 ps; ECO within -0.22 to +0.91 ps of sign-off; own scripts clean
 eco_trial_2x1,2026-12-27,06dbaa0 + trial configuration,metal-only trial on the derivative's layout,63.8,0.0,3.2,,0,,15 checks passed (partial run); frozen 0 0 0 0 and 3 nets routed again; no clock net
+release_11,2026-12-27,c9c16e4,make signoff and the three configurations with --release from a clean checkout,63.8,0.0,3.2,0,0,,make signoff 107.8 min exit 0: ltm_1250 SIGNOFF PASS 30 and ltm SIGNOFF PASS 30 on release 1.7's DEF; ltm_2x1 SIGNOFF PASS 30 (DEF 7153a17d); --release PASS for all three; own scripts clean on both layouts
