@@ -1018,7 +1018,8 @@ farthest corner). The findings and their outcomes:
        ``floorplan-check-fault-2x1`` on the derivative's turned
        u_curve/u_bank2_0/u_macro four ways; both are in CI with the
        derivative's placement, floorplan check and early sign-off (CI on
-       962a1a9 passed in 1,015 s).
+       962a1a9 passed in 1,015 s, and on the release commit c9c16e4 in
+       1,046 s).
    * - DR42
      - Closing the derivative in shared scripts moves the block's final
        DEF, and nothing before the release run would show it, since CI
@@ -1040,7 +1041,9 @@ farthest corner). The findings and their outcomes:
        block's quarter gate. ``make block-placed-check`` runs in CI and
        ``make block-final-check`` in ``make signoff``. The ECO margins were
        measured again on the derivative (run signoff_2x1_1: -0.17 to
-       +0.87 ps) and kept.
+       +0.87 ps) and kept. The release run (release_11) rebuilt the block
+       to ``d2ccb24b...`` from a clean clone, and its final-DEF comparison
+       passed.
    * - DR43
      - The lock holds ``signoff/ltm_2x1.limits.toml``, which main lacked,
        so the lock check failed on every landing until it was copied.
@@ -1062,7 +1065,8 @@ farthest corner). The findings and their outcomes:
        (``df8909d1...`` both). A clean clone first laid the derivative out
        at 800 ps through ``make place-2x1``, since the block's make
        exported its own period to the sub-make; the derivative now sets
-       889 ps (commit 546faa8).
+       889 ps (commit 546faa8). The derivative signed off at 889 ps with
+       +63.8 ps of setup at SS (runs signoff_2x1_2 and release_11).
    * - DR45
      - The block's hand-off SDCs replace each mean-arrival reference with
        the register nearest the block's own tree's mean, so on the
