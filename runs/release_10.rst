@@ -3,7 +3,7 @@ Release 1.7
 
 Release 1.7 is commit 565db9e. On a fresh clone of it, with an empty build
 folder, the locked set in place (``signoff lock``: LOCK PASS) and
-``../shared`` beside it, ``make signoff`` synthesized the RTL at 800 ps,
+the locked set beside it, ``make signoff`` synthesized the RTL at 800 ps,
 built the layout to GDS with the ECO stage, built the hand-off views, ran
 the sign-off command under both configurations on the one layout, and then
 the project's own scripts. It took 73.4 minutes, beside the test command on

@@ -3,7 +3,7 @@ Release 1.6
 
 Release 1.6 is commit 04ed719. On a fresh clone of it, with an empty build
 folder, the lock of release 1.6 in place (``signoff lock``: LOCK PASS) and
-``../shared`` beside it, ``make signoff`` synthesized the RTL at 800 ps,
+the locked set beside it, ``make signoff`` synthesized the RTL at 800 ps,
 built the layout to GDS with the ECO stage, built the hand-off views, ran
 the sign-off command under both configurations on the one layout, and then
 the project's own scripts. It took 55.2 minutes and ended with exit 0. The
