@@ -315,18 +315,33 @@ scan-enable-check-fault:
 		echo "scan enable fault: the check fails on the faulty copy ($$kind)"; \
 	done
 
-# Worst setup path of each end at SS, sorted by class, with a slack histogram
-# per class (flow/path_classes.tcl). On the placed layout with the placement
-# estimate; with CLASS_SPEF on an extracted layout. The period is the flow's
-# CORE_PERIOD_PS.
+# Setup paths at SS in functional mode, sorted by class, with a slack
+# histogram per class (flow/path_classes.tcl): each capture register's worst
+# curve read, and the worst path of every other end. The script fails when
+# the curve read class holds any other path or misses a capture register.
+# On the placed layout with the placement estimate; with CLASS_SPEF on an
+# extracted layout. The period is the flow's CORE_PERIOD_PS.
 CLASS_DESIGN ?= $(RESULTS)/3_place.odb
 CLASS_SPEF ?=
 CLASS_DIR ?= $(REPORTS)/path_classes
-.PHONY: path-classes
+CLASS_RUN = LAYOUT_DESIGN=$(abspath $(CLASS_DESIGN)) LAYOUT_SDC=constraints/func.sdc CLASS_SPEF=$(CLASS_SPEF)
+.PHONY: path-classes path-classes-fault
 path-classes:
 	mkdir -p $(CLASS_DIR)
-	LAYOUT_DESIGN=$(abspath $(CLASS_DESIGN)) LAYOUT_SDC=constraints/func.sdc CLASS_SPEF=$(CLASS_SPEF) \
-		CLASS_TABLE=$(abspath $(CLASS_DIR))/paths.tsv CLASS_REPORT=$(abspath $(CLASS_DIR))/classes.rpt \
+	$(CLASS_RUN) CLASS_FAULT= CLASS_TABLE=$(abspath $(CLASS_DIR))/paths.tsv CLASS_REPORT=$(abspath $(CLASS_DIR))/classes.rpt \
 		$(LAYOUT_CMD) flow/path_classes.tcl > $(CLASS_DIR)/path_classes.log 2>&1 \
 		|| { tail -5 $(CLASS_DIR)/path_classes.log; exit 1; }
 	cat $(CLASS_DIR)/classes.rpt
+
+# the same with a path from a capture register put into the curve read
+# class, which the script must fail
+path-classes-fault:
+	mkdir -p $(CLASS_DIR)/fault
+	if $(CLASS_RUN) CLASS_FAULT=1 CLASS_TABLE=$(abspath $(CLASS_DIR))/fault/paths.tsv CLASS_REPORT=$(abspath $(CLASS_DIR))/fault/classes.rpt \
+		$(LAYOUT_CMD) flow/path_classes.tcl > $(CLASS_DIR)/fault/path_classes.log 2>&1; then \
+		echo "FAIL path classes fault: the check passed a curve read class with another path in it"; exit 1; fi
+	grep "^path classes fault:" $(CLASS_DIR)/fault/path_classes.log \
+		|| { tail -5 $(CLASS_DIR)/fault/path_classes.log; echo "FAIL path classes fault: no path was put into the class"; exit 1; }
+	grep "^FAIL curve read class: .* is not a curve read$$" $(CLASS_DIR)/fault/classes.rpt \
+		|| { echo "FAIL path classes fault: the script failed, but not on the path put into the class"; exit 1; }
+	echo "path classes fault: the check fails on a path that is not a curve read"

@@ -1,13 +1,16 @@
-# Worst setup paths of a placed or routed layout, one per end, sorted into the
-# classes that the speed grade's closure reads: the curve read bus from the
-# curve macros into the apply stage, the apply datapath, crossings among
-# clk_core, clk_half and clk_quarter, macro inputs, ports, clock-gate enables
-# and the rest. Writes one row per end (class, slack, start, end, launch and
-# capture clock, depth) and a histogram per class.
+# Worst setup paths of a placed or routed layout in functional mode, sorted
+# into the classes that closure reads: the curve read, the apply datapath,
+# crossings among clk_core, clk_half and clk_quarter, macro inputs, ports,
+# clock-gate enables and the rest. The curve read class holds, for each
+# capture register, its worst path from a curve macro's read data; every
+# other class holds the worst path of each end that is not a curve read.
+# Writes one row per path (class, slack, start, end, launch and capture
+# clock, depth) and a histogram per class.
 #
 #   LAYOUT_DESIGN  .odb or .def       LAYOUT_SDC  constraints (CORE_PERIOD_PS set)
 #   CLASS_TABLE    rows out           CLASS_REPORT  histogram out
 #   CLASS_ENDS     ends to read (default 20000)   CLASS_SPEF  optional, else placement estimate
+#   CLASS_FAULT    1: put a path that is not a curve read into the class, which the check must fail
 set design_file $::env(LAYOUT_DESIGN)
 set sdc_file $::env(LAYOUT_SDC)
 set extracted [expr {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""}]
@@ -35,27 +38,33 @@ proc is_macro {cell} {
     set master [get_property [get_cells $cell] ref_name]
     return [expr {[string match fake* $master]}]
 }
+# the curve read: a curve macro's read data, captured by the read-data
+# registers that feed the apply pipeline, within clk_core
+proc is_curve_macro {cell} {
+    return [expr {[string match u_curve/u_bank* $cell] && [is_macro $cell]}]
+}
+proc is_curve_capture {cell} {
+    return [regexp {^u_curve/rd_data[0-3]\[[0-9]+\]} $cell]
+}
+proc is_curve_read {start end start_cell end_cell launch capture} {
+    return [expr {[is_curve_macro $start_cell] && [string match */rd_out* $start]
+        && [is_curve_capture $end_cell] && [string match */D $end]
+        && $launch eq "clk_core" && $capture eq "clk_core"}]
+}
+
 proc path_class {start end start_cell end_cell launch capture} {
     set synchronous {clk_core clk_half clk_quarter}
-    set end_pin [get_full_name $end]
     if {$start_cell eq "" || $end_cell eq ""} { return port }
     if {[is_macro $end_cell]} { return macro_input }
     set end_master [get_property [get_cells $end_cell] ref_name]
     if {[string match ICG* $end_master]} { return gate_enable }
-    # the curve read bus: curve macro outputs into the read-data registers,
-    # and those registers into the apply stage
-    if {[string match u_curve/* $start_cell] && ([is_macro $start_cell] || [string match u_curve/rd_data* $start_cell])} {
-        return curve_read
-    }
     if {$launch ne $capture && $launch in $synchronous && $capture in $synchronous} { return crossing }
     if {[string match u_apply/* $start_cell] && [string match u_apply/* $end_cell]} { return apply }
     if {[is_macro $start_cell]} { return macro_output }
     return other
 }
 
-set rows {}
-set paths [find_timing_paths -path_delay max -endpoint_path_count 1 -group_path_count $ends_wanted -sort_by_slack]
-foreach path_end $paths {
+proc path_row {path_end} {
     set start [get_property $path_end startpoint]
     set end [get_property $path_end endpoint]
     set start_cell [pin_cell $start]
@@ -70,10 +79,50 @@ foreach path_end $paths {
         set cell [pin_cell [get_property $point pin]]
         if {$cell ne "" && $cell ne $start_cell && $cell ne $end_cell && $cell ni $seen} { lappend seen $cell; incr depth }
     }
+    set start [get_full_name $start]
+    set end [get_full_name $end]
+    set curve_read [is_curve_read $start $end $start_cell $end_cell $launch $capture]
+    return [list $curve_read $start $end $start_cell $end_cell $launch $capture [get_property $path_end slack] $depth]
+}
+
+# curve read: each capture register's worst path from a curve macro
+set curve_macros {}
+set capture_pins {}
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    if {[is_curve_macro $name]} { lappend curve_macros $cell }
+    if {[is_curve_capture $name]} { lappend capture_pins [get_pins -of_objects $cell -filter "name == D"] }
+}
+if {[llength $curve_macros] != 8} { error "path classes: [llength $curve_macros] curve macros found, 8 expected" }
+if {![llength $capture_pins]} { error "path classes: no curve read capture register found" }
+set rows {}
+set curve_ends {}
+foreach path_end [find_timing_paths -path_delay max -from $curve_macros -to $capture_pins \
+                      -endpoint_path_count 1 -group_path_count [expr {2 * [llength $capture_pins]}] -sort_by_slack] {
+    lassign [path_row $path_end] curve_read start end start_cell end_cell launch capture slack depth
+    lappend rows [list curve_read $slack $start $end $launch $capture $depth]
+    dict set curve_ends $end 1
+}
+
+# every other end: its worst path, curve reads left to the class above
+set fault_row {}
+foreach path_end [find_timing_paths -path_delay max -endpoint_path_count 1 -group_path_count $ends_wanted -sort_by_slack] {
+    lassign [path_row $path_end] curve_read start end start_cell end_cell launch capture slack depth
+    if {$curve_read} continue
     set class [path_class $start $end $start_cell $end_cell $launch $capture]
-    lappend rows [list $class [get_property $path_end slack] [get_full_name $start] [get_full_name $end] $launch $capture $depth]
+    lappend rows [list $class $slack $start $end $launch $capture $depth]
+    if {$fault_row eq "" && [is_curve_capture $start_cell]} {
+        set fault_row [list curve_read $slack $start $end $launch $capture $depth]
+    }
 }
 if {![llength $rows]} { error "path classes: no setup path found" }
+
+# a path that is not a curve read, put into the class to see the check fail
+if {[info exists ::env(CLASS_FAULT)] && $::env(CLASS_FAULT) eq "1"} {
+    if {$fault_row eq ""} { error "path classes fault: no path from a capture register to put into the class" }
+    puts "path classes fault: [lindex $fault_row 2] -> [lindex $fault_row 3] put into curve_read"
+    lappend rows $fault_row
+}
 
 set table [open $::env(CLASS_TABLE) w]
 puts $table "class\tslack_ps\tstart\tend\tlaunch\tcapture\tdepth"
@@ -85,7 +134,8 @@ set edges {-100000 -40 -20 0 20 40 80 160 100000}
 set labels {"< -40" "-40..-20" "-20..0" "0..20" "20..40" "40..80" "80..160" ">= 160"}
 set classes {curve_read apply crossing macro_input port gate_enable macro_output other}
 set report [open $::env(CLASS_REPORT) w]
-puts $report "path classes at $period ps, setup at SS, $parasitics, [llength $rows] ends read (worst path of each)"
+puts $report "path classes at $period ps, func mode, setup at SS, $parasitics, [llength $rows] paths read"
+puts $report "curve_read: worst path of each capture register from a curve macro's read data; other classes: worst path of each other end"
 puts $report [format "%-13s %6s %9s  %s" class ends worst [join [lmap l $labels {format %9s $l}] ""]]
 foreach class $classes {
     set counts [lrepeat [llength $labels] 0]
@@ -110,5 +160,27 @@ foreach class $classes {
             [lindex $worst_row 4] [lindex $worst_row 5] [lindex $worst_row 6]]
     }
 }
+
+# the check: the curve read class holds curve reads only, one for each
+# capture register
+set failures {}
+foreach row $rows {
+    if {[lindex $row 0] ne "curve_read"} continue
+    lassign $row class slack start end launch capture
+    set start_cell [get_full_name [get_cells -of_objects [get_pins $start]]]
+    set end_cell [get_full_name [get_cells -of_objects [get_pins $end]]]
+    if {![is_curve_read $start $end $start_cell $end_cell $launch $capture]} {
+        lappend failures "FAIL curve read class: $start -> $end ($launch -> $capture) is not a curve read"
+    }
+}
+if {[dict size $curve_ends] != [llength $capture_pins]} {
+    lappend failures "FAIL curve read class: [dict size $curve_ends] of [llength $capture_pins] capture registers have a curve read path"
+}
+if {[llength $failures]} {
+    puts $report [join $failures "\n"]
+} else {
+    puts $report "curve read class: [dict size $curve_ends] paths, each a curve macro's read data to its capture register in clk_core"
+}
 close $report
 puts [exec cat $::env(CLASS_REPORT)]
+if {[llength $failures]} { exit 1 }
