@@ -56,11 +56,13 @@ signoff-early:
 
 # every landing: the speed grade's and the derivative's design files, bench
 # at both grades with mutants and coverage at the speed grade, the flow to
-# placement with its checks (the placed DEF against release 1.7's, the
-# floorplan check and its fault run), equivalence and scan shift of the
-# placed netlist, the early sign-off, the spare mapping and spare check on
-# the placed layout, and the derivative placed with its floorplan check,
-# fault run, netlist comparison and early sign-off
+# placement with its checks (the placed DEF against release 1.7's and its
+# fault run, the floorplan check and its fault run), equivalence and scan
+# shift of the placed netlist, the early sign-off, the spare mapping and
+# spare check on the placed layout, and the derivative placed with its
+# checks (the placed DEF against release 1.8's and its fault run, the
+# floorplan check, the path classes and their fault runs, the netlist
+# comparison) and early sign-off
 ci:
 	$(MAKE) grade-design-check
 	$(MAKE) derivative-design-check
@@ -69,8 +71,11 @@ ci:
 	$(MAKE) flow-ci
 	$(MAKE) place
 	$(MAKE) block-placed-check
+	$(MAKE) placed-check-fault
 	$(MAKE) floorplan-check
 	$(MAKE) floorplan-check-fault
+	$(MAKE) path-classes
+	$(MAKE) path-classes-fault
 	$(MAKE) equiv
 	$(MAKE) scan-shift
 	$(MAKE) signoff-early
@@ -84,9 +89,13 @@ ci:
 	$(MAKE) spares-check SPARES_DEF=$(BUILD_DIR)/placed.def
 	$(MAKE) spares-check-fault SPARES_DEF=$(BUILD_DIR)/placed.def
 	$(MAKE) place-2x1
+	$(MAKE) placed-check-2x1
+	$(MAKE) placed-check-fault-2x1
 	$(MAKE) netlist-check
 	$(MAKE) floorplan-check-2x1
 	$(MAKE) floorplan-check-fault-2x1
+	$(LAYOUT_2X1) path-classes
+	$(LAYOUT_2X1) path-classes-fault
 	$(MAKE) signoff-early-2x1
 
 # From a clean checkout to GDS and the hand-off views, then the sign-off
@@ -103,6 +112,12 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) hold-causes || status=1; \
 	$(MAKE) eco-compare || status=1; \
+	$(MAKE) path-classes CLASS_DESIGN=$(RESULTS)/6_final.odb CLASS_SPEF=$(SIGNOFF_OUT_1250)/parasitics/SS.spef \
+		CLASS_DIR=$(REPORTS)/path_classes_800 || status=1; \
+	$(MAKE) path-classes CORE_PERIOD_PS=889 CLASS_DESIGN=$(RESULTS)/6_final.odb CLASS_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+		CLASS_DIR=$(REPORTS)/path_classes_889 || status=1; \
+	$(MAKE) path-classes-fault CORE_PERIOD_PS=889 CLASS_DESIGN=$(RESULTS)/6_final.odb CLASS_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+		CLASS_DIR=$(REPORTS)/path_classes_889 || status=1; \
 	$(MAKE) pin-slacks PIN_SLACK_RUN=signoff PIN_SLACK_DOC=$(abspath $(BUILD_DIR))/reports/pin_slacks.rst || status=1; \
 	$(MAKE) liberty-check || status=1; \
 	$(MAKE) scan-shift SCAN_DESIGN=$(RESULTS)/6_final.odb || status=1; \
@@ -125,10 +140,15 @@ handoff-2x1: final-2x1
 signoff-2x1: handoff-2x1
 	status=0; \
 	$(MAKE) netlist-check || status=1; \
+	$(LAYOUT_2X1) final-check || status=1; \
 	$(SIGNOFF) run signoff/ltm_2x1.toml -j 8 --out $(SIGNOFF_OUT_2X1) || status=1; \
 	$(LAYOUT_2X1) own-checks || status=1; \
 	$(LAYOUT_2X1) hold-causes || status=1; \
 	$(LAYOUT_2X1) eco-compare || status=1; \
+	$(LAYOUT_2X1) path-classes CLASS_DESIGN=$(abspath build/ltm_2x1)/results/6_final.odb CLASS_SPEF=$(SIGNOFF_OUT_2X1)/parasitics/SS.spef \
+		CLASS_DIR=$(abspath build/ltm_2x1)/reports/path_classes_889 || status=1; \
+	$(LAYOUT_2X1) path-classes-fault CLASS_DESIGN=$(abspath build/ltm_2x1)/results/6_final.odb CLASS_SPEF=$(SIGNOFF_OUT_2X1)/parasitics/SS.spef \
+		CLASS_DIR=$(abspath build/ltm_2x1)/reports/path_classes_889 || status=1; \
 	$(LAYOUT_2X1) pin-slacks PIN_SLACK_RUN=signoff PIN_SLACK_DOC=$(abspath build/ltm_2x1)/reports/pin_slacks.rst || status=1; \
 	$(LAYOUT_2X1) liberty-check || status=1; \
 	$(LAYOUT_2X1) scan-shift SCAN_DESIGN=$(abspath build/ltm_2x1)/results/6_final.odb || status=1; \
@@ -140,15 +160,24 @@ signoff-2x1: handoff-2x1
 # The derivative in the 2:1 outline: the block's synthesis, then the layout
 # with LAYOUT=2x1 in its own folders (flow/layout_2x1.mk)
 LAYOUT_2X1 = $(MAKE) --no-print-directory LAYOUT=2x1
-.PHONY: place-2x1 floorplan-check-2x1 floorplan-check-fault-2x1 signoff-early-2x1 netlist-check
+.PHONY: place-2x1 placed-check-2x1 placed-check-fault-2x1 floorplan-check-2x1 floorplan-check-fault-2x1 signoff-early-2x1 netlist-check
 place-2x1: $(SYNTH_DIR)/ltm.v
 	$(LAYOUT_2X1) place
+placed-check-2x1:
+	$(LAYOUT_2X1) placed-check
+placed-check-fault-2x1:
+	$(LAYOUT_2X1) placed-check-fault
 floorplan-check-2x1:
 	$(LAYOUT_2X1) floorplan-check
 floorplan-check-fault-2x1:
 	$(LAYOUT_2X1) floorplan-check-fault
 signoff-early-2x1:
 	$(SIGNOFF) run signoff/ltm_2x1.toml --early build/ltm_2x1/placed.def -j $(SIGNOFF_CORES) --out build/signoff/early_2x1
+
+# the block's DEF checks under the names that the run records use
+.PHONY: block-placed-check block-final-check
+block-placed-check: placed-check
+block-final-check: final-check
 
 # the derivative's netlist is the block's synthesized netlist
 netlist-check:

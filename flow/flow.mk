@@ -168,20 +168,39 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/flow.mk flow/eco.tcl fl
 final: route
 	$(ORFS) finish
 
-# The block's layout is release 1.7's: its placed DEF (every landing) and
-# its final DEF (the sign-off run) are compared with the checksums of that
-# layout, rebuilt from these scripts (run block_18).
-BLOCK_PLACED_SHA256 = cbf235614daae31191a40b5fb0f61addd7076e8c7e69b571aec1b41feb549e52
-BLOCK_FINAL_SHA256 = d2ccb24ba5583ac9b3fc6decff72542883ccd849a5e3a8d2f9e4092174ab03cc
-.PHONY: block-placed-check block-final-check
-block-placed-check:
-	@echo "$(BLOCK_PLACED_SHA256)  build/ltm/placed.def" | sha256sum --check --quiet - \
-		&& echo "block placed check: the placed DEF is release 1.7's ($(BLOCK_PLACED_SHA256))" \
-		|| { echo "FAIL block placed check: build/ltm/placed.def is not release 1.7's placed DEF"; exit 1; }
-block-final-check:
-	@echo "$(BLOCK_FINAL_SHA256)  build/ltm/results/6_final.def" | sha256sum --check --quiet - \
-		&& echo "block final check: the final DEF is release 1.7's ($(BLOCK_FINAL_SHA256))" \
-		|| { echo "FAIL block final check: build/ltm/results/6_final.def is not release 1.7's final DEF"; exit 1; }
+# Each layout is held to its released DEFs: the placed DEF on every
+# landing, the final DEF in the sign-off run. The block's are release
+# 1.7's, rebuilt from these scripts in run block_18; the derivative's are
+# release 1.8's (flow/layout_2x1.mk).
+LAYOUT_TITLE ?= block
+LAYOUT_RELEASE ?= release 1.7
+PLACED_SHA256 ?= cbf235614daae31191a40b5fb0f61addd7076e8c7e69b571aec1b41feb549e52
+FINAL_SHA256 ?= d2ccb24ba5583ac9b3fc6decff72542883ccd849a5e3a8d2f9e4092174ab03cc
+PLACED_CHECK_DEF ?= $(BUILD_DIR)/placed.def
+FINAL_CHECK_DEF ?= $(BUILD_DIR)/results/6_final.def
+.PHONY: placed-check final-check placed-check-fault
+placed-check:
+	@echo "$(PLACED_SHA256)  $(PLACED_CHECK_DEF)" | sha256sum --check --quiet - \
+		&& echo "$(LAYOUT_TITLE) placed check: the placed DEF is $(LAYOUT_RELEASE)'s ($(PLACED_SHA256))" \
+		|| { echo "FAIL $(LAYOUT_TITLE) placed check: $(PLACED_CHECK_DEF) is not $(LAYOUT_RELEASE)'s placed DEF"; exit 1; }
+final-check:
+	@echo "$(FINAL_SHA256)  $(FINAL_CHECK_DEF)" | sha256sum --check --quiet - \
+		&& echo "$(LAYOUT_TITLE) final check: the final DEF is $(LAYOUT_RELEASE)'s ($(FINAL_SHA256))" \
+		|| { echo "FAIL $(LAYOUT_TITLE) final check: $(FINAL_CHECK_DEF) is not $(LAYOUT_RELEASE)'s final DEF"; exit 1; }
+
+# the placed check on a copy with one cell moved by one site, which it must fail
+PLACED_FAULT_DIR = $(abspath $(BUILD_DIR))/checks/placed_fault
+placed-check-fault:
+	mkdir -p $(PLACED_FAULT_DIR)
+	awk 'BEGIN { moved = 0 } /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+		inside && !moved && match($$0, /\+ PLACED \( [0-9]+ /) { \
+			split(substr($$0, RSTART, RLENGTH), word, " "); x = word[4]; \
+			sub(/\+ PLACED \( [0-9]+ /, "+ PLACED ( " (x + 54) " "); moved = 1; print "moved: " $$0 > "/dev/stderr" } \
+		{ print } END { if (!moved) exit 1 }' $(BUILD_DIR)/placed.def > $(PLACED_FAULT_DIR)/moved.def \
+		|| { echo "FAIL $(LAYOUT_TITLE) placed check fault: no placed cell to move"; exit 1; }
+	if $(MAKE) --no-print-directory placed-check PLACED_CHECK_DEF=$(PLACED_FAULT_DIR)/moved.def; then \
+		echo "FAIL $(LAYOUT_TITLE) placed check fault: the check passed a DEF with a moved cell"; exit 1; fi
+	echo "$(LAYOUT_TITLE) placed check fault: the check fails on a DEF with one cell moved by one site"
 
 # metal-only change on the routed database of the base
 # The patch (METAL_PATCH) names the spare pins and nets to join. The change's
