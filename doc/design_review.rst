@@ -477,8 +477,8 @@ Review of release 1.1
        figure.
      - minor
      - ``make power-split`` gives the macros' view power and the power that
-       the limits state beyond the views as two rows, and the README and the
-       run records carry both.
+       the limits state beyond the views as two rows, and the Releases
+       document and the run records carry both.
      - Run signoff_5.
      - done, run signoff_5: views 34.83 to 3.48 mW, stated 37.00 mW in
        both
@@ -846,15 +846,16 @@ release 1.5's function, was reviewed. The findings and their outcomes:
      - serious
      - The fold lands in one commit with the lock copy and
        ``signoff/ltm_1250.toml``. Each release's lock set is its own
-       commit's files, which the README says; release 1.5's evidence stays
-       run release_8 and its DEF checksum.
+       commit's files, which Releases, section Locked sets and earlier
+       releases, says; release 1.5's evidence stays run release_8 and its
+       DEF checksum.
      - The test command on the fold's commit (``signoff lock`` passes);
-       the README's release lines.
+       the release table of the Releases document.
      - done: the fold landed as one commit (be58f68) with the lock copy,
        ``signoff/ltm_1250.toml`` and ``designs/ltm_1250.json``, and
-       ``signoff lock`` passes on it; the README gives each release's
-       commit and run, and says that each release's lock set is its own
-       commit's files.
+       ``signoff lock`` passes on it; the Releases document gives each
+       release's commit and run, and says that each release's lock set is
+       its own commit's files.
 
 Three minor findings were taken as they stood: mutants and coverage run on
 each RTL change before it goes to layout, since release 1.5 met the mutant

@@ -69,4 +69,5 @@ the record check held every figure within its band.
      - 79.56 / 2.04 / 4.32 mW
 
 Not run again for this release: the CI command on the release commit itself
-(it ran on the commit that records this release, see the README).
+(it ran on the commit that records this release, see Releases, section
+Release 1.1).
