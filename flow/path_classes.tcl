@@ -33,6 +33,11 @@ proc pin_cell {pin} {
     if {[get_property $pin is_port]} { return "" }
     return [get_full_name [get_cells -of_objects $pin]]
 }
+proc name_cell {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { return "" }
+    return [get_full_name [get_cells -of_objects $pin]]
+}
 proc is_macro {cell} {
     if {$cell eq ""} { return 0 }
     set master [get_property [get_cells $cell] ref_name]
@@ -167,8 +172,8 @@ set failures {}
 foreach row $rows {
     if {[lindex $row 0] ne "curve_read"} continue
     lassign $row class slack start end launch capture
-    set start_cell [get_full_name [get_cells -of_objects [get_pins $start]]]
-    set end_cell [get_full_name [get_cells -of_objects [get_pins $end]]]
+    set start_cell [name_cell $start]
+    set end_cell [name_cell $end]
     if {![is_curve_read $start $end $start_cell $end_cell $launch $capture]} {
         lappend failures "FAIL curve read class: $start -> $end ($launch -> $capture) is not a curve read"
     }
