@@ -186,6 +186,25 @@ netlist-check:
 	echo "netlist check: block $$block, derivative $$derivative"; \
 	[ "$$block" = "$$derivative" ] || { echo "FAIL netlist check: the derivative's netlist is not the block's"; exit 1; }
 
+# The README of release 1.8 (commit b6ae4ec) moved to the releases document:
+# every figure, checksum, run name and literal of it must stand in the
+# README or there. The fault run cuts the open items from a copy of the
+# releases document, which the check must fail.
+README_KEPT_FROM = b6ae4ec
+README_KEPT_DIR = build/checks
+.PHONY: readme-kept-check readme-kept-check-fault
+readme-kept-check:
+	$(PYTHON) flow/readme_kept.py --from-commit $(README_KEPT_FROM) README.rst doc/releases.rst
+readme-kept-check-fault:
+	mkdir -p $(README_KEPT_DIR)
+	awk '/^Open items$$/ { exit } { print }' doc/releases.rst > $(README_KEPT_DIR)/releases_cut.rst
+	if $(PYTHON) flow/readme_kept.py --from-commit $(README_KEPT_FROM) README.rst $(README_KEPT_DIR)/releases_cut.rst \
+		> $(README_KEPT_DIR)/readme_kept_fault.log 2>&1; then \
+		echo "FAIL readme kept fault: the check passed the releases document without its open items"; exit 1; fi
+	grep -c "^FAIL readme kept:" $(README_KEPT_DIR)/readme_kept_fault.log
+	head -3 $(README_KEPT_DIR)/readme_kept_fault.log
+	echo "readme kept fault: the check fails on the releases document without its open items"
+
 # requirement 11: divided clocks in phase after reset and after shift
 divider-phase:
 	$(SIM_RUN) $(SIM_MODELS) -f rtl/files.f tests/divider_phase_tb.sv --top divider_phase_tb
