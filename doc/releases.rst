@@ -22,6 +22,17 @@ All timing figures rest on the kit's typical-only SRAM views, derated by
      - Release run
      - Content
      - Final DEF SHA-256
+   * - 1.8.1
+     - 976781a
+     - release_12
+     - the hand-off documents (a short README and this document), the
+       derivative's placed DEF compared in CI, the curve read class;
+       both layouts of release 1.8
+     - derivative
+       ``7153a17df3249d245862650f23f30a542d054feac1a9d2019f48da32812ec2fb``;
+       block
+       ``d2ccb24ba5583ac9b3fc6decff72542883ccd849a5e3a8d2f9e4092174ab03cc``
+       (release 1.8's)
    * - 1.8
      - c9c16e4
      - release_11
@@ -80,6 +91,45 @@ The release runs of releases 1.0 to 1.3 record no checksum of the final
 DEF. They record only that it equals, byte for byte, the final DEF of the
 sign-off run named in the table. The checksum of release 1.6 is in run
 release_9 and that of release 1.4 in run release_7.
+
+Release 1.8.1
+-------------
+
+Release 1.8.1 changes no RTL, constraint, floorplan, tree, ECO or layout
+setting, and both layouts stay those of release 1.8. It changes the
+documents that go with the hand-off, the DEF checks and the path classes.
+
+- The README is the hand-off page: what the design is, one picture of the
+  block's routed layout, the specification's targets against the measured
+  figures of the block at 1.125 and 1.25 GHz and of the derivative, the
+  status, the hand-off, building and testing, and the documents. Its
+  release-by-release text moved here whole. ``make readme-kept-check``
+  finds each of the 430 figures, checksums, commits, run names and
+  literals of release 1.8's README in the README or this document, and
+  its fault run, which cuts the open items from a copy of this document,
+  fails with 16 of them missing.
+- Each layout's placed and final DEF are compared with the checksums of
+  its release (``make placed-check`` and ``final-check``, the block's
+  under their old names too). CI now compares the derivative's placed DEF
+  (``c5a6036302fee5fa52ad7a1118b7b29e96619f214f8bf85f3283d777daee8751``)
+  as it does the block's, and ``make signoff`` its final DEF. The fault
+  run moves one placed cell by one site and must see the check fail, in
+  CI on both layouts::
+
+     moved:     - _30976_ INVx1_ASAP7_75t_L + PLACED ( 5994 67230 ) FS ;
+     FAIL derivative placed check: .../build/ltm_2x1/checks/placed_fault/moved.def is not release 1.8's placed DEF
+     derivative placed check fault: the check fails on a DEF with one cell moved by one site
+
+- The curve read class of the path classes holds each capture register's
+  worst path from a curve macro's read data and nothing else, and the
+  script fails when it holds any other path or misses a capture register
+  (run record curve_read_1). Release 1.8's class reported a scan link into
+  a lockup latch on the block (+307.1 ps) and missed the curve read at 791
+  of the 816 capture registers, whose worst path starts at the bank
+  select. By the new class the block reads +524.0 ps at 889 ps (+540.1 ps
+  before) and the derivative +522.9 ps (+526.7 ps before), on the final
+  layouts with the sign-off's parasitics. ``make signoff`` runs the class
+  with its fault run on both final layouts, and CI on both placed ones.
 
 Release 1.8
 -----------
@@ -258,6 +308,9 @@ derivative: run signoff_2x1_2 and the project's own scripts on its layout):
      - once on each base
      - run eco_trial_3
      - run eco_trial_2x1: frozen 0 0 0 0, 3 nets routed again
+
+The curve read figures in this table are those of release 1.8's path
+classes. Section Release 1.8.1 gives them by the class of that release.
 
 The derivative's run records are floorplan_2x1 (trial arrangements),
 tree_2x1 (clock slew at the curve-write delay buffers), signoff_2x1 (layout
@@ -810,6 +863,13 @@ derivative, compares its netlist with the block's, and runs its floorplan
 check, the check's fault run and the early sign-off on it. Its times are
 given with each release (section Release 1.8 for the current one).
 
+From release 1.8.1 on, ``make ci`` also compares the derivative's placed
+DEF with release 1.8's, runs the placed-DEF comparison's fault run on both
+layouts, and runs the path classes with their fault run on both placed
+layouts. ``make signoff`` also compares the derivative's final DEF with
+release 1.8's and runs the path classes with their fault run on both final
+layouts on the sign-off's parasitics.
+
 Other targets:
 
 .. list-table::
@@ -898,6 +958,21 @@ Other targets:
      - the derivative's synthesized netlist against the block's, by SHA-256
    * - ``make block-placed-check``, ``block-final-check``
      - the block's placed and final DEF against release 1.7's checksums
+   * - ``make placed-check``, ``final-check``, ``placed-check-fault``
+     - the same on either layout (``LAYOUT=2x1``: against release 1.8's),
+       and the placed check on a copy with one cell moved by one site,
+       which it must fail; ``placed-check-2x1``, ``placed-check-fault-2x1``
+       run them on the derivative
+   * - ``make path-classes``, ``path-classes-fault``
+     - worst setup paths at SS in functional mode by class, with each
+       capture register's worst curve read in the curve read class
+       (``CLASS_DESIGN``, ``CLASS_SPEF``, ``CLASS_DIR``), and the same with
+       a path from a capture register put into that class, which the
+       check must fail
+   * - ``make readme-kept-check``, ``readme-kept-check-fault``
+     - every figure, checksum, run name and literal of release 1.8's README
+       found in the README or this document, and the same check on a copy
+       of this document without its open items, which must fail
    * - ``make floorplan-check-fault``, ``floorplan-check-fault-2x1``
      - the floorplan check on a copy with a curve macro turned half round,
        which it must fail
@@ -939,11 +1014,14 @@ Derivative's quarter-to-half hold buffers
 
 .. _open-2x1-placed-checksum:
 
-Derivative's placed DEF in CI
+Derivative's placed DEF in CI (closed in release 1.8.1)
    CI compares the block's placed DEF with its checksum. The derivative's
    placed DEF has no recorded checksum in CI. Its placed DEF in run
    release_11 has the SHA-256
    ``c5a6036302fee5fa52ad7a1118b7b29e96619f214f8bf85f3283d777daee8751``.
+   Release 1.8.1 records that checksum in the derivative's layout
+   configuration, and CI compares it on every landing (section Release
+   1.8.1).
 
 .. _open-2x1-ci-period:
 

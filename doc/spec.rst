@@ -640,8 +640,8 @@ The facing arrangement was chosen. Its placed clock estimate reached at most
 317.6 ps on clk_core at SS against 367.6 ps (over the 350 ps limit) for the
 staggered one, it routed with 376 against 416 mm of wire and fewer
 first-route overflows (27,343 against 30,300 tracks), and it kept M4 and M6
-at 20% use against 25%. The curve read had the same slack in both (+547.6
-and +543.8 ps at placement): the read buses run about one macro height into
+at 20% use against 25%. The curve read had about the same slack in both
+(+531.7 and +527.3 ps at placement, run curve_read_1): the read buses run about one macro height into
 the band either way, against up to 170 um along the block's row. The
 staggered arrangement's better apply figure at placement (+59.4 against
 +44.8 ps) was slack that both kept.

@@ -81,6 +81,13 @@ the block's release 1.7 placement (run hold_17, laid out at 800 ps) read at
      - +204.4
      - +194.6
 
+The curve read row is that of the path classes of release 1.8, which read
+each end's worst path only. By the class of release 1.8.1 (each capture
+register's worst path from a curve macro's read data), the same placed
+databases read +531.7 ps (a), +527.3 ps (b) and +514.1 ps (the block at
+889 ps), so the two arrangements still differ by 4.4 ps (run record
+curve_read_1).
+
 No class misses in either. The block's apply figure is higher because its
 placement was repaired at 800 ps.
 

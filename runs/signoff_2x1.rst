@@ -99,6 +99,13 @@ its capture register (816 bits).
      - +165.7
      - +192.0
 
+These figures are those of the path classes of release 1.8, which read only
+each end's worst path and took into the curve read class every path that
+starts at a read-data register. From release 1.8.1 the class holds each
+capture register's worst path from a curve macro's read data, and on the
+same final layouts it reads +522.9 ps for the derivative and +524.0 ps for
+the block at 889 ps (run record curve_read_1).
+
 Clock table (SS, func, ps)
 --------------------------
 
