@@ -26,6 +26,15 @@ input, and the bit-plane formatter abuts the south edge and takes the pixel
 output. The register interface and the light-source outputs leave on the west
 edge and the test ports on the east edge, as on the block.
 
+.. image:: layout_routed.png
+   :width: 640
+   :alt: routed layout of the 2:1 derivative, curve macros in two groups at the east end
+
+The routed layout of run signoff_2x1_2 (``make LAYOUT=2x1 picture-routed``)
+shows the eight curve macros in two groups facing a middle band at the east
+end and the statistics macros at the north-west. ``layout_placed.png``
+beside these notes shows the placed layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 26 36 26
