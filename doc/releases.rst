@@ -131,6 +131,25 @@ documents that go with the hand-off, the DEF checks and the path classes.
   layouts with the sign-off's parasitics. ``make signoff`` runs the class
   with its fault run on both final layouts, and CI on both placed ones.
 
+Release run
+~~~~~~~~~~~
+
+Release 1.8.1 is commit 976781a (run release_12). On a clean clone of it,
+the build gave both layouts' placed and final DEFs of release 1.8, and
+``make signoff`` gave ``SIGNOFF PASS ltm_1250: 30 passed``, ``SIGNOFF PASS
+ltm: 30 passed`` and ``SIGNOFF PASS ltm_2x1: 30 passed``, with both
+final-DEF comparisons, the path classes with their fault runs and every
+other own script passing on both layouts, in 100.2 minutes. On the same
+build, ``--release`` passed for ``signoff/ltm_2x1.toml`` (36.1 minutes, 6
+threads), ``signoff/ltm_1250.toml`` (32.3 minutes) and ``signoff/ltm.toml``
+(31.2 minutes). The test command passed on a clean clone of the release
+commit in 1,005 seconds, with the placed-DEF fault runs of both layouts
+failing as they must. It had failed on commit deaff71, where the path
+classes' fault run stopped on a path that ends at a port (run record
+curve_read_1). Later commits change documents and run records, and add the README's
+kept check (``make readme-kept-check``), which neither CI nor ``make
+signoff`` runs.
+
 Release 1.8
 -----------
 
@@ -821,6 +840,8 @@ locked set is its own commit's files. A sign-off of an earlier release's
 checkout is judged against that commit's testbench, cases and limits (for
 release 1.5, its testbench, cases and limits with the ``rtl/`` of release
 1.4), not against a later lock. Releases 1.6 and 1.7 share one locked set.
+Release 1.8.1 keeps release 1.8's: copying the lock changed no file, and
+``signoff lock`` gave LOCK PASS on the release commit (run release_12).
 
 To build an earlier release, check out its commit from the release table
 and run ``make signoff`` with that commit's locked set in place.

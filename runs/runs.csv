@@ -74,3 +74,5 @@ block_18d,2026-12-27,24cea0d,block rebuilt after the curve-write settings,,,,,,,
 signoff_2x1_2,2026-12-27,1053257 (rebuilt equal at ba407c9),derivative layout of release 1.8; sign-off with --record at 889 ps,63.8,0.0,3.2,0,0,5609.0,ltm_2x1 SIGNOFF PASS 29 (47.686 mW); 148 hold buffers; clk_quarter skew 76.9 ps; no trunk end over 70 ps; ECO within -0.22 to +0.91 ps of sign-off; own scripts clean
 eco_trial_2x1,2026-12-27,06dbaa0 + trial configuration,metal-only trial on the derivative's layout,63.8,0.0,3.2,,0,,15 checks passed (partial run); frozen 0 0 0 0 and 3 nets routed again; no clock net
 release_11,2026-12-27,c9c16e4,make signoff and the three configurations with --release from a clean checkout,63.8,0.0,3.2,0,0,,make signoff 107.8 min exit 0: ltm_1250 SIGNOFF PASS 30 and ltm SIGNOFF PASS 30 on release 1.7's DEF; ltm_2x1 SIGNOFF PASS 30 (DEF 7153a17d); --release PASS for all three; own scripts clean on both layouts
+curve_read_1,2026-12-27,b1867d6 and 976781a on the layouts of run release_11,path classes: the curve read class defined by its ends,,,,,,,curve read class 816 paths: block +524.0 (889 ps) and +435.0 (800 ps); derivative +522.9; release 1.8's class gave +307.1 on the block (a lockup-latch link); fault runs fail; CI failed on deaff71 at a port end (fixed in 976781a)
+release_12,2026-12-27,976781a,make signoff and the three configurations with --release from a clean checkout,63.8,0.0,3.2,0,0,,make signoff 100.2 min exit 0: both final DEFs release 1.8's; ltm_1250 and ltm SIGNOFF PASS 30; ltm_2x1 SIGNOFF PASS 30; --release PASS for all three; curve read +524.0 / +522.9 ps; test command 1005 s with both placed-DEF fault runs failing as they must
