@@ -119,3 +119,6 @@ The test command had failed on commit deaff71, in the block's path-class
 fault run (run record curve_read_1), and commit 976781a fixed it before
 this run started. A first start of this run on commit deaff71 was stopped
 at that failure and its build discarded.
+
+After the release records, the test command passed on a clean clone of
+commit e39c7e7 (README and releases document in place) in 792 seconds.
