@@ -43,6 +43,12 @@ module ltm #(
   output wire [15:0] scan_out
 );
 
+  // zone counters hold the largest legal zone, (4095 / ZONE_COLS) x 255
+  // pixels of m = 4095
+  localparam integer ZONE_PIXELS_MAX = (4095 / ZONE_COLS) * 255;
+  localparam integer SUM_BITS = $clog2(ZONE_PIXELS_MAX * 4095 + 1);
+  localparam integer BRIGHT_BITS = $clog2(ZONE_PIXELS_MAX + 1);
+
   // clocks and resets
   wire        clk_core_root;
   wire        clk_half;
@@ -143,7 +149,7 @@ module ltm #(
   wire        zone_rd_t;
   wire [3:0]  zone_rd_row;
   wire [4:0]  zone_rd_col;
-  wire [53:0] zone_rd_data;
+  wire [SUM_BITS+BRIGHT_BITS+11:0] zone_rd_data;
   wire        solve_done_t;
   wire        curves_new_t;
   wire [13:0] st_gain;
@@ -357,7 +363,9 @@ module ltm #(
   );
 
   ltm_zone_stats #(
-    .ZONE_COLS (ZONE_COLS)
+    .ZONE_COLS   (ZONE_COLS),
+    .SUM_BITS    (SUM_BITS),
+    .BRIGHT_BITS (BRIGHT_BITS)
   ) u_zone (
     .clk            (clk_half),
     .rst            (rst_half),
@@ -382,7 +390,9 @@ module ltm #(
   );
 
   ltm_solver #(
-    .ZONE_COLS (ZONE_COLS)
+    .ZONE_COLS   (ZONE_COLS),
+    .SUM_BITS    (SUM_BITS),
+    .BRIGHT_BITS (BRIGHT_BITS)
   ) u_solver (
     .clk               (clk_quarter),
     .rst               (rst_quarter),

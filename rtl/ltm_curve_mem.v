@@ -52,9 +52,11 @@ module ltm_curve_mem (
         write_data <= cw_data;
     end
 
+    // a pending write goes in any cycle in which its macro is not read
     reg  cw_seen;
     reg  write_waited;
-    wire write_go = cw_busy & ~rd_valid;
+    wire write_met;
+    wire write_go = cw_busy & ~write_met;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -69,8 +71,8 @@ module ltm_curve_mem (
             end else if (write_go) begin
                 cw_busy <= 1'b0;
             end
-            write_waited <= cw_busy & rd_valid;
-            ev_late      <= cw_busy & rd_valid & ~write_waited;
+            write_waited <= write_met;
+            ev_late      <= write_met & ~write_waited;
         end
     end
 
@@ -125,20 +127,25 @@ module ltm_curve_mem (
     wire [7:0]  macro_we;
     wire [47:0] macro_addr;
     wire [1631:0] macro_rdata;
+    wire [7:0]  macro_read;
+    wire [7:0]  macro_write;
 
     genvar b;
     genvar m;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
             for (m = 0; m < 2; m = m + 1) begin : g_macro
-                wire write_here = cw_busy && write_bank == b && write_addr[6] == m;
+                assign macro_read[2 * b + m]  = bank_read[b] & (read_addr[7 * b + 6] == m);
+                assign macro_write[2 * b + m] = cw_busy & (write_bank == b) & (write_addr[6] == m);
 
-                assign macro_ce[2 * b + m]   = rd_valid ? bank_read[b] & (read_addr[7 * b + 6] == m) : write_here;
-                assign macro_we[2 * b + m]   = ~rd_valid & write_here;
-                assign macro_addr[12 * b + 6 * m +: 6] = rd_valid ? read_addr[7 * b +: 6] : write_addr[5:0];
+                assign macro_ce[2 * b + m]   = macro_read[2 * b + m] | macro_write[2 * b + m];
+                assign macro_we[2 * b + m]   = ~macro_read[2 * b + m] & macro_write[2 * b + m];
+                assign macro_addr[12 * b + 6 * m +: 6] = macro_read[2 * b + m] ? read_addr[7 * b +: 6] : write_addr[5:0];
             end
         end
     endgenerate
+
+    assign write_met = |(macro_read & macro_write);
 
     ltm_mem_curve u_bank0_0 (
         .clk     (clk),

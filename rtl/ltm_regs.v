@@ -113,10 +113,12 @@ module ltm_regs #(
   wire                cfg_req_sync;
   reg                 cfg_ack;
   wire                cfg_capture;
+  reg                 cfg_take;
   wire                cfg_clk;
   reg                 status_req;
   wire                status_ack_sync;
   wire                snap_load;
+  reg                 snap_take;
   wire                snap_clk;
   reg                 pend_skip;
   reg                 pend_late;
@@ -331,16 +333,23 @@ module ltm_regs #(
       cfg_ack <= ~cfg_ack;
   end
 
+  // gate enables are registers, one edge after the decision, because
+  // core_hold asserts asynchronously with either reset
+  always @(posedge clk_core) begin
+    cfg_take <= cfg_capture;
+    snap_take <= snap_load;
+  end
+
   always @(posedge clk_core) begin
     if (rst_core)
       cfg_ready <= 1'b0;
-    else if (cfg_capture)
+    else if (cfg_take)
       cfg_ready <= 1'b1;
   end
 
   ltm_icg u_gate_cfg (
     .clk     (clk_core),
-    .en      (cfg_capture),
+    .en      (cfg_take),
     .scan_en (scan_en),
     .gclk    (cfg_clk)
   );
@@ -353,7 +362,7 @@ module ltm_regs #(
 
   // status transfer, core side
   // quarter-domain values are taken only where core_phase goes from 0 to 1
-  assign snap_load = (status_ack_sync == status_req) & (core_phase == 2'd0) & ~core_hold;
+  assign snap_load = (status_ack_sync == status_req) & (core_phase == 2'd3) & ~core_hold;
 
   ltm_sync2 u_sync_status_ack (
     .clk (clk_core),
@@ -369,17 +378,17 @@ module ltm_regs #(
       pend_late <= 1'b0;
       pend_broken <= 1'b0;
     end else begin
-      if (snap_load)
+      if (snap_take)
         status_req <= ~status_req;
-      pend_skip <= ~snap_load & (pend_skip | ev_skip);
-      pend_late <= ~snap_load & (pend_late | ev_late);
-      pend_broken <= ~snap_load & (pend_broken | ev_broken);
+      pend_skip <= ~snap_take & (pend_skip | ev_skip);
+      pend_late <= ~snap_take & (pend_late | ev_late);
+      pend_broken <= ~snap_take & (pend_broken | ev_broken);
     end
   end
 
   ltm_icg u_gate_snap (
     .clk     (clk_core),
-    .en      (snap_load),
+    .en      (snap_take),
     .scan_en (scan_en),
     .gclk    (snap_clk)
   );

@@ -1,5 +1,7 @@
 module ltm_solver #(
-    parameter ZONE_COLS = 32
+    parameter ZONE_COLS = 32,
+    parameter SUM_BITS = 27,
+    parameter BRIGHT_BITS = 15
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -15,7 +17,7 @@ module ltm_solver #(
     output reg          zone_rd_t,
     output reg  [3:0]   zone_rd_row,
     output reg  [4:0]   zone_rd_col,
-    input  wire [53:0]  zone_rd_data,
+    input  wire [SUM_BITS+BRIGHT_BITS+11:0] zone_rd_data,
 
     input  wire         fe_ok,
     input  wire [11:0]  fe_peak_r,
@@ -114,7 +116,7 @@ module ltm_solver #(
     reg         cw_busy_q;
     reg [63:0]  hist_even_q;
     reg [63:0]  hist_odd_q;
-    reg [53:0]  zone_q;
+    reg [SUM_BITS+BRIGHT_BITS+11:0] zone_q;
     reg         fe_ok_q;
     reg [11:0]  fe_peak_r_q;
     reg [11:0]  fe_peak_g_q;
@@ -193,15 +195,15 @@ module ltm_solver #(
     reg         zone_s2_valid;
     reg         zone_s3_valid;
 
-    reg [26:0]  avg_part_lo;
-    reg [36:0]  avg_part_hi;
-    reg [14:0]  dim_s1;
+    reg [SUM_BITS-1:0]    avg_part_lo;
+    reg [SUM_BITS+9:0]    avg_part_hi;
+    reg [BRIGHT_BITS-1:0] dim_s1;
     reg [11:0]  peak_limit_s1;
     reg [11:0]  avg;
-    reg [14:0]  dim_s2;
+    reg [BRIGHT_BITS-1:0] dim_s2;
     reg [11:0]  peak_limit_s2;
     reg [11:0]  lift;
-    reg [14:0]  dim_s3;
+    reg [BRIGHT_BITS-1:0] dim_s3;
     reg [11:0]  peak_limit_s3;
 
     reg [11:0]  gain_fifo [0:FIFO_DEPTH-1];
@@ -253,23 +255,24 @@ module ltm_solver #(
     // zone pipeline
     wire        zone_issue = (state == S_ZONES) && !zone_issue_done && (zone_outstanding != FIFO_DEPTH);
 
-    wire [26:0] zone_sum = zone_q[26:0];
-    wire [11:0] zone_peak = zone_q[38:27];
-    wire [14:0] zone_bright = zone_q[53:39];
+    wire [SUM_BITS-1:0]    zone_sum = zone_q[SUM_BITS-1:0];
+    wire [11:0]            zone_peak = zone_q[SUM_BITS+11:SUM_BITS];
+    wire [BRIGHT_BITS-1:0] zone_bright = zone_q[SUM_BITS+BRIGHT_BITS+11:SUM_BITS+12];
     wire [4:0]  peak_index = {1'b0, zone_peak[11:8]} + {4'd0, zone_peak[7:0] != 8'd0};
 
     // the product is split at bit 10 of avg_recip, and the low part loses
     // its low 10 bits early because nothing is added to them
-    wire [36:0] avg_product_lo = zone_sum * act_avg_recip_q[9:0];
-    wire [36:0] avg_scaled = avg_part_hi + {10'd0, avg_part_lo};
+    wire [SUM_BITS+9:0] avg_product_lo = zone_sum * act_avg_recip_q[9:0];
+    wire [SUM_BITS+9:0] avg_scaled = avg_part_hi + {10'd0, avg_part_lo};
 
-    wire [22:0] dim_product = zone_bright * act_bright_weight_q;
+    wire [BRIGHT_BITS+7:0] dim_product = zone_bright * act_bright_weight_q;
 
     wire [11:0] dark_diff = act_dark_level_q - avg;
     wire [19:0] lift_product = dark_diff * act_lift_gain_q;
 
-    wire signed [16:0] gain_sum = $signed({5'd0, gain[13:2]}) + $signed({5'd0, lift}) - $signed({2'd0, dim_s3});
-    wire [11:0] gain_clamped = gain_sum[16] ? 12'd0 : (gain_sum[15:12] != 4'd0) ? 12'd4095 : gain_sum[11:0];
+    wire signed [BRIGHT_BITS+1:0] gain_sum = $signed({{(BRIGHT_BITS - 10){1'b0}}, gain[13:2]}) + $signed({{(BRIGHT_BITS - 10){1'b0}}, lift})
+                                           - $signed({2'd0, dim_s3});
+    wire [11:0] gain_clamped = gain_sum[BRIGHT_BITS+1] ? 12'd0 : (gain_sum[BRIGHT_BITS:12] != 0) ? 12'd4095 : gain_sum[11:0];
     wire [11:0] zone_gain = (gain_clamped > peak_limit_s3) ? peak_limit_s3 : gain_clamped;
 
     // curve writes, one every other edge at most, because the busy flag
@@ -488,12 +491,12 @@ module ltm_solver #(
 
     // zone arithmetic
     always @(posedge clk) begin
-        avg_part_lo <= avg_product_lo[36:10];
+        avg_part_lo <= avg_product_lo[SUM_BITS+9:10];
         avg_part_hi <= zone_sum * act_avg_recip_q[19:10];
-        dim_s1 <= dim_product[22:8];
+        dim_s1 <= dim_product[BRIGHT_BITS+7:8];
         peak_limit_s1 <= knot_limit(peak_index);
 
-        if (avg_scaled[36:26] != 11'd0)
+        if (avg_scaled[SUM_BITS+9:26] != 0)
             avg <= 12'd4095;
         else
             avg <= avg_scaled[25:14];

@@ -1,5 +1,7 @@
 module ltm_zone_stats #(
-    parameter ZONE_COLS = 32
+    parameter ZONE_COLS = 32,
+    parameter SUM_BITS = 27,
+    parameter BRIGHT_BITS = 15
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -24,9 +26,10 @@ module ltm_zone_stats #(
     input  wire        zone_rd_t,
     input  wire [3:0]  zone_rd_row,
     input  wire [4:0]  zone_rd_col,
-    output reg  [53:0] zone_rd_data
+    output reg  [SUM_BITS+BRIGHT_BITS+11:0] zone_rd_data
 );
 
+    localparam integer WORD_BITS = SUM_BITS + 12 + BRIGHT_BITS;
     localparam integer LAST_STEP = (ZONE_COLS + 1) / 2 - 1;
 
     integer i;
@@ -147,17 +150,17 @@ module ltm_zone_stats #(
     // zone sets
     // a stale set reads as zero, so a bank is cleared without loading its
     // registers
-    reg  [26:0] head_sum;
-    reg  [11:0] head_peak;
-    reg  [14:0] head_bright;
+    reg  [SUM_BITS-1:0]    head_sum;
+    reg  [11:0]            head_peak;
+    reg  [BRIGHT_BITS-1:0] head_bright;
 
-    wire [26:0] write_sum    = head_sum + {15'd0, old_max_b};
-    wire [11:0] write_peak   = head_peak > old_max_b ? head_peak : old_max_b;
-    wire [14:0] write_bright = head_bright + {14'd0, old_bright_b};
-    wire [53:0] write_word   = {write_bright, write_peak, write_sum};
+    wire [SUM_BITS-1:0]    write_sum    = head_sum + {{(SUM_BITS - 12){1'b0}}, old_max_b};
+    wire [11:0]            write_peak   = head_peak > old_max_b ? head_peak : old_max_b;
+    wire [BRIGHT_BITS-1:0] write_bright = head_bright + {{(BRIGHT_BITS - 1){1'b0}}, old_bright_b};
+    wire [WORD_BITS-1:0]   write_word   = {write_bright, write_peak, write_sum};
 
-    wire [54*ZONE_COLS-1:0] sets0;
-    wire [54*ZONE_COLS-1:0] sets1;
+    wire [WORD_BITS*ZONE_COLS-1:0] sets0;
+    wire [WORD_BITS*ZONE_COLS-1:0] sets1;
 
     reg                     store_busy;
     reg                     store_bank;
@@ -173,8 +176,8 @@ module ltm_zone_stats #(
             wire       stored = store_busy & store_select[c / 2];
             wire       clk0;
             wire       clk1;
-            reg [53:0] set0;
-            reg [53:0] set1;
+            reg [WORD_BITS-1:0] set0;
+            reg [WORD_BITS-1:0] set1;
             reg        stale0;
             reg        stale1;
 
@@ -216,8 +219,8 @@ module ltm_zone_stats #(
                 end
             end
 
-            assign sets0[54*c +: 54] = stale0 ? 54'd0 : set0;
-            assign sets1[54*c +: 54] = stale1 ? 54'd0 : set1;
+            assign sets0[WORD_BITS*c +: WORD_BITS] = stale0 ? {WORD_BITS{1'b0}} : set0;
+            assign sets1[WORD_BITS*c +: WORD_BITS] = stale1 ? {WORD_BITS{1'b0}} : set1;
         end
     endgenerate
 
@@ -227,46 +230,46 @@ module ltm_zone_stats #(
     // active one, so the two never meet on one bank in a complete frame.
     wire store0 = store_busy & ~store_bank;
     wire store1 = store_busy & store_bank;
-    reg  [53:0] bank0_even;
-    reg  [53:0] bank0_odd;
-    reg  [53:0] bank1_even;
-    reg  [53:0] bank1_odd;
+    reg  [WORD_BITS-1:0] bank0_even;
+    reg  [WORD_BITS-1:0] bank0_odd;
+    reg  [WORD_BITS-1:0] bank1_even;
+    reg  [WORD_BITS-1:0] bank1_odd;
 
     always @(*) begin
-        bank0_even = 54'd0;
-        bank0_odd  = 54'd0;
-        bank1_even = 54'd0;
-        bank1_odd  = 54'd0;
+        bank0_even = {WORD_BITS{1'b0}};
+        bank0_odd  = {WORD_BITS{1'b0}};
+        bank1_even = {WORD_BITS{1'b0}};
+        bank1_odd  = {WORD_BITS{1'b0}};
         for (i = 0; i < ZONE_COLS; i = i + 1) begin
             if (store0 ? store_select[i / 2] : load_select_b[i]) begin
                 if (i % 2 == 0)
-                    bank0_even = bank0_even | sets0[54*i +: 54];
+                    bank0_even = bank0_even | sets0[WORD_BITS*i +: WORD_BITS];
                 else
-                    bank0_odd = bank0_odd | sets0[54*i +: 54];
+                    bank0_odd = bank0_odd | sets0[WORD_BITS*i +: WORD_BITS];
             end
             if (store1 ? store_select[i / 2] : load_select_b[i]) begin
                 if (i % 2 == 0)
-                    bank1_even = bank1_even | sets1[54*i +: 54];
+                    bank1_even = bank1_even | sets1[WORD_BITS*i +: WORD_BITS];
                 else
-                    bank1_odd = bank1_odd | sets1[54*i +: 54];
+                    bank1_odd = bank1_odd | sets1[WORD_BITS*i +: WORD_BITS];
             end
         end
     end
 
     // head load
-    wire [53:0] load_even = load_bank_b ? bank1_even : bank0_even;
-    wire [53:0] load_odd  = load_bank_b ? bank1_odd : bank0_odd;
-    wire [53:0] load_word = load_parity_b ? load_odd : load_even;
+    wire [WORD_BITS-1:0]   load_even = load_bank_b ? bank1_even : bank0_even;
+    wire [WORD_BITS-1:0]   load_odd  = load_bank_b ? bank1_odd : bank0_odd;
+    wire [WORD_BITS-1:0]   load_word = load_parity_b ? load_odd : load_even;
 
-    wire [53:0] base_word   = load_b ? (frame_start_b ? 54'd0 : load_word) : {head_bright, head_peak, head_sum};
-    wire [26:0] base_sum    = base_word[26:0];
-    wire [11:0] base_peak   = base_word[38:27];
-    wire [14:0] base_bright = base_word[53:39];
+    wire [WORD_BITS-1:0]   base_word   = load_b ? (frame_start_b ? {WORD_BITS{1'b0}} : load_word) : {head_bright, head_peak, head_sum};
+    wire [SUM_BITS-1:0]    base_sum    = base_word[SUM_BITS-1:0];
+    wire [11:0]            base_peak   = base_word[SUM_BITS+11:SUM_BITS];
+    wire [BRIGHT_BITS-1:0] base_bright = base_word[WORD_BITS-1:SUM_BITS+12];
 
     always @(posedge clk) begin
-        head_sum    <= base_sum + {14'd0, new_sum_b};
+        head_sum    <= base_sum + {{(SUM_BITS - 13){1'b0}}, new_sum_b};
         head_peak   <= base_peak > new_peak_b ? base_peak : new_peak_b;
-        head_bright <= base_bright + {13'd0, new_bright_b};
+        head_bright <= base_bright + {{(BRIGHT_BITS - 2){1'b0}}, new_bright_b};
     end
 
     // row store
@@ -304,8 +307,8 @@ module ltm_zone_stats #(
         end
     end
 
-    wire [53:0] store_even = store_bank ? bank1_even : bank0_even;
-    wire [53:0] store_odd  = store_bank ? bank1_odd : bank0_odd;
+    wire [WORD_BITS-1:0] store_even = store_bank ? bank1_even : bank0_even;
+    wire [WORD_BITS-1:0] store_odd  = store_bank ? bank1_odd : bank0_odd;
 
     // solver reads
     reg       zone_toggle;
@@ -364,7 +367,7 @@ module ltm_zone_stats #(
         .ce    (store_busy | (zone_request & ~zone_odd)),
         .we    (store_busy),
         .addr  (grid_addr),
-        .wdata ({10'd0, store_even}),
+        .wdata ({{(64 - WORD_BITS){1'b0}}, store_even}),
         .rdata (even_rdata)
     );
 
@@ -375,7 +378,7 @@ module ltm_zone_stats #(
         .ce    (odd_store | (zone_request & zone_odd)),
         .we    (store_busy),
         .addr  (grid_addr),
-        .wdata ({10'd0, store_odd}),
+        .wdata ({{(64 - WORD_BITS){1'b0}}, store_odd}),
         .rdata (odd_rdata)
     );
 
@@ -390,6 +393,6 @@ module ltm_zone_stats #(
     );
 
     always @(posedge read_clk)
-        zone_rd_data <= zone_odd ? odd_rdata[53:0] : even_rdata[53:0];
+        zone_rd_data <= zone_odd ? odd_rdata[WORD_BITS-1:0] : even_rdata[WORD_BITS-1:0];
 
 endmodule
