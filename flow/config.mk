@@ -43,8 +43,10 @@ export IO_CONSTRAINTS ?= $(LTM_FLOW)/pins.tcl
 export PIN_SPANS ?= pix_in_*:top:0.3:0.7 clk_core:top:0.3:0.7 rst_n:top:0.3:0.7 pix_out_*:bottom:0.3:0.7 \
 	apb_*:left:0:1 pclk:left:0:1 presetn:left:0:1 ls_*:left:0:1 scan_*:right:0:1
 # divider counter, reset sequencer and reset synchronizers stay off the chains,
-# and so do the spare flops, whose clocks are tied
-export UNSCANNED_REGISTERS = u_clk_rst/core_phase* u_clk_rst/quarter_seen* u_clk_rst/domain_reset* u_clk_rst/u_sync_* spare_*_dff*
+# and so do the spare flops, whose clocks are tied. The ls_clk register stays
+# off too: it is held at 0 through shift and capture, so the block leaves
+# shift with ls_clk low until the quarter domain leaves reset.
+export UNSCANNED_REGISTERS = u_clk_rst/core_phase* u_clk_rst/quarter_seen* u_clk_rst/domain_reset* u_clk_rst/ls_clk_q* u_clk_rst/u_sync_* spare_*_dff*
 
 # macros
 export MACRO_PLACEMENT_TCL = $(LTM_FLOW)/macros.tcl

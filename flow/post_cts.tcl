@@ -96,7 +96,7 @@ foreach name {u_clk_rst/u_gate_half/u_cell u_clk_rst/u_gate_quarter/u_cell} {
 # (run hold_3). These cells, the register and both synchronizer stages
 # move to the ls_clk pin once the tree stands, so that the tree itself is
 # built as before; the registers then take the clock one level above the
-# nearest clk_core leaf, the ls_clk register is made the strongest scan flop,
+# nearest clk_core leaf, the ls_clk register is made the strongest flop,
 # and the gate's reset input comes straight from the synchronizer, with a
 # buffer beside it for the synchronizer's other loads.
 proc is_ls_register {inst} {
@@ -180,7 +180,7 @@ foreach inst [concat $ls_cells $synchronizer] {
     move_to $inst [expr {$ls_x + $offset * 2 * $dbu}] $ls_y
     incr offset
     set master [[$inst getMaster] getName]
-    if {[regsub {^SDFHx1_} $master {SDFHx4_} stronger] || [regsub {^INVx[1-3]_} $master {INVx4_} stronger] || [regsub {^BUFx[1-5]f?_} $master {BUFx6f_} stronger]
+    if {[regsub {^DFFHQNx[12]_} $master {DFFHQNx3_} stronger] || [regsub {^INVx[1-3]_} $master {INVx4_} stronger] || [regsub {^BUFx[1-5]f?_} $master {BUFx6f_} stronger]
             || [regsub {^(AND[2-4])x[12]_} $master {\1x4_} stronger]} {
         $inst swapMaster [[ord::get_db] findMaster $stronger]
         set master $stronger
