@@ -6,7 +6,7 @@ depth 4
 smtbmc yices
 
 [script]
-read_slang ltm_icg.v kit_cells.v ltm_mem_curve_kept.v ltm_curve_mem.v ltm_curve_mem_always_read.v curve_kept_top.v --top curve_kept_top
+read_slang ltm_icg.v kit_cells.v ltm_mem_curve_kept.v ltm_curve_mem.v curve_kept_top.v --top curve_kept_top
 prep -flatten -top curve_kept_top
 # clock gate cells become flip-flop enables
 formalff -declockgate
@@ -17,5 +17,4 @@ ltm_icg.v
 kit_cells.v
 ltm_mem_curve_kept.v
 ltm_curve_mem.v
-ltm_curve_mem_always_read.v
 curve_kept_top.v

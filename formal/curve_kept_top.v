@@ -31,11 +31,10 @@ module curve_kept_top (
         assume (!scan_en);
     end
 
-    // copy 0 is the design, copy 1 reads on every rd_valid
-    wire [203:0] rd_data [0:1][0:3];
-    wire [1:0]   cw_busy;
-    wire [1:0]   curves_valid;
-    wire [1:0]   ev_late;
+    wire [203:0] rd_data [0:3];
+    wire         cw_busy;
+    wire         curves_valid;
+    wire         ev_late;
 
     ltm_curve_mem u_curve (
         .clk          (clk),
@@ -47,186 +46,97 @@ module curve_kept_top (
         .rd_addr1     (rd_addr1),
         .rd_addr2     (rd_addr2),
         .rd_addr3     (rd_addr3),
-        .rd_data0     (rd_data[0][0]),
-        .rd_data1     (rd_data[0][1]),
-        .rd_data2     (rd_data[0][2]),
-        .rd_data3     (rd_data[0][3]),
+        .rd_data0     (rd_data[0]),
+        .rd_data1     (rd_data[1]),
+        .rd_data2     (rd_data[2]),
+        .rd_data3     (rd_data[3]),
         .cw_t         (cw_t),
         .cw_bank      (cw_bank),
         .cw_addr      (cw_addr),
         .cw_data      (cw_data),
-        .cw_busy      (cw_busy[0]),
+        .cw_busy      (cw_busy),
         .curves_new_t (curves_new_t),
-        .curves_valid (curves_valid[0]),
-        .ev_late      (ev_late[0])
+        .curves_valid (curves_valid),
+        .ev_late      (ev_late)
     );
 
-    ltm_curve_mem_always_read u_always_read (
-        .clk          (clk),
-        .rst          (rst),
-        .scan_en      (scan_en),
-        .core_phase   (core_phase),
-        .rd_valid     (rd_valid),
-        .rd_addr0     (rd_addr0),
-        .rd_addr1     (rd_addr1),
-        .rd_addr2     (rd_addr2),
-        .rd_addr3     (rd_addr3),
-        .rd_data0     (rd_data[1][0]),
-        .rd_data1     (rd_data[1][1]),
-        .rd_data2     (rd_data[1][2]),
-        .rd_data3     (rd_data[1][3]),
-        .cw_t         (cw_t),
-        .cw_bank      (cw_bank),
-        .cw_addr      (cw_addr),
-        .cw_data      (cw_data),
-        .cw_busy      (cw_busy[1]),
-        .curves_new_t (curves_new_t),
-        .curves_valid (curves_valid[1]),
-        .ev_late      (ev_late[1])
-    );
+    // internal state
+    wire [3:0]  kept_valid = u_curve.kept_valid;
+    wire [27:0] kept_addr  = u_curve.kept_addr;
+    wire [3:0]  read_done  = u_curve.read_done;
+    wire [3:0]  read_macro = u_curve.read_macro;
+    wire [7:0]  macro_read = u_curve.macro_read;
+    wire [7:0]  macro_we   = u_curve.macro_we;
+    wire [27:0] read_addr  = {rd_addr3, rd_addr2, rd_addr1, rd_addr0};
+    wire [64 * DATA_BITS - 1:0] words   [0:7];
+    wire [DATA_BITS - 1:0]      rd_word [0:7];
 
-    // internal state of both copies
-    wire [3:0]  kept_valid [0:1];
-    wire [27:0] kept_addr  [0:1];
-    wire [3:0]  read_done  [0:1];
-    wire [3:0]  read_macro [0:1];
-    wire [64 * DATA_BITS - 1:0] words   [0:1][0:7];
-    wire [DATA_BITS - 1:0]      rd_word [0:1][0:7];
+    assign words[0] = u_curve.u_bank0_0.words;
+    assign words[1] = u_curve.u_bank0_1.words;
+    assign words[2] = u_curve.u_bank1_0.words;
+    assign words[3] = u_curve.u_bank1_1.words;
+    assign words[4] = u_curve.u_bank2_0.words;
+    assign words[5] = u_curve.u_bank2_1.words;
+    assign words[6] = u_curve.u_bank3_0.words;
+    assign words[7] = u_curve.u_bank3_1.words;
 
-    assign kept_valid[0] = u_curve.kept_valid;
-    assign kept_addr[0]  = u_curve.kept_addr;
-    assign read_done[0]  = u_curve.read_done;
-    assign read_macro[0] = u_curve.read_macro;
-    assign kept_valid[1] = u_always_read.kept_valid;
-    assign kept_addr[1]  = u_always_read.kept_addr;
-    assign read_done[1]  = u_always_read.read_done;
-    assign read_macro[1] = u_always_read.read_macro;
+    assign rd_word[0] = u_curve.u_bank0_0.rd_word;
+    assign rd_word[1] = u_curve.u_bank0_1.rd_word;
+    assign rd_word[2] = u_curve.u_bank1_0.rd_word;
+    assign rd_word[3] = u_curve.u_bank1_1.rd_word;
+    assign rd_word[4] = u_curve.u_bank2_0.rd_word;
+    assign rd_word[5] = u_curve.u_bank2_1.rd_word;
+    assign rd_word[6] = u_curve.u_bank3_0.rd_word;
+    assign rd_word[7] = u_curve.u_bank3_1.rd_word;
 
-    assign words[0][0] = u_curve.u_bank0_0.words;
-    assign words[0][1] = u_curve.u_bank0_1.words;
-    assign words[0][2] = u_curve.u_bank1_0.words;
-    assign words[0][3] = u_curve.u_bank1_1.words;
-    assign words[0][4] = u_curve.u_bank2_0.words;
-    assign words[0][5] = u_curve.u_bank2_1.words;
-    assign words[0][6] = u_curve.u_bank3_0.words;
-    assign words[0][7] = u_curve.u_bank3_1.words;
-    assign words[1][0] = u_always_read.u_bank0_0.words;
-    assign words[1][1] = u_always_read.u_bank0_1.words;
-    assign words[1][2] = u_always_read.u_bank1_0.words;
-    assign words[1][3] = u_always_read.u_bank1_1.words;
-    assign words[1][4] = u_always_read.u_bank2_0.words;
-    assign words[1][5] = u_always_read.u_bank2_1.words;
-    assign words[1][6] = u_always_read.u_bank3_0.words;
-    assign words[1][7] = u_always_read.u_bank3_1.words;
+    // a macro is never read and written at one edge, and a write that is
+    // taken goes to its own macro at its address
+    wire [2:0] write_macro = {u_curve.write_bank, u_curve.write_addr[6]};
+    wire [5:0] write_place = u_curve.macro_addr[6 * write_macro +: 6];
 
-    assign rd_word[0][0] = u_curve.u_bank0_0.rd_word;
-    assign rd_word[0][1] = u_curve.u_bank0_1.rd_word;
-    assign rd_word[0][2] = u_curve.u_bank1_0.rd_word;
-    assign rd_word[0][3] = u_curve.u_bank1_1.rd_word;
-    assign rd_word[0][4] = u_curve.u_bank2_0.rd_word;
-    assign rd_word[0][5] = u_curve.u_bank2_1.rd_word;
-    assign rd_word[0][6] = u_curve.u_bank3_0.rd_word;
-    assign rd_word[0][7] = u_curve.u_bank3_1.rd_word;
-    assign rd_word[1][0] = u_always_read.u_bank0_0.rd_word;
-    assign rd_word[1][1] = u_always_read.u_bank0_1.rd_word;
-    assign rd_word[1][2] = u_always_read.u_bank1_0.rd_word;
-    assign rd_word[1][3] = u_always_read.u_bank1_1.rd_word;
-    assign rd_word[1][4] = u_always_read.u_bank2_0.rd_word;
-    assign rd_word[1][5] = u_always_read.u_bank2_1.rd_word;
-    assign rd_word[1][6] = u_always_read.u_bank3_0.rd_word;
-    assign rd_word[1][7] = u_always_read.u_bank3_1.rd_word;
-
-    // same power-up state in both copies
-    integer macro;
-
-    always @(*) begin
-        if (!started) begin
-            assume (u_always_read.cw_seen == u_curve.cw_seen);
-            assume (u_always_read.cw_busy == u_curve.cw_busy);
-            assume (u_always_read.write_waited == u_curve.write_waited);
-            assume (u_always_read.ev_late == u_curve.ev_late);
-            assume (u_always_read.curves_new_seen == u_curve.curves_new_seen);
-            assume (u_always_read.curves_valid == u_curve.curves_valid);
-            assume (u_always_read.write_bank == u_curve.write_bank);
-            assume (u_always_read.write_addr == u_curve.write_addr);
-            assume (u_always_read.write_data == u_curve.write_data);
-            assume (kept_valid[1] == kept_valid[0]);
-            assume (kept_addr[1] == kept_addr[0]);
-            assume (read_done[1] == read_done[0]);
-            assume (read_macro[1] == read_macro[0]);
-            assume (rd_data[1][0] == rd_data[0][0]);
-            assume (rd_data[1][1] == rd_data[0][1]);
-            assume (rd_data[1][2] == rd_data[0][2]);
-            assume (rd_data[1][3] == rd_data[0][3]);
-            for (macro = 0; macro < 8; macro = macro + 1) begin
-                assume (words[1][macro] == words[0][macro]);
-                assume (rd_word[1][macro] == rd_word[0][macro]);
-            end
-        end
-    end
-
-    // outputs
     always @(*) begin
         if (started) begin
-            assert (rd_data[1][0] == rd_data[0][0]);
-            assert (rd_data[1][1] == rd_data[0][1]);
-            assert (rd_data[1][2] == rd_data[0][2]);
-            assert (rd_data[1][3] == rd_data[0][3]);
-            assert (cw_busy[1] == cw_busy[0]);
-            assert (curves_valid[1] == curves_valid[0]);
-            assert (ev_late[1] == ev_late[0]);
+            read_or_write: assert ((macro_read & macro_we) == 8'd0);
+            write_lands: assert (macro_we == (u_curve.write_go ? 8'd1 << write_macro : 8'd0));
+            if (u_curve.write_go)
+                write_address: assert (write_place == u_curve.write_addr[5:0]);
         end
     end
 
-    // writes and control
-    always @(*) begin
-        if (started) begin
-            assert (u_always_read.macro_we == u_curve.macro_we);
-            assert (u_always_read.write_addr == u_curve.write_addr);
-            assert (u_always_read.write_data == u_curve.write_data);
-            assert (u_always_read.cw_seen == u_curve.cw_seen);
-            assert (u_always_read.write_waited == u_curve.write_waited);
-            assert (u_always_read.curves_new_seen == u_curve.curves_new_seen);
-            assert (u_always_read.write_bank == u_curve.write_bank);
-            assert (kept_valid[1] == kept_valid[0]);
-            assert (kept_addr[1] == kept_addr[0]);
-            assert (read_macro[1] == read_macro[0]);
-            for (macro = 0; macro < 8; macro = macro + 1)
-                assert (words[1][macro] == words[0][macro]);
-        end
-    end
-
-    // kept words
-    genvar copy;
     genvar bank;
 
     generate
-        for (copy = 0; copy < 2; copy = copy + 1) begin : g_copy
-            for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
-                wire [6:0]   addr      = kept_addr[copy][7 * bank +: 7];
-                wire [203:0] kept_word = {{(204 - DATA_BITS){1'b0}},
-                                          words[copy][2 * bank + addr[6]][addr[5:0] * DATA_BITS +: DATA_BITS]};
-                wire [203:0] read_word = {{(204 - DATA_BITS){1'b0}}, rd_word[copy][2 * bank + read_macro[copy][bank]]};
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
+            wire [6:0]   addr      = kept_addr[7 * bank +: 7];
+            wire [203:0] kept_word = {{(204 - DATA_BITS){1'b0}},
+                                      words[2 * bank + addr[6]][addr[5:0] * DATA_BITS +: DATA_BITS]};
+            wire [203:0] read_word = {{(204 - DATA_BITS){1'b0}}, rd_word[2 * bank + read_macro[bank]]};
+            wire [6:0]   ask_addr  = read_addr[7 * bank +: 7];
 
-                always @(*) begin
-                    if (started && read_done[copy][bank]) begin
-                        read_macro_kept: assert (read_macro[copy][bank] == addr[6]);
-                        read_word_kept: assert (read_word == kept_word);
-                    end
-                end
+            // the word asked for, as stored in the cycle of the request
+            reg         asked_valid = 1'b0;
+            reg         answer_valid = 1'b0;
+            reg [203:0] asked_word;
+            reg [203:0] answer_word;
+
+            always @(posedge clk) begin
+                asked_valid  <= rd_valid & ~rst;
+                asked_word   <= {{(204 - DATA_BITS){1'b0}},
+                                 words[2 * bank + ask_addr[6]][ask_addr[5:0] * DATA_BITS +: DATA_BITS]};
+                answer_valid <= asked_valid;
+                answer_word  <= asked_word;
             end
-        end
 
-        // design copy holds the kept word while the other copy rereads it
-        for (bank = 0; bank < 4; bank = bank + 1) begin : g_hold
             always @(*) begin
                 if (started) begin
-                    if (read_done[0][bank])
-                        read_both: assert (read_done[1][bank]);
-                    if (kept_valid[0][bank] && !read_done[0][bank])
-                        capture_kept: assert (rd_data[0][bank] == g_copy[0].g_bank[bank].kept_word);
-                    if (read_done[1][bank] && !read_done[0][bank])
-                        capture_reread: assert (rd_data[0][bank] == g_copy[0].g_bank[bank].kept_word);
+                    if (answer_valid)
+                        answer: assert (rd_data[bank] == answer_word);
+                    if (read_done[bank]) begin
+                        read_macro_kept: assert (read_macro[bank] == addr[6]);
+                        read_word_kept: assert (read_word == kept_word);
+                    end
+                    if (kept_valid[bank] && !read_done[bank])
+                        capture_kept: assert (rd_data[bank] == kept_word);
                 end
             end
         end

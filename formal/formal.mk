@@ -35,8 +35,10 @@ gate-enable-proof-fault:
 			|| { echo "FAIL gate enable proof fault: no failed assertion at the even histogram macro"; exit 1; }; \
 		echo "gate enable proof fault: the proof fails on the faulty copy"
 
-# proof that the kept-word compare of the curve banks changes no output of the
-# curve store, against a copy whose banks read on every rd_valid
+# proof that every read of the curve store returns the word that its macro
+# held in the cycle of the request, whether the bank reads it or keeps it,
+# and that a pending write goes to its own macro, at its address, only in a
+# cycle in which that macro is not read
 CURVE_KEPT_DIR = $(abspath $(BUILD_DIR))/formal/curve_kept
 CURVE_KEPT_FILES = formal/curve_kept.sby formal/curve_kept_top.v formal/ltm_mem_curve_kept.v rtl/ltm_icg.v \
 	sim/kit_cells.v rtl/ltm_curve_mem.v
@@ -46,12 +48,6 @@ CURVE_KEPT_FILES = formal/curve_kept.sby formal/curve_kept_top.v formal/ltm_mem_
 define curve_kept_run
 	rm -rf $(1) && mkdir -p $(1)
 	cp $(CURVE_KEPT_FILES) $(1)/
-	sed -e 's/^module ltm_curve_mem (/module ltm_curve_mem_always_read (/' \
-		-e 's/= rd_valid & (~kept_valid\[k\] | (read_addr\[7 \* k +: 7\] != kept_addr\[7 \* k +: 7\]));/= rd_valid;/' \
-		$(1)/ltm_curve_mem.v > $(1)/ltm_curve_mem_always_read.v
-	grep -q "^module ltm_curve_mem_always_read (" $(1)/ltm_curve_mem_always_read.v \
-		&& [ "$$(grep -c "assign bank_read\[k\] *= rd_valid;" $(1)/ltm_curve_mem_always_read.v)" -eq 1 ] \
-		|| { echo "FAIL curve kept proof: the compare was not found in the curve store"; exit 1; }
 endef
 
 curve-kept-proof:
