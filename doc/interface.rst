@@ -317,9 +317,13 @@ Curve updates
 ~~~~~~~~~~~~~
 
 The solver writes each zone's curve into the curve store. Reads by the apply
-pipeline have priority. A write that meets a read waits for a cycle without
-one, and ``STATUS.CURVE_LATE`` is set. Each curve is written whole, so a pixel
-sees either the old or the new curve of a zone, never a mix. At the supported
+pipeline have priority. A write waits only while the pixel in that cycle reads
+the macro that holds the curve, and ``STATUS.CURVE_LATE`` is set when a write
+waits. A pixel that reads the bank's other macro, or takes the bank's kept
+word (the specification, section Memory clock gating), lets the write go, so
+pixels in every cycle of the blanking do not hold the curves back. Each curve
+is written whole, so a pixel sees either the old or the new curve of a zone,
+never a mix. At the supported
 blanking every write lands in blanking, the first pixel of the next frame sees
 only new curves, and the outputs follow the functions above. When a frame is
 shown while curves change (a skipped frame after a short blanking), which

@@ -364,9 +364,10 @@ drives the macros from these registers and returns ``rd_data0`` to
 registers updated at edge *a* + 2. A bank whose kept word is the one asked for
 skips the read and its capture register holds that word (section Memory clock
 gating), so ``rd_data`` is the same as if the word had been read again. A
-pending write goes to its macro in a cycle in which ``rd_valid`` is 0. Other signals: ``curves_valid`` (core register,
-set by ``curves_new_t``, cleared only by reset) and the status pulse
-``ev_late`` (a write waited for a read).
+pending write goes to its macro in any cycle in which that macro is not read.
+Other signals: ``curves_valid`` (core register, set by ``curves_new_t``,
+cleared only by reset) and the status pulse ``ev_late`` (a write met a read of
+its macro).
 
 Configuration and status transfers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,8 +464,10 @@ only the addressed macro of the bank is then clocked. The bank's capture
 register loads one cycle after such a read and holds otherwise, so the design
 never relies on a macro holding its read data between reads. A curve write to
 a bank, reset and a new set of curves (``curves_new_t``) clear the bank's
-valid bit. Reads keep their priority over curve writes, so a write still waits
-for a cycle with ``rd_valid`` low, as before.
+valid bit. Reads keep their priority over curve writes at each macro. A
+pending write is clocked into its macro in any cycle in which that macro is
+not read, also while the pixel reads the bank's other macro or takes the kept
+word, and the bank's valid bit clears with it.
 
 The histogram and grid enables are registers. Each loads, in every cycle, the
 value that the present enable takes in the next cycle, formed from the next
