@@ -381,7 +381,9 @@ constraints bound them from the pin to the synchronizers and waive hold.
    * - release of the core domains
      - within 16 core cycles after ``rst_n`` rises
    * - first ``pix_in_sof`` that can be taken
-     - 16 core cycles after ``rst_n`` rises at the earliest
+     - sampled at core edge 267 at the earliest, counting the first
+       ``clk_core`` rising edge after ``rst_n`` rises as edge 1
+       (Crinoline-LTM interface, section Resets)
    * - pixel input open, with ``presetn`` high
      - at most 8 ``pclk`` cycles plus 320 core cycles after ``rst_n`` rises
    * - ``apb_pready`` held at 0
