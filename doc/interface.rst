@@ -177,11 +177,11 @@ Blanking
 
 The shortest supported vertical blanking, from the last pixel of a complete
 frame to the next ``pix_in_sof``, is ``VBLANK_MIN`` = 24,576 core cycles
-(21.8 us, 6,144 quarter cycles) at ``ZONE_COLS`` = 32. The solver needs less
-than this, so the next frame is counted and is shown with the new curves. A
-frame that starts within 64 core cycles of the end of a counted frame is
-always skipped. Between these two bounds either outcome can occur. There is no
-minimum horizontal blanking.
+(21.8 us, 6,144 quarter cycles) at every supported ``ZONE_COLS``. The solver
+needs less than this, so the next frame is counted and is shown with the new
+curves. A frame that starts within 64 core cycles of the end of a counted
+frame is always skipped. Between these two bounds either outcome can occur.
+There is no minimum horizontal blanking.
 
 The configuration must satisfy ``WIDTH`` = ``ZONE_COLS`` x ``ZONE_W``,
 ``HEIGHT`` = 16 x ``ZONE_H``, ``ZONE_W`` >= 4 and ``ZONE_H`` >= 2. Other
