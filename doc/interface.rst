@@ -427,6 +427,10 @@ normally.
      - [0] ``CURVES_VALID``, [1] ``SOLVER_BUSY``, [2] ``INPUT_OPEN`` (RO);
        [8] ``FRAME_SKIPPED``, [9] ``CURVE_LATE``, [10] ``FRAME_BROKEN``
        (sticky, write 1 to clear)
+
+       ``SOLVER_BUSY`` is 1 while the solver holds the statistics of a
+       counted frame, in a full solve or in the histogram clear of a broken
+       frame.
      - 0x00000000
    * - 0x044
      - ``FRAME_COUNT``
