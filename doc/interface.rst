@@ -466,8 +466,9 @@ received configuration from the next counted frame start.
 
 The read-only status registers show core-domain state that is at most
 12 ``pclk`` cycles old. A status event (skipped, late, broken) that occurred
-in the core domains is set in ``STATUS`` within 12 ``pclk`` cycles and is never
-lost. A write of 1 to a sticky bit in the same cycle in which an event sets it
+in the core domains is set in ``STATUS`` within 12 ``pclk`` cycles and is not
+lost, except that an event that occurs while the register file is in reset
+can be lost. A write of 1 to a sticky bit in the same cycle in which an event sets it
 leaves the bit set.
 
 Resets
