@@ -358,8 +358,10 @@ read-only registers and to read-only fields are ignored without an error.
 
 While the register file is in reset (``presetn`` low and for 3 ``pclk``
 cycles after it rises) ``apb_pready`` is held at 0, so a transfer started then
-is extended until the register file is out of reset, and then completes
-normally.
+is extended until the register file is out of reset. ``apb_pready`` is then 1
+in the fourth ``pclk`` cycle after ``presetn`` rises, so the transfer completes
+at the fourth rising edge of ``pclk``, and a write that completes there takes
+effect.
 
 .. list-table::
    :header-rows: 1
