@@ -142,7 +142,8 @@ Frames
 
 A frame starts at a pixel with ``pix_in_sof``. It ends after the pixel that
 carries ``pix_in_eol`` on line y = ``HEIGHT`` - 1, or just before the next
-pixel with ``pix_in_sof``, whichever comes first.
+pixel with ``pix_in_sof``, whichever comes first. ``HEIGHT`` - 1 is taken in
+12 bits, so the line is 4095 when ``HEIGHT`` is 0.
 
 A frame is *counted* when it starts while the statistics are free. The
 statistics are reserved from the end of a counted frame until the solver has
