@@ -468,13 +468,14 @@ cycles plus 8 core cycles when no reset is active. The core domains use a
 received configuration from the next counted frame start.
 
 The read-only status registers show core-domain state that is at most
-12 ``pclk`` cycles old. A status event that occurred in the core domains is
-set in ``STATUS`` within 12 ``pclk`` cycles and is not lost, except that an
-event that occurs while the register file is in reset can be lost. The event
-of ``FRAME_SKIPPED`` occurs at the ``pix_in_sof`` of the skipped frame, that of
-``FRAME_BROKEN`` at the end of the broken frame, and that of ``CURVE_LATE``
-when a curve write first waits. A write of 1 to a sticky bit in the same cycle
-in which an event sets it leaves the bit set.
+12 ``pclk`` cycles old. After ``presetn`` rises they show core-domain state
+again within 12 ``pclk`` cycles. A status event that occurred in the core
+domains is set in ``STATUS`` within 12 ``pclk`` cycles and is not lost, except
+that an event that occurs while the register file is in reset can be lost.
+The event of ``FRAME_SKIPPED`` occurs at the ``pix_in_sof`` of the skipped
+frame, that of ``FRAME_BROKEN`` at the end of the broken frame, and that of
+``CURVE_LATE`` when a curve write first waits. A write of 1 to a sticky bit in
+the same cycle in which an event sets it leaves the bit set.
 
 Resets
 ------
