@@ -463,9 +463,10 @@ Unused bits read as 0. The reset values of ``ZONE_SIZE``, ``ZONE_RECIP`` and
 values above are for 32 columns.
 
 The register values reach the core domains in one transfer of the whole
-configuration after each write. The transfer completes within 8 ``pclk``
-cycles plus 8 core cycles when no reset is active. The core domains use a
-received configuration from the next counted frame start.
+configuration after each write. With no reset active, each write reaches the
+core domains within 8 ``pclk`` cycles plus 8 core cycles after it completes,
+also when it arrives during a transfer. The core domains use a received
+configuration from the next counted frame start.
 
 The read-only status registers show core-domain state that is at most
 12 ``pclk`` cycles old. After ``presetn`` rises they show core-domain state
