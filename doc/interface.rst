@@ -569,6 +569,7 @@ The reset sequencer holds the three core domains in reset while
 ``scan_clk`` exactly as on ``pclk``: an APB transfer clocked by ``scan_clk``
 completes with one wait state, and a written register keeps its value after
 ``scan_mode`` falls, until it is written again or ``presetn`` is asserted.
-Capture is not a timed mode, so its timing is not signed off at any
-``scan_clk`` frequency. As after shift, a ``rst_n`` pulse is expected before
-the core clock runs again.
+The status registers show their reset values, because the core domains are
+held in reset. Capture is not a timed mode, so its timing is not signed off
+at any ``scan_clk`` frequency. As after shift, a ``rst_n`` pulse is expected
+before the core clock runs again.
