@@ -15,7 +15,7 @@ include flow/spares_check.mk
 
 SIM_MODELS = sim/kit_cells.v sim/fakeram7_64x256.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 
-.PHONY: all model model-check bench divider-phase known-outputs ci signoff signoff-early clean
+.PHONY: all model model-check bench divider-phase known-outputs presetn-enables ci signoff signoff-early clean
 
 # every result from the committed files: layout, views, sign-off and own checks
 all: signoff
@@ -212,6 +212,12 @@ divider-phase:
 # four-state: control outputs known after reset, pixels known before any solve
 known-outputs:
 	$(SIM_RUN) $(SIM_MODELS) -f rtl/files.f tests/known_outputs_tb.sv --top known_outputs_tb
+
+# presetn at random points, near clk_core edges and in capture cycles: the
+# configuration and snapshot gate enables change only after clk_core rises,
+# and the core domains end up with the whole reset configuration
+presetn-enables:
+	$(SIM_RUN) $(SIM_MODELS) -f rtl/files.f tests/presetn_enables_tb.sv --top presetn_enables_tb
 
 clean:
 	rm -rf build/*
