@@ -445,9 +445,9 @@ the default ``RECIP_X`` and ``RECIP_Y``. The check after it expects
 Own simulations
 ---------------
 
-Two short simulations stand beside the testbench. Both run in the project's
-four-state simulator, may look inside the design, and end with ``BENCH PASS``
-or with errors and a non-zero exit.
+Three short simulations stand beside the testbench. Each runs in the
+project's four-state simulator, may look inside the design, and ends with
+``BENCH PASS`` or with errors and a non-zero exit.
 
 .. list-table::
    :header-rows: 1
@@ -468,12 +468,31 @@ or with errors and a non-zero exit.
        ``scan_out``), light-source code or APB output is unknown after
        reset, and the pixels of the first frame are known although no curve
        has been written.
+   * - ``presetn_enables_tb``
+     - ``presetn-enables``
+     - At the specified clocks, 400 configuration transfers (seed 1,
+       ``+seed=N`` and ``+iterations=N`` change them) each end in a 40 ns
+       ``presetn`` pulse. The fall lands 1 to 888 ps after a ``clk_core``
+       rise, and most falls are placed in a capture cycle of ``u_gate_cfg``
+       or a snapshot cycle of ``u_gate_snap``, many of them within 25 ps of
+       a core edge. The enables of both gates must change only at ``clk_core``
+       rises. Every received configuration must equal one that the register
+       file held whole. After each pulse it must equal the reset values
+       within 3 + 8 ``pclk`` and 8 core cycles of the rise, and ``cfg_ready``
+       must stay high. The run prints how many falls were near a capture or
+       a snapshot and fails if too few were.
 
 Each check was seen to fail on a bad input. ``divider_phase_tb`` fails with
 ``+quarter_period=3`` (an expected period of 3 core cycles). ``known_outputs_tb``
 failed with 300 errors on a copy of the apply pipeline in which unity gain no
 longer depended on ``curves_valid``, because the pixels then carried the
 unknown macro contents.
+``presetn_enables_tb`` failed with 296 errors on the RTL of release 1.8.1,
+in which ``presetn`` reached both enables through ``pclk_reset_core`` without
+a core edge (200 enable changes at ``u_gate_cfg``, 96 at ``u_gate_snap``).
+Its configuration checks failed on trial copies of the register file in
+which one field was captured a cycle late or ``presetn`` did not start a new
+transfer.
 
 Own checks
 ----------
