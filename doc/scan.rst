@@ -228,7 +228,8 @@ Checks
    * - ``scan-shift``
      - Simulation of the layout's netlist in shift (``tests/scan_shift_tb.sv``).
        Every chain returns a random pattern after its length and with its
-       inversion, and ``ls_clk`` stays low while ``scan_mode`` is high.
+       inversion, and ``ls_clk`` stays low while ``scan_mode`` is high and,
+       after shift, until the quarter domain has left reset.
    * - ``equiv``
      - The placed netlist equals the RTL with ``scan_en`` and ``scan_mode``
        held at 0. ``scan_out`` is taken off both designs, because the RTL
@@ -252,4 +253,38 @@ value of its inversion count. It then shifts a leading one and random bits,
 the longest chain plus 64 bits in all, followed by zeros. The cycle at which
 the leading one appears is the counted length, which must equal the
 expected length, and every pattern bit must return after that many cycles.
-The run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+The testbench then leaves shift twice. Each time it loads a one into every
+scan flop, which takes alternating bits because every flop inverts, and
+``scan_out`` must then be 0 on every chain. It stops ``scan_clk`` low, drops
+``scan_en`` and then ``scan_mode`` with every clock stopped. The first time,
+``rst_n`` is then held low for 40 ns with ``clk_core`` and ``pclk`` running,
+and the core edges are counted from the first rising edge after ``rst_n``
+rises. The second time, after a new load, both clocks start without a
+pulse and the count begins at their first core edge. Without the pulse the
+core reset synchronizer is already released, so the sequencer starts the
+divider at edge 1 instead of edge 3, and the release comes two core edges
+earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Leaving shift
+     - First ``ls_clk`` rise
+     - Reset strobe taken
+   * - with ``rst_n`` pulse
+     - core edge 14
+     - core edge 26
+   * - without pulse
+     - core edge 12
+     - core edge 24
+
+From the fall of ``scan_mode``, ``ls_clk`` is compared with its expected
+level at each of its changes and at each falling core edge: low until the
+first rise, then high for two core cycles in four. At each of the first four
+rises the codes must be 4095, and ``ls_strobe`` must be low except at the
+reset strobe. Because the netlist has no delays, ``ls_clk`` and the codes
+change in one time step, so the testbench reads the values held at the
+falling core edge before each rise. The run ends with ``BENCH PASS`` or
+``BENCH FAIL``.

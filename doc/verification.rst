@@ -445,9 +445,11 @@ the default ``RECIP_X`` and ``RECIP_Y``. The check after it expects
 Own simulations
 ---------------
 
-Three short simulations stand beside the testbench. Each runs in the
-project's four-state simulator, may look inside the design, and ends with
-``BENCH PASS`` or with errors and a non-zero exit.
+The short simulations below stand beside the testbench. Each runs in the
+project's four-state simulator and ends with ``BENCH PASS`` or with errors and
+a non-zero exit. Those on the RTL may look inside the design. The scan shift
+simulation runs on the netlist of the placed or routed layout, because the
+RTL has no chains.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +483,13 @@ project's four-state simulator, may look inside the design, and ends with
        within 3 + 8 ``pclk`` and 8 core cycles of the rise, and ``cfg_ready``
        must stay high. The run prints how many falls were near a capture or
        a snapshot and fails if too few were.
+   * - ``scan_shift_tb``
+     - ``scan-shift``
+     - Every chain shifts a pattern with its length and inversion. After
+       shift, with and without a ``rst_n`` pulse, ``ls_clk`` stays low until
+       the quarter domain has left reset, and its first rise carries
+       ``ls_strobe`` low and the reset codes (Crinoline-LTM scan, section
+       Scan shift simulation).
 
 Each check was seen to fail on a bad input. ``divider_phase_tb`` fails with
 ``+quarter_period=3`` (an expected period of 3 core cycles). ``known_outputs_tb``
@@ -493,6 +502,11 @@ a core edge (200 enable changes at ``u_gate_cfg``, 96 at ``u_gate_snap``).
 Its configuration checks failed on trial copies of the register file in
 which one field was captured a cycle late or ``presetn`` did not start a new
 transfer.
+``scan_shift_tb`` failed on the placed netlist of
+commit aa8f5d0, in which the ``ls_clk`` register was a scan flop. In both
+variants ``ls_clk`` rose when ``scan_mode`` fell, with ``ls_strobe`` at 1 from
+the chains. It stayed high until ``rst_n`` fell, or without the pulse until
+the first core edge.
 
 Own checks
 ----------
