@@ -171,9 +171,15 @@ class Position:
 
 # statistics
 
+def zone_count_bits(zone_cols):
+    pixels = (FULL // zone_cols) * (FULL // ZONE_ROWS)
+    return (pixels * FULL).bit_length(), pixels.bit_length()
+
+
 class Statistics:
     def __init__(self, zone_cols):
         self.zone_cols = zone_cols
+        self.sum_bits, self.bright_bits = zone_count_bits(zone_cols)
         self.hist = [0] * BINS
         self.peaks = [0, 0, 0]
         zones = ZONE_ROWS * zone_cols
@@ -186,10 +192,10 @@ class Statistics:
         self.hist[m >> 4] += 1
         self.peaks = [max(p, c) for p, c in zip(self.peaks, rgb)]
         zone = row * self.zone_cols + col
-        self.sum[zone] = (self.sum[zone] + m) & ((1 << 27) - 1)
+        self.sum[zone] = (self.sum[zone] + m) & ((1 << self.sum_bits) - 1)
         self.peak[zone] = max(self.peak[zone], m)
         if m >= bright_thr:
-            self.bright[zone] = (self.bright[zone] + 1) & ((1 << 15) - 1)
+            self.bright[zone] = (self.bright[zone] + 1) & ((1 << self.bright_bits) - 1)
 
 
 # solver

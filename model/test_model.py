@@ -61,6 +61,20 @@ class Tables(unittest.TestCase):
             self.assertEqual(regs["GAIN"], 0x00022000)
 
 
+class ZoneCounts(unittest.TestCase):
+    def test_widths(self):
+        self.assertEqual(ltm.zone_count_bits(32), (27, 15))
+        self.assertEqual(ltm.zone_count_bits(30), (28, 16))
+        self.assertEqual(ltm.zone_count_bits(24), (28, 16))
+
+    def test_largest_zone_at_24_columns(self):
+        stats = ltm.Statistics(24)
+        for _ in range(170 * 255):
+            stats.count((4095, 4095, 4095), 0, 0, 0)
+        self.assertEqual(stats.sum[0], 170 * 255 * 4095)
+        self.assertEqual(stats.bright[0], 170 * 255)
+
+
 class Solver(unittest.TestCase):
     def test_white_level(self):
         hist = [0] * 256
