@@ -204,9 +204,11 @@ For each counted pixel, *m* = max(R, G, B).
 
 - Histogram: bin *m* >> 4 (256 bins of 16 codes) counts the pixel.
 - Frame peaks: the largest R, G and B of the frame, separately.
-- Zone statistics for the pixel's zone (row, column): ``sum`` adds *m*
-  (27 bits), ``peak`` is the largest *m* (12 bits), ``bright`` counts pixels
-  with *m* >= ``BRIGHT_THR`` (15 bits).
+- Zone statistics for the pixel's zone (row, column): ``sum`` adds *m*,
+  ``peak`` is the largest *m* (12 bits), ``bright`` counts pixels with *m* >=
+  ``BRIGHT_THR``. ``sum`` and ``bright`` hold the largest legal zone,
+  (4095 / ``ZONE_COLS``) x 255 pixels, exactly: 27 and 15 bits at
+  ``ZONE_COLS`` = 32, 28 and 16 bits at 24 to 31.
 
 All counts start from zero for each counted frame.
 

@@ -309,10 +309,13 @@ Statistics to solver
    * - ``zone_rd_t``, ``zone_rd_row[3:0]``, ``zone_rd_col[4:0]``
      - solver (quarter)
      - read one zone's statistics
-   * - ``zone_rd_data[53:0]``
+   * - ``zone_rd_data``
      - ``ltm_zone_stats`` (half)
-     - ``sum`` in bits 26:0, ``peak`` in 38:27, ``bright`` in 53:39, ready
-       for the quarter edge two quarter periods after the request edge
+     - ``sum``, ``peak`` and ``bright`` from bit 0 up, ready for the quarter
+       edge two quarter periods after the request edge; 54 bits (27, 12, 15)
+       at ``ZONE_COLS`` = 32 and 56 bits (28, 12, 16) at fewer columns, the
+       widths ``SUM_BITS`` and ``BRIGHT_BITS`` that ``ltm`` derives from the
+       largest legal zone
    * - ``hist_clear_busy``
      - ``ltm_hist`` (half)
      - high from reset until both histogram macros are cleared
