@@ -15,7 +15,7 @@ include flow/spares_check.mk
 
 SIM_MODELS = sim/kit_cells.v sim/fakeram7_64x256.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 
-.PHONY: all model model-check bench divider-phase known-outputs presetn-enables ci signoff signoff-early clean
+.PHONY: all model model-check bench divider-phase known-outputs presetn-enables zone-cols-24 ci signoff signoff-early clean
 
 # every result from the committed files: layout, views, sign-off and own checks
 all: signoff
@@ -218,6 +218,10 @@ known-outputs:
 # and the core domains end up with the whole reset configuration
 presetn-enables:
 	$(SIM_RUN) $(SIM_MODELS) -f rtl/files.f tests/presetn_enables_tb.sv --top presetn_enables_tb
+
+# zone sums and bright counts at 24 columns, in zones of 32,810 pixels
+zone-cols-24:
+	$(SIM_RUN) $(SIM_MODELS) -f rtl/files.f tb/apb_requester.sv tests/zone_cols_24_tb.sv --top zone_cols_24_tb
 
 clean:
 	rm -rf build/*
