@@ -490,6 +490,16 @@ RTL has no chains.
        the quarter domain has left reset, and its first rise carries
        ``ls_strobe`` low and the reset codes (Crinoline-LTM scan, section
        Scan shift simulation).
+   * - ``zone_cols_24_tb``
+     - ``zone-cols-24``
+     - At ``ZONE_COLS`` = 24 the zone sum and bright count are exact in zones
+       of more than 32,767 pixels (interface specification, sections
+       Statistics and Blanking). Two complete 4080 x 3088 frames with zones
+       of 170 x 193 pixels are run, one at 4094 in every pixel (zone sum
+       134,324,140) and one at 4000 with ``BRIGHT_THR`` = 0 (bright count
+       32,810). Each is followed, after ``VBLANK_MIN`` + 10 idle cycles, by a
+       line at 7, which must leave as 4 and as 0. Every output pixel and the
+       solver's registers are compared.
 
 Each check was seen to fail on a bad input. ``divider_phase_tb`` fails with
 ``+quarter_period=3`` (an expected period of 3 core cycles). ``known_outputs_tb``
@@ -507,6 +517,9 @@ commit aa8f5d0, in which the ``ls_clk`` register was a scan flop. In both
 variants ``ls_clk`` rose when ``scan_mode`` fell, with ``ls_strobe`` at 1 from
 the chains. It stayed high until ``rst_n`` fell, or without the pulse until
 the first core edge.
+``zone_cols_24_tb`` failed on the RTL of commit
+aa8f5d0, whose 27-bit zone sum and 15-bit bright count wrap, with every pixel
+of both lines at 7 leaving as 7 (8,160 pixel errors).
 
 Own checks
 ----------
