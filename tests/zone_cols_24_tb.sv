@@ -404,11 +404,11 @@ module zone_cols_24_tb;
     run_case("b", 4000, 0, 8, 4096, 4095, 64, 0);
 
     errors += apb.errors;
-    if (errors + pixel_errors == 0) begin
+    if (errors + pixel_errors == 0)
       $display("BENCH PASS");
-      $finish;
-    end
-    $fatal(1, "BENCH FAIL %0d errors, %0d pixel errors", errors, pixel_errors);
+    else
+      $fatal(1, "BENCH FAIL %0d errors, %0d pixel errors", errors, pixel_errors);
+    $finish;
   end
 
   initial begin
