@@ -58,7 +58,8 @@ signoff-early:
 # at both grades with mutants and coverage at the speed grade, the flow to
 # placement with its checks (the placed DEF against release 1.7's and its
 # fault run, the floorplan check and its fault run), equivalence and scan
-# shift of the placed netlist, the early sign-off, the spare mapping and
+# shift of the placed netlist, the early sign-off, the own simulations and
+# proofs, the spare mapping and
 # spare check on the placed layout, and the derivative placed with its
 # checks (the placed DEF against release 1.8's and its fault run, the
 # floorplan check, the path classes and their fault runs, the netlist
@@ -81,6 +82,8 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) divider-phase
 	$(MAKE) known-outputs
+	$(MAKE) presetn-enables
+	$(MAKE) zone-cols-24
 	$(MAKE) gate-enable-proof
 	$(MAKE) gate-enable-proof-fault
 	$(MAKE) curve-kept-proof
@@ -123,6 +126,8 @@ signoff:
 	$(MAKE) scan-shift SCAN_DESIGN=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) known-outputs || status=1; \
 	$(MAKE) divider-phase || status=1; \
+	$(MAKE) presetn-enables || status=1; \
+	$(MAKE) zone-cols-24 || status=1; \
 	$(MAKE) spare-map-sim || status=1; \
 	$(MAKE) spares-check || status=1; \
 	$(MAKE) spares-check-fault || status=1; \
