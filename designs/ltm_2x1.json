@@ -71,7 +71,8 @@
       "+test=reset_both",
       "+test=shift",
       "+test=status",
-      "+test=slew_rise"
+      "+test=slew_rise",
+      "+test=blank_pixels"
     ]
   },
   "spec": "doc/spec.rst",

@@ -404,12 +404,41 @@ def case_slew_rise(zone_cols):
     return records
 
 
+def case_blank_pixels(zone_cols):
+    # Pixels stream in every cycle of the shortest supported blanking and
+    # 200 cycles more, with a pix_in_eol every one to three pixels and no
+    # pix_in_sof, so the solver must write its curves beside them. The next
+    # frame starts in the cycle after the last of them.
+    regs = ltm.reset_registers(zone_cols)
+    regs.update(
+        CTRL=0x3,
+        FRAME_SIZE=(ltm.ZONE_ROWS * 2 << 16) | (zone_cols * 4),
+        ZONE_SIZE=(2 << 16) | 4,
+        ZONE_RECIP=(32768 << 16) | 16384,
+        AVG_RECIP=(1 << 20) - 1,
+    )
+    rng = random.Random(51)
+    lines = zone_scene(regs, zone_cols, seed=52, level=0.9)
+    pixels = serialize(lines, CONFIG_GAP, rng=rng, gap_chance=0.1, gap_max=3)
+    line_left = rng.randint(1, 3)
+    for _ in range(ltm.VBLANK_MIN + 200):
+        line_left -= 1
+        pixels.append(pixel(tuple(rng.randint(0, ltm.FULL) for _ in range(3)), eol=int(line_left == 0)))
+        if line_left == 0:
+            line_left = rng.randint(1, 3)
+    records = [Record(regs, pixels, check=False)]
+    lines = zone_scene(regs, zone_cols, seed=53, level=0.6)
+    records.append(Record(regs, serialize(lines, 0, rng=rng, gap_chance=0.1, gap_max=3)))
+    return records
+
+
 CASES = {
     "workload": case_workload,
     "frames": case_frames,
     "reset": case_reset,
     "preset": case_preset,
     "slew_rise": case_slew_rise,
+    "blank_pixels": case_blank_pixels,
 }
 
 
@@ -431,7 +460,7 @@ def main(argv=None):
             result = run_case(name, zone_cols, CASES[name](zone_cols))
             size = write_case(result, zone_cols, scratch if args.check else args.out)
             total += size
-            print(f"{name:<9} {len(result.stim):6d} pixels {len(result.frames) // RECORD_WORDS:3d} records "
+            print(f"{name:<12} {len(result.stim):6d} pixels {len(result.frames) // RECORD_WORDS:3d} records "
                   f"{result.strobes:2d} strobes {result.cycles:8d} cycles {size:8d} bytes")
             if args.check:
                 files = sorted(os.listdir(os.path.join(scratch, name)))

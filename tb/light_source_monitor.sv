@@ -38,6 +38,11 @@ module light_source_monitor (
   int solve_quarter_max = 0;
   int solve_quarter_count = 0;
 
+  // frame end to the capture of its strobe, requirement 6 unless a run
+  // sets a tighter bound
+  int solve_quarter_limit = 60000;
+  bit overdue_reported = 0;
+
   // reset strobe bookkeeping
   longint release_cycle = 0;
   bit reset_strobe_pending = 1;
@@ -86,6 +91,7 @@ module light_source_monitor (
   // a reset drops the strobes of any solve that it cut short
   task automatic forget_expected();
     expected.delete();
+    overdue_reported = 0;
   endtask
 
   always @(posedge clk_core) begin
@@ -183,6 +189,13 @@ module light_source_monitor (
         fail("light-source outputs changed away from an ls_clk rising edge");
       end
 
+      if (expected.size() > 0 && !overdue_reported
+          && cycle - expected[0].frame_end > 4 * longint'(solve_quarter_limit)) begin
+        fail($sformatf("no strobe for record %0d within %0d quarter cycles of its frame end",
+                       expected[0].record, solve_quarter_limit));
+        overdue_reported = 1;
+      end
+
       // 50% duty at the quarter rate once running
       if (edges > 0) begin
         if (ls_clk != prev_clk) begin
@@ -225,6 +238,15 @@ module light_source_monitor (
       fail($sformatf("strobe of record %0d carries codes %0d %0d %0d, expected %0d %0d %0d",
                      s.record, r, g, b, s.r, s.g, s.b));
     quarters = int'((cycle - s.frame_end + 3) / 4);
+    if (quarters > solve_quarter_limit) begin
+      if (overdue_reported)
+        $display("light source: strobe of record %0d captured %0d quarter cycles after its frame end",
+                 s.record, quarters);
+      else
+        fail($sformatf("strobe of record %0d captured %0d quarter cycles after its frame end, limit %0d",
+                       s.record, quarters, solve_quarter_limit));
+    end
+    overdue_reported = 0;
     solve_quarter_count++;
     if (quarters > solve_quarter_max)
       solve_quarter_max = quarters;

@@ -14,6 +14,9 @@ module ltm_tb;
   // pix_in_sof opens the input, once the histogram clear has ended
   localparam int OPEN_EDGE = 267;
 
+  // shortest supported blanking, VBLANK_MIN
+  localparam int VBLANK_MIN_QUARTERS = 6144;
+
   // settling time after a reset before registers are checked
   localparam int OPEN_CYCLES = 520;
 
@@ -917,6 +920,17 @@ module ltm_tb;
       fail($sformatf("%0d output pixels, case expects %0d", outputs, case_info[4]));
   endtask
 
+  // pixels in every cycle of the blanking after a complete frame, then the
+  // next frame. The solve must still end within VBLANK_MIN, so that frame is
+  // counted and shown with the new curves.
+  task automatic test_blank_pixels();
+    load_case("blank_pixels");
+    ls.solve_quarter_limit = VBLANK_MIN_QUARTERS;
+    replay_case();
+    if (outputs != int'(case_info[4]))
+      fail($sformatf("%0d output pixels, case expects %0d", outputs, case_info[4]));
+  endtask
+
   task automatic test_frames();
     load_case("frames");
     replay_case();
@@ -1727,6 +1741,7 @@ module ltm_tb;
       "shift":      watchdog_us = 100;
       "status":     watchdog_us = 250;
       "slew_rise":  watchdog_us = 300;
+      "blank_pixels": watchdog_us = 150;
       default:      watchdog_us = 10;
     endcase
     repeat (watchdog_us) #1000.0;
@@ -1750,6 +1765,7 @@ module ltm_tb;
       "shift":      test_shift();
       "status":     test_status();
       "slew_rise":  test_slew_rise();
+      "blank_pixels": test_blank_pixels();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
