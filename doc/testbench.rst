@@ -123,7 +123,10 @@ Checks in every run
        before the first accepted pixel, and captured by the fourth rising
        edge.
        ``ls_strobe`` is never captured at two rising edges in a row. Every
-       later strobe carries the codes of the next expected record.
+       later strobe carries the codes of the next expected record and is
+       captured within 60,000 quarter cycles of that record's frame end
+       (requirement 6), or within 6,144 in the ``blank_pixels`` run. A
+       strobe still missing at the bound is an error at once.
    * - Run time
      - A watchdog ends each run as failed after a fixed simulated time,
        between 100 us and 450 us.
@@ -248,6 +251,17 @@ Runs
      - Every read against the frame end, the commit and the skipped frame,
        by the ``pclk`` edge that loaded it (see Status around a solve), and
        the strobe codes.
+     - 
+   * - ``blank_pixels``
+     - Blank pixels case: a complete frame of 128 x 32 pixels, then a pixel
+       in each of the next 24,776 core cycles (``VBLANK_MIN`` + 200) without
+       ``pix_in_sof`` and with ``pix_in_eol`` every one to three pixels,
+       then the next frame from the following cycle.
+     - Both strobes within ``VBLANK_MIN`` (6,144 quarter cycles) of their
+       frame ends. The second frame counted, with ``FRAME_SKIPPED`` clear,
+       ``FRAME_COUNT`` = 2 and its own strobe. Its pixels, and the blanking
+       pixels from ``VBLANK_MIN`` after the frame end, exact with the curves
+       of the first solve.
      - 
 
 ``scan_out`` is tied low until the chains are stitched, so its data is not
@@ -380,7 +394,10 @@ Measured run times
 Run on the RTL with ``ZONE_COLS`` = 32, one thread per run. The Verilator
 build takes about 60 s with 4 jobs and is not included. The eight bench runs
 take 7.3 s together in Verilator. The ``shift`` row was measured again with
-its capture part in release 1.2, which added 0.4 us of simulated time.
+its capture part in release 1.2, which added 0.4 us of simulated time. The
+``blank_pixels`` row was measured on the current RTL, with the four-state
+simulator on 2 threads. On the curve store of release 1.8.1, whose writes wait
+for a cycle without a pixel, the run fails when its first strobe is overdue.
 
 .. list-table::
    :header-rows: 1
@@ -429,6 +446,11 @@ its capture part in release 1.2, which added 0.4 us of simulated time.
      - 104 us
      - 0.9 s
      - 0.5 s
+     - pass
+   * - ``blank_pixels``
+     - 56 us
+     - 0.4 s
+     - 0.3 s
      - pass
    * - divided clocks
      - 1 us

@@ -368,6 +368,12 @@ value above the supported minimum. Sizes at ``ZONE_COLS`` = 32:
      - 33,855
      - 176,446
      - ``presetn`` alone
+   * - ``blank_pixels``
+     - 32,968
+     - 2
+     - 36,593
+     - 857,528
+     - Pixels through the whole vertical blanking
 
 The case ``workload`` runs three frames of the full zone grid with 6 x 3 pixel
 zones (``WIDTH`` = 6 ``ZONE_COLS``, ``HEIGHT`` = 48), pixels back to back
@@ -441,6 +447,17 @@ zone columns and the other 2,159 lines hold one pixel each, so it ends at the
 ``pix_in_eol`` of line 2159 and shows the curves of the first frame through
 the default ``RECIP_X`` and ``RECIP_Y``. The check after it expects
 ``FRAME_BROKEN`` alone, ``FRAME_COUNT`` = 1 and the codes of the first solve.
+
+The case ``blank_pixels`` writes ``CTRL`` = 3, a frame of 4 ``ZONE_COLS`` x 32
+pixels, 4 x 2 pixel zones, ``RECIP_X`` = 16384, ``RECIP_Y`` = 32768 and
+``AVG_RECIP`` = 0xFFFFF, and leaves the other registers at their reset values.
+Record 0 is a complete frame with random gaps inside lines, followed by a pixel
+in every one of the next ``VBLANK_MIN`` + 200 core cycles, without
+``pix_in_sof`` and with ``pix_in_eol`` every one to three pixels. These pixels
+are accepted but not counted. Record 1 is the next frame, whose ``pix_in_sof``
+comes in the cycle after the last of them, 24,777 core cycles after the frame
+end. It is counted and shown with the curves of the first solve, and the check
+after it expects ``FRAME_SKIPPED`` clear and ``FRAME_COUNT`` = 2.
 
 Own simulations
 ---------------
