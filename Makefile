@@ -56,12 +56,12 @@ signoff-early:
 
 # every landing: the speed grade's and the derivative's design files, bench
 # at both grades with mutants and coverage at the speed grade, the flow to
-# placement with its checks (the placed DEF against release 1.7's and its
+# placement with its checks (the placed DEF against release 1.9's and its
 # fault run, the floorplan check and its fault run), equivalence and scan
 # shift of the placed netlist, the early sign-off, the own simulations and
 # proofs, the spare mapping and
 # spare check on the placed layout, and the derivative placed with its
-# checks (the placed DEF against release 1.8's and its fault run, the
+# checks (the placed DEF against release 1.9's and its fault run, the
 # floorplan check, the path classes and their fault runs, the netlist
 # comparison) and early sign-off
 ci:

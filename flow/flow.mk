@@ -169,13 +169,12 @@ final: route
 	$(ORFS) finish
 
 # Each layout is held to its released DEFs: the placed DEF on every
-# landing, the final DEF in the sign-off run. The block's are release
-# 1.7's, rebuilt from these scripts in run block_18; the derivative's are
-# release 1.8's (flow/layout_2x1.mk).
+# landing, the final DEF in the sign-off run. Both layouts' are release
+# 1.9's (run layout_19; the derivative's in flow/layout_2x1.mk).
 LAYOUT_TITLE ?= block
-LAYOUT_RELEASE ?= release 1.7
-PLACED_SHA256 ?= cbf235614daae31191a40b5fb0f61addd7076e8c7e69b571aec1b41feb549e52
-FINAL_SHA256 ?= d2ccb24ba5583ac9b3fc6decff72542883ccd849a5e3a8d2f9e4092174ab03cc
+LAYOUT_RELEASE ?= release 1.9
+PLACED_SHA256 ?= 69f82e5be22de4b4f3e541b51c848a7946d336c01c9aa6566af802b8fc75d9c9
+FINAL_SHA256 ?= af3affdad25366533d90bf0217aa559bbcabc12fcaa4b937e47f7c8730cddb66
 PLACED_CHECK_DEF ?= $(BUILD_DIR)/placed.def
 FINAL_CHECK_DEF ?= $(BUILD_DIR)/results/6_final.def
 .PHONY: placed-check final-check placed-check-fault
@@ -212,7 +211,9 @@ placed-check-fault:
 # sign-off's frozen check.
 METAL_NAME ?=
 METAL_PATCH ?=
-# the final DEF of release 1.7 (run hold_17)
+# The metal-only changes made so far (doc/spares.rst) took release 1.7's
+# final DEF (run hold_17) as their base, and they run at commit 976781a,
+# the last that builds that layout.
 METAL_BASE_SHA256 ?= d2ccb24ba5583ac9b3fc6decff72542883ccd849a5e3a8d2f9e4092174ab03cc
 METAL_BUILD = build/eco/$(METAL_NAME)/layout
 

@@ -25,14 +25,15 @@ OWN_CHECKS = outline-check slvt-share clock-tables scan-enable-check
 # the spare mapping is the block's (make spare-map)
 SPARES_MAPPING = $(abspath build/ltm/spares/mapping.tsv)
 PICTURE_DIR = doc/ltm_2x1
-# release 1.8's DEFs (run signoff_2x1_2, rebuilt equal in run release_11),
-# which the placed and final checks compare and the metal-only stage takes
-# as its base
+# release 1.9's DEFs (run layout_19), which the placed and final checks
+# compare
 LAYOUT_TITLE = derivative
-LAYOUT_RELEASE = release 1.8
-PLACED_SHA256 = c5a6036302fee5fa52ad7a1118b7b29e96619f214f8bf85f3283d777daee8751
-FINAL_SHA256 = 7153a17df3249d245862650f23f30a542d054feac1a9d2019f48da32812ec2fb
-METAL_BASE_SHA256 = $(FINAL_SHA256)
+LAYOUT_RELEASE = release 1.9
+PLACED_SHA256 = 488d239ec17edc5073f78b8b5c905832e2fed2fbc4d837eeb08566cfb2b3c7e6
+FINAL_SHA256 = 4acd09fc984572b7cbcf7590f385d7e034f6ab753d98ac9d21f85763ab179d21
+# the derivative's metal-only trial took release 1.8's final DEF (run
+# signoff_2x1_2) as its base, and runs at commit 976781a
+METAL_BASE_SHA256 = 7153a17df3249d245862650f23f30a542d054feac1a9d2019f48da32812ec2fb
 # ECO hold margin and class uncertainties: measured again on the derivative's
 # first routed layout (run signoff_2x1_1, make LAYOUT=2x1 eco-compare), where
 # the ECO's figure less the sign-off's at the 30 worst FF hold ends was
