@@ -404,7 +404,7 @@ light-source outputs undisturbed.
 Scan
 ----
 
-Every register except twelve in the clock and reset unit is a mux-D scan flop
+Every register except thirteen in the clock and reset unit is a mux-D scan flop
 on one of 16 chains. The 50 spare flops of the layout, one in each spare
 group, are unused and left off the chains. Shift runs at up to 200 MHz on
 ``scan_clk`` at both grades.
@@ -485,10 +485,11 @@ those of release 1.6. From the scan report written at stitching:
      - 1
      - clk_quarter (63), then pclk (501)
 
-The 16 chains hold 9,022 flops. The divider counter, the reset sequencer and
-the reset synchronizers are not scanned. They hold their start state while
-``scan_mode`` is 1, so the block leaves shift in the state it has after
-``rst_n``, with both divided clocks in phase. Crinoline-LTM scan gives the
+The 16 chains hold 9,022 flops. The divider counter, the reset sequencer, the
+reset synchronizers and the ``ls_clk`` register are not scanned. They hold
+their start state while ``scan_mode`` is 1, so the block leaves shift in the
+state it has after ``rst_n``, with both divided clocks in phase and ``ls_clk``
+low until the quarter domain has left reset. Crinoline-LTM scan gives the
 chain order and the unscanned registers in full (sections Chains and
 Unscanned registers).
 

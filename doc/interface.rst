@@ -557,11 +557,13 @@ Test
 ----
 
 In scan shift, ``scan_mode`` = 1 and ``scan_en`` = 1. Every register except
-the divider counter, the reset synchronizers and the reset sequencer is on one
-of 16 chains and shifts on ``scan_clk``. The divider and the sequencer are held
-in their start state while ``scan_mode`` is high, so the block leaves shift in
-the same state as after ``rst_n``, with both divided clocks in phase. A
-``rst_n`` pulse is expected after shift.
+the divider counter, the reset synchronizers, the reset sequencer and the
+``ls_clk`` register is on one of 16 chains and shifts on ``scan_clk``. The
+divider, the sequencer and the ``ls_clk`` register are held in their start
+state while ``scan_mode`` is high, so the block leaves shift in the same state
+as after ``rst_n``, with both divided clocks in phase and ``ls_clk`` low until
+the quarter domain has left reset, whatever the chains held. A ``rst_n`` pulse
+is expected after shift.
 
 In capture, ``scan_mode`` = 1 and ``scan_en`` = 0. Every register then loads
 its functional next value at each ``scan_clk`` rising edge, because the root

@@ -1,7 +1,7 @@
 Crinoline-LTM scan
 ==================
 
-Every register of ``ltm`` except twelve in ``u_clk_rst`` is a mux-D scan flop
+Every register of ``ltm`` except thirteen in ``u_clk_rst`` is a mux-D scan flop
 on one of 16 chains. Synthesis maps the registers to ``DFFHQN`` cells, which
 are swapped for ``SDFH`` cells of the same size and threshold voltage after
 the floorplan (``flow/scan_swap.tcl``). The chains are stitched by location
@@ -177,6 +177,12 @@ The registers below are listed in ``UNSCANNED_REGISTERS`` of
      - Reset sequencer. It is held in its start state while ``scan_mode`` is
        high, so the domain resets stay asserted through shift and are
        released at one core edge after it.
+   * - ``u_clk_rst/ls_clk_q``
+     - 1
+     - Light-source clock register. It is held at 0 while ``scan_mode`` is
+       high and until the sequencer releases the domains, so ``ls_clk``
+       stays low after shift until the quarter domain has left reset. On a
+       chain it would keep the last shift bit and drive it to the port.
    * - ``u_clk_rst/u_sync_*/u_stage1``, ``u_stage2``
      - 8
      - Reset synchronizers. They assert asynchronously, and no ASAP7 scan

@@ -111,7 +111,8 @@ them.
 
 ``ls_clk`` is a clk_core register that is high while ``core_phase`` is 0 or
 1. Its rising edge is the core edge on which clk_quarter rises. It is held low
-while ``scan_mode`` is high and until the quarter domain leaves reset.
+while ``scan_mode`` is high and until the quarter domain leaves reset. The
+register is not scanned, so it leaves shift at 0 whatever the chains held.
 
 Crossing rules
 ~~~~~~~~~~~~~~
@@ -378,10 +379,13 @@ Configuration and status transfers
 The register file holds the configuration in pclk registers. After any write
 to a configuration register, and after either reset ends, it copies the whole
 configuration into a hold register and flips a request toggle. The core side
-synchronizes the toggle in two stages, captures the hold register into the
-received configuration ``cfg_*`` and flips an acknowledge toggle, which the
-pclk side synchronizes in turn. A write that arrives during a transfer is sent
-by the next one. While either side is in reset, as seen through
+synchronizes the toggle in two stages, flips an acknowledge toggle, which the
+pclk side synchronizes in turn, and at the next core edge captures the hold
+register into the received configuration ``cfg_*``. The enable of that
+capture gate, like the one of the status snapshot below, is a register, so
+it changes only at core edges even when ``presetn`` or ``rst_n`` asserts
+``pclk_reset_core`` or ``rst_core`` between them. A write that arrives
+during a transfer is sent by the next one. While either side is in reset, as seen through
 ``core_reset_pclk`` and ``pclk_reset_core``, both toggles and the
 synchronizer stages are held at 0, so the two sides restart in step. The core
 side raises ``cfg_ready`` at its first capture after ``rst_core`` ends.
@@ -742,9 +746,9 @@ registers (limit 80). The clock gates of the macro pins hang on the register
 tree.
 ``pclk`` has its own tree. Full scan uses 16 chains ordered by clock tree,
 with a lockup latch where a chain crosses trees. The divider counter, the
-reset synchronizers and the reset sequencer are the only unscanned registers,
-because each must keep its state while ``scan_mode`` is high or is the first
-stage of a synchronizer. The 50 spare flops of the layout are unused and
+reset synchronizers, the reset sequencer and the ``ls_clk`` register are the
+only unscanned registers, because each must keep its state while
+``scan_mode`` is high or is the first stage of a synchronizer. The 50 spare flops of the layout are unused and
 left off the chains.
 
 The trunks, every clock net from a root that drives only tree buffers and
