@@ -156,19 +156,22 @@ Runs
        frame 40 cycles after a complete one, an extra and a missing
        ``pix_in_eol``, ``pix_in_sof`` in mid-frame, ``SOLVE_EN`` = 0,
        ``APPLY_EN`` = 0, a new configuration and a new zone geometry with
-       pixels after the frame end. Then twice the lines of record 0 followed
-       by a skipped frame streaming back to back through the whole solve,
-       the second stream 4 pixels longer than the first. Last, frames of
+       pixels after the frame end. Then twice the lines of record 0, each
+       followed after 21 idle cycles by a skipped frame of 26,000 pixels
+       streaming back to back through the whole solve. Last, frames of
        one-pixel lines (``WIDTH`` = 1, ``HEIGHT`` = 2), one complete and one
        broken.
      - Pixels, strobes, and ``FRAME_SKIPPED``, ``FRAME_BROKEN``,
        ``CURVE_LATE``, ``FRAME_COUNT``, codes, gain and white level read over
-       APB. ``CURVE_LATE`` must be set after each streaming frame, whose
-       pixels leave no cycle for a curve write. The strobe codes,
-       ``GLOBAL_GAIN`` and ``WHITE_LEVEL`` after it follow from the codes
-       read before the frame (see Held-back solves). The broken frame of
-       one-pixel lines keeps the count, codes, gain and white level of the
-       complete one.
+       APB. The solve behind each streaming frame must end while the frame
+       still streams, with its strobe captured within 6,144 quarter cycles
+       (``VBLANK_MIN``) of the frame end. After the stream ``FRAME_SKIPPED``
+       is set, ``SOLVER_BUSY`` is clear and ``FRAME_COUNT`` has advanced by
+       one. ``CURVE_LATE`` is masked there. The strobe codes,
+       ``GLOBAL_GAIN`` and ``WHITE_LEVEL`` follow from the codes read
+       before the frame (see Solves behind a streaming frame). The broken
+       frame of one-pixel lines keeps the count, codes, gain and white level
+       of the complete one.
      - DR5, DR6, DR9
    * - ``apb``
      - Every register address, every byte lane, 120 random writes and reads
@@ -315,8 +318,8 @@ at most 1.3 ns. The polling starts one ``pclk`` cycle later and in a rotated
 register order from one trial to the next, so each register is loaded at a
 different point around the events in every trial.
 
-Held-back solves
-~~~~~~~~~~~~~~~~
+Solves behind a streaming frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The solves behind the streaming frames of the ``frames`` run start from
 codes that no case holds, so the testbench works out their results itself.
@@ -324,8 +327,22 @@ It reads ``LS_CODE_RG`` and ``LS_CODE_B`` before the frame, takes the frame
 peaks from the lines of record 0 and the white level *L* from the record,
 and applies steps 2 to 4 of the solver in the interface specification. *L*
 depends on the histogram and ``CLIP_COUNT`` alone, so the record's value
-holds. The two streams differ by one quarter cycle, which puts the end of the
-two solves on quarter edges of opposite parity.
+holds.
+
+A curve write waits only for a pixel that reads the macro holding the curve
+(interface specification, section Curve updates), so the stream must not hold
+the solve back. The strobe is expected within ``VBLANK_MIN``, 6,144 quarter
+cycles at 32 zone columns, counted as for ``solve_quarter_cycles``. This is
+far inside the requirement limit of 60,000 quarter cycles. Each stream starts
+after 21 idle cycles, which makes its frame skipped, and its 26,000 pixels
+outlast the bound.
+
+Whether a write meets such a read depends on the solver's write times, which
+the ports do not fix, so ``CURVE_LATE`` is masked after the streams. No legal
+configuration makes it certain. With ``ZONE_W`` >= 4 and ``ZONE_H`` >= 2 at
+most four pixels in a row can each lie in a new zone, so every bank takes its
+kept word in some cycles of any stream. A waiting write goes in such a cycle,
+and a write can arrive in one.
 
 Figures
 -------
@@ -413,8 +430,8 @@ for a cycle without a pixel, the run fails when its first strobe is overdue.
      - 0.5 s
      - pass
    * - ``frames``
-     - 344 us
-     - 2.1 s
+     - 336 us
+     - 2.2 s
      - 0.7 s
      - pass
    * - ``apb``
@@ -467,8 +484,9 @@ Limits
   ports, and a read samples the register at least 4 ``pclk`` cycles before
   the next write can complete, so a bit left set by such a write reads the
   same as a bit set one cycle later.
-- ``CURVE_LATE`` is compared where the case or the streaming frame makes it
-  certain, and masked where the case leaves it open.
+- ``CURVE_LATE`` is compared where a case makes it certain, and masked where
+  the case leaves it open and after the streaming frames. No run expects it
+  set (see Solves behind a streaming frame).
 - Pixels of the bench's own traffic after a solve are checked by their flags
   and timing only.
 - ``apb_pslverr`` is checked only in the completing cycle of a transfer. The

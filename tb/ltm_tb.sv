@@ -14,8 +14,10 @@ module ltm_tb;
   // pix_in_sof opens the input, once the histogram clear has ended
   localparam int OPEN_EDGE = 267;
 
-  // shortest supported blanking, VBLANK_MIN
+  // shortest supported blanking, VBLANK_MIN, in quarter cycles, and the
+  // streaming frame that outlasts it
   localparam int VBLANK_MIN_QUARTERS = 6144;
+  localparam int STREAM_PIXELS = 26000;
 
   // settling time after a reset before registers are checked
   localparam int OPEN_CYCLES = 520;
@@ -940,13 +942,16 @@ module ltm_tb;
     one_pixel_lines();
   endtask
 
-  // a skipped frame that streams back to back through the whole solve
-  // leaves no cycle for a curve write, so CURVE_LATE is certain. The second
-  // stream is one quarter cycle longer, so the two solves end on quarter
-  // edges of opposite parity.
+  // a skipped frame that streams back to back through the whole solve. A
+  // curve write waits only for a pixel that reads its own macro, so the
+  // solve must end and its strobe be captured while the stream runs, within
+  // VBLANK_MIN of the frame end.
   task automatic late_curves();
     int width;
     string what;
+    longint frame_end;
+    longint captured;
+    int quarters;
     logic [31:0] count;
     logic [31:0] code_rg;
     logic [31:0] code_b;
@@ -965,17 +970,27 @@ module ltm_tb;
       read_results(count, code_rg, code_b, white);
       solve_record(0, code_rg, code_b, next_rg, next_b);
       own_lines(0, 0, 1000, 0);
-      ls.expect_strobe(next_rg[11:0], next_rg[27:16], next_b[11:0], 1, cycle, 0);
+      frame_end = cycle;
+      ls.expect_strobe(next_rg[11:0], next_rg[27:16], next_b[11:0], 1, frame_end, 0);
       own_idle(20);
-      for (int i = 0; i < 26000 + 4 * pass; i++)
+      captured = -1;
+      for (int i = 0; i < STREAM_PIXELS; i++) begin
         own_pixel(i == 0, i % width == width - 1, 12'($urandom), 12'($urandom), 12'($urandom));
+        if (captured < 0 && ls.pending() == 0)
+          captured = cycle;
+      end
       drive_idle();
+      quarters = int'((captured - frame_end + 3) / 4);
+      if (captured < 0)
+        fail($sformatf("no strobe while the skipped frame streamed%s", what));
+      else if (quarters > VBLANK_MIN_QUARTERS)
+        fail($sformatf("strobe captured %0d quarter cycles after the frame end%s, expected at most %0d",
+                       quarters, what, VBLANK_MIN_QUARTERS));
       for (int i = 0; i < 30000 && ls.pending() > 0; i++)
         drive_idle();
-      if (ls.pending() > 0)
-        fail("no strobe after the frame whose curves were held back");
       wait_pclk(20);
-      apb.read_check(ADDR_STATUS, FRAME_SKIPPED | CURVE_LATE | INPUT_OPEN | 32'h1, STICKY | 32'h5, what);
+      // CURVE_LATE is masked, since whether a write meets a read of its macro is open
+      apb.read_check(ADDR_STATUS, FRAME_SKIPPED | INPUT_OPEN | 32'h1, (STICKY & ~CURVE_LATE) | 32'h7, what);
       check_results(what, 16'(count + 1), next_rg, next_b, record_word(0, 15));
       apb.write(ADDR_STATUS, STICKY);
     end
