@@ -674,6 +674,24 @@ mux (``u_clk_rst/u_mux_core/u_cell``) would leave the core domains unclocked
 in capture, where they are held in reset anyway, and the ``shift`` run would
 most likely not show it. It was not simulated.
 
+Curve write rule
+~~~~~~~~~~~~~~~~
+
+With the curve write rule of the interface specification (section Curve
+updates) and the streaming-frame test revised to it, the mutation run of the
+sign-off command at the speed grade reports 27 of 30 mutants caught (90 %)
+and 19 of 20 control mutants (95 %). Its analysis sets control mutant 98
+aside. Mutants 3, 4 and 16 survive with the answers above, and so does
+control mutant 104, which is mutant 105 above. No survivor concerns
+``ev_late``, ``CURVE_LATE`` or the write logic of the curve store.
+
+Mutant 0, the kept-word compare stuck at 1, is now caught by the ``frames``
+run. Every pixel then reads its banks, so a pending write to a macro that the
+stream reads waits until the stream ends, as under the old rule. The run
+fails with ``no strobe while the skipped frame streamed (curves written
+behind a streaming frame, pass 0)``. The answer to mutant 0 above belongs to
+the old rule, and the miter that it cites was replaced with the rule.
+
 Run of the change slew_rise
 ---------------------------
 
