@@ -6,11 +6,6 @@ illumination and local tone-mapping unit ``ltm``. The testbench and the
 reference model are written from it. Sizes are given for ``ZONE_COLS`` = 32
 where they depend on the parameter.
 
-Release 1.2 puts the clock of each memory macro behind a clock gate of its own
-and lets the curve store skip a read of the word it already holds (the
-specification, section Memory clock gating). Every port, register, protocol,
-latency and result in this document is exactly as in release 1.1.
-
 Ports
 -----
 
