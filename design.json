@@ -72,7 +72,8 @@
       "+test=shift",
       "+test=status",
       "+test=slew_rise",
-      "+test=blank_pixels"
+      "+test=blank_pixels",
+      "+test=curve_late"
     ]
   },
   "spec": "doc/spec.rst",

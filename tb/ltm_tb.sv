@@ -809,22 +809,17 @@ module ltm_tb;
   task automatic solve_record(input int n, input logic [31:0] code_rg, input logic [31:0] code_b,
                               output logic [31:0] next_rg, output logic [31:0] next_b);
     logic [11:0] peak [3];
-    logic [11:0] code [3];
     logic [11:0] white;
-    logic [11:0] target;
-    logic signed [12:0] step;
+    logic [11:0] target [3];
     logic [53:0] word;
     int width;
     int height;
     int x;
     int y;
-    int largest;
-    int gain;
 
     width = int'(record_word(n, 1)[11:0]);
     height = int'(record_word(n, 1)[27:16]);
     white = record_word(n, 15)[11:0];
-    code = '{code_rg[11:0], code_rg[27:16], code_b[11:0]};
     peak = '{12'd0, 12'd0, 12'd0};
     x = 0;
     y = 0;
@@ -843,22 +838,38 @@ module ltm_tb;
       end
     end
 
+    for (int c = 0; c < 3; c++) begin
+      target[c] = peak[c] < white ? peak[c] : white;
+      if (target[c] < record_word(n, 5)[27:16])
+        target[c] = record_word(n, 5)[27:16];
+    end
+    slew_codes(code_rg, code_b, target, record_word(n, 8), next_rg, next_b);
+  endtask
+
+  // solver steps 3 and 4 from the codes before a solve, its targets and the
+  // GAIN register
+  task automatic slew_codes(input logic [31:0] code_rg, input logic [31:0] code_b,
+                            input logic [11:0] target [3], input logic [31:0] gain_word,
+                            output logic [31:0] next_rg, output logic [31:0] next_b);
+    logic [11:0] code [3];
+    logic signed [12:0] step;
+    int largest;
+    int gain;
+
+    code = '{code_rg[11:0], code_rg[27:16], code_b[11:0]};
     largest = 1;
     for (int c = 0; c < 3; c++) begin
-      target = peak[c] < white ? peak[c] : white;
-      if (target < record_word(n, 5)[27:16])
-        target = record_word(n, 5)[27:16];
-      step = $signed({1'b0, target}) - $signed({1'b0, code[c]});
-      step = step >>> record_word(n, 8)[18:16];
-      if (step == 13'sd0 && target > code[c])
+      step = $signed({1'b0, target[c]}) - $signed({1'b0, code[c]});
+      step = step >>> gain_word[18:16];
+      if (step == 13'sd0 && target[c] > code[c])
         step = 13'sd1;
       code[c] = code[c] + 12'(step);
       if (int'(code[c]) > largest)
         largest = int'(code[c]);
     end
     gain = 16773120 / largest;
-    if (gain > int'(record_word(n, 8)[13:0]))
-      gain = int'(record_word(n, 8)[13:0]);
+    if (gain > int'(gain_word[13:0]))
+      gain = int'(gain_word[13:0]);
     next_rg = {4'd0, code[1], 4'd0, code[0]};
     next_b = {2'd0, 14'(gain), 4'd0, code[2]};
   endtask
@@ -1027,6 +1038,148 @@ module ltm_tb;
     apb.read_check(ADDR_STATUS, FRAME_BROKEN | INPUT_OPEN | 32'h1, STICKY | 32'h7,
                    " (one-pixel lines, broken)");
     check_results(" (one-pixel lines, broken)", count_after[15:0], code_rg, code_b, white);
+  endtask
+
+  // With ZONE_W = 1 the zone row stays at 15 after the frame end, and each
+  // two-pixel line reads zone columns 0 to 2 of rows 14 and 15. From the
+  // cycle after the frame end the even-column banks read a new word of their
+  // macro for rows 8 to 15 in every cycle, so the curves kept there cannot be
+  // written until the stream stops, whatever the order of the writes. The
+  // statistics of that frame are undefined, so MIN_LEVEL = 4095 makes every
+  // target 4095 and its white level is not compared.
+  localparam int LATE_HEIGHT = 32;
+  localparam logic [31:0] LATE_GAIN_FIRST = 32'h0000_2000;
+  localparam logic [31:0] LATE_GAIN = 32'h0001_2000;
+
+  task automatic test_curve_late();
+    string what;
+    logic [11:0] pixel [3];
+    logic [11:0] peak [3];
+    logic [11:0] target [3];
+    logic [11:0] white;
+    logic [31:0] next_rg;
+    logic [31:0] next_b;
+    logic [31:0] late_rg;
+    logic [31:0] late_b;
+    int width;
+    int largest;
+    int quarters;
+    longint frame_end;
+    longint stream_end;
+    longint captured;
+    longint loaded;
+
+    // legal frame, whose solve makes the curves valid
+    width = 4 * zone_cols;
+    write_register(1, (32'(LATE_HEIGHT) << 16) | 32'(width));
+    write_register(2, (32'd2 << 16) | 32'd4);
+    write_register(3, 32'h8000_4000);
+    write_register(4, 32'h000f_ffff);
+    write_register(5, 32'h0100_0bb8);
+    write_register(6, 32'd1);
+    write_register(8, LATE_GAIN_FIRST);
+    wait_pclk(30);
+
+    peak = '{12'd0, 12'd0, 12'd0};
+    largest = 0;
+    for (int y = 0; y < LATE_HEIGHT; y++)
+      for (int x = 0; x < width; x++) begin
+        for (int c = 0; c < 3; c++)
+          pixel[c] = 12'($urandom_range(999));
+        if (y == 3 && x == 5)
+          pixel = '{12'd3000, 12'd2000, 12'd1200};
+        for (int c = 0; c < 3; c++) begin
+          if (pixel[c] > peak[c])
+            peak[c] = pixel[c];
+          if (int'(pixel[c]) > largest)
+            largest = int'(pixel[c]);
+        end
+        own_pixel(x == 0 && y == 0, x == width - 1, pixel[0], pixel[1], pixel[2]);
+      end
+    frame_end = cycle + 1;
+    drive_idle();
+    unity = 0;
+
+    // CLIP_COUNT = 1 puts the white level just above the largest pixel
+    white = 12'((largest >> 4) * 16 + 16 > 4095 ? 4095 : (largest >> 4) * 16 + 16);
+    for (int c = 0; c < 3; c++) begin
+      target[c] = peak[c] < white ? peak[c] : white;
+      if (target[c] < 12'd256)
+        target[c] = 12'd256;
+    end
+    slew_codes(32'h0fff_0fff, 32'h1000_0fff, target, LATE_GAIN_FIRST, next_rg, next_b);
+    ls.expect_strobe(next_rg[11:0], next_rg[27:16], next_b[11:0], 1, frame_end, -1);
+    while (ls.pending() > 0 && cycle < frame_end + 4 * longint'(VBLANK_MIN_QUARTERS))
+      drive_idle();
+    wait_pclk(20);
+    what = " (curve_late, legal frame)";
+    apb.read_check(ADDR_STATUS, INPUT_OPEN | 32'h1, STICKY | 32'h7, what);
+    check_results(what, 16'd1, next_rg, next_b, 32'(white));
+
+    // ZONE_W = 1, held back by the stream
+    write_register(1, (32'(LATE_HEIGHT) << 16) | 32'(zone_cols));
+    write_register(2, (32'd2 << 16) | 32'd1);
+    write_register(3, 32'h8000_ffff);
+    write_register(5, 32'h0fff_0bb8);
+    write_register(8, LATE_GAIN);
+    apb.write(ADDR_STATUS, STICKY);
+    wait_pclk(30);
+    while (cycle + 1 < frame_end + 4 * longint'(VBLANK_MIN_QUARTERS))
+      drive_idle();
+
+    for (int y = 0; y < LATE_HEIGHT; y++)
+      for (int x = 0; x < zone_cols; x++)
+        own_pixel(x == 0 && y == 0, x == zone_cols - 1, 12'($urandom), 12'($urandom), 12'($urandom));
+    frame_end = cycle + 1;
+    slew_codes(next_rg, next_b, '{12'd4095, 12'd4095, 12'd4095}, LATE_GAIN, late_rg, late_b);
+    ls.expect_strobe(late_rg[11:0], late_rg[27:16], late_b[11:0], 1, frame_end, -1);
+
+    // A solve would have ended by VBLANK_MIN, so a write has waited by then
+    // and STATUS shows it while the stream still runs.
+    what = " (curve_late, two-pixel lines)";
+    captured = -1;
+    loaded = -1;
+    stream_end = -1;
+    fork
+      begin
+        for (int i = 0; i < STREAM_PIXELS; i++) begin
+          own_pixel(0, i % 2 == 1, 12'($urandom), 12'($urandom), 12'($urandom));
+          if (captured < 0 && ls.pending() == 0)
+            captured = cycle;
+        end
+        stream_end = cycle + 1;
+        drive_idle();
+      end
+      begin
+        // 200 core cycles cover the status age of 12 pclk cycles
+        while (cycle < frame_end + 4 * longint'(VBLANK_MIN_QUARTERS) + 200)
+          @(posedge pclk);
+        apb.read_check(ADDR_STATUS, CURVE_LATE | INPUT_OPEN | 32'h3, STICKY | 32'h7,
+                       {what, " during the stream"});
+        loaded = cycle;
+      end
+    join
+    if (loaded >= stream_end)
+      fail($sformatf("STATUS read during the stream completed %0d core cycles after it%s",
+                     loaded - stream_end, what));
+
+    if (captured >= 0) begin
+      fail($sformatf("strobe captured %0d core cycles after the frame end, %0d before the stream ended%s",
+                     captured - frame_end, stream_end - captured, what));
+    end else begin
+      while (ls.pending() > 0 && cycle < stream_end + 4 * longint'(VBLANK_MIN_QUARTERS))
+        drive_idle();
+      quarters = int'((cycle - stream_end + 3) / 4);
+      if (ls.pending() > 0)
+        fail($sformatf("no strobe within %0d quarter cycles of the stream end%s", VBLANK_MIN_QUARTERS, what));
+      else
+        note($sformatf("strobe captured %0d quarter cycles after the stream end", quarters));
+    end
+    wait_pclk(20);
+    apb.read_check(ADDR_STATUS, CURVE_LATE | INPUT_OPEN | 32'h1, STICKY | 32'h7, what);
+    apb.read_check(ADDR_FRAME_COUNT, 32'd2, 32'hffff_ffff, what);
+    apb.read_check(ADDR_LS_CODE_RG, late_rg, 32'hffff_ffff, what);
+    apb.read_check(ADDR_LS_CODE_B, late_b, 32'hffff_ffff, what);
   endtask
 
   task automatic test_apb();
@@ -1757,6 +1910,7 @@ module ltm_tb;
       "status":     watchdog_us = 250;
       "slew_rise":  watchdog_us = 300;
       "blank_pixels": watchdog_us = 150;
+      "curve_late": watchdog_us = 100;
       default:      watchdog_us = 10;
     endcase
     repeat (watchdog_us) #1000.0;
@@ -1781,6 +1935,7 @@ module ltm_tb;
       "status":     test_status();
       "slew_rise":  test_slew_rise();
       "blank_pixels": test_blank_pixels();
+      "curve_late": test_curve_late();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
