@@ -266,6 +266,16 @@ Runs
        pixels from ``VBLANK_MIN`` after the frame end, exact with the curves
        of the first solve.
      - 
+   * - ``curve_late``
+     - A complete frame of 4 ``ZONE_COLS`` x 32 pixels. After ``VBLANK_MIN``
+       a complete frame of ``ZONE_COLS`` x 32 pixels with ``ZONE_W`` = 1 and
+       ``MIN_LEVEL`` = 4095, and from the next cycle 26,000 pixels in lines
+       of two, one in every cycle.
+     - The first solve's results with ``CURVE_LATE`` clear. ``SOLVER_BUSY``
+       and ``CURVE_LATE`` set during the stream, no strobe before its end and
+       the strobe within ``VBLANK_MIN`` after it. Then ``STATUS`` = 0x205,
+       ``FRAME_COUNT`` = 2, codes and gain (see Curve writes held back).
+     - 
 
 ``scan_out`` is tied low until the chains are stitched, so its data is not
 checked.
@@ -342,7 +352,66 @@ the ports do not fix, so ``CURVE_LATE`` is masked after the streams. No legal
 configuration makes it certain. With ``ZONE_W`` >= 4 and ``ZONE_H`` >= 2 at
 most four pixels in a row can each lie in a new zone, so every bank takes its
 kept word in some cycles of any stream. A waiting write goes in such a cycle,
-and a write can arrive in one.
+and a write can arrive in one. The ``curve_late`` run makes the wait certain
+outside the legal configuration.
+
+Curve writes held back
+~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification (section Blanking) leaves only the statistics
+undefined outside the legal configuration, so the ``curve_late`` run uses
+``ZONE_W`` = 1 and ``ZONE_H`` = 2 to make a waiting curve write certain. The
+frame of 32 lines ends in zone row 15, and the zone row stays there, so every
+later pixel reads the curves of rows 14 and 15. In lines of two pixels the
+pixel at x = 0 reads zone columns 0 and 1 and the pixel at x = 1 columns 1
+and 2. Banks 0 and 2 (even columns) therefore ask for addresses 0x70 and 0x71
+in turn and read macro 1, which holds zone rows 8 to 15, in every cycle. Banks
+1 and 3 keep address 0x70 (specification, sections Memories and Memory clock
+gating).
+
+Every curve is written before the strobe, so at least one of the curves in
+those two macros (128 at 32 columns) must wait for the stream to end,
+whatever the order of the writes. The stream starts in the cycle after the
+frame end and lasts 26,000 cycles, longer than ``VBLANK_MIN``. An unobstructed
+solve ends within ``VBLANK_MIN``, so a write has waited by then, and the
+``STATUS`` read 200 core cycles later must show ``CURVE_LATE`` and
+``SOLVER_BUSY``. After the stream the remaining writes go, and the strobe
+must be captured within ``VBLANK_MIN`` of the stream end. On the RTL it is
+captured 515 quarter cycles after it. A simulation that watched the curve
+store found a single waiting write, that of zone (8, 0).
+
+The results of both solves follow from the interface specification and the
+stimulus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Quantity
+     - First frame
+     - Frame with ``ZONE_W`` = 1
+   * - Settings
+     - ``CLIP_COUNT`` = 1, ``MIN_LEVEL`` = 256, ``SLEW_SHIFT`` = 0,
+       ``GAIN_MAX`` = 8192
+     - ``MIN_LEVEL`` = 4095, ``SLEW_SHIFT`` = 1, ``GAIN_MAX`` = 8192
+   * - Pixels
+     - One pixel (3000, 2000, 1200), all other colors below 1000
+     - Random
+   * - Targets
+     - The peaks, because *L* lies above the largest pixel
+     - 4095 for every color, whatever the statistics hold
+   * - Codes, gain
+     - (3000, 2000, 1200), 5591
+     - (3547, 3047, 2647), 4728
+   * - ``WHITE_LEVEL``
+     - 3008
+     - Not compared
+   * - ``STATUS`` after the solve
+     - 0x005
+     - 0x205
+
+The stream carries no ``pix_in_sof``, so ``FRAME_SKIPPED`` stays clear. The
+first frame's blanking has no pixel, so ``CURVE_LATE`` stays clear there.
 
 Figures
 -------
@@ -409,12 +478,14 @@ Measured run times
 ------------------
 
 Run on the RTL with ``ZONE_COLS`` = 32, one thread per run. The Verilator
-build takes about 60 s with 4 jobs and is not included. The eight bench runs
-take 7.3 s together in Verilator. The ``shift`` row was measured again with
-its capture part in release 1.2, which added 0.4 us of simulated time. The
-``blank_pixels`` row was measured on the current RTL, with the four-state
-simulator on 2 threads. On the curve store of release 1.8.1, whose writes wait
-for a cycle without a pixel, the run fails when its first strobe is overdue.
+build takes about 60 s with 4 jobs and is not included. In the sign-off's
+bench check the eleven runs take 8.7 to 9.1 s together in Verilator at
+0.889 ns and 9.6 to 11.0 s at 0.800 ns, over two checks each. The ``shift``
+row was measured again with its capture part in release 1.2, which added
+0.4 us of simulated time. The ``blank_pixels`` and ``curve_late`` rows were
+measured on the current RTL, with the four-state simulator on 2 threads. On the curve store of release 1.8.1, whose writes wait
+for a cycle without a pixel, the ``blank_pixels`` run fails when its first
+strobe is overdue.
 
 .. list-table::
    :header-rows: 1
@@ -469,6 +540,11 @@ for a cycle without a pixel, the run fails when its first strobe is overdue.
      - 0.4 s
      - 0.3 s
      - pass
+   * - ``curve_late``
+     - 53 us
+     - 0.4 s
+     - 0.3 s
+     - pass
    * - divided clocks
      - 1 us
      - 0.01 s
@@ -485,8 +561,9 @@ Limits
   the next write can complete, so a bit left set by such a write reads the
   same as a bit set one cycle later.
 - ``CURVE_LATE`` is compared where a case makes it certain, and masked where
-  the case leaves it open and after the streaming frames. No run expects it
-  set (see Solves behind a streaming frame).
+  the case leaves it open and after the streaming frames. Only the
+  ``curve_late`` run expects it set, and only with ``ZONE_W`` = 1 (see Curve
+  writes held back).
 - Pixels of the bench's own traffic after a solve are checked by their flags
   and timing only.
 - ``apb_pslverr`` is checked only in the completing cycle of a transfer. The
@@ -691,6 +768,41 @@ stream reads waits until the stream ends, as under the old rule. The run
 fails with ``no strobe while the skipped frame streamed (curves written
 behind a streaming frame, pass 0)``. The answer to mutant 0 above belongs to
 the old rule, and the miter that it cites was replaced with the rule.
+
+With the ``curve_late`` run added the draw is the same, and the run at the
+speed grade again reports 27 of 30 (90 %) and 19 of 20 (95 %), with control
+mutant 98 set aside and the same four survivors. The sign-off now names
+``curve_late`` as the run that catches mutant 18 (a bit of the white-level
+bin in ``ltm_solver.v``), which the ``workload`` and ``frames`` runs also
+catch, and ``blank_pixels`` for mutant 0, which the ``frames`` run also
+catches. The new run passes with mutant 0, because its stream reads a new
+word in every cycle anyway. Coverage of the RTL is unchanged at 99.003 % of
+lines (1,192 of 1,204) and 97.881 % of branches (462 of 472).
+
+What the run adds lies outside the draw. Each fault below, made by hand in a
+copy of ``ltm_curve_mem.v``, passes the other ten runs in the sign-off's bench
+check and fails ``curve_late``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Failures of the ``curve_late`` run
+   * - ``ev_late`` tied to 0
+     - ``read 0x040 (curve_late, two-pixel lines) during the stream:
+       0x00000007, expected 0x00000207``, and ``0x00000005, expected
+       0x00000205`` after the solve.
+   * - ``write_met`` tied to 0, so a pending write goes in every cycle
+     - The read during the stream (0x00000005), then ``strobe captured 4835
+       core cycles after the frame end, 21165 before the stream ended``,
+       and ``STATUS`` after the solve.
+
+With ``write_met`` tied to 0 a write that meets a read is lost, because the
+macro is not written while it reads. The ``blank_pixels`` run, which compares
+colors after a solve with pixels in its blanking, passes with the fault, so no
+write met a read there. The ``curve_late`` run compares no colors after its
+solves and shows only that the write did not wait, not the lost curve.
 
 Run of the change slew_rise
 ---------------------------
