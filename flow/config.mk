@@ -109,5 +109,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # their estimate, and with both corners in one session the divided clocks and
 # ls_clk are misjudged by tens of ps (run eco_1).
 export POST_CTS_TCL = $(LTM_FLOW)/post_cts.tcl
+# The delay buffers in front of the solver's curve-write leaves aim at the
+# write registers' latest estimate itself, as the derivative's do. At 10 ps
+# beyond it the curve-write registers came out at 338.8 ps at SS and
+# clk_quarter's skew at 80.0 ps on the first layout of the mended netlist,
+# so those hold paths are left to the ECO stage.
+export CLOCK_WRITE_LAG_PS = 0
 export LTM_SDC = $(SDC_FILE)
 export SKIP_REPORT_METRICS = 1

@@ -95,8 +95,8 @@ foreach name {u_clk_rst/u_gate_half/u_cell u_clk_rst/u_gate_quarter/u_cell} {
 # gate, then 170 um to the pin, about 120 ps after the codes at FF
 # (run hold_3). These cells, the register and both synchronizer stages
 # move to the ls_clk pin once the tree stands, so that the tree itself is
-# built as before; the registers then take the clock one level above the
-# nearest clk_core leaf, the ls_clk register is made the strongest flop,
+# built as before; the registers then take the clock from the
+# nearest clk_core leaf buffer, the ls_clk register is made the strongest flop,
 # and the gate's reset input comes straight from the synchronizer, with a
 # buffer beside it for the synchronizer's other loads.
 proc is_ls_register {inst} {
@@ -224,12 +224,13 @@ foreach inst [list $ls_register {*}$synchronizer] {
             set nearest $buffer
         }
     }
-    # one level above the leaf: two levels put these registers 93 ps ahead of
-    # the latest clk_core register at SS, over the 80 ps skew limit
+    # on the leaf itself: one level above it put these registers 24 ps ahead
+    # of every other clk_core register at SS and the skew at 81.4 ps on the
+    # first layout of the mended netlist, and two levels 93 ps ahead before
     set clock_iterm [$inst findITerm CLK]
     $clock_iterm disconnect
-    $clock_iterm connect [[$nearest findITerm A] getNet]
-    puts [format "clock tree: %s on the input of %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$distance / double($dbu)}]]
+    $clock_iterm connect [[$nearest findITerm Y] getNet]
+    puts [format "clock tree: %s on the output of %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$distance / double($dbu)}]]
 }
 estimate_parasitics -placement
 
