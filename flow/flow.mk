@@ -174,7 +174,7 @@ final: route
 LAYOUT_TITLE ?= block
 LAYOUT_RELEASE ?= release 1.9
 PLACED_SHA256 ?= 69f82e5be22de4b4f3e541b51c848a7946d336c01c9aa6566af802b8fc75d9c9
-FINAL_SHA256 ?= af3affdad25366533d90bf0217aa559bbcabc12fcaa4b937e47f7c8730cddb66
+FINAL_SHA256 ?= daf3d5010729e7738894ee891872c26c9f8379211c57cb65a870c789d3d66cd1
 PLACED_CHECK_DEF ?= $(BUILD_DIR)/placed.def
 FINAL_CHECK_DEF ?= $(BUILD_DIR)/results/6_final.def
 .PHONY: placed-check final-check placed-check-fault

@@ -30,7 +30,7 @@ PICTURE_DIR = doc/ltm_2x1
 LAYOUT_TITLE = derivative
 LAYOUT_RELEASE = release 1.9
 PLACED_SHA256 = 488d239ec17edc5073f78b8b5c905832e2fed2fbc4d837eeb08566cfb2b3c7e6
-FINAL_SHA256 = 4acd09fc984572b7cbcf7590f385d7e034f6ab753d98ac9d21f85763ab179d21
+FINAL_SHA256 = ea8b158ba51ec2f46fca5cd909e0b53458eb3c54586e6b1cba90e0740dc1ee91
 # the derivative's metal-only trial took release 1.8's final DEF (run
 # signoff_2x1_2) as its base, and runs at commit 976781a
 METAL_BASE_SHA256 = 7153a17df3249d245862650f23f30a542d054feac1a9d2019f48da32812ec2fb
