@@ -1085,3 +1085,73 @@ farthest corner). The findings and their outcomes:
        signoff_2x1_2 the Liberty check with these constraints passed
        (largest difference +0.7 ps at SS and FF), and the pin slacks at
        889 ps give 356.7 ps of setup and 3.9 ps of hold at the worst pins.
+
+Defects of release 1.8.1
+------------------------
+
+Four defects of release 1.8.1's RTL, each worked through the interface
+specification with an input that shows it, were mended at their cause in
+release 1.9 (run record mends_19):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 18 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - DR46
+     - Pixels in every cycle of the vertical blanking (none counted, all
+       through the apply pipeline) hold off every curve write, because a
+       write waits for a cycle with ``rd_valid`` low. The solve does not
+       end while they last, over requirement 6's 60,000 quarter cycles, and
+       the next frame is skipped and shown with the old curves.
+     - serious
+     - A write goes to its macro in any cycle in which that macro is not
+       read; a read of the bank's other macro or of its kept word lets it
+       go. ``CURVE_LATE`` marks a write that met a read of its macro.
+     - Testbench runs ``blank_pixels``, ``frames`` and ``curve_late``;
+       ``make curve-kept-proof``.
+     - done: ``blank_pixels`` failed on commit aa8f5d0 (first strobe after
+       7,872 quarter cycles) and passes with both strobes after about 1,210;
+       ``curve_late`` fails with ``ev_late`` tied low; the proof passes and
+       its fault run fails (run record mends_19).
+   * - DR47
+     - At ``ZONE_COLS`` = 24 and 30 a legal zone holds up to 43,350 pixels,
+       whose sum and bright count need 28 and 16 bits; 27 and 15 bits wrap
+       at 32,768 pixels, and the zone gain comes out as if the zone were
+       dark.
+     - serious
+     - Both widths follow from the largest legal zone at the given
+       ``ZONE_COLS``, in the zone statistics, the grid word, the solver and
+       the reference model. At 32 columns they stay 27 and 15 bits.
+     - ``make zone-cols-24``; the model's tests.
+     - done: 8,160 pixel errors on commit aa8f5d0, pass on the mended RTL;
+       the model's test of a largest zone failed before its mend.
+   * - DR48
+     - ``ls_clk_q`` is a scan flop, so the last shift pattern can leave a 1
+       in it, and ``ls_clk`` rises as soon as ``scan_mode`` falls, with
+       chain data on ``ls_strobe`` and the codes while the quarter domain is
+       still in reset.
+     - serious
+     - The register stays off the chains; its RTL holds it at 0 while
+       ``scan_mode`` is high and while the sequencer holds the domain
+       resets.
+     - ``make scan-shift`` (every scan flop at 1, leaving shift with and
+       without ``rst_n``).
+     - done: failed on the placed netlist of commit aa8f5d0 in both
+       variants; passes on the placed and final netlists of release 1.9.
+   * - DR49
+     - ``presetn`` asserts ``pclk_reset_core`` without a core edge, and it
+       entered the enables of ``u_gate_cfg`` and ``u_gate_snap``
+       combinationally; a fall inside a gate's window can pass a runt pulse
+       and leave the unreset ``cfg_*`` registers with a mixed
+       configuration.
+     - serious
+     - Both enables are registers, one core edge after the decision.
+     - ``make presetn-enables``.
+     - done: 296 enable changes away from a core edge on commit aa8f5d0,
+       none on the mended RTL.

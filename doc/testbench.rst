@@ -483,9 +483,9 @@ bench check the eleven runs take 8.7 to 9.1 s together in Verilator at
 0.889 ns and 9.6 to 11.0 s at 0.800 ns, over two checks each. The ``shift``
 row was measured again with its capture part in release 1.2, which added
 0.4 us of simulated time. The ``blank_pixels`` and ``curve_late`` rows were
-measured on the current RTL, with the four-state simulator on 2 threads. On the curve store of release 1.8.1, whose writes wait
-for a cycle without a pixel, the ``blank_pixels`` run fails when its first
-strobe is overdue.
+measured on release 1.9's RTL, with the four-state simulator on 2 threads.
+The ``slew_rise`` run is not in the table; it takes 0.6 s in the four-state
+simulator on one thread, and its Verilator time was not measured.
 
 .. list-table::
    :header-rows: 1
