@@ -433,8 +433,8 @@ latch (``DLLx1_ASAP7_75t_L``, on chains 13 and 15 ``DLLx2_ASAP7_75t_L``) sits
 where a chain passes from one clock tree to the next, and adds no shift cycle.
 The chains are stitched after placement and reordered after the clock tree,
 and the reorder keeps the length, the lockup latches and the clock trees of
-every chain. The chains of hold_17 have the same lengths and clock trees as
-those of release 1.6. From the scan report written at stitching:
+every chain. From the scan report written at stitching on release 1.9's
+layout (run layout_19):
 
 .. list-table::
    :header-rows: 1
@@ -444,14 +444,9 @@ those of release 1.6. From the scan report written at stitching:
      - Output
      - Lockup latches
      - Clock trees
-   * - 0, 1, 2, 3
+   * - 0 to 4
      - 564
      - true
-     - 0
-     - clk_core
-   * - 4
-     - 563
-     - inverted
      - 0
      - clk_core
    * - 5
@@ -459,12 +454,12 @@ those of release 1.6. From the scan report written at stitching:
      - true
      - 1
      - clk_core (456), then clk_half (108)
-   * - 6, 7, 8, 9, 10, 11
+   * - 6, 7, 9, 10, 11, 12
      - 564
      - true
      - 0
      - clk_half
-   * - 12
+   * - 8
      - 563
      - inverted
      - 0
@@ -485,7 +480,7 @@ those of release 1.6. From the scan report written at stitching:
      - 1
      - clk_quarter (63), then pclk (501)
 
-The 16 chains hold 9,022 flops. The divider counter, the reset sequencer, the
+The 16 chains hold 9,023 flops. The divider counter, the reset sequencer, the
 reset synchronizers and the ``ls_clk`` register are not scanned. They hold
 their start state while ``scan_mode`` is 1, so the block leaves shift in the
 state it has after ``rst_n``, with both divided clocks in phase and ``ls_clk``

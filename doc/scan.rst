@@ -80,9 +80,10 @@ last flop of the part before them. Chain lengths, lockup latches and the
 balance of the chains stay as stitched. Repair buffers left without a load
 by the new order are removed.
 
-The layout of this revision has the chains below, as written to
-``reports/scan_chains.rpt`` by the stitching step. The wire length is the
-Manhattan distance from flop to flop, from the ``scan_in`` pin on.
+The block's layout of release 1.9 (run layout_19) has the chains below, as
+written to ``reports/scan_chains.rpt`` by the stitching step. The wire
+length is the Manhattan distance from flop to flop, from the ``scan_in`` pin
+on.
 
 .. list-table::
    :header-rows: 1
@@ -94,37 +95,37 @@ Manhattan distance from flop to flop, from the ``scan_in`` pin on.
      - Wire (um)
      - Clock trees
    * - 0 to 4
-     - 561 or 562
+     - 564
      - 0
-     - 991 to 1,261
+     - 1,010 to 1,242
      - clk_core
    * - 5
-     - 561
+     - 564
      - 1
-     - 1,058
-     - clk_core (433), then clk_half (128)
+     - 1,075
+     - clk_core (456), then clk_half (108)
    * - 6 to 12
-     - 561 or 562
+     - 563 or 564
      - 0
-     - 669 to 1,161
+     - 696 to 1,265
      - clk_half
    * - 13
-     - 561
+     - 564
      - 1
-     - 1,291
-     - clk_half (64), then clk_quarter (497)
+     - 1,287
+     - clk_half (72), then clk_quarter (492)
    * - 14
-     - 562
+     - 564
      - 0
-     - 1,399
+     - 1,323
      - clk_quarter
    * - 15
-     - 561
+     - 564
      - 1
-     - 1,361
-     - clk_quarter (60), then pclk (501)
+     - 1,353
+     - clk_quarter (63), then pclk (501)
 
-The 8,981 scan flops take 16.3 mm of chain wire in all. The pclk tree holds
+The 9,023 scan flops take 16.4 mm of chain wire in all. The pclk tree holds
 fewer flops than a chain, so at least three chains must cross a tree
 boundary.
 
@@ -147,9 +148,10 @@ skew between the two trees. It adds no shift cycle.
 Scan enable
 ~~~~~~~~~~~
 
-``scan_en`` drives 9,054 pins: the SE pins of the 8,981 scan flops and of the
-73 clock gates of the units. The buffer tree is built by placement's
-repair. After detailed placement it has 222 buffers and inverters in 13
+``scan_en`` drives 9,096 pins in release 1.9: the SE pins of the 9,023 scan
+flops and of the 73 clock gates of the units. The buffer tree is built by
+placement's repair. On the first stitched layout (run scan_1), with 8,981
+scan flops, it had 222 buffers and inverters after detailed placement in 13
 levels, at most 67 loads on one net, a worst slew of 114 ps at an SE pin
 against the Liberty limit of 320 ps, and a latest arrival of 617 ps after
 the pin at the slow corner, well inside a scan period of 5.0 ns.
