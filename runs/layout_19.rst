@@ -15,7 +15,10 @@ First layout (layout_19a)
 Checksums recorded in commit d278a0f. Block placed DEF ``69f82e5b...``, final ``af3affda...``;
 derivative placed ``488d239e...``, final ``4acd09fc...``. The sign-off
 with ``--record`` gave ``SIGNOFF PASS`` with 29 passed for ``ltm_1250``,
-``ltm`` and ``ltm_2x1`` (run signoff_19a). The block's own clock table
+``ltm`` and ``ltm_2x1`` (run signoff_19a, started at commit d240b18; the
+testbench's revised streaming-frame test, commits a939d64 and 8dd2104,
+landed while it ran, and its bench check read that testbench). The block's
+own clock table
 failed on the sign-off's SS parasitics::
 
    func   SS      clk_core      3293 (8)  235.3  287.0  316.7  350.0      81.4  80.0        FAIL

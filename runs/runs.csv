@@ -76,3 +76,8 @@ eco_trial_2x1,2026-12-27,06dbaa0 + trial configuration,metal-only trial on the d
 release_11,2026-12-27,c9c16e4,make signoff and the three configurations with --release from a clean checkout,63.8,0.0,3.2,0,0,,make signoff 107.8 min exit 0: ltm_1250 SIGNOFF PASS 30 and ltm SIGNOFF PASS 30 on release 1.7's DEF; ltm_2x1 SIGNOFF PASS 30 (DEF 7153a17d); --release PASS for all three; own scripts clean on both layouts
 curve_read_1,2026-12-27,b1867d6 and 976781a on the layouts of run release_11,path classes: the curve read class defined by its ends,,,,,,,curve read class 816 paths: block +524.0 (889 ps) and +435.0 (800 ps); derivative +522.9; release 1.8's class gave +307.1 on the block (a lockup-latch link); fault runs fail; CI failed on deaff71 at a port end (fixed in 976781a)
 release_12,2026-12-27,976781a,make signoff and the three configurations with --release from a clean checkout,63.8,0.0,3.2,0,0,,make signoff 100.2 min exit 0: both final DEFs release 1.8's; ltm_1250 and ltm SIGNOFF PASS 30; ltm_2x1 SIGNOFF PASS 30; --release PASS for all three; curve read +524.0 / +522.9 ps; test command 1005 s with both placed-DEF fault runs failing as they must
+mends_19,2026-12-27,a22ae71 and f9ef9fb against aa8f5d0,own tests of the four RTL defects,,,,,,,blank_pixels zone-cols-24 scan-shift presetn-enables each fail on aa8f5d0 and pass on the mended sources; curve_late fails with ev_late tied low
+layout_19a,2026-12-27,ca15c18 (DEF checksums in d278a0f; sign-off at d240b18),final layout of both; sign-off with --record (signoff_19a),54.7,0.0,3.2,0,0,5672.9,ltm_1250 ltm ltm_2x1 SIGNOFF PASS 29 each; block clk_core skew 81.4 ps over 80 in the own clock table (ls_clk register and core reset synchronizer 24 ps early)
+layout_19b,2026-12-27,2ebb446 + working tree (the tree step's leaf change of 9b1c2a8 alone),final layout of both,,,,,,,block clk_core skew 57.9 ps and clk_quarter 80.0 ps (fail at the limit) on the flow's extraction; derivative 29.7 and 66.3 ps
+layout_19c,2026-12-27,9b1c2a8,final layout of both,56.6,0.0,3.3,0,0,5690.9,block final DEF daf3d501 and derivative ea8b158b; block skew 56.3 / 50.5 / 63.8 ps; hold buffers 265 and 224
+signoff_19,2026-12-27,38eae32 (records in e3b39fe),sign-off with --record of the three configurations,56.6,0.0,3.3,0,0,5690.9,ltm_1250 ltm ltm_2x1 SIGNOFF PASS 29 each; setup +56.6 (800 ps) +145.6 (889 ps) +63.8 (derivative); own scripts clean on both layouts
