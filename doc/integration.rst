@@ -6,24 +6,24 @@ laser-projector controller. It is one flat ASAP7 block with 12 SRAM macros,
 placed in the pixel path between the color pipeline and the bit-plane
 formatter. This manual gives what the chip must provide at the block's
 boundary and what it can expect there. Every figure names the run it comes
-from. Run hold_17 is the layout of release 1.7. It has the netlist, outline
-and pins of release 1.6 (run grade_3), which carries the function of release
-1.5 (the slew filter's rising step) in its main sources, and was laid out
-again with ``clk_core`` at 800 ps. It was signed off at both grades of the
-block, and both sign-offs passed with 29 checks each. The generated
-tables below are made again on the final run with ``make pin-table`` and
-``make clock-tables-doc`` (with ``PIN_RUN`` and ``CLOCK_RUN`` set to that
-run).
+from. Run layout_19 is the layout of release 1.9. It has the outline and
+pins of release 1.6 (run grade_3) and the netlist of release 1.9, whose RTL
+mends four defects of release 1.8.1 (run record mends_19), and was laid out
+again from synthesis with ``clk_core`` at 800 ps. Run signoff_19 signed it
+off at both grades of the block, and both sign-offs passed with 29 checks
+each. The generated tables below are made again on the final run with
+``make pin-table`` and ``make clock-tables-doc`` (with ``PIN_RUN`` and
+``CLOCK_RUN`` set to that run).
 
-The 2:1 derivative of release 1.8, the same netlist in another outline at
-the block's grade only, has notes of its own (Crinoline-LTM 2:1 derivative:
-integration notes); what this manual says of clocks, resets and scan holds
-for it too.
+The 2:1 derivative, added in release 1.8, is the same netlist in another
+outline at the block's grade only. It has notes of its own (Crinoline-LTM
+2:1 derivative: integration notes), and what this manual says of clocks,
+resets and scan holds for it too.
 
 Grades
 ------
 
-The one layout of hold_17 serves two grades. The speed grade runs
+The one layout of layout_19 serves two grades. The speed grade runs
 ``clk_core`` at 1.25 GHz, and the block's own grade at 1.125 GHz. The same
 GDS, netlists, parasitics, abstract and timing models serve both, and the
 constraints differ only in the core period. The divided clocks and
@@ -74,7 +74,7 @@ setup time and routing rule given under `ls_clk`_.
 Outline and abutment
 --------------------
 
-The die of hold_17 is 389.880 x 97.470 um, an aspect ratio of 4.000:1. The
+The die of layout_19 is 389.880 x 97.470 um, an aspect ratio of 4.000:1. The
 core area is set 1.08 um inside the die on every side. The long edges face
 north and south. The color pipeline abuts the north edge and drives the pixel
 input, and the bit-plane formatter abuts the south edge and takes the pixel
@@ -88,7 +88,7 @@ edge and the test ports on the east edge.
    * - Edge
      - Neighbour
      - Ports
-     - Span in hold_17 (um)
+     - Span in layout_19 (um)
    * - north
      - color pipeline
      - ``pix_in_*``, ``clk_core``, ``rst_n``
@@ -121,12 +121,12 @@ Pin slacks
 ~~~~~~~~~~
 
 The slack at every signal pin in ``func``, setup at SS and hold at FF at both
-grades, is given for run hold_17 in the document Crinoline-LTM pin slacks. It
-is made from the parasitics of each grade's sign-off with ``make pin-slacks``,
-with ``PIN_SLACK_RUN`` set to the run. Each figure there is the margin that
-the block keeps at the pin beyond the budgets and bounds of its grade's
-constraints, taken over every path that starts at an input or ends at an
-output, and a bus is given by its worst bit.
+grades, is given for run signoff_19 in the document Crinoline-LTM pin
+slacks. It is made from the parasitics of each grade's sign-off with
+``make pin-slacks``, with ``PIN_SLACK_RUN`` set to the run. Each figure there
+is the margin that the block keeps at the pin beyond the budgets and bounds
+of its grade's constraints, taken over every path that starts at an input or
+ends at an output, and a bus is given by its worst bit.
 
 Supply
 ------
@@ -138,7 +138,7 @@ edges. The chip's grid must connect to every stripe. The block has one
 voltage domain.
 
 The specification allows a static drop of 3% of the supply on each rail. The
-two sign-offs of hold_17 measured the drop from the M9 pins, fed as ideal
+two sign-offs of signoff_19 measured the drop from the M9 pins, fed as ideal
 sources, to the cells, each with the workload at its own grade:
 
 .. list-table::
@@ -150,15 +150,15 @@ sources, to the cells, each with the workload at its own grade:
      - Block's grade, worst drop (mV)
      - Share of 0.7 V
    * - ``VDD``
-     - 5.39
-     - 0.770%
-     - 4.85
-     - 0.693%
+     - 5.05
+     - 0.722%
+     - 4.55
+     - 0.650%
    * - ``VSS``
-     - 6.22
-     - 0.889%
-     - 5.60
-     - 0.800%
+     - 5.48
+     - 0.782%
+     - 4.94
+     - 0.705%
 
 These are the shares of the chip's drop budget that the block takes. The drop
 in the chip's grid up to the M9 pins comes on top.
@@ -178,23 +178,23 @@ add 0.62 uW of leakage at both grades.
      - 41.180
      - 37.000
    * - macros, their views
-     - 3.697
-     - 3.482
+     - 3.698
+     - 3.483
    * - flops and latches
-     - 4.541
-     - 4.096
+     - 4.544
+     - 4.098
    * - clock tree and gates
-     - 1.916
-     - 1.727
+     - 1.933
+     - 1.742
    * - other logic
-     - 1.589
-     - 1.435
+     - 1.613
+     - 1.456
    * - spare cells
      - 0.001
      - 0.001
    * - total
-     - 52.924
-     - 47.740
+     - 52.969
+     - 47.780
 
 Clocks
 ------
@@ -242,8 +242,8 @@ clk_core
 
 A ``BUFx6f`` beside the ``clk_core`` pin drives the way to the root scan mux
 (``u_clk_rst/u_mux_core/u_cell``) at the die centre, where the tree starts.
-The ``BUFx2`` that the constraints assume gave a rising transition of 13.2 ps
-at the pin at SS in hold_17. The clock that the chip delivers must be no
+The ``BUFx2`` that the constraints assume gave a rising transition of 12.8 ps
+at the pin at SS in signoff_19. The clock that the chip delivers must be no
 slower, and its jitter must fit in the uncertainty above.
 
 The pixel ports are timed against the mean latency of the block's
@@ -253,10 +253,10 @@ at least 0 ps after the ``clk_core`` edge at that mean, and the outputs
 requirement beyond 0 ps. These budgets are the same at both grades. The
 chip's tree must therefore reach the ``clk_core`` pin earlier than the
 neighbours' registers by the block's mean insertion delay. The sign-offs of
-hold_17 put that mean at 280.8 ps at SS and 163.9 ps at FF, at both grades.
-Note that it moves with every new layout. Release 1.6 had 279.5 ps at SS and
-168.7 ps at FF (run grade_3), so a chip tree balanced for release 1.6 must be
-adjusted.
+signoff_19 put that mean at 285.3 ps at SS and 174.7 ps at FF, at both
+grades. Note that it moves with every new layout. Releases 1.7 to 1.8.1 had
+280.8 ps at SS and 163.9 ps at FF (run hold_17), so a chip tree balanced for
+them must be adjusted.
 
 Divided clocks
 ~~~~~~~~~~~~~~
@@ -286,22 +286,20 @@ them against ``ls_clk`` at its own pin.
 The block gives ``ls_clk`` a planned lead over the codes at the pins. The
 ``ls_clk`` register, its output gate and output buffer and the core reset
 synchronizer, whose output also enters that gate, sit beside the ``ls_clk``
-pin and take their clock one level above the nearest ``clk_core`` leaf, and
-the 37 code registers are clocked later than the other ``clk_quarter``
-registers, as far as their own data inputs allow. On the layout of hold_17,
-with the sign-off's extraction at FF before the ECO stage
-(``make hold-causes``), ``ls_clk`` reached its pin at 244.9 ps (late) and the
-codes and ``ls_strobe`` at 241.2 to 275.2 ps (early). Against the ECO stage's
-hold margin of 3.1 ps, with 0.6 ps of hold uncertainty added at these
-crossings, 15 outputs needed one hold buffer each, 15 of the layout's 136.
-They are ``ls_strobe``, ``ls_code_r[5]`` to ``ls_code_r[9]``,
-``ls_code_r[11]``, ``ls_code_g[2]``, ``ls_code_g[5]``, ``ls_code_g[7]``,
-``ls_code_g[9]``, ``ls_code_b[1]`` to ``ls_code_b[3]`` and
-``ls_code_b[10]``.
+pin and take their clock from the output of the nearest ``clk_core`` leaf
+buffer, and the 37 code registers are clocked later than the other
+``clk_quarter`` registers, as far as their own data inputs allow. On the
+layout of layout_19, with the sign-off's extraction at FF before the ECO
+stage (``make hold-causes``), ``ls_clk`` reached its pin at 279.9 ps (late)
+and the codes and ``ls_strobe`` at 242.1 to 307.8 ps (early). Against the
+ECO stage's hold margin of 3.1 ps, with 0.6 ps of hold uncertainty added at
+these crossings, every bit of ``ls_code_r``, ``ls_code_g`` and ``ls_code_b``
+needed hold buffers and ``ls_strobe`` needed none. The 36 code outputs took
+58 of the layout's 265 hold buffers.
 
-The sign-offs of hold_17 timed the pins as follows. Hold does not depend on
-the grade. The worst hold at FF is on ``ls_code_r[10]`` and the worst at SS
-on ``ls_code_b[11]``.
+The sign-offs of signoff_19 timed the pins as follows. Hold does not depend
+on the grade. The worst hold at FF is on ``ls_code_g[5]`` and the worst at SS
+on ``ls_code_b[3]``.
 
 .. list-table::
    :header-rows: 1
@@ -312,12 +310,12 @@ on ``ls_code_b[11]``.
      - Slack at the block's grade (ps)
    * - setup: codes valid before the next ``ls_clk`` rising edge
      - 1950
-     - +981.8 at SS, +1113.2 at FF
-     - +1337.8 at SS, +1469.2 at FF
+     - +965.5 at SS, +1100.1 at FF
+     - +1321.5 at SS, +1456.1 at FF
    * - hold: codes still stable after the ``ls_clk`` rising edge
      - 0
-     - +3.4 at FF, +15.4 at SS
-     - +3.4 at FF, +15.4 at SS
+     - +6.6 at FF, +15.2 at SS
+     - +6.6 at FF, +15.2 at SS
 
 The 1950 ps are the driver's setup time together with any skew that the
 chip's routing adds between ``ls_clk`` and the codes, at both grades. The
@@ -332,15 +330,15 @@ pclk and scan_clk
 
 The APB inputs must arrive at most 5000 ps and at least 0 ps after the
 ``pclk`` edge at the mean latency of the block's ``pclk`` registers, and the
-APB outputs leave 5000 ps of the period. That mean was 319.5 ps at SS and
-202.1 ps at FF in hold_17. ``pclk`` has a tree of its own, rooted at
+APB outputs leave 5000 ps of the period. That mean was 342.6 ps at SS and
+214.7 ps at FF in signoff_19. ``pclk`` has a tree of its own, rooted at
 ``u_clk_rst/u_mux_pclk/u_cell`` beside the ``clk_core`` root.
 
 In shift, ``scan_clk`` passes a ``BUFx12f`` beside its pin, as ``pclk`` does,
 and reaches every register through both root muxes and the divider gates.
 ``scan_in`` must arrive at most 2000 ps and at least 0 ps after the
-``scan_clk`` edge at the mean register latency (324.7 ps at SS and 202.2 ps at
-FF in hold_17), and ``scan_out`` leaves 2000 ps of the period. ``clk_core``
+``scan_clk`` edge at the mean register latency (330.3 ps at SS and 209.4 ps at
+FF in signoff_19), and ``scan_out`` leaves 2000 ps of the period. ``clk_core``
 and ``pclk`` must be held low in shift.
 
 Clock table
@@ -426,15 +424,15 @@ group, are unused and left off the chains. Shift runs at up to 200 MHz on
      - ``scan_clk``; ``clk_core`` and ``pclk`` held low
 
 ``scan_mode`` must change only while all clocks are stopped. Chain *i* runs
-from ``scan_in[i]`` to ``scan_out[i]``, with a buffer on each pin. In hold_17
-hold buffers follow 11 of the 16 inputs. The scan flops have an inverting
-output only, so a chain of odd length returns its input inverted. A lockup
-latch (``DLLx1_ASAP7_75t_L``, on chains 13 and 15 ``DLLx2_ASAP7_75t_L``) sits
-where a chain passes from one clock tree to the next, and adds no shift cycle.
-The chains are stitched after placement and reordered after the clock tree,
-and the reorder keeps the length, the lockup latches and the clock trees of
-every chain. From the scan report written at stitching on release 1.9's
-layout (run layout_19):
+from ``scan_in[i]`` to ``scan_out[i]``, with a buffer on each pin. In
+layout_19 hold buffers lie between 14 of the 16 inputs and their first flop.
+The scan flops have an inverting output only, so a chain of odd length
+returns its input inverted. A lockup latch (``DLLx1_ASAP7_75t_L``, on chains
+13 and 15 ``DLLx2_ASAP7_75t_L``) sits where a chain passes from one clock
+tree to the next, and adds no shift cycle. The chains are stitched after
+placement and reordered after the clock tree, and the reorder keeps the
+length, the lockup latches and the clock trees of every chain. From the scan
+report written at stitching on release 1.9's layout (run layout_19):
 
 .. list-table::
    :header-rows: 1
@@ -533,12 +531,14 @@ drawn through those stripes, at the grade at which it runs.
 The clock trunks carry a rule of double spacing only, because the kit's
 routing layers hold no double width that the router kept. The tree step
 sizes up or splits a trunk whose ends are too slow and repeats the ``pclk``
-trunk halfway to its leaf buffers. In hold_17 it split two ``clk_core`` trunks
-and repeated the ``pclk`` trunk once, and no trunk end is over the tree
-builder's slew aim of 70 ps at SS (worst 68.5 ps, at the clock input of
-``u_zone/g_col[18].u_icg1``). In release 1.6 (run grade_3) 22 ends were over
-it, the worst at 100.4 ps. The aim is a design figure and no limit of the
-specification, and the sign-off's slew checks passed at both grades.
+trunk halfway to its leaf buffers. In layout_19 it split two ``clk_core``
+trunks and repeated the ``pclk`` trunk once. On the parasitics of signoff_19
+three ends of the ``clk_core`` trunk that drives both split buffers are over
+the tree builder's slew aim of 70 ps at SS, the worst at 110.5 ps at the input
+of ``clkbuf_split_2``. Release 1.7 had none over it (worst 68.5 ps, run
+hold_17), and in release 1.6 (run grade_3) 22 ends were over it, the worst at
+100.4 ps. The aim is a design figure and no limit of the specification, and
+the sign-off's slew checks passed at both grades.
 
 Only functional mode and shift are constrained. A capture cycle under
 ``scan_clk`` with ``scan_en`` low has no constraints of its own. In capture
