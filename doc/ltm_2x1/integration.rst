@@ -3,7 +3,7 @@ Crinoline-LTM 2:1 derivative: integration notes
 
 ``ltm_2x1`` is the block ``ltm`` laid out again for a slot of 2:1 aspect: the
 same function, RTL and synthesized netlist (SHA-256
-``df8909d1daaf1bd74797f8d99fd5640ac23249f2684afb47282cae9e3efae2db``, the
+``07d8a16da47f3eaf40ba06fef12eb4c550d222f8efbf7ac013817e0f46b33d5c``, the
 block's), the same ports, clocks, modes and constraints, in an outline and
 floorplan of its own. It is qualified at the block's grade only, with
 ``clk_core`` at 1.125 GHz (889 ps); its speed grade is not part of this
@@ -11,10 +11,11 @@ release. Everything that the block's integration manual (Crinoline-LTM
 integration) says of clocks, resets, scan, the register interface and the
 light-source outputs holds for the derivative, at the block's grade. These
 notes give what differs: outline, pin places, supply, power, clock table and
-views. Every figure names the run it comes from. Run signoff_2x1_2 is the
-derivative's layout of release 1.8 (final DEF SHA-256
-``7153a17df3249d245862650f23f30a542d054feac1a9d2019f48da32812ec2fb``), signed
-off at 889 ps with ``signoff/ltm_2x1.toml`` and ``--record``.
+views. Every figure names the run it comes from. Run layout_19 is the
+derivative's layout of release 1.9 (final DEF SHA-256
+``ea8b158ba51ec2f46fca5cd909e0b53458eb3c54586e6b1cba90e0740dc1ee91``), and
+run signoff_19 signed it off at 889 ps with ``signoff/ltm_2x1.toml`` and
+``--record``.
 
 Outline and abutment
 --------------------
@@ -30,7 +31,7 @@ edge and the test ports on the east edge, as on the block.
    :width: 640
    :alt: routed layout of the 2:1 derivative, curve macros in two groups at the east end
 
-The routed layout of run signoff_2x1_2 (``make LAYOUT=2x1 picture-routed``)
+The routed layout of run layout_19 (``make LAYOUT=2x1 picture-routed``)
 shows the eight curve macros in two groups facing a middle band at the east
 end and the statistics macros at the north-west. ``layout_placed.png``
 beside these notes shows the placed layout.
@@ -42,7 +43,7 @@ beside these notes shows the placed layout.
    * - Edge
      - Neighbour
      - Ports
-     - Span in signoff_2x1_2 (um)
+     - Span in layout_19 (um)
    * - north
      - color pipeline
      - ``pix_in_*``; ``rst_n``, ``clk_core``
@@ -82,10 +83,10 @@ Pin slacks
 ~~~~~~~~~~
 
 The slack at every signal pin in ``func``, setup at SS and hold at FF at
-889 ps, is in ``doc/ltm_2x1/pin_slacks.rst`` (run signoff_2x1_2, ``make
+889 ps, is in ``doc/ltm_2x1/pin_slacks.rst`` (run signoff_19, ``make
 LAYOUT=2x1 pin-slacks``), on the derivative's own hand-off constraints. The
-worst setup slack at a pin is 356.7 ps at ``pix_in_sof`` and the worst hold
-slack 3.9 ps at ``ls_code_b[3]``.
+worst setup slack at a pin is 366.0 ps at ``pix_in_r[9]`` and the worst hold
+slack 4.3 ps at ``apb_pwdata[12]``.
 
 Supply
 ------
@@ -97,16 +98,16 @@ standard-cell rails, M5 and M6 straps, an M8 and M9 mesh, and the curve
 macros' own straps over both groups. The chip's grid must connect to every
 stripe.
 
-Run signoff_2x1_2 measured the static drop from the M9 stripes, fed as ideal
+Run signoff_19 measured the static drop from the M9 stripes, fed as ideal
 sources, to the cells with the workload at 889 ps and the macro power of the
-limits (4.0, 1.5 and 1.0 mW per curve, histogram and grid macro): 6.59 mV
-(0.94% of 0.7 V) on ``VDD`` and 5.83 mV (0.83%) on ``VSS``, within the 3% a
+limits (4.0, 1.5 and 1.0 mW per curve, histogram and grid macro): 6.56 mV
+(0.94% of 0.7 V) on ``VDD`` and 6.58 mV (0.94%) on ``VSS``, within the 3% a
 rail that the specification allows. The drop in the chip's grid up to the M9
 stripes comes on top.
 
 The same sign-off gives the derivative's power at TT on the workload at
 889 ps, by group of cells (``make LAYOUT=2x1 power-split``), beside the
-block's at the same grade (run hold_17):
+block's at the same grade (run signoff_19):
 
 .. list-table::
    :header-rows: 1
@@ -119,31 +120,32 @@ block's at the same grade (run hold_17):
      - 37.000
    * - macros, their views
      - 3.482
-     - 3.482
+     - 3.483
    * - flops and latches
-     - 4.092
-     - 4.096
+     - 4.076
+     - 4.098
    * - clock tree and gates
-     - 1.743
-     - 1.727
+     - 1.800
+     - 1.742
    * - other logic
-     - 1.368
-     - 1.435
+     - 1.327
+     - 1.456
    * - spare cells
      - 0.001
      - 0.001
    * - total
      - 47.686
-     - 47.740
+     - 47.780
 
-The target is the block's figure plus 0.5 mW, 48.24 mW.
+The target of release 1.8 was the block's figure of run hold_17 (47.740 mW)
+plus 0.5 mW, 48.24 mW.
 
 Clocks
 ------
 
 The clock ports, the divided clocks, ``ls_clk`` and the constraints are the
 block's, at 889 ps. The clock root and divider stand at the die centre, about
-69 um from the ``clk_core`` pin. The clock table of run signoff_2x1_2
+69 um from the ``clk_core`` pin. The clock table of run signoff_19
 (``doc/ltm_2x1/clock_table.rst``, ``make LAYOUT=2x1 clock-tables-doc``) gives,
 at SS in ``func``:
 
@@ -155,25 +157,25 @@ at SS in ``func``:
      - Skew (ps)
      - Limits (ps)
    * - ``clk_core``
-     - 225.8 to 292.9
-     - 67.2
+     - 249.3 to 279.0
+     - 29.7
      - 350, 80
    * - ``clk_half``
-     - 263.7 to 289.0
-     - 25.3
+     - 258.1 to 280.4
+     - 22.3
      - 420, 80
    * - ``clk_quarter``
-     - 227.4 to 304.3
-     - 76.9
+     - 220.5 to 286.8
+     - 66.3
      - 420, 80
    * - ``pclk``
-     - 299.9 to 315.5
-     - 15.6
+     - 283.2 to 285.9
+     - 2.7
      - none
 
-Crossings among the synchronous clocks lie within -43.5 and +39.6 ps at SS,
-no clock trunk end is over the tree's slew aim of 70 ps (worst 56.5 ps), and
-the macro clock pins lie within -9.5 and +20.4 ps of their domain's mean at
+Crossings among the synchronous clocks lie within -53.8 and +34.4 ps at SS,
+no clock trunk end is over the tree's slew aim of 70 ps (worst 57.4 ps), and
+the macro clock pins lie within -7.1 and +16.6 ps of their domain's mean at
 SS. The clock-pin slew at TT is at most 60 ps, which the sign-off's
 ``clocks`` check holds.
 
