@@ -814,11 +814,12 @@ hold check that it would otherwise leave to hold buffers. The solver's
 read-data registers behind ``u_hist/u_icg_read`` and ``u_zone/u_icg_read``
 are clocked about 15 ps (estimate at SS) after the ``clk_quarter`` registers
 they feed. The ``ls_clk`` register, its output gate and the core reset
-synchronizer sit at the ``ls_clk`` pin, one level above their ``clk_core``
-leaf, and the code registers are clocked up to 60 ps later than their
-leaves, so that ``ls_clk`` leads the codes at the pins. A power recovery
-after the setup repair keeps the block's power at release 1.2's. The run
-record of these steps is hold_3.
+synchronizer sit at the ``ls_clk`` pin on the output of their nearest
+``clk_core`` leaf buffer, and the code registers are clocked up to 60 ps
+later than their leaves, so that ``ls_clk`` leads the codes at the pins. A
+power recovery after the setup repair keeps the block's power at release
+1.2's. The run record of these steps is hold_3, and that of the leaf
+connection layout_19.
 
 RTL freeze
 ----------
