@@ -14,24 +14,25 @@ VIEWS_DIR=views/NAME`` commits them, and the change's sign-off configuration
 compares those. The build is deterministic: two builds of the same layout
 give files that are equal byte for byte.
 
-The layout of release 1.7 (run hold_17) serves two grades, the speed grade
+The layout of release 1.9 (run layout_19) serves two grades, the speed grade
 with ``clk_core`` at 1.25 GHz (800 ps) and the block's own grade at
 1.125 GHz (889 ps). The constraints are written once for each grade, while
 the GDS, the netlists, the parasitics, the abstract and the timing models are
 one set for both. The sign-off's ``[[rebuilt]]`` check passed under both
 configurations (``signoff/ltm_1250.toml`` and ``signoff/ltm.toml``) against
-the same committed views. The views of release 1.6 stay with its commit,
-04ed719, and those of release 1.5 with 1f134ec.
+the same committed views in run signoff_19. The views of release 1.8.1, which
+are those of release 1.7 (run hold_17), stay with its commit, 976781a, those
+of release 1.6 with 04ed719 and those of release 1.5 with 1f134ec.
 
-The 2:1 derivative of release 1.8 has a hand-off set of its own, built by
-the same rules with ``make LAYOUT=2x1 handoff`` into
-``build/ltm_2x1/handoff`` from its own final database (run signoff_2x1_2),
+The 2:1 derivative, added in release 1.8, has a hand-off set of its own,
+built by the same rules with ``make LAYOUT=2x1 handoff`` into
+``build/ltm_2x1/handoff`` from its own final database (run layout_19),
 at its one grade, 889 ps: ``ltm_func_889.sdc`` and ``ltm_shift_889.sdc``
 with every reference register found on its own tree, and the timing models
 written from those at 889 ps, one corner a session. ``make LAYOUT=2x1
 views`` commits the abstract and models into ``views/ltm_2x1/``, which
 ``signoff/ltm_2x1.toml`` compares (``[[rebuilt]]`` passed in run
-signoff_2x1_2). ``make LAYOUT=2x1 liberty-check`` runs the Liberty check
+signoff_19). ``make LAYOUT=2x1 liberty-check`` runs the Liberty check
 below with those constraints. The block's constraints and views do not serve
 the derivative (Crinoline-LTM 2:1 derivative: integration notes).
 
@@ -95,12 +96,12 @@ Parasitics
 The parasitics are extracted by OpenROAD's extractor from the final DEF, with
 the platform's rules and with the via resistances of the platform's RC
 settings, which the technology LEF lacks. This is the extraction that the
-sign-off command runs, and on the hold_17 layout the file equals the
-``SS.spef`` of both sign-offs but for its date line, which is left empty.
-ASAP7 has one rule set, so the SS and FF files are one extraction under two
-names. The router's own extraction with the same rules gave 7% more
-capacitance in total on the signoff_3 layout and was not used. That
-comparison was not made again on grade_3 or hold_17.
+sign-off command runs, and on release 1.9's layout the file equals the
+``SS.spef`` of both sign-offs of run signoff_19 but for its date line, which
+is left empty. ASAP7 has one rule set, so the SS and FF files are one
+extraction under two names. The router's own extraction with the same rules
+gave 7% more capacitance in total on the signoff_3 layout and was not used.
+That comparison was not made again on grade_3, hold_17 or layout_19.
 
 Constraints
 -----------
@@ -127,7 +128,8 @@ constraints take the parameter and no period is given. The exceptions of
 the shift files also contain the false path for hold to the D pins of the
 scan flops, which load SI while ``scan_en`` is 1.
 
-Reference pins of the hold_17 layout, the same in the files of both grades:
+Reference pins of release 1.9's layout (run release_13), the same in the
+files of both grades:
 
 .. list-table::
    :header-rows: 1
@@ -137,23 +139,24 @@ Reference pins of the hold_17 layout, the same in the files of both grades:
      - Mean latency SS (ps)
      - Mean latency FF (ps)
    * - clk_core
-     - ``u_curve/rd_data3[131]$_DFF_P_/CLK``
-     - 280.4
-     - 163.6
+     - ``u_apply/bottom_near_s8[7]$_SDFF_PP0_/CLK``
+     - 284.9
+     - 174.5
    * - pclk
-     - ``u_clk_rst/u_sync_rst_pclk/u_stage2/CLK``
-     - 319.9
-     - 202.4
+     - ``u_regs/status_code_b[10]$_SDFFE_PP1P_/CLK``
+     - 342.9
+     - 214.9
    * - scan_clk (shift)
-     - ``u_zone/g_col[7].set0[6]$_DFF_P_/CLK``
-     - 325.0
-     - 202.3
+     - ``u_zone/g_col[12].set1[5]$_DFF_P_/CLK``
+     - 330.5
+     - 209.5
 
-The sign-off command reported the worst slacks below for the hold_17 layout
-at each grade. The two shift files share one row. Reading the
-hand-off files with ``ltm.v`` and the hand-off SPEF in OpenSTA was not
-repeated on hold_17. On the grade_3 layout that reading gave the sign-off's
-figures in every column but the hold slack of shift at SS (see below).
+The sign-off command reported the worst slacks below for release 1.9's
+layout at each grade (run signoff_19). The two shift files share one row.
+Reading the hand-off files with ``ltm.v`` and the hand-off SPEF in OpenSTA
+was not repeated on hold_17 or layout_19. On the grade_3 layout that reading
+gave the sign-off's figures in every column but the hold slack of shift at
+SS (see below).
 
 .. list-table::
    :header-rows: 1
@@ -164,28 +167,28 @@ figures in every column but the hold slack of shift at SS (see below).
      - Setup FF (ps)
      - Hold FF (ps)
    * - ``ltm_func_800.sdc``
-     - +59.5
-     - +15.4
-     - +234.6
-     - +3.4
+     - +56.6
+     - +9.7
+     - +219.9
+     - +3.3
    * - ``ltm_func_889.sdc``
-     - +148.5
-     - +15.4
-     - +279.1
-     - +3.4
+     - +145.6
+     - +9.7
+     - +264.4
+     - +3.3
    * - ``ltm_shift_800.sdc``, ``ltm_shift_889.sdc``
-     - +2188.7
-     - +13.2
-     - +2291.6
-     - +3.4
+     - +2188.3
+     - +7.1
+     - +2295.9
+     - +3.6
 
 The sign-off resolves the reference pin at each corner on its own, while the
-hand-off takes one pin for SS and FF together. On the hold_17 layout the
-sign-off took ``u_zone/g_col[7].set0[10]$_DFF_P_/CLK`` for shift at SS and
-``u_zone/g_col[29].set0[20]$_DFF_P_/CLK`` at FF, and its worst hold of shift
-at SS is on the path from ``scan_in[15]``. On the grade_3 layout the hand-off
-files gave +13.7 ps for the hold of shift at SS, against the sign-off's
-+15.8 ps on the same path from ``scan_in[6]``.
+hand-off takes one pin for SS and FF together. On release 1.9's layout the
+sign-off of run signoff_19 took ``u_zone/g_col[10].set1[34]$_DFF_P_/CLK`` for
+shift at SS and ``u_apply/curve_low0_s6[15]$_DFF_P_/CLK`` at FF, and its
+worst hold of shift at SS is on the path from ``scan_in[14]``. On the
+grade_3 layout the hand-off files gave +13.7 ps for the hold of shift at SS,
+against the sign-off's +15.8 ps on the same path from ``scan_in[6]``.
 
 Note that timers differ on a budget against a reference pin at an output. The
 router's timer captures setup at the pin's early arrival and hold at its late
@@ -195,7 +198,7 @@ OpenSTA takes the late arrival for setup and the early one for hold. On
 router's timer gave 261.5 ps of setup and 77.9 ps of hold slack, and OpenSTA
 286.6 and 103.0 ps. With ``ltm_func_889.sdc`` OpenSTA gave 375.6 ps of
 setup slack and the same hold slack. This comparison was not measured on
-hold_17.
+hold_17 or layout_19.
 
 Abstract
 --------
@@ -214,8 +217,8 @@ final DEF with the cell and macro LEF views:
 - all metal on M1 to M9 lies inside an obstruction or a pin of the abstract,
   and nothing is obstructed on other layers.
 
-``make handoff`` fails and removes ``ltm.lef`` if any of these fails. On the
-hold_17 layout every item passed:
+``make handoff`` fails and removes ``ltm.lef`` if any of these fails. On
+release 1.9's layout every item passed (run release_13):
 
 .. list-table::
    :header-rows: 1
@@ -225,16 +228,16 @@ hold_17 layout every item passed:
      - Obstructed (% of die)
      - Metal outside
    * - M1, M2
-     - 48.1, 45.6
+     - 48.1, 45.7
      - 91.1, 92.4
      - none
    * - M3, M4
      - 41.3, 43.6
-     - 69.2, 77.6
+     - 69.3, 77.9
      - none
    * - M5, M6, M7
-     - 8.5, 20.7, 6.0
-     - 32.9, 71.0, 20.7
+     - 8.5, 20.9, 6.0
+     - 33.4, 70.8, 20.0
      - none
    * - M8
      - 15.6
@@ -332,15 +335,16 @@ timing credits the early and late difference of that part, which no model of
 the block carries. On the grade_3 layout, with ``ltm_func_800.sdc`` and the
 router's timer, that credit reached 42.7 ps at SS and 25.5 ps at FF
 (``apb_prdata`` hold), and 22.4 ps at SS on ``pix_out``. The credit was not
-measured on hold_17. Without it, ``apb_prdata`` has +17.3 ps of hold slack
-at FF on the flat side and on the model side of the hold_17 layout.
+measured on hold_17 or layout_19. Without it, ``apb_prdata`` has +17.4 ps of
+hold slack at FF on the flat side and on the model side of release 1.9's
+layout (run release_13).
 
 Ports that neither side times are listed in the report: ``apb_paddr[0]``,
 ``apb_paddr[1]`` and ``apb_pprot``, which nothing reads, the clock ports, and
 the scan ports, held by case analysis in func.
 
-Results on the hold_17 layout at the speed grade, worst flat figure of each
-group and the largest difference (model less flat) in ps:
+Results on release 1.9's layout (run release_13) at the speed grade, worst
+flat figure of each group and the largest difference (model less flat) in ps:
 
 .. list-table::
    :header-rows: 1
@@ -354,112 +358,111 @@ group and the largest difference (model less flat) in ps:
      - Difference
    * - ``pix_in_*``
      - SS
-     - 261.1
+     - 277.1
      - -0.2
-     - 15.7
+     - 11.4
      - +0.1
    * - ``pix_out_*``
      - SS
-     - 225.1
+     - 196.5
      - -0.5
-     - 34.6
-     - -0.3
+     - 52.8
+     - -0.4
    * - APB inputs
      - SS
-     - 3925.1
-     - -0.6
-     - 26.5
-     - +0.4
+     - 3978.0
+     - -0.9
+     - 24.8
+     - +0.7
    * - APB outputs
      - SS
-     - 4424.7
-     - -0.7
-     - 48.8
+     - 4432.0
+     - -0.5
+     - 48.6
      - -0.2
    * - ``rst_n``, ``presetn``
      - SS
-     - 714.2
-     - 0.0
+     - 661.2
+     - -0.1
      - -
      - -
    * - ``ls_clk`` (arrival)
      - SS
-     - 432.6
+     - 497.8
      - +0.5
-     - 360.0
-     - -0.2
+     - 388.4
+     - -0.1
    * - ``ls_strobe``, ``ls_code_*`` (arrival)
      - SS
-     - 610.6
+     - 655.4
      - +0.7
-     - 446.6
-     - -0.5
+     - 511.8
+     - -0.2
    * - ``scan_out*`` (arrival)
      - SS
-     - 644.9
-     - +0.3
-     - 361.6
+     - 666.5
      - -0.4
+     - 358.0
+     - -0.6
    * - ``pix_in_*``
      - FF
-     - 353.2
+     - 356.8
      - -0.2
-     - 7.5
+     - 6.3
      - +0.2
    * - ``pix_out_*``
      - FF
-     - 324.4
+     - 302.5
      - -0.3
-     - 9.6
-     - +0.1
+     - 23.5
+     - -0.1
    * - APB inputs
      - FF
-     - 4274.3
-     - -0.6
-     - 5.4
-     - +0.4
+     - 4310.6
+     - -0.9
+     - 4.6
+     - +0.8
    * - APB outputs
      - FF
-     - 4552.5
+     - 4557.2
      - -0.3
-     - 17.3
-     - +0.1
+     - 17.4
+     - 0.0
    * - ``rst_n``, ``presetn``
      - FF
-     - 641.2
-     - 0.0
+     - 615.1
+     - -0.1
      - -
      - -
    * - ``ls_clk`` (arrival)
      - FF
-     - 244.9
+     - 279.9
      - +0.3
-     - 211.6
+     - 228.7
      - 0.0
    * - ``ls_strobe``, ``ls_code_*`` (arrival)
      - FF
-     - 326.2
+     - 356.6
      - +0.4
-     - 251.5
-     - -0.2
+     - 289.7
+     - +0.1
    * - ``scan_out*`` (arrival)
      - FF
-     - 388.2
-     - +0.1
-     - 209.1
+     - 407.3
+     - -0.1
+     - 209.0
      - -0.2
 
-The largest difference was -0.7 ps at SS, on the setup slack of
-``apb_prdata[15]``, and -0.6 ps at FF, on that of ``apb_pwdata[10]``, so the
-check passed. On the grade_3 layout OpenSTA, timing the same top with the
-same models, gave the same figures. That comparison was not made on
-hold_17.
+The largest difference was -0.9 ps at SS and at FF, both on the setup slack
+of ``apb_pwdata[13]``, so the check passed. On the grade_3 layout OpenSTA,
+timing the same top with the same models, gave the same figures. That
+comparison was not made on hold_17 or layout_19.
 
 Both grades
 ~~~~~~~~~~~
 
-On the hold_17 layout the check passed at both grades with the same largest
-differences:
+On release 1.9's layout (run release_13) the check passed at both grades
+with the same largest differences:
 
 .. list-table::
    :header-rows: 1
@@ -468,23 +471,22 @@ differences:
      - Largest difference SS (ps)
      - Largest difference FF (ps)
    * - ``ltm_func_800.sdc``
-     - -0.7
-     - -0.6
+     - -0.9
+     - -0.9
    * - ``ltm_func_889.sdc``
-     - -0.7
-     - -0.6
+     - -0.9
+     - -0.9
 
-Both grades have them on the same figures, the setup slack of
-``apb_prdata[15]`` at SS and of ``apb_pwdata[10]`` at FF. Run checks_1 had
-found the same at both grades on its layout (-0.9 ps at SS and -0.8 ps at
-FF, on the early falling arrival of ``scan_out[2]``). From 800 to 889 ps
-the setup slack of the ports timed against ``clk_core`` grew by 89.0 ps on
-both sides, as did that of ``rst_n`` and ``presetn``, whose bound is one core
-period. The APB ports, every hold slack and every arrival stayed the same on
-both sides. Each of the 538 compared figures a corner differs from flat by the
-same amount at both grades, within 0.001 ps. The models carry the arcs and the
-constraints carry the period, so the models written at 800 ps serve the
-block's grade as well.
+Both grades have them on the same figure, the setup slack of
+``apb_pwdata[13]`` at SS and at FF. Run checks_1 had found the same at both
+grades on its layout (-0.9 ps at SS and -0.8 ps at FF, on the early falling
+arrival of ``scan_out[2]``). From 800 to 889 ps the setup slack of the ports
+timed against ``clk_core`` grew by 89.0 ps on both sides, as did that of
+``rst_n`` and ``presetn``, whose bound is one core period. The APB ports,
+every hold slack and every arrival stayed the same on both sides. Each of the
+538 compared figures a corner differs from flat by the same amount at both
+grades, within 0.001 ps. The models carry the arcs and the constraints carry
+the period, so the models written at 800 ps serve the block's grade as well.
 
 The setup slack of ``ls_strobe`` and ``ls_code_*``, which is not compared,
 grew by 356 ps on the flat side (four core periods, one ``ls_clk`` period)
@@ -531,20 +533,20 @@ Timing by path group
 --------------------
 
 The worst slacks under `Constraints`_ are split below by path group, as the
-sign-off of run hold_17 at the speed grade reported them. That timing reads
+sign-off of run signoff_19 at the speed grade reported them. That timing reads
 the constraints of ``constraints/`` with the grade's period and resolves each
 reference pin at its own corner. At the block's grade every hold figure and
 the whole shift table are the same, and the setup slack of func is larger in
-every group but ``pclk`` (``clk_core`` +148.5 ps at SS).
+every group but ``pclk`` (``clk_core`` +145.6 ps at SS).
 
 .. include:: timing_groups.rst
 
 Run times
 ---------
 
-By the times of the files that it wrote, ``make handoff`` took about 100 s on
-the hold_17 layout with 8 threads. The extraction took about 20 s, the
-abstract check 38 s and each timing model's run about 6 s. ``make
-liberty-check`` took about 8 s at both grades on the hold_17 layout, as on
-the layout of run checks_1. With OpenROAD writing the models
-the check took 107 s at both grades on that layout.
+By the times of the files that it wrote, ``make handoff`` took about 94 s on
+release 1.9's layout with 8 threads (run release_13). The extraction took
+about 19 s, the abstract check 39 s and each timing model's run 5 to 6 s.
+``make liberty-check`` took about 6 s at both grades on that layout, and
+about 8 s on the layout of run checks_1. With OpenROAD writing the models
+the check took 107 s at both grades on the layout of run checks_1.
