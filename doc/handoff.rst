@@ -33,8 +33,12 @@ written from those at 889 ps, one corner a session. ``make LAYOUT=2x1
 views`` commits the abstract and models into ``views/ltm_2x1/``, which
 ``signoff/ltm_2x1.toml`` compares (``[[rebuilt]]`` passed in run
 signoff_19). ``make LAYOUT=2x1 liberty-check`` runs the Liberty check
-below with those constraints. The block's constraints and views do not serve
-the derivative (Crinoline-LTM 2:1 derivative: integration notes).
+below with those constraints. On the derivative of release 1.9 (run
+release_13) the abstract check passed for its die of 276.48 x 138.24 um,
+and the Liberty check passed with a largest difference of +0.7 ps at SS and
+of +0.8 ps at FF, both on the hold slack of ``pix_in_valid``. The block's
+constraints and views do not serve the derivative (Crinoline-LTM 2:1
+derivative: integration notes).
 
 Files
 -----
