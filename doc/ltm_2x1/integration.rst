@@ -210,10 +210,10 @@ serve it.
      - the derivative at SS and FF, each for ``func`` and ``shift``, at
        889 ps, written one corner a session
 
-The Liberty check (``make LAYOUT=2x1 liberty-check``, run signoff_2x1_2)
+The Liberty check (``make LAYOUT=2x1 liberty-check``, run release_13)
 timed every port through the models in a top and flat with the derivative's
 hand-off constraints at 889 ps: the largest difference was +0.7 ps at SS and
-at FF, within its 5 ps limit.
++0.8 ps at FF, within its 5 ps limit.
 
 Known limits
 ------------
