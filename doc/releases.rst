@@ -22,6 +22,15 @@ All timing figures rest on the kit's typical-only SRAM views, derated by
      - Release run
      - Content
      - Final DEF SHA-256
+   * - 1.9
+     - e3b39fe
+     - release_13
+     - four RTL defects of release 1.8.1 mended, each with a test; both
+       layouts laid out again from the mended netlist
+     - derivative
+       ``ea8b158ba51ec2f46fca5cd909e0b53458eb3c54586e6b1cba90e0740dc1ee91``;
+       block
+       ``daf3d5010729e7738894ee891872c26c9f8379211c57cb65a870c789d3d66cd1``
    * - 1.8.1
      - 976781a
      - release_12
@@ -92,6 +101,130 @@ DEF. They record only that it equals, byte for byte, the final DEF of the
 sign-off run named in the table. The checksum of release 1.6 is in run
 release_9 and that of release 1.4 in run release_7.
 
+Release 1.9
+-----------
+
+Release 1.9 mends four defects of release 1.8.1's RTL at their cause, adds
+a test of each that failed on the old sources (run record mends_19), and
+lays both layouts out again from the mended netlist (run record
+layout_19).
+
+- Curve writes: a pending write goes to its macro in any cycle in which
+  that macro is not read, so pixels in every cycle of the blanking no
+  longer hold the solve off; ``CURVE_LATE`` marks a write that met a read
+  of its own macro. Testbench runs ``blank_pixels`` and ``curve_late``
+  are new, the ``frames`` run expects the strobe while a skipped frame
+  still streams, and the curve store proof now checks every read against
+  the stored words and every write at its macro.
+- Zone counters: the zone sum and bright count hold the largest legal zone
+  at every ``ZONE_COLS`` (27 and 15 bits at 32 columns, 28 and 16 below),
+  in the RTL and the reference model; ``make zone-cols-24`` is new.
+- ``ls_clk`` after shift: the ``ls_clk`` register is no longer a scan
+  flop, so ``ls_clk`` stays low after shift until the quarter domain has
+  left reset; the scan shift simulation leaves shift with every scan flop
+  at 1, with and without ``rst_n``.
+- ``presetn``: the enables of the configuration and snapshot gates are
+  registers; ``make presetn-enables`` is new.
+- Layout: the synthesized netlist has 27,260 cells (SHA-256
+  ``07d8a16da47f3eaf40ba06fef12eb4c550d222f8efbf7ac013817e0f46b33d5c``,
+  the same for both layouts), 9,023 scan flops and 13 unscanned registers in the
+  clock and reset unit. The tree step now clocks the ``ls_clk`` register
+  and the core reset synchronizer from their leaf buffer, and the block's
+  curve-write delay buffers aim at the write registers' latest estimate
+  (0 ps), as the derivative's do; the first layout's ``clk_core`` skew of
+  81.4 ps and the second's ``clk_quarter`` skew of 80.0 ps led to these
+  (run record layout_19). The placed DEFs are ``69f82e5b...`` (block) and
+  ``488d239e...`` (derivative).
+- Documents: the interface specification's ten clarifications (Blanking,
+  register table, Register file, Frames, Test) and the integration notes'
+  first ``pix_in_sof`` at core edge 267, the write rule, the counter widths
+  and the unscanned ``ls_clk`` register in the specifications.
+
+The metal-only change stage and the changes made with it (sections
+Release 1.5 and Release 1.8) took the final layouts of releases 1.7 and
+1.8 as bases. Their scripts and patches stay in the tree, outside the
+build and CI, and run at commit 976781a.
+
+Release run
+~~~~~~~~~~~
+
+Release 1.9 is commit e3b39fe (run release_13). On a clean clone of it,
+the build gave both layouts' placed and final DEFs of run layout_19, and
+``make signoff`` gave ``SIGNOFF PASS ltm_1250: 30 passed``, ``SIGNOFF PASS
+ltm: 30 passed`` and ``SIGNOFF PASS ltm_2x1: 30 passed``, with both
+final-DEF comparisons, the new own simulations, the path classes with their
+fault runs and every other own script passing on both layouts, in 95
+minutes. On the same build, ``--release`` passed for ``signoff/ltm_1250.toml``
+and ``signoff/ltm.toml`` (50 minutes each, 3 threads, beside the end of
+``make signoff``) and ``signoff/ltm_2x1.toml`` (25 minutes, 6 threads). The
+test command passed on a clean clone of the release commit in 662 seconds.
+The Liberty checks of the hand-off views gave -0.9 ps (block, both grades,
+SS and FF) and +0.7 / +0.8 ps (derivative, SS / FF). Later commits change
+documents and run records only.
+
+Block and derivative
+~~~~~~~~~~~~~~~~~~~~
+
+Figures of run signoff_19 (sign-off with ``--record`` on release 1.9's
+layouts) and the project's own scripts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Block at 889 ps
+     - Speed grade at 800 ps
+     - Derivative at 889 ps
+   * - sign-off with ``--record``
+     - PASS 29
+     - PASS 29
+     - PASS 29
+   * - worst setup, func SS
+     - +145.6 ps
+     - +56.6 ps
+     - +63.8 ps
+   * - worst hold, func FF / shift FF
+     - +3.3 / +3.6 ps
+     - +3.3 / +3.6 ps
+     - +3.7 / +3.7 ps
+   * - the ECO against the sign-off, 30 worst FF ends
+     - -0.13 to +0.57 ps (func), -0.06 to +0.73 ps (shift)
+     - the block's layout
+     - -0.37 to +0.89 ps (func), -0.39 to +0.89 ps (shift)
+   * - hold buffers
+     - 265
+     - the block's layout
+     - 224
+   * - skew at SS, core / half / quarter
+     - 56.3 / 50.5 / 63.8 ps
+     - the same
+     - 29.7 / 22.3 / 66.3 ps
+   * - curve read at SS
+     - +478.9 ps
+     - +389.9 ps
+     - +524.1 ps
+   * - IR drop, VDD / VSS
+     - 0.650% / 0.705%
+     - 0.722% / 0.782%
+     - 0.937% / 0.940%
+   * - power at TT
+     - 47.780 mW
+     - 52.969 mW
+     - 47.686 mW
+   * - SLVT share
+     - 2.43% (774 of 31,876 cells)
+     - the same
+     - 0.60% (185 of 30,863 cells)
+   * - utilization
+     - 54.8%
+     - the same
+     - 54.0%
+   * - mutants, coverage
+     - 27 of 30, 19 of 20; 99.003%, 97.881%
+     - the same
+     - the same
+
 Release 1.8.1
 -------------
 
@@ -149,6 +282,140 @@ classes' fault run stopped on a path that ends at a port (run record
 curve_read_1). Later commits change documents and run records, and add the README's
 kept check (``make readme-kept-check``), which neither CI nor ``make
 signoff`` runs.
+
+The README of release 1.8.1 (commit aa8f5d0) gave the targets and the
+status below, which release 1.9's README replaces.
+
+Targets as the README gave them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each target of the specification against the measured figure of the block
+at 1.125 GHz, the same layout at 1.25 GHz, and the derivative at 1.125 GHz.
+The block's two columns come from run hold_17 (its sign-off with
+``--record``, clock tables, pin slacks and own scripts) and the derivative's
+from run signoff_2x1_2, except where a cell names run release_12, the
+release run of release 1.8.1 on the same layouts. Run hold_17 laid the
+block out with the flow of commit b2ced16 and run signoff_2x1_2 the
+derivative with that of commit 1053257, and run release_12 rebuilt both
+from commit 976781a to the same DEFs. Slacks are in ps.
+
+=================================================  ==============================  ========================  ==============================
+Target (specification)                             Block, 1.125 GHz                Speed grade, 1.25 GHz     Derivative, 1.125 GHz
+=================================================  ==============================  ========================  ==============================
+pixels per core cycle: 1                           1                               1                         1
+pixel rate, 13% over 4K120 active (0.9953 Gpx/s)   1.1249 Gpx/s, +13.0%            1.25 Gpx/s, +25.6%        1.1249 Gpx/s, +13.0%
+pixel latency: at most 17 core cycles              16                              16                        16
+solve: at most 60,000 quarter cycles               1,209                           1,209                     1,209
+instances: about 50,000 (estimate)                 27,274 synth., 31,587 laid out  same layout               27,274 synth., 30,759 laid out
+``ZONE_COLS``: 24 to 32; macros: 12                32; 12                          32; 12                    32; 12
+setup / hold func SS, ps                           +148.5 / +15.4                  +59.5 / +15.4             +63.8 / +14.3
+setup / hold func TT, ps                           +238.7 / +8.6                   +194.2 / +8.6             +241.0 / +9.5
+setup / hold func FF, ps                           +279.1 / +3.4                   +234.6 / +3.4             +286.4 / +3.2
+setup / hold shift SS, ps                          +2188.7 / +13.2                 +2188.7 / +13.2           +2212.2 / +9.5
+setup / hold shift TT, ps                          +2252.4 / +8.6                  +2252.4 / +8.6            +2289.7 / +9.5
+setup / hold shift FF, ps                          +2291.6 / +3.4                  +2291.6 / +3.4            +2334.3 / +3.7
+uncertainty: setup 27 ps, 300 ps ``pclk``; hold 8  in the constraints              same                      same
+pixel in, north, 320 ps in: setup / hold           +348.8 / +6.0                   +259.8 / +6.0             +356.7 / +6.1
+pixel out, south, 355 ps out: setup / hold         +361.8 / +35.9                  +272.8 / +35.9            +378.1 / +36.1
+light-source codes, west, 1.95 ns out              +1337.8 / +3.4                  +981.8 / +3.4             +1364.1 / +3.9
+APB, west, 5.0 ns each way                         +3936.0 / +4.9                  +3936.0 / +4.9            +3979.0 / +4.9
+outline 4:1 (derivative 2:1), um                   389.88 x 97.47                  same layout               276.48 x 138.24
+utilization 54%                                    54.7%                           same layout               54.0%
+signal layers M1 to M7                             M2 to M7, M1 pin access         same layout               M2 to M7, M1 pin access
+IR drop within 3% per rail, VDD / VSS              0.693% / 0.800%                 0.770% / 0.889%           0.94% / 0.83%
+SLVT at most 25% of cells                          3.29%                           same layout               0.50%
+skew within 80 ps, core / half / quarter           63.9 / 49.6 / 62.8              same                      67.2 / 25.3 / 76.9
+insertion, core at most 350 ps, ps                 250.3 to 314.2                  same                      225.8 to 292.9
+insertion, half / quarter at most 420 ps           297.9 / 320.4 (max)             same                      289.0 / 304.3 (max)
+crossing skew within 80 ps, ps                     -51.6 to +46.3                  same                      -43.5 to +39.6
+synchronous paths timed; reasons written           no exception; 23 others         same                      same
+divider phase simulation                           pass [release_12]               same (RTL)                same (RTL)
+curve read at SS (known risk), ps                  +524.0 [release_12]             +435.0 [release_12]       +522.9 [release_12]
+power at TT on the workload (no limit)             47.740 mW                       52.924 mW                 47.686 mW
+sign-off                                           PASS 29; 30 [release_12]        PASS 29; 30 [release_12]  PASS 29; 30 [release_12]
+=================================================  ==============================  ========================  ==============================
+
+- Pixel rate is the sign-off's measure on the sustained workload, and its
+  margin is over 3840 x 2160 x 120 active pixels a second. Latency, solve
+  time, ``ZONE_COLS``, the 12 macros and the 27,274 synthesized cells are
+  the same netlist's in all three columns.
+- Interface rows give the worst setup slack at SS and hold slack at FF
+  over the interface's pins (pin slack tables). The speed grade's pins are
+  the block's.
+- Clock figures are at SS in functional mode. Crossing skew is the range
+  over the core-to-half, half-to-core, core-to-quarter and quarter-to-core
+  registers.
+- No exception lies among ``clk_core``, ``clk_half`` and ``clk_quarter``,
+  and there is no multicycle path. The 23 exceptions (reset inputs, scan
+  outputs, the ``pclk`` crossings, and in shift the functional ports and
+  unselected data pins) each carry their reason in the constraints.
+- The curve read is each capture register's worst path from a curve
+  macro's read data, at 889 ps for the block and derivative and 800 ps for
+  the speed grade, on the sign-off's parasitics.
+- Sign-off gives ``SIGNOFF PASS`` with 29 checks passed in the runs with
+  ``--record`` and 30 in the release run.
+
+Status as the README gave it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8.1 is commit 976781a, and its release run is release_12. It
+keeps both layouts of release 1.8 byte for byte and changes documents, the
+DEF checks and the path classes only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Placed DEF (SHA-256)
+     - Final DEF (SHA-256)
+   * - block ``ltm`` and speed grade ``ltm_1250``
+     - ``cbf235614daae31191a40b5fb0f61addd7076e8c7e69b571aec1b41feb549e52``
+     - ``d2ccb24ba5583ac9b3fc6decff72542883ccd849a5e3a8d2f9e4092174ab03cc``
+   * - derivative ``ltm_2x1``
+     - ``c5a6036302fee5fa52ad7a1118b7b29e96619f214f8bf85f3283d777daee8751``
+     - ``7153a17df3249d245862650f23f30a542d054feac1a9d2019f48da32812ec2fb``
+
+On a clean clone of commit 976781a, ``make signoff`` rebuilt both layouts
+to the DEFs above and gave ``SIGNOFF PASS ltm_1250: 30 passed``,
+``SIGNOFF PASS ltm: 30 passed`` and ``SIGNOFF PASS ltm_2x1: 30 passed``,
+with both final-DEF comparisons and every own script passing, and
+``--release`` of each of the three configurations passed on the same build
+(run release_12). Later commits change documents and run records, and add the README's
+kept check (``make readme-kept-check``), which neither CI nor ``make
+signoff`` runs.
+
+Closed:
+
+- Function, RTL at ``ZONE_COLS`` = 32, testbench with mutants and
+  coverage, constraints of both modes, scan, and the layout to GDS with its
+  ECO stage.
+- Sign-off of the block at 1.25 and 1.125 GHz and of the derivative at
+  1.125 GHz, with every own script on both layouts.
+- Hand-off sets, views, clock tables, pin tables and integration notes of
+  both layouts.
+- Spare groups and the metal-only change stage, tried on both bases.
+- CI compares the placed DEF of both layouts with its checksum, and each
+  comparison is seen to fail on a DEF with one cell moved (release 1.8.1).
+- The curve read class holds the curve reads only, one for each of the 816
+  capture registers, and its check fails on any other path (release 1.8.1).
+
+Open, each in full in the Releases document, section Open items:
+
+- Derivative: hold at FF +3.2 ps (0.2 ps above the +3 ps aim),
+  ``clk_quarter`` skew 76.9 ps, and curve-write paths held by the ECO.
+- Derivative: 15 quarter-to-half hold buffers and 66 in ``other`` (block
+  0 and 48).
+- Mutation survivors 0, 3, 4, 16 and 105, within the bars.
+- Block: hold at FF +3.4 ps (0.4 ps above the aim), and the ECO's figure
+  1.6 ps off the sign-off's behind the scan inputs in shift.
+- Block: four hold-buffer classes over their release 1.5 counts.
+- Block: statistics memory clock pins 25.7 to 28.6 ps ahead of the
+  ``clk_half`` mean.
+- Block: ``clk_core`` skew 63.9 ps, the latest registers not traced.
+- 27,274 cells against the planned 50,000, not padded.
+- IR drop fed at the M9 supply pins, with no bump map.
+- No common-path credit in the block's Liberty on output budgets.
+- The 4K120 power is an estimate from one synthetic frame.
 
 Release 1.8
 -----------
@@ -1008,6 +1275,114 @@ Make ``build`` a link to a folder outside the checkout before a long run.
 
 Open items
 ----------
+
+Open in release 1.9
+~~~~~~~~~~~~~~~~~~~
+
+Each item as it stands on release 1.9's layouts (runs layout_19 and
+signoff_19). The subsections after this one keep the items as they were
+written for release 1.8 and for the block of release 1.7.
+
+.. _open-hold-buffers:
+
+Hold buffers
+   The block takes 265 hold buffers and the derivative 224, against 136 and
+   148 in release 1.8 (run record layout_19, by class). The light-source
+   class holds 58 and 73 of them, since the ``ls_clk`` register and the
+   core reset synchronizer are clocked from their leaf buffer, one buffer
+   later than before; the block has 53 core-to-quarter ends (captures in
+   ``u_solver``), 11 behind a unit clock gate and 113 in ``other`` (64 in
+   ``u_apply``, 40 in ``u_input``); the derivative 39 quarter-to-core, 16
+   quarter-to-half and 2 core-to-half ends. The ends were not traced one by
+   one. No limit of the specification bounds the count.
+
+.. _open-curve-writes:
+
+Curve-write hold paths
+   Both layouts now aim the solver's curve-write delay buffers at the write
+   registers' latest estimate, and the ECO holds those paths.
+
+.. _open-mutants-19:
+
+Mutation survivors
+   Survivors 3, 4 and 16, and control mutant 104 (27 of 30 and 19 of 20,
+   within the bars). Mutant 0, the kept-word compare stuck at 1, is now
+   caught by ``blank_pixels`` and ``frames``. The reasons for 3, 4, 16 and
+   104 are those of release 1.8 (section Carried over from release 1.7,
+   Mutation survivors, where 104 is numbered 105).
+
+.. _open-curve-late:
+
+``CURVE_LATE`` and a lost curve write
+   Only the run ``curve_late`` must set ``CURVE_LATE``, and it uses
+   ``ZONE_W`` = 1, outside the legal configurations, because no legal
+   stream makes a write wait for certain. A curve write lost at a macro is
+   seen by the curve store proof and by that run's status and strobe; no
+   run compares pixels after such a loss, and ``blank_pixels`` passed on a
+   copy whose writes ignore the reads.
+
+.. _open-zone-cols-30:
+
+Counters at 30 columns
+   ``ZONE_COLS`` = 30 and the largest legal zone (170 x 255 pixels at 24
+   columns) were not simulated; ``make zone-cols-24`` runs zones of
+   170 x 193 pixels.
+
+.. _open-hold-gate:
+
+Register file hold gate
+   The enable of ``u_gate_hold``, the ``pclk`` gate of the hold register,
+   takes ``rst_pclk`` and ``core_reset_pclk``, which assert without a
+   ``pclk`` edge. A runt pulse there can only reach a hold register that is
+   loaded again before the next request, and the core side is held at
+   once. This rests on reading the RTL; no run shows it.
+
+.. _open-presetn-pixels:
+
+``presetn`` and pixels
+   ``make presetn-enables`` runs no pixels, so it does not show that
+   pixels, statistics and the light-source outputs are undisturbed by
+   ``presetn``; the testbench's reset runs cover ``presetn`` with traffic.
+
+.. _open-statistics-pins-19:
+
+Statistics memory clock pins
+   The ``u_hist`` and ``u_zone`` clock pins stand 13.7 to 19.0 ps ahead of
+   the ``clk_half`` mean at SS in the block (clock table of run signoff_19),
+   within the skew limit.
+
+.. _open-trunk-slew-19:
+
+Clock trunk slew in the block
+   Three ``clk_core`` trunk ends are over the tree builder's slew aim of
+   70 ps at SS, all on ``clknet_leaf_1__11340_``: ``clkbuf_split_2/A`` at
+   110.5 ps, ``clkbuf_leaf_3__11340_/A`` at 95.5 ps and
+   ``clkbuf_leaf_2__11340_/A`` at 71.3 ps (clock table of run signoff_19;
+   release 1.8 had none). The aim is a design figure, not a limit, and the
+   sign-off's clock and slew checks pass; the cause was not traced. The
+   derivative's worst trunk end is 57.4 ps.
+
+.. _open-documents-19:
+
+Places in the documents that disagree
+   Found while the interface specification was clarified and not changed:
+   section Pixel stream says the input opens at the first ``pix_in_sof``
+   after the configuration arrives and leaves the histogram clear to
+   section Resets; no figure is given for when the status registers show
+   core state again after ``rst_n``, nor for a ``presetn`` that rises inside
+   a ``pclk`` edge's window; "in one transfer of the whole configuration
+   after each write" reads loosely where several writes share a transfer;
+   the testbench description's mutant 2 answer says an event is never lost,
+   which holds for that run only; its APB row does not say that a transfer
+   extended by ``presetn`` completes at the fourth ``pclk`` edge.
+
+Still open as written below: the instance count (27,260 cells in release
+1.9), IR drop fed at the supply pins, no common-path credit in the block's
+Liberty, and the 4K120 power estimate. Closed in release 1.9: the
+derivative's hold at FF (+3.7 ps) and ``clk_quarter`` skew (66.3 ps), the
+block's hold at FF (+3.3 ps) and the ECO's offset behind the scan inputs
+(the ECO lies within 1 ps of the sign-off in both modes on both layouts),
+and the ``clk_core`` skew item (56.3 ps).
 
 Open in release 1.8
 ~~~~~~~~~~~~~~~~~~~

@@ -81,3 +81,4 @@ layout_19a,2026-12-27,ca15c18 (DEF checksums in d278a0f; sign-off at d240b18),fi
 layout_19b,2026-12-27,2ebb446 + working tree (the tree step's leaf change of 9b1c2a8 alone),final layout of both,,,,,,,block clk_core skew 57.9 ps and clk_quarter 80.0 ps (fail at the limit) on the flow's extraction; derivative 29.7 and 66.3 ps
 layout_19c,2026-12-27,9b1c2a8,final layout of both,56.6,0.0,3.3,0,0,5690.9,block final DEF daf3d501 and derivative ea8b158b; block skew 56.3 / 50.5 / 63.8 ps; hold buffers 265 and 224
 signoff_19,2026-12-27,38eae32 (records in e3b39fe),sign-off with --record of the three configurations,56.6,0.0,3.3,0,0,5690.9,ltm_1250 ltm ltm_2x1 SIGNOFF PASS 29 each; setup +56.6 (800 ps) +145.6 (889 ps) +63.8 (derivative); own scripts clean on both layouts
+release_13,2026-12-27,e3b39fe,make signoff and the three configurations with --release from a clean checkout,56.6,0.0,3.3,0,0,,make signoff 95 min exit 0: both final DEFs release 1.9's; ltm_1250 ltm ltm_2x1 SIGNOFF PASS 30; --release PASS for all three; liberty check -0.9 ps (block) +0.8 ps (derivative); test command 662 s
