@@ -63,4 +63,5 @@ Test command
 
 ``.ci/run`` (``make ci``) passed on a clean clone of e3b39fe with an empty
 ``HOME`` in 662 seconds, beside the release run. An earlier clean run on
-commit 2ebb446, the first layout's checksums, passed in 540 seconds.
+commit 2ebb446, the first layout's checksums, passed in 540 seconds, and
+one on commit be7df17, after the release records, in 623 seconds.
