@@ -160,7 +160,9 @@ and ``signoff/ltm.toml`` (50 minutes each, 3 threads, beside the end of
 test command passed on a clean clone of the release commit in 662 seconds.
 The Liberty checks of the hand-off views gave -0.9 ps (block, both grades,
 SS and FF) and +0.7 / +0.8 ps (derivative, SS / FF). Later commits change
-documents and run records only.
+documents and run records, and two comments that change no logic: the
+reason at the ``ls_clk`` port gate in the clock and reset unit, and the
+``ls_clk`` register's scan link in the tree step.
 
 Block and derivative
 ~~~~~~~~~~~~~~~~~~~~

@@ -1017,9 +1017,9 @@ foreach clock [concat $divided pclk] {
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
-# The scan link from the ls_clk register may lead far from the ls_clk pin,
-# and its wire loaded the register's output on the way to the pin: a buffer
-# beside the register drives the link.
+# A scan link from the ls_clk register would load the register's output on
+# its way to the ls_clk pin, so a buffer beside the register drives any such
+# link. The register is in UNSCANNED_REGISTERS, so this finds no link.
 set ls_output [$ls_register findITerm QN]
 set link_pins {}
 foreach iterm [[$ls_output getNet] getITerms] {

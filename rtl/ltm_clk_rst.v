@@ -117,7 +117,7 @@ module ltm_clk_rst (
   end
 
   // gate the port with scan_mode and the asynchronous core reset because
-  // ls_clk_q is scanned and clears only at a core edge
+  // ls_clk_q clears only at a clock edge
   assign ls_clk = ls_clk_q & ~scan_mode & ~rst_core_sync;
 
 endmodule
