@@ -65,3 +65,13 @@ Test command
 ``HOME`` in 662 seconds, beside the release run. An earlier clean run on
 commit 2ebb446, the first layout's checksums, passed in 540 seconds, and
 one on commit be7df17, after the release records, in 623 seconds.
+
+On commit b30952f, which changes two comments and no logic, the test command
+passed on a clean clone with an empty ``HOME`` in 647 seconds. On another
+clean clone of that commit, ``make final``, ``make block-final-check``,
+``make final-2x1``, the derivative's ``final-check`` and ``make
+netlist-check`` (6 threads, 9 minutes) rebuilt both layouts to the final
+DEFs above (``daf3d501…`` and ``ea8b158b…``) and the netlist
+``07d8a16da47f3eaf40ba06fef12eb4c550d222f8efbf7ac013817e0f46b33d5c``; the
+tree step's log shows no scan link from the ``ls_clk`` register in either
+layout.
